@@ -1,0 +1,126 @@
+# UPWIND-XCT (HEVC-to-H.264 motion mode translator), ASAP7: one SDC for both modes.
+# Units are the ASAP7 Liberty units: ps and fF.
+# SIGNOFF_MODE (Tcl or environment variable) selects the mode: func (default) or shift.
+# Port budgets count from the mean clock arrival at the registers (at_mean_arrival, signoff help timing).
+source /opt/signoff/sdc.tcl
+
+if {[info exists ::SIGNOFF_MODE]} {
+    set xct_mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
+    set xct_mode $::env(SIGNOFF_MODE)
+} else {
+    set xct_mode func
+}
+if {$xct_mode ni {func shift}} {
+    error "upwind_xct.sdc: SIGNOFF_MODE is '$xct_mode', expected func or shift"
+}
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+if {$xct_mode eq "func"} {
+    set core_period 714.0
+    set apb_period 10000.0
+} else {
+    # scan shift runs every chain at 100 MHz
+    set core_period 10000.0
+    set apb_period 10000.0
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name apb_clk -period $apb_period [get_ports apb_clk]
+set_clock_uncertainty -setup 25.0 [get_clocks {core_clk apb_clk}]
+set_clock_uncertainty -hold 8.0 [get_clocks {core_clk apb_clk}]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+if {$xct_mode eq "shift"} {
+    # Scan shift: the scan enable selects SI on every scan flop and opens every clock gate.
+    set_case_analysis 1 [get_ports scan_en]
+    # Scan shift: test mode holds the block in its test configuration.
+    set_case_analysis 1 [get_ports scan_mode]
+}
+
+# ----------------------------------------------------------------------------
+# Drivers and loads (every port, clocks too)
+# ----------------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4.0 [all_outputs]
+set_load 10.0 [get_ports {mb_tdata[*] mb_tvalid mb_tlast mb_tuser[*]}]
+set_load 10.0 [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
+
+# ----------------------------------------------------------------------------
+# Derates: 5% early and late on cells and nets; 10% on the SRAM macros, which have only a typical view.
+# ----------------------------------------------------------------------------
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+foreach xct_macro {fakeram_256x128 fakeram_256x64 fakeram7_64x256} {
+    set xct_cells [get_lib_cells -quiet */$xct_macro]
+    if {[llength $xct_cells]} {
+        set_timing_derate -early 0.90 -cell_delay $xct_cells
+        set_timing_derate -late 1.10 -cell_delay $xct_cells
+    }
+}
+
+# ----------------------------------------------------------------------------
+# core_clk interfaces
+# ----------------------------------------------------------------------------
+set core_edge [at_mean_arrival core_clk]
+# west: coding-tree input (the mode-decision stage adjoins)
+set ct_in  [get_ports {ct_tdata[*] ct_tvalid ct_tlast}]
+set ct_out [get_ports ct_tready]
+set_input_delay  {*}$core_edge -max 285.0 $ct_in
+set_input_delay  {*}$core_edge -min 0.0   $ct_in
+set_output_delay {*}$core_edge -max 285.0 $ct_out
+set_output_delay {*}$core_edge -min 0.0   $ct_out
+# east: macroblock record output (the NoC port is across the die)
+set mb_in  [get_ports mb_tready]
+set mb_out [get_ports {mb_tdata[*] mb_tvalid mb_tlast mb_tuser[*]}]
+set_input_delay  {*}$core_edge -max 360.0 $mb_in
+set_input_delay  {*}$core_edge -min 0.0   $mb_in
+set_output_delay {*}$core_edge -max 360.0 $mb_out
+set_output_delay {*}$core_edge -min 0.0   $mb_out
+# south: scan ports; a share of the period (scan_out is driven by the last flop of each chain)
+set scan_budget [expr {0.3 * $core_period}]
+set scan_in_ports [get_ports {scan_en scan_mode scan_in[*]}]
+set_input_delay  {*}$core_edge -max $scan_budget $scan_in_ports
+set_input_delay  {*}$core_edge -min 0.0 $scan_in_ports
+set_output_delay {*}$core_edge -max $scan_budget [get_ports {scan_out[*]}]
+set_output_delay {*}$core_edge -min 0.0 [get_ports {scan_out[*]}]
+
+# ----------------------------------------------------------------------------
+# apb_clk interface (north)
+# ----------------------------------------------------------------------------
+set apb_edge [at_mean_arrival apb_clk]
+set apb_in  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set apb_out [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
+set_input_delay  {*}$apb_edge -max 4500.0 $apb_in
+set_input_delay  {*}$apb_edge -min 0.0    $apb_in
+set_output_delay {*}$apb_edge -max 4500.0 $apb_out
+set_output_delay {*}$apb_edge -min 0.0    $apb_out
+
+# ----------------------------------------------------------------------------
+# Crossings and asynchronous inputs: bounded, never cut.
+# The bound is one core_clk period, so a value that crosses settles before the
+# synchronizer's second stage samples it.
+# ----------------------------------------------------------------------------
+set xct_bound $core_period
+# core_clk and apb_clk are asynchronous: the APB registers pass their words to the core
+# through toggle synchronizers, so only the delay up to the first stage is bounded.
+set_max_delay $xct_bound -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+# apb_clk to core_clk: hold has no meaning between asynchronous clocks, the synchronizer covers it.
+set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
+# core status words read over APB cross through synchronizers too, bounded the same way.
+set_max_delay $xct_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+# core_clk to apb_clk: hold has no meaning between asynchronous clocks, the synchronizer covers it.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
+# core_rst_n is an asynchronous reset into the 2-flop synchronizer u_core_reset: bound its wire delay.
+set_max_delay $xct_bound -ignore_clock_latency -from [get_ports core_rst_n]
+# core_rst_n asserts asynchronously and is released through u_core_reset, so it has no hold check.
+set_false_path -hold -from [get_ports core_rst_n]
+# apb_rst_n is an asynchronous reset into the 2-flop synchronizer u_apb_reset: bound its wire delay.
+set_max_delay $xct_bound -ignore_clock_latency -from [get_ports apb_rst_n]
+# apb_rst_n asserts asynchronously and is released through u_apb_reset, so it has no hold check.
+set_false_path -hold -from [get_ports apb_rst_n]

@@ -1,0 +1,130 @@
+UPWIND-XCT design review
+========================
+
+The plan was reviewed against the requirements before design work, by working concrete cases through it. Each row
+gives the failing case, its severity, the fix that the specification carries, and the bench run or layout run that
+covers it. Bench runs are named by their ``+test=`` plusarg. Rows R14 to R18 come from a second reading of the plan,
+and rows R19 and later from work on the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The wavefront counted slot starts. With one lane held by full staging, the lane below read a top or top-right
+       neighbor entry before the row above had written it, so records depended on back-pressure.
+     - serious
+     - The wavefront counts S3 completions per rung, and a full staging holds every lane.
+     - ``backpressure``
+   * - R2
+     - Prediction from decisions inside the macroblock chains about 21 dependent steps of 2 to 3 cycles, beyond the
+       32-cycle slot.
+     - serious
+     - Neighbors inside the macroblock give their mapped vectors, so all costs are pipelined and only the best compare
+       loops.
+     - every bench run (the model applies the same rule), placed timing of the evaluator
+   * - R3
+     - One active table set switched at a picture start while about one CTU row of the previous picture was still
+       ahead of S1, so those macroblocks took the next picture's factors.
+     - serious
+     - Two table sets selected by a picture-parity bit carried with each row.
+     - ``tables``
+   * - R4
+     - A 360p row started as soon as its first CTUs were written and then crawled behind the writer.
+     - serious
+     - Rows are dispatched in source order, and a row starts only when the writer leads it by 8 CTU columns or has
+       finished its bottom CTU row.
+     - ``workload`` (``FIGURE cycles_per_mb`` and the whole-picture figure)
+   * - R5
+     - At 2160 lines, 360p row 22 needed CTU row 34, which never comes, and the bottom rows of 1080p and 540p read stale
+       records.
+     - serious
+     - Footprints are clamped to the last coded record row and column, and CTU rows below the picture count as
+       written.
+     - ``bottom``
+   * - R6
+     - With units gated off while idle, a core reset reached only the scheduler, and the input unit kept its parse
+       state.
+     - serious
+     - The synchronized reset is ORed into every clock-gate enable.
+     - ``resets``
+   * - R7
+     - A beat could complete into logic already in reset, and a record could be cut without ``mb_tlast``.
+     - serious
+     - Handshake outputs are registers cleared by the synchronized reset, and ``mb_tuser[2]`` marks a record's first
+       beat.
+     - ``resets`` (bench assertions on every handshake)
+   * - R8
+     - A 13-bit vertical field wrapped a vector of 4,400 quarter samples to -3,792.
+     - minor
+     - Record fields are 14 and 13 bits, and the input unit saturates and counts.
+     - ``edge``
+   * - R9
+     - East of the crossbar the lanes needed 106 to 118% of the band between the macro rows.
+     - serious
+     - West band widened to 46 um, window and spine moved west, and a full-height lane column opened.
+     - first placement run (density per region)
+   * - R10
+     - The register-to-register budget left out derates and skew, so about 470 ps of logic remains, not 560.
+     - serious
+     - The RTL is pipelined to 470 ps.
+     - first placement run (timing at SS with scan flops, gates and derates)
+   * - R11
+     - The window rows draw about 2 W/mm2, and one feed point per bump gave 3.4% of drop.
+     - serious
+     - Each bump is modelled as points on the M9 straps under its pad, and the straps over the window are denser.
+     - sign-off ``ir``
+   * - R12
+     - An RVT tree with the root gate came to over 420 ps of insertion.
+     - serious
+     - LVT flops and clock buffers, the gate stage counted, SRAM clock pins 40 to 60 ps early.
+     - clock insertion and skew script after the tree
+   * - R13
+     - Root gates on some first-level branches only left 32 to 60 ps of gate delay to balance by hand.
+     - serious
+     - Every first-level branch sits behind the same gate cell.
+     - clock insertion and skew script after the tree
+   * - R14
+     - A reference index per 4x4 block let a 4x8 split use two references in one 8x8 block, which H.264 cannot code.
+     - serious
+     - List use and reference are chosen once per target 8x8 block, and larger partitions are valid only where their
+       8x8 blocks agree.
+     - every bench run (the model applies the same rule)
+   * - R15
+     - A picture that started without a new commit used the tables of two pictures earlier, and a late commit shifted
+       every later picture's tables by one.
+     - serious
+     - Every picture consumes exactly one commit, and the input holds ``ct_tready`` at the picture beat until it has
+       one.
+     - ``tables``
+   * - R16
+     - An inverse ratio of 5.5 on a 3520x1980 source made macroblock rows touch three CTU rows, and the window
+       deadlocked.
+     - serious
+     - The commit refuses tables in which any row touches three CTU rows.
+     - ``geometry``
+   * - R17
+     - An asynchronously asserted reset changed ``ct_tready`` and ``mb_tvalid`` between clock edges, inside the
+       neighbors' setup windows.
+     - serious
+     - Each reset is synchronized on assertion as well, and the handshakes, logic and gate enables use that one
+       registered reset.
+     - ``resets`` (bench assertions that handshake outputs change only at clock edges)
+   * - R18
+     - An APB reset during a pending commit cleared the shadow tables while the core could still copy them.
+     - serious
+     - The shadow tables are not reset, cannot be written while the request or acknowledge is outstanding, and the
+       minimum APB reset covers the round trip.
+     - ``resets`` (APB reset at each phase of a commit)
+   * - R19
+     - Choosing the reference by largest area needs vector sums for every reference index of every block, 16 times
+       the accumulators that one pass over the window allows.
+     - minor
+     - The reference of an 8x8 block is the smallest index with area in its footprint, and the vector sums take every
+       record of the list.
+     - every bench run (the model applies the same rule)

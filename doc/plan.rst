@@ -1,0 +1,251 @@
+UPWIND-XCT specification
+========================
+
+UPWIND-XCT translates the motion of the HEVC top rendition of the simulcast transcoder into macroblock decisions for
+up to four H.264 rungs (1920x1080, 1280x720, 960x540 and 640x360 for a 3840x2160 source). It takes the coding trees of
+the HEVC mode-decision stage, keeps an 8x8 motion field of two CTU rows, maps it onto each rung's macroblocks, chooses a
+partition and vectors for every macroblock, and sends one 1,024-bit record per macroblock to the rung's encoder. The
+ports, beat and record formats and registers are in the interface document (UPWIND-XCT interface). This document gives
+the function, the architecture that carries it, and the floorplan, clocks and budgets.
+
+Function
+--------
+
+The function is defined per target macroblock and is independent of timing and of the order in which records leave.
+The reference model (``model/xct_model.py``) implements this section and nothing else.
+
+Source field
+~~~~~~~~~~~~
+
+The source picture is W x H luma samples (SOURCE_SIZE). Record column X covers samples 8X to 8X+7 and record row Y
+covers lines 8Y to 8Y+7. The last record column is ``Xl = W/8 - 1`` and the last record row ``Yl = H/8 - 1``. For
+overlap purposes the last column extends to the right without end and the last row downwards, so a footprint beyond
+the picture takes the edge records.
+
+Footprints and weights
+~~~~~~~~~~~~~~~~~~~~~~
+
+A rung has inverse ratios Rx and Ry (32 to 96, in sixteenths of a source sample per target sample). Target sample
+column t maps to source column ``(t * Rx) >> 4``. A target 4x4 block at sample column tx (a multiple of 4) has the
+horizontal footprint ``[x0, x1)`` with ``x0 = (tx * Rx) >> 4`` and ``x1 = ((tx + 4) * Rx) >> 4``, and vertically alike
+with Ry. Because Rx is at least 32, every footprint is at least 8 samples wide, so a record overlaps at most two
+footprints on each axis.
+
+The horizontal weight of record column X for the footprint is the overlap of ``[x0, x1)`` with ``[8X, 8X + 8)``, or with
+``[8X, infinity)`` when X = Xl. The vertical weight is alike. The weight of a record is the product of its two weights,
+at most 24 x 24 = 576. A macroblock's footprint is the union of its sixteen blocks' footprints. At mb_x = m it is
+``[m * Rx, (m + 1) * Rx)`` horizontally.
+
+List use and reference per 8x8 block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each target 4x4 block b and list L the lane sums, over the records in b's footprint whose list L is used:
+the area ``A[b][L]`` (sum of weights) and the weighted vector sums ``Sx[b][L]`` and ``Sy[b][L]`` (weight times vector).
+It also sums the total footprint area ``T[b]`` over all records. The sums of an 8x8 block k are those of its four 4x4
+blocks (A8, Sx8, Sy8, T8).
+
+An 8x8 block uses list L when ``2 * A8[k][L] >= T8[k]``, so a list must cover at least half of the block's footprint. An
+8x8 block that uses neither list is intra. If all four are intra, the macroblock is intra (record bit ``intra``). In a
+macroblock with at least one inter 8x8 block, an intra 8x8 block is coded as list 0 with source reference 0 and zero
+mapped vectors.
+
+The source reference of 8x8 block k and list L is the smallest reference index among the records in its footprint with
+list L used and non-zero weight. The chosen reference selects the POC factor and the rung's reference index from the
+rung's list L table. The vector sums include records of every reference index of list L, so the mapped vector is the
+list's mean motion expressed against the chosen reference. A single pass over the window can compute this, whereas a
+reference chosen by largest area would need sums for every reference index of every block.
+
+Mapped vectors
+~~~~~~~~~~~~~~
+
+For a 4x4 block b in 8x8 block k that uses list L, the mean vector is ``Sx[b][L] / A[b][L]`` when ``A[b][L] > 0``, else
+``Sx8[k][L] / A8[k][L]``, and the same for y. Division rounds to the nearest integer with halves away from zero:
+``q = sign(S) * ((2|S| + A) div (2A))``.
+
+The mean is scaled by the rung's vector scale (Qx, Qy, in 1/256) and the POC factor P (in 1/64) of the chosen
+reference: ``v = round(mean * Q * P / 16384)``, with the same rounding.
+
+The scaled vector is clipped, horizontally to -8192 to 8191 and the padded picture, vertically to the rung's vertical
+limit V and the padded picture. With the target picture of ``16 * MB columns`` by ``16 * MB rows`` samples, a 4x4
+block at target sample (tx, ty) and a padding of 16 samples, the bounds are:
+
+- horizontal: ``max(-8192, -4 * (tx + 16))`` to ``min(8191, 4 * (16 * cols + 16 - 4 - tx))``
+- vertical: ``max(-V, -4 * (ty + 16))`` to ``min(V, 4 * (16 * rows + 16 - 4 - ty))``
+
+The result is the mapped vector ``m[b][L]``. An intra 8x8 block coded as list 0 has ``m = (0, 0)``.
+
+Mode evaluation
+~~~~~~~~~~~~~~~
+
+The evaluator scores every partition of the macroblock for each list separately. Partitions are the 16x16 block, the
+two 16x8 and two 8x16 halves, and inside each 8x8 block the 8x8, two 8x4, two 4x8 and four 4x4 sub-partitions, 41 in
+all. A partition is written (px, py, pw, ph) in 4x4 units inside the macroblock.
+
+A 16x16, 16x8 or 8x16 partition is valid only when all its 8x8 blocks have the same list use and the same source
+reference for each used list. 8x8 and its sub-partitions are always valid. A partition is scored for the lists that its
+8x8 blocks use.
+
+The vector of the 4x4 position (x, y) relative to the macroblock, for list L, is:
+
+- inside (0 <= x, y <= 3): the mapped vector ``m``, available when that block's 8x8 block uses L;
+- left (x = -1, y >= 0): the final vector of the macroblock to the left, available when mb_x > 0 and it uses L there;
+- top (y = -1, -1 <= x <= 4): the final vector of the bottom row of the macroblock row above, from the neighbor line,
+  available when mb_y > 0, the column lies inside the picture, and that block uses L;
+- anything else (x = 4 with y >= 0, or beyond the picture): unavailable.
+
+For a partition the neighbors are A = (px - 1, py), B = (px, py - 1), C = (px + pw, py - 1) and D = (px - 1, py - 1).
+If C is unavailable, C' = D, else C' = C. The candidates are, in this order, the mapped vector at (px, py), A, B and
+C'. An unavailable candidate is skipped. The predictor is the component-wise median of A, B and C', with an unavailable
+one taken as (0, 0).
+
+The cost of candidate v for list L is
+
+``lambda * (bits(v.x - p.x) + bits(v.y - p.y)) + sum over the partition's 4x4 blocks of (|v.x - m.x| + |v.y - m.y|)``
+
+where p is the predictor, lambda the rung's, and bits(d) the length of the signed Exp-Golomb code of d:
+``bits(0) = 1`` and otherwise ``2 * floor(log2(2|d|)) + 1``. Costs saturate at 262,143. The partition's list L choice
+is its cheapest candidate, the earlier one on a tie. Its cost is the sum over its used lists.
+
+The macroblock then chooses:
+
+- for each 8x8 block, the cheapest of 8x8, 8x4 (sum of two), 4x8 and 4x4 (sum of four), the earlier on a tie;
+- the cheapest of 16x16, 16x8, 8x16 and 8x8 (sum of the four 8x8 choices), skipping invalid ones, the earlier on a tie.
+
+Each 4x4 block's final vector for list L is the chosen candidate of the partition that contains it. The record holds the
+final vectors, the use and the rung's reference index of each 8x8 block, the types and the chosen cost. The final
+vectors of the right column are the next macroblock's left neighbors, and those of the bottom row go into the
+neighbor line for the row below.
+
+Neighbors inside the macroblock give their mapped vectors, both as candidates and in the predictor, so no decision in
+the macroblock waits for another. That keeps every cost computable in a pipeline, and only the running best compare
+loops.
+
+Architecture
+------------
+
+=====================  =================  ================================================================
+Unit                   Module             Job
+=====================  =================  ================================================================
+input unit             xct_ct_input       parses beats, builds one CTU of records, writes it to the window
+window                 xct_window         16 banks of 256x128, two records a word, bank arbitration
+crossbar               xct_xbar           per-lane read requests and 512-bit gather registers
+scheduler              xct_sched          slot counter, row dispatch, wavefront, window flow control
+mapping lane (LANES)   xct_lane           S0 gather, S1 scale, S2 evaluate, S3 pack
+neighbor lines         xct_nbr_lines      8 banks of 256x64, bottom-row final vectors of every rung
+staging (LANES)        xct_stage          two 64x256 banks a lane, 32 records
+record output          xct_mb_output      round-robin drain over lanes onto ``mb_``
+registers              xct_apb_regs       APB registers, shadow tables, commit, counters, two table sets
+wrappers               xct_sram_*, ...    the only places that instantiate kit cells or macros
+=====================  =================  ================================================================
+
+Window
+~~~~~~
+
+The window holds two CTU rows of a source up to 3840 samples wide: 16 record rows of 480 records, 3,840 words of two
+records, in 16 banks of 256 words (4,096). Record (X, Y) lies in word W = X div 2 of window row y = Y mod 16. Its bank
+is ``4 * (y mod 4) + (W mod 4)`` and its address ``60 * (y div 4) + (W div 4)``. The four banks with the same y mod 4
+form a group.
+
+In slot cycle c, lane l owns group ``(c + l) mod G``, with G = 4 for up to four lanes and G = 5 for five (group 4 is
+then nobody's). The owner can read any of the four banks of its group in that cycle, so a turn returns up to four
+consecutive words of one record row. Every group has exactly one owner a cycle, so lanes never collide in the window.
+
+A macroblock's footprint is at most 96 samples wide and high, so at most 13 record columns (7 words) and 13 record
+rows. A row needs two turns when it spans more than four words. With 13 rows, one group holds 4 of them, so a
+macroblock needs at most 8 turns of a group, which is exactly what a lane owns in a 32-cycle slot. The standard 360p
+rung (Rx = Ry = 96, aligned) needs 12 rows of 6 words, so 6 turns of each group.
+
+The input unit writes a whole CTU record row into the four banks of one group in one cycle, when no lane reads any of
+them. Even with every lane on 360p, each group is free in at least 2 of every lane's 8 turns, so 8 cycles a slot.
+
+Slots and lane pipeline
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A slot is 32 core cycles. Each lane holds up to four macroblocks, one in each stage, and every stage has one slot.
+
+=====  =====================================================================================================
+Stage  Work
+=====  =====================================================================================================
+S0     Turn requests in the lane's turns. Data arrives three cycles after the request, so the last data of a
+       slot arrives in the first cycles of the next slot and the reduce finishes there.
+S1     List use, reference, means by a pipelined divider (64 quotients), scaling and clipping. Neighbor-line
+       reads for the macroblock in the lane's own six cycles.
+S2     Mode evaluation. Candidates are at fixed positions, so the evaluator steps through the distinct candidate
+       vectors, computes each vector's deviation from all sixteen mapped vectors once, and updates the running best
+       of every partition that has that candidate. Only this update is a one-cycle loop.
+S3     Record to staging (four beats), bottom-row final vectors to the neighbor line, right-column final vectors
+       kept as the next macroblock's left neighbors.
+=====  =====================================================================================================
+
+Neighbor lines
+~~~~~~~~~~~~~~
+
+Each rung has two banks of 256 entries: entry c >> 1 of bank 2r + (c & 1) holds 4x4 column c of rung r. The widest
+rung has 480 columns, so 240 entries a bank. Lane l accesses the lines only in slot cycles 6l to 6l + 5, which fit up to
+five lanes in a slot. A macroblock reads five entries (four above it and the one above-right) and writes four. The
+above-left entry is the last top entry read by the previous macroblock of the row, kept in the lane.
+
+Scheduler and flow control
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scheduler dispatches whole macroblock rows of every enabled rung in order of source position (row j of rung r
+starts at source line ``j * Ry``, ties to the lower rung). A lane runs its row from left to right. At every slot
+boundary the scheduler moves each lane's pipeline by these rules:
+
+- If any lane's staging cannot take the record that its S2 macroblock will write, every lane holds for that slot, so
+  the lanes stay in step.
+- A macroblock moves from S0 to S1 only when the row above it of the same rung has finished S3 at its column plus
+  one (or has finished). This wavefront counts completions, so a top-right entry is always written before it is read,
+  whatever the back-pressure.
+- A macroblock enters S0 only when every source CTU under its footprint has been written. A row starts only when the
+  writer has finished the bottom CTU row of the row's footprint or leads its first macroblock by 8 CTU columns, so a
+  lane does not crawl behind the writer.
+
+The input unit may write CTU row R only when no macroblock still to be gathered, dispatched or not, needs CTU row
+R - 2. Footprints are clamped to the last coded record row and column, and CTU rows below the picture count as written,
+so the padded bottom rows (1080p row 67, 540p row 33 and 360p row 22 at 2160 lines) never wait for source that will
+not come. A footprint must not touch three CTU rows, because the window could then hold neither the oldest nor the
+newest of them. The commit check refuses such tables.
+
+Tables and pictures
+~~~~~~~~~~~~~~~~~~~
+
+Software writes a shadow table set over APB and writes COMMIT. After the three-row check, a request crosses into the
+core. Every picture consumes exactly one commit: at the picture beat, the input unit waits until a commit is pending and
+the table set of the new picture's parity is no longer used, and the registers unit then copies the shadow set into
+it in one cycle and acknowledges. Macroblock rows carry their picture's parity, so rows of two pictures can be in the
+lanes at once, each with its own factors. The shadow set is never reset and cannot be written while a request or its
+acknowledge is outstanding, so the copy always reads a stable, committed set.
+
+Clocks and gating
+~~~~~~~~~~~~~~~~~
+
+core_clk drives every datapath flop and every SRAM clock pin. apb_clk drives the APB registers and the shadow tables.
+Each first-level branch of core_clk passes through one ``xct_clock_gate`` (the same ASAP7 ICG cell, test enable on
+``scan_en``) placed near the root: the input unit, the window, the staging and output unit and each lane have real
+enables, and the crossbar, scheduler (with the core side of the registers) and neighbor lines have the enable held
+high, so every first-level branch has the same cell and similar load. The synchronized core reset is ORed into every
+enable, so a gated unit still sees its reset. Synthesis adds register-bank gates below these. With both streams and
+APB quiet, only the scheduler branch, the always-on branches' flops that the bank gates leave running, the APB side
+and the clock trunk switch.
+
+Resets
+~~~~~~
+
+Each reset is synchronized to its own clock on assertion and on release, through two flip-flops without an
+asynchronous clear. The logic, the handshake outputs and the clock-gate enables all use that one registered reset, so
+none of them changes between clock edges and a neighbor sampling ``ct_tready`` or ``mb_tvalid`` never sees a change
+inside its setup window. In scan mode the reset ports drive the synchronized resets directly.
+
+The minimum length of each reset is 8 apb_clk cycles (80 ns). The core reset needs 2 cycles of synchronizer and one to
+act on every flop, 3 core cycles (2.1 ns), and the APB side must see it through its own synchronizer to refuse COMMIT and
+SNAPSHOT, 3 apb_clk cycles. The APB reset must outlast the commit round trip: the core sees a withdrawn request within
+3 core cycles and the APB side sees the acknowledge fall within 3 apb_clk cycles. 8 apb_clk cycles cover both with
+margin.
+
+Scan
+~~~~
+
+Scan is full: 16 chains, none of which mixes clocks, stitched by location and balanced within 10%. The two
+synchronizer flip-flops of each reset are the only non-scan flip-flops. In shift mode the SDC sets ``scan_en`` = 1 and
+``scan_mode`` = 1 and clocks both clocks at 10 ns.
