@@ -81,9 +81,20 @@ Bits       Field   Meaning
 =========  ======  ==========================================================================
 
 Other bits are zero. An intra coding unit is sent as a PU with both use bits clear. CU splits and asymmetric shapes need
-no beat of their own, because every PU states its rectangle. A PU that reaches beyond its CTU (x + w + 1 > 16 or
-y + h + 1 > 16) is malformed and is dropped. So are a kind 3 beat, a PU or CTU beat before the first picture beat, and a
-picture beat that does not follow ``ct_tlast``. Each malformed beat is counted and sets status bit ``malformed``.
+no beat of their own, because every PU states its rectangle.
+
+A picture is open from its picture beat to the beat with ``ct_tlast``. These beats are malformed, counted, and set
+status bit ``malformed``:
+
+- a kind 3 beat, dropped;
+- a PU that reaches beyond its CTU (x + w + 1 > 16 or y + h + 1 > 16), dropped;
+- a CTU or PU beat while no picture is open, or a PU before the picture's first CTU beat, dropped;
+- a picture beat while a picture is open, dropped;
+- a CTU beat whose position differs from the expected one, taken at the expected position;
+- a CTU beat beyond the picture's last CTU, whose PUs then write nothing.
+
+``ct_tlast`` closes the picture on any beat, a dropped one too. Saturation is counted per PU beat and component, for the
+used lists of PUs that are taken.
 
 The input unit turns PUs into 64-bit records on the 8x8 grid. The record of an 8x8 block takes the last PU of the CTU
 that covers the block's centre sample (4, 4). Blocks that no PU covers are intra. Vectors saturate to the record's
@@ -109,7 +120,7 @@ Bits         Field       Meaning
 [6:0]        mb_x        macroblock column
 [14:8]       mb_y        macroblock row
 [17:16]      rung        0 = 1080p, 1 = 720p, 2 = 540p, 3 = 360p (the rung's table slot)
-[18]         parity      picture parity (0 for the first picture after reset, then alternating)
+[18]         parity      picture parity (0 for the first picture beat taken after reset, then alternating)
 [19]         intra       every 8x8 block is intra; all vector and reference fields are zero
 [21:20]      mb_type     0 = 16x16, 1 = 16x8, 2 = 8x16, 3 = 8x8
 [29:22]      sub_type    2 bits for each 8x8 block k at [23+2k:22+2k]: 0 = 8x8, 1 = 8x4, 2 = 4x8, 3 = 4x4

@@ -72,7 +72,9 @@ block at target sample (tx, ty) and a padding of 16 samples, the bounds are:
 - horizontal: ``max(-8192, -4 * (tx + 16))`` to ``min(8191, 4 * (16 * cols + 16 - 4 - tx))``
 - vertical: ``max(-V, -4 * (ty + 16))`` to ``min(V, 4 * (16 * rows + 16 - 4 - ty))``
 
-The result is the mapped vector ``m[b][L]``. An intra 8x8 block coded as list 0 has ``m = (0, 0)``.
+The result is the mapped vector ``m[b][L]``. An intra 8x8 block coded as list 0 has ``m = (0, 0)``, source reference
+0 and the rung's reference index of list 0 entry 0. Its final vector is the candidate it chooses, which can be a
+neighbor's.
 
 Mode evaluation
 ~~~~~~~~~~~~~~~
@@ -111,7 +113,8 @@ The macroblock then chooses:
 - for each 8x8 block, the cheapest of 8x8, 8x4 (sum of two), 4x8 and 4x4 (sum of four), the earlier on a tie;
 - the cheapest of 16x16, 16x8, 8x16 and 8x8 (sum of the four 8x8 choices), skipping invalid ones, the earlier on a tie.
 
-Each 4x4 block's final vector for list L is the chosen candidate of the partition that contains it. The record holds the
+Each 4x4 block's final vector for list L is the chosen candidate of the partition that contains it. ``sub_type`` is 0
+unless ``mb_type`` is 8x8. An intra macroblock has type, sub-types and cost 0 and offers no neighbor to either list. The record holds the
 final vectors, the use and the rung's reference index of each 8x8 block, the types and the chosen cost. The final
 vectors of the right column are the next macroblock's left neighbors, and those of the bottom row go into the
 neighbor line for the row below.

@@ -1,0 +1,456 @@
+# UPWIND-XCT test case generator
+import argparse
+import os
+import random
+import sys
+import time
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, "..", "model"))
+
+import xct_model as xm  # noqa: E402
+
+STANDARD_RATIOS = (32, 48, 64, 96)
+STANDARD_LIMITS = (2047, 2047, 2047, 1023)
+
+
+# tables
+
+def software_scale(ratio):
+    return (2 * 4096 + ratio) // (2 * ratio)
+
+
+def make_rung(width, height, ratio_x, ratio_y, lam, mvy_limit, refs0, refs1, cols=None, rows=None):
+    return xm.Rung(
+        enable=True,
+        cols=cols if cols is not None else -(-width // ratio_x),
+        rows=rows if rows is not None else -(-height // ratio_y),
+        ratio_x=ratio_x,
+        ratio_y=ratio_y,
+        scale_x=software_scale(ratio_x),
+        scale_y=software_scale(ratio_y),
+        lam=lam,
+        mvy_limit=mvy_limit,
+        refs0=pad_refs(refs0),
+        refs1=pad_refs(refs1),
+    )
+
+
+def pad_refs(entries):
+    entries = list(entries)
+    return entries + [(64, index % 16) for index in range(len(entries), 16)]
+
+
+def identity_refs(count=4):
+    return [(64, index) for index in range(count)]
+
+
+def standard_tables(width, height, lams=(6, 5, 4, 3), refs0=None, refs1=None, enabled=(0, 1, 2, 3)):
+    tables = xm.Tables(width=width, height=height)
+    for index, ratio in enumerate(STANDARD_RATIOS):
+        if index in enabled:
+            tables.rungs[index] = make_rung(width, height, ratio, ratio, lams[index], STANDARD_LIMITS[index],
+                                            refs0 or identity_refs(), refs1 or identity_refs())
+    return tables
+
+
+def random_refs(rng, count, negative=False):
+    entries = []
+    for _ in range(count):
+        poc = rng.choice((64, 64, 32, 48, 96, 128, 21, 43))
+        if negative and rng.random() < 0.4:
+            poc = -rng.choice((64, 32, 96, 128))
+        entries.append((max(-128, min(127, poc)), rng.randrange(4)))
+    return entries
+
+
+# motion
+
+class MotionField:
+    def __init__(self, rng, width, height, amplitude):
+        self.rng = rng
+        self.pan = (rng.uniform(-amplitude, amplitude), rng.uniform(-amplitude / 2, amplitude / 2))
+        self.zoom = rng.uniform(-0.01, 0.01)
+        self.centre = (width / 2, height / 2)
+        self.objects = []
+        for _ in range(max(2, width * height // 400000)):
+            self.objects.append((rng.uniform(0, width), rng.uniform(0, height), rng.uniform(60, 400),
+                                 rng.uniform(-amplitude, amplitude), rng.uniform(-amplitude / 2, amplitude / 2)))
+
+    def vector(self, x, y, ref, backward, noise):
+        vx = self.pan[0] + self.zoom * (x - self.centre[0]) * 4
+        vy = self.pan[1] + self.zoom * (y - self.centre[1]) * 4
+        for ox, oy, radius, mx, my in self.objects:
+            if (x - ox) ** 2 + (y - oy) ** 2 < radius * radius:
+                vx, vy = mx, my
+        distance = (ref + 1) * (-0.8 if backward else 1.0)
+        vx = vx * distance + self.rng.randint(-noise, noise)
+        vy = vy * distance + self.rng.randint(-noise, noise)
+        return int(round(vx)), int(round(vy))
+
+
+# coding trees
+
+def split_shapes(size):
+    half, quarter = size // 2, size // 4
+    shapes = [
+        ((0, 0, size, size),),
+        ((0, 0, size, half), (0, half, size, half)),
+        ((0, 0, half, size), (half, 0, half, size)),
+    ]
+    if size >= 16:
+        shapes += [
+            ((0, 0, size, quarter), (0, quarter, size, size - quarter)),
+            ((0, 0, size, size - quarter), (0, size - quarter, size, quarter)),
+            ((0, 0, quarter, size), (quarter, 0, size - quarter, size)),
+            ((0, 0, size - quarter, size), (size - quarter, 0, quarter, size)),
+        ]
+    return shapes
+
+
+class TreeMaker:
+    def __init__(self, rng, motion, split=(0.6, 0.45, 0.35), intra=0.05, bi=0.4, backward=0.15,
+                 noise=3, refs0=(60, 25, 10, 5), refs1=(70, 20, 10), extreme=0.0):
+        self.rng = rng
+        self.motion = motion
+        self.split = {64: split[0], 32: split[1], 16: split[2]}
+        self.intra = intra
+        self.bi = bi
+        self.backward = backward
+        self.noise = noise
+        self.refs0 = refs0
+        self.refs1 = refs1
+        self.extreme = extreme
+
+    def pick_ref(self, weights):
+        return self.rng.choices(range(len(weights)), weights)[0]
+
+    def extreme_vector(self):
+        return (self.rng.choice((9000, -9000, 12000, -12000, 32767, -32768, 8191, -8192, 8192, -8193)),
+                self.rng.choice((4095, -4096, 4096, -4097, 20000, -20000, 100, 0)))
+
+    def motion_of(self, sample_x, sample_y):
+        # Return (list0, list1) for a PU centred at the given sample.
+        if self.rng.random() < self.intra:
+            return None, None
+        roll = self.rng.random()
+        lists = [None, None]
+        wanted = (0,) if roll >= self.bi + self.backward else (1,) if roll >= self.bi else (0, 1)
+        for lst in wanted:
+            ref = self.pick_ref(self.refs0 if lst == 0 else self.refs1)
+            if self.rng.random() < self.extreme:
+                vector = self.extreme_vector()
+            else:
+                vector = self.motion.vector(sample_x, sample_y, ref, lst == 1, self.noise)
+            lists[lst] = (ref, vector[0], vector[1])
+        return lists[0], lists[1]
+
+    def coding_unit(self, origin_x, origin_y, x, y, size, out):
+        if size > 8 and self.rng.random() < self.split[size]:
+            half = size // 2
+            for dy in (0, half):
+                for dx in (0, half):
+                    self.coding_unit(origin_x, origin_y, x + dx, y + dy, half, out)
+            return
+        if self.rng.random() < self.intra:
+            out.append(xm.pu_beat(x, y, size, size))
+            return
+        shapes = split_shapes(size)
+        weights = [6, 2, 2] + [1] * (len(shapes) - 3)
+        shape = self.rng.choices(shapes, weights)[0]
+        for px, py, width, height in shape:
+            list0, list1 = self.motion_of(origin_x + x + px + width / 2, origin_y + y + py + height / 2)
+            out.append(xm.pu_beat(x + px, y + py, width, height, list0, list1))
+
+    def ctu(self, col, row):
+        out = []
+        self.coding_unit(64 * col, 64 * row, 0, 0, 64, out)
+        return out
+
+
+def picture_beats(maker, width, height, poc, ctu_hook=None):
+    # Return the beats of one well-formed picture; ctu_hook may edit each CTU's PU list.
+    beats = [xm.picture_beat(poc)]
+    ctu_cols, ctu_rows = -(-width // 64), -(-height // 64)
+    for row in range(ctu_rows):
+        for col in range(ctu_cols):
+            pus = maker.ctu(col, row)
+            header = xm.ctu_beat(col, row)
+            if ctu_hook is not None:
+                header, pus = ctu_hook(col, row, header, pus)
+            beats.append(header)
+            beats.extend(pus)
+    return beats
+
+
+# case assembly
+
+class Picture:
+    def __init__(self, tables, beats, lead=0, overlap=True):
+        self.tables = tables
+        self.beats = beats
+        self.lead = lead
+        self.overlap = overlap
+
+
+def table_commands(tables):
+    commands = [(xm.OP_APB, address, data) for address, data in xm.table_writes(tables)]
+    commands.append((xm.OP_APB, *xm.commit_write()))
+    return commands
+
+
+def beat_commands(beats, last_index):
+    return [(xm.OP_BEAT, data, int(index == last_index)) for index, data in beats]
+
+
+def schedule(pictures, prologue=()):
+    # Order table writes, commits, syncs and beats as the testbench applies them.
+    # The next picture's tables go out after the sync that follows this picture's picture beat
+    # when overlap is set, else after every beat of this picture.
+    commands = [(xm.OP_APB, xm.REG_CTRL, 1)]
+    commands.extend(prologue)
+    commands.extend(table_commands(pictures[0].tables))
+    for index, picture in enumerate(pictures):
+        numbered = list(enumerate(picture.beats))
+        last_index = len(picture.beats) - 1
+        head = numbered[:picture.lead + 1]
+        tail = numbered[picture.lead + 1:]
+        following = pictures[index + 1] if index + 1 < len(pictures) else None
+        commands.extend(beat_commands(head, last_index))
+        if following is not None and picture.overlap:
+            commands.append((xm.OP_SYNC,))
+            commands.extend(table_commands(following.tables))
+            commands.extend(beat_commands(tail, last_index))
+        else:
+            commands.extend(beat_commands(tail, last_index))
+            if following is not None:
+                commands.append((xm.OP_SYNC,))
+                commands.extend(table_commands(following.tables))
+    commands.append((xm.OP_END,))
+    return commands
+
+
+# cases
+
+def case_workload(rng):
+    pictures = []
+    for number in range(2):
+        width, height = 3840, 2160
+        motion = MotionField(rng, width, height, amplitude=40)
+        maker = TreeMaker(rng, motion, split=(0.6, 0.45, 0.35), intra=0.03, noise=3)
+        if number == 0:
+            tables = standard_tables(width, height, lams=(6, 5, 4, 4))
+        else:
+            remap0 = [(64, 0), (64, 1), (43, 1), (48, 2)]
+            remap1 = [(64, 0), (32, 0), (96, 1)]
+            tables = standard_tables(width, height, lams=(8, 6, 5, 4), refs0=remap0, refs1=remap1)
+        pictures.append(Picture(tables, picture_beats(maker, width, height, poc=16 + 8 * number)))
+    return pictures, []
+
+
+def varied_tables(rng, width, height, choice, negative=False):
+    # Return one of a few rung mixes, each of which passes the commit check.
+    mixes = (
+        ((32, 32), (48, 48), (64, 64), (96, 96)),
+        ((40, 40), (64, 64), (88, 64), (96, 80)),
+        ((32, 32), (72, 72), (48, 64), (88, 96)),
+        ((40, 48), None, (80, 80), (64, 96)),
+        (None, (48, 48), None, (96, 96)),
+        ((36, 40), (56, 32), (70, 72), (88, 80)),
+    )
+    tables = xm.Tables(width=width, height=height)
+    for index, ratios in enumerate(mixes[choice % len(mixes)]):
+        if ratios is None:
+            continue
+        lam = rng.choice((0, 1, 2, 4, 6, 10, 16, 40))
+        limit = rng.choice((2047, 1023, 511, 64, 4095))
+        tables.rungs[index] = make_rung(width, height, ratios[0], ratios[1], lam, limit,
+                                        random_refs(rng, 4, negative), random_refs(rng, 3, negative))
+    assert xm.commit_passes(tables), "rung mix fails the commit check"
+    return tables
+
+
+def case_small(rng):
+    sizes = ((512, 288), (512, 288), (384, 256), (640, 352), (512, 288), (256, 128))
+    pictures = []
+    for number, (width, height) in enumerate(sizes):
+        motion = MotionField(rng, width, height, amplitude=rng.choice((8, 24, 60)))
+        maker = TreeMaker(rng, motion, split=(0.7, 0.5, 0.4), intra=0.06, noise=rng.choice((1, 3, 8)))
+        tables = varied_tables(rng, width, height, number, negative=number >= 4)
+        beats = picture_beats(maker, width, height, poc=100 + number)
+        pictures.append(Picture(tables, beats, overlap=number % 2 == 0))
+    return pictures, []
+
+
+def case_edge(rng):
+    pictures = []
+
+    # tall narrow picture, saturated vectors and intra regions
+    width, height = 512, 2160
+    motion = MotionField(rng, width, height, amplitude=80)
+    maker = TreeMaker(rng, motion, split=(0.6, 0.45, 0.35), intra=0.12, noise=6, extreme=0.03)
+    intra_rows = {5, 6, 33}
+
+    def tall_hook(col, row, header, pus):
+        if row in intra_rows:
+            return header, [xm.pu_beat(0, 0, 64, 64)]
+        return header, pus
+
+    beats = picture_beats(maker, width, height, poc=1, ctu_hook=tall_hook)
+    lead = [xm.pu_beat(0, 0, 8, 8, (0, 4, 4)), xm.reserved_beat(), xm.ctu_beat(0, 0)]
+    tables = standard_tables(width, height, lams=(4, 4, 2, 2))
+    pictures.append(Picture(tables, lead + beats, lead=len(lead), overlap=True))
+
+    # picture not a multiple of 64, malformed beats and overlapping PUs
+    width, height = 456, 200
+    motion = MotionField(rng, width, height, amplitude=30)
+    maker = TreeMaker(rng, motion, split=(0.7, 0.5, 0.4), intra=0.08, noise=4, extreme=0.02)
+
+    def odd_hook(col, row, header, pus):
+        pus = list(pus)
+        if (col, row) == (2, 0):
+            pus.insert(1, xm.reserved_beat(0x1234))
+        if (col, row) == (3, 1):
+            pus.append(xm.pu_beat_raw(12, 4, 7, 1, (0, 8, 8)))
+            pus.append(xm.pu_beat_raw(2, 12, 1, 4, None, (1, -8, 0)))
+        if (col, row) == (5, 1):
+            header = xm.ctu_beat(6, 1)
+        if (col, row) == (1, 2):
+            header = xm.ctu_beat(1, 3)
+        if (col, row) == (4, 2):
+            pus.append(xm.picture_beat(999))
+        if (col, row) in ((0, 1), (6, 2), (7, 3)):
+            pus.append(xm.pu_beat(8, 8, 32, 16, (1, -20, 12), (0, 16, -4)))
+            pus.append(xm.pu_beat(16, 0, 16, 64))
+        return header, pus
+
+    tables = varied_tables(rng, width, height, 1)
+    beats = picture_beats(maker, width, height, poc=2, ctu_hook=odd_hook)
+    pictures.append(Picture(tables, beats, overlap=False))
+
+    # tiny picture whose rungs reach far past its edges
+    width, height = 72, 40
+    motion = MotionField(rng, width, height, amplitude=200)
+    maker = TreeMaker(rng, motion, split=(0.5, 0.5, 0.5), intra=0.1, noise=20, extreme=0.1)
+    tables = xm.Tables(width=width, height=height)
+    tables.rungs[0] = make_rung(width, height, 32, 32, 3, 4095, random_refs(rng, 4), random_refs(rng, 3))
+    tables.rungs[1] = make_rung(width, height, 96, 96, 1, 300, random_refs(rng, 4), random_refs(rng, 3))
+    tables.rungs[3] = make_rung(width, height, 48, 40, 0, 2047, random_refs(rng, 4), random_refs(rng, 3),
+                                cols=3, rows=2)
+    pictures.append(Picture(tables, picture_beats(maker, width, height, poc=3), overlap=True))
+    return pictures, []
+
+
+def case_tables(rng):
+    width, height = 768, 432
+    pictures = []
+    first = xm.Tables(width=width, height=height)
+    first.rungs[0] = make_rung(width, height, 32, 32, 6, 2047, [(64, 0), (32, 0), (96, 1), (128, 2)],
+                               [(64, 0), (64, 0), (48, 1)])
+    first.rungs[1] = make_rung(width, height, 48, 48, 5, 2047, [(64, 1), (64, 0), (127, 3), (21, 2)],
+                               [(43, 2), (85, 1), (64, 0)])
+    first.rungs[2] = make_rung(width, height, 64, 64, 4, 1023, identity_refs(), identity_refs())
+    first.rungs[3] = make_rung(width, height, 96, 96, 3, 511, [(64, 0), (64, 0), (64, 0), (64, 0)],
+                               [(64, 0), (64, 0), (64, 0)])
+    second = xm.Tables(width=width, height=height)
+    second.rungs[0] = make_rung(width, height, 40, 40, 12, 4095, [(-64, 3), (-128, 2), (-32, 1), (64, 0)],
+                                [(-64, 0), (127, 1), (-96, 2)])
+    second.rungs[1] = make_rung(width, height, 72, 72, 2, 255, [(-64, 0), (32, 5), (-21, 9), (96, 15)],
+                                [(-128, 7), (-1, 6), (0, 5)])
+    second.rungs[3] = make_rung(width, height, 80, 80, 0, 2047, [(0, 0), (-64, 1), (64, 2), (-127, 3)],
+                                [(64, 4), (-64, 4), (32, 4)])
+    for number, tables in enumerate((first, second)):
+        motion = MotionField(rng, width, height, amplitude=30)
+        maker = TreeMaker(rng, motion, split=(0.6, 0.5, 0.4), intra=0.04, noise=4)
+        pictures.append(Picture(tables, picture_beats(maker, width, height, poc=40 + number), overlap=True))
+    return pictures, []
+
+
+def case_refuse(rng):
+    width, height = 512, 288
+    refused = standard_tables(width, height)
+    refused.rungs[1] = make_rung(width, height, 48, 88, 5, 2047, identity_refs(), identity_refs())
+    assert not xm.commit_passes(refused)
+    prologue = table_commands(refused) + [(xm.OP_SYNC,)]
+    tables = standard_tables(width, height)
+    tables.rungs[1] = make_rung(width, height, 48, 72, 5, 2047, identity_refs(), identity_refs())
+    motion = MotionField(rng, width, height, amplitude=20)
+    maker = TreeMaker(rng, motion)
+    return [Picture(tables, picture_beats(maker, width, height, poc=7))], prologue
+
+
+CASES = {
+    "workload": case_workload,
+    "small": case_small,
+    "edge": case_edge,
+    "tables": case_tables,
+    "refuse": case_refuse,
+}
+
+
+# output
+
+def write_case(directory, name, seed):
+    start = time.time()
+    rng = random.Random(f"{seed}:{name}")
+    pictures, prologue = CASES[name](rng)
+    commands = schedule(pictures, prologue)
+
+    core = xm.Core()
+    records = core.run(commands)
+    if core.pictures != len(pictures):
+        raise RuntimeError(f"{name}: model finished {core.pictures} of {len(pictures)} pictures")
+
+    stim_path = os.path.join(directory, f"{name}.stim.hex")
+    expect_path = os.path.join(directory, f"{name}.expect.hex")
+    info_path = os.path.join(directory, f"{name}.info")
+    with open(stim_path, "w") as handle:
+        handle.write("".join(xm.stim_line(command) + "\n" for command in commands))
+    with open(expect_path, "w") as handle:
+        handle.write("".join(xm.record_line(value) + "\n" for *_, value in records))
+
+    beats = sum(1 for command in commands if command[0] == xm.OP_BEAT)
+    writes = sum(1 for command in commands if command[0] == xm.OP_APB)
+    per_picture = [sum(1 for record in records if record[0] == number) for number in range(len(pictures))]
+    info = [
+        ("case", name),
+        ("seed", seed),
+        ("pictures", len(pictures)),
+        ("records", len(records)),
+        ("records_per_picture", " ".join(map(str, per_picture))),
+        ("beats", beats),
+        ("apb_writes", writes),
+        ("source_sizes", " ".join(f"{p.tables.width}x{p.tables.height}" for p in pictures)),
+        ("enabled_rungs", " ".join(",".join(str(index) for index, rung in enumerate(p.tables.rungs) if rung.enable)
+                                   for p in pictures)),
+        ("saturated", core.input.saturated),
+        ("malformed", core.input.malformed),
+        ("refused_commits", core.refused_commits),
+    ]
+    with open(info_path, "w") as handle:
+        handle.write("".join(f"{key} = {value}\n" for key, value in info))
+
+    sizes = sum(os.path.getsize(path) for path in (stim_path, expect_path, info_path))
+    print(f"{name}: {len(pictures)} pictures, {len(records)} records, {beats} beats, {writes} APB writes, "
+          f"{core.input.saturated} saturated, {core.input.malformed} malformed, "
+          f"{sizes / 1e6:.2f} MB, {time.time() - start:.1f} s", flush=True)
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Write UPWIND-XCT test cases.")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--out", default=os.path.join(HERE, "cases"))
+    parser.add_argument("cases", nargs="*", default=list(CASES))
+    args = parser.parse_args(argv)
+
+    os.makedirs(args.out, exist_ok=True)
+    start = time.time()
+    for name in args.cases:
+        if name not in CASES:
+            parser.error(f"unknown case {name}")
+        write_case(args.out, name, args.seed)
+    print(f"done in {time.time() - start:.1f} s", flush=True)
+
+
+if __name__ == "__main__":
+    main()
