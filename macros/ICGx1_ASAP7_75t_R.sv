@@ -1,0 +1,22 @@
+// ICGx1_ASAP7_75t_R simulation model
+
+// The enable latch is open while CLK is low, so an enable that changes after the rising edge reaches GCLK only
+// at the next one.
+module ICGx1_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule

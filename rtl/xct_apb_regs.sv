@@ -1,0 +1,450 @@
+// UPWIND-XCT registers and tables
+module xct_apb_regs
+  import xct_pkg::*;
+(
+  input  logic             apb_clk,
+  input  logic             apb_rst,
+  input  logic             apb_psel,
+  input  logic             apb_penable,
+  input  logic             apb_pwrite,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [11:0]      apb_paddr,
+  input  logic [31:0]      apb_pwdata,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [31:0]      apb_prdata,
+  output logic             apb_pready,
+  output logic             apb_pslverr,
+  output logic             irq,
+
+  input  logic             core_clk,
+  input  logic             core_rst,
+  output table_set_t [1:0] table_sets,
+  output logic             core_enable,
+  input  logic             pic_table_req,
+  output logic             pic_table_ack,
+  output logic             pic_parity,
+  input  logic [1:0]       set_busy,
+  input  logic             ev_picture,
+  input  logic             ev_malformed,
+  input  logic [2:0]       ev_saturated,
+  input  logic             ev_record
+);
+
+  localparam int EVENTS = 3;
+
+  // cross into the core domain
+  logic             ctrl_enable;
+  logic             commit_req;
+  logic             snap_req;
+  logic [EVENTS-1:0] event_seen;
+  logic             commit_req_sync;
+  logic             snap_req_sync;
+  logic [EVENTS-1:0] event_seen_sync;
+
+  xct_sync #(.WIDTH(3 + EVENTS)) u_sync_core (
+    .clk (core_clk),
+    .d   ({event_seen, snap_req, commit_req, ctrl_enable}),
+    .q   ({event_seen_sync, snap_req_sync, commit_req_sync, core_enable})
+  );
+
+  // cross into the APB domain
+  logic             commit_ack;
+  logic             snap_ack;
+  logic [EVENTS-1:0] event_toggle;
+  logic             core_rst_sync;
+  logic             commit_ack_sync;
+  logic             snap_ack_sync;
+  logic [EVENTS-1:0] event_toggle_sync;
+
+  xct_sync #(.WIDTH(3 + EVENTS)) u_sync_apb (
+    .clk (apb_clk),
+    .d   ({event_toggle, snap_ack, commit_ack, core_rst}),
+    .q   ({event_toggle_sync, snap_ack_sync, commit_ack_sync, core_rst_sync})
+  );
+
+  // serve the APB side
+
+  // decode the address
+  logic access;
+  logic write;
+  logic [4:0] rung_offset;
+  logic [1:0] rung_sel;
+  logic in_rung;
+  logic sel_ctrl;
+  logic sel_status;
+  logic sel_irq_status;
+  logic sel_irq_enable;
+  logic sel_commit;
+  logic sel_snapshot;
+  logic sel_source;
+  logic sel_geometry;
+  logic sel_scale;
+  logic sel_cost;
+  logic sel_refs0;
+  logic sel_refs1;
+  logic sel_table;
+
+  assign access = apb_psel && apb_penable && !apb_pready;
+  assign write = access && apb_pwrite;
+
+  assign in_rung = apb_paddr[11:10] == 2'b00 && (apb_paddr[9:8] == 2'b01 || apb_paddr[9:8] == 2'b10);
+  assign rung_sel = {apb_paddr[9], apb_paddr[7]};
+  assign rung_offset = apb_paddr[6:2];
+
+  assign sel_ctrl = apb_paddr[11:2] == 10'h000;
+  assign sel_status = apb_paddr[11:2] == 10'h001;
+  assign sel_irq_status = apb_paddr[11:2] == 10'h002;
+  assign sel_irq_enable = apb_paddr[11:2] == 10'h003;
+  assign sel_commit = apb_paddr[11:2] == 10'h004;
+  assign sel_snapshot = apb_paddr[11:2] == 10'h005;
+  assign sel_source = apb_paddr[11:2] == 10'h00C;
+  assign sel_geometry = in_rung && rung_offset == 5'd0;
+  assign sel_scale = in_rung && rung_offset == 5'd1;
+  assign sel_cost = in_rung && rung_offset == 5'd2;
+  assign sel_refs0 = in_rung && rung_offset[4:3] == 2'b10;
+  assign sel_refs1 = in_rung && rung_offset[4:3] == 2'b11;
+  assign sel_table = sel_source || sel_geometry || sel_scale || sel_cost || sel_refs0 || sel_refs1;
+
+  // refuse writes during a commit
+  logic check_busy;
+  logic commit_busy;
+  logic table_write;
+  logic commit_write;
+  logic snap_write;
+  logic refused;
+
+  assign commit_busy = commit_req || commit_ack_sync || check_busy;
+  assign refused = (sel_table && commit_busy)
+                 || (sel_commit && (commit_busy || core_rst_sync))
+                 || (sel_snapshot && core_rst_sync);
+  assign table_write = write && sel_table && !commit_busy;
+  assign commit_write = write && sel_commit && !refused && apb_pwdata[0];
+  assign snap_write = write && sel_snapshot && !refused && apb_pwdata[0];
+
+  // write the shadow tables
+  table_set_t shadow;
+
+  always_ff @(posedge apb_clk) begin
+    if (!apb_rst && table_write) begin
+      if (sel_source) begin
+        shadow.source_width <= apb_pwdata[11:0];
+        shadow.source_height <= apb_pwdata[27:16];
+      end
+      if (sel_geometry) begin
+        shadow.rungs[rung_sel].mb_cols <= apb_pwdata[6:0];
+        shadow.rungs[rung_sel].mb_rows <= apb_pwdata[14:8];
+        shadow.rungs[rung_sel].enable <= apb_pwdata[15];
+        shadow.rungs[rung_sel].ratio_x <= apb_pwdata[22:16];
+        shadow.rungs[rung_sel].ratio_y <= apb_pwdata[30:24];
+      end
+      if (sel_scale) begin
+        shadow.rungs[rung_sel].scale_x <= apb_pwdata[8:0];
+        shadow.rungs[rung_sel].scale_y <= apb_pwdata[24:16];
+      end
+      if (sel_cost) begin
+        shadow.rungs[rung_sel].lambda <= apb_pwdata[7:0];
+        shadow.rungs[rung_sel].mvy_limit <= apb_pwdata[19:8];
+      end
+      if (sel_refs0) begin
+        shadow.rungs[rung_sel].refs0[{rung_offset[2:0], 1'b0}] <= {apb_pwdata[11:8], apb_pwdata[7:0]};
+        shadow.rungs[rung_sel].refs0[{rung_offset[2:0], 1'b1}] <= {apb_pwdata[27:24], apb_pwdata[23:16]};
+      end
+      if (sel_refs1) begin
+        shadow.rungs[rung_sel].refs1[{rung_offset[2:0], 1'b0}] <= {apb_pwdata[11:8], apb_pwdata[7:0]};
+        shadow.rungs[rung_sel].refs1[{rung_offset[2:0], 1'b1}] <= {apb_pwdata[27:24], apb_pwdata[23:16]};
+      end
+    end
+  end
+
+  // check two MB rows per cycle
+  // Row j fails when its lines [j*Ry, (j+1)*Ry) reach two CTU rows below its top row, with both ends clamped
+  // to the last CTU row. That reduces to (top line mod 64) + Ry > 128 and top CTU row + 2 <= last CTU row.
+  /* verilator lint_off UNUSEDSIGNAL */
+  rung_table_t check_table;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [1:0] check_rung;
+  logic [5:0] check_pair;
+  logic [13:0] check_line;
+  logic [13:0] check_line_next;
+  logic [5:0] last_ctu_row;
+  logic [6:0] row_even;
+  logic [6:0] row_odd;
+  logic fail_even;
+  logic fail_odd;
+  logic rung_done;
+
+  assign check_table = shadow.rungs[check_rung];
+  assign last_ctu_row = 6'((shadow.source_height - 12'd1) >> 6);
+  assign row_even = {check_pair, 1'b0};
+  assign row_odd = {check_pair, 1'b1};
+  assign check_line_next = check_line + 14'(check_table.ratio_y);
+
+  function automatic logic spans_three(input logic [13:0] line, input logic [6:0] ratio, input logic [5:0] last);
+    return (8'(line[5:0]) + 8'(ratio) > 8'd128) && (9'(line[13:6]) + 9'd2 <= 9'(last));
+  endfunction
+
+  assign fail_even = check_table.enable && row_even < check_table.mb_rows
+                     && spans_three(check_line, check_table.ratio_y, last_ctu_row);
+  assign fail_odd = check_table.enable && row_odd < check_table.mb_rows
+                    && spans_three(check_line_next, check_table.ratio_y, last_ctu_row);
+  assign rung_done = !check_table.enable || 8'(row_odd) + 8'd1 >= 8'(check_table.mb_rows);
+
+  // run control and status
+  logic [31:0] ctrl_word;
+  logic [3:0] irq_status;
+  logic [3:0] irq_enable;
+  logic [3:0] irq_set;
+  logic [3:0] irq_clear;
+  logic check_fail;
+  logic snap_pending;
+  logic snap_launch;
+
+  assign check_fail = check_busy && !core_rst_sync && (fail_even || fail_odd);
+  assign irq_set = {check_fail, (event_toggle_sync ^ event_seen) & {EVENTS{!core_rst_sync}}};
+  assign irq_clear = (write && sel_irq_status) ? apb_pwdata[3:0] : 4'd0;
+  assign snap_launch = (snap_write || snap_pending) && !snap_req && !snap_ack_sync;
+
+  always_ff @(posedge apb_clk) begin
+    if (apb_rst) begin
+      ctrl_enable <= 1'b0;
+      irq_enable <= '0;
+      irq_status <= '0;
+      irq <= 1'b0;
+      check_busy <= 1'b0;
+      check_rung <= '0;
+      check_pair <= '0;
+      check_line <= '0;
+      commit_req <= 1'b0;
+      snap_req <= 1'b0;
+      snap_pending <= 1'b0;
+    end else begin
+      if (write && sel_ctrl) begin
+        ctrl_enable <= apb_pwdata[0];
+      end
+      if (write && sel_irq_enable) begin
+        irq_enable <= apb_pwdata[3:0];
+      end
+      irq_status <= (irq_status & ~irq_clear) | irq_set;
+      irq <= |(irq_status & irq_enable);
+
+      // step the check
+      if (commit_write) begin
+        check_busy <= 1'b1;
+        check_rung <= '0;
+        check_pair <= '0;
+        check_line <= '0;
+      end else if (check_busy) begin
+        if (core_rst_sync || fail_even || fail_odd) begin
+          check_busy <= 1'b0;
+        end else if (rung_done) begin
+          check_pair <= '0;
+          check_line <= '0;
+          check_rung <= check_rung + 2'd1;
+          if (check_rung == 2'd3) begin
+            check_busy <= 1'b0;
+            commit_req <= 1'b1;
+          end
+        end else begin
+          check_pair <= check_pair + 6'd1;
+          check_line <= check_line_next + 14'(check_table.ratio_y);
+        end
+      end
+
+      // A core reset drops a queued commit, so the next picture needs a fresh one.
+      if (core_rst_sync || (commit_req && commit_ack_sync)) begin
+        commit_req <= 1'b0;
+      end
+
+      // request a snapshot
+      snap_pending <= (snap_write || snap_pending) && !snap_launch;
+      if (snap_launch) begin
+        snap_req <= 1'b1;
+      end else if (snap_ack_sync) begin
+        snap_req <= 1'b0;
+      end
+    end
+  end
+
+  // Acknowledge each event toggle at once; the core merges events while one is in flight.
+  always_ff @(posedge apb_clk) begin
+    event_seen <= event_toggle_sync;
+  end
+
+  // select read data
+  logic [31:0] count_records;
+  logic [31:0] count_pictures;
+  logic [31:0] count_saturated;
+  logic [31:0] count_malformed;
+  logic [31:0] hold_records;
+  logic [31:0] hold_pictures;
+  logic [31:0] hold_saturated;
+  logic [31:0] hold_malformed;
+  rung_table_t read_table;
+  logic [31:0] read_data;
+
+  assign ctrl_word = {31'd0, ctrl_enable};
+  assign read_table = shadow.rungs[rung_sel];
+
+  // The hold registers belong to the core domain. They change only inside a snapshot handshake, which ends
+  // within a few core cycles of the SNAPSHOT write, well before the next APB access can sample them.
+  always_comb begin
+    read_data = '0;
+    if (sel_ctrl) begin
+      read_data = ctrl_word;
+    end
+    if (sel_status) begin
+      read_data = {29'd0, check_busy, core_rst_sync, commit_req || commit_ack_sync};
+    end
+    if (sel_irq_status) begin
+      read_data = {28'd0, irq_status};
+    end
+    if (sel_irq_enable) begin
+      read_data = {28'd0, irq_enable};
+    end
+    if (apb_paddr[11:2] == 10'h008) begin
+      read_data = hold_records;
+    end
+    if (apb_paddr[11:2] == 10'h009) begin
+      read_data = hold_pictures;
+    end
+    if (apb_paddr[11:2] == 10'h00A) begin
+      read_data = hold_saturated;
+    end
+    if (apb_paddr[11:2] == 10'h00B) begin
+      read_data = hold_malformed;
+    end
+    if (sel_source) begin
+      read_data = {4'd0, shadow.source_height, 4'd0, shadow.source_width};
+    end
+    if (sel_geometry) begin
+      read_data = {1'b0, read_table.ratio_y, 1'b0, read_table.ratio_x,
+                   read_table.enable, read_table.mb_rows, 1'b0, read_table.mb_cols};
+    end
+    if (sel_scale) begin
+      read_data = {7'd0, read_table.scale_y, 7'd0, read_table.scale_x};
+    end
+    if (sel_cost) begin
+      read_data = {12'd0, read_table.mvy_limit, read_table.lambda};
+    end
+    if (sel_refs0) begin
+      read_data = {4'd0, read_table.refs0[{rung_offset[2:0], 1'b1}], 4'd0, read_table.refs0[{rung_offset[2:0], 1'b0}]};
+    end
+    if (sel_refs1) begin
+      read_data = {4'd0, read_table.refs1[{rung_offset[2:0], 1'b1}], 4'd0, read_table.refs1[{rung_offset[2:0], 1'b0}]};
+    end
+  end
+
+  // answer after one wait state
+  always_ff @(posedge apb_clk) begin
+    if (apb_rst) begin
+      apb_pready <= 1'b0;
+      apb_pslverr <= 1'b0;
+      apb_prdata <= '0;
+    end else begin
+      apb_pready <= access;
+      apb_pslverr <= access && apb_pwrite && refused;
+      if (access && !apb_pwrite) begin
+        apb_prdata <= read_data;
+      end
+    end
+  end
+
+  // serve the core side
+
+  // copy the shadow at a picture start
+  logic next_parity;
+  logic take;
+
+  assign take = pic_table_req && commit_req_sync && !commit_ack && !set_busy[next_parity];
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      table_sets <= '0;
+      next_parity <= 1'b0;
+      pic_table_ack <= 1'b0;
+      pic_parity <= 1'b0;
+      commit_ack <= 1'b0;
+    end else begin
+      pic_table_ack <= take;
+      if (take) begin
+        table_sets[next_parity] <= shadow;
+        pic_parity <= next_parity;
+        next_parity <= !next_parity;
+        commit_ack <= 1'b1;
+      end else if (!commit_req_sync) begin
+        commit_ack <= 1'b0;
+      end
+    end
+  end
+
+  // count events and copy snapshots
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      count_records <= '0;
+      count_pictures <= '0;
+      count_saturated <= '0;
+      count_malformed <= '0;
+      hold_records <= '0;
+      hold_pictures <= '0;
+      hold_saturated <= '0;
+      hold_malformed <= '0;
+      snap_ack <= 1'b0;
+    end else begin
+      count_records <= count_records + 32'(ev_record);
+      count_pictures <= count_pictures + 32'(ev_picture);
+      count_saturated <= count_saturated + 32'(ev_saturated);
+      count_malformed <= count_malformed + 32'(ev_malformed);
+      snap_ack <= snap_req_sync;
+      if (snap_req_sync && !snap_ack) begin
+        hold_records <= count_records;
+        hold_pictures <= count_pictures;
+        hold_saturated <= count_saturated;
+        hold_malformed <= count_malformed;
+      end
+    end
+  end
+
+  // toggle per reported event
+  logic [EVENTS-1:0] event_in;
+  logic [EVENTS-1:0] event_pending;
+  logic [EVENTS-1:0] event_fire;
+
+  assign event_in = {ev_saturated != 3'd0, ev_malformed, ev_picture};
+  assign event_fire = (event_pending | event_in) & ~(event_toggle ^ event_seen_sync);
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      event_pending <= '0;
+      event_toggle <= '0;
+    end else begin
+      event_pending <= (event_pending | event_in) & ~event_fire;
+      event_toggle <= event_toggle ^ event_fire;
+    end
+  end
+
+  // check the handshakes
+
+  // freeze the shadow while committing
+  assert property (@(posedge apb_clk) (commit_req || commit_ack_sync) |=> $stable(shadow));
+
+  // raise after the last acknowledge
+  assert property (@(posedge apb_clk) disable iff (apb_rst) $rose(commit_req) |-> $past(!commit_ack_sync));
+
+  // drop on acknowledge or reset
+  assert property (@(posedge apb_clk) $fell(commit_req) |-> $past(commit_ack_sync || apb_rst || core_rst_sync));
+
+  // queue nothing in core reset
+  assert property (@(posedge apb_clk) disable iff (apb_rst) core_rst_sync |=> !$rose(commit_req));
+
+  // follow the request
+  assert property (@(posedge core_clk) disable iff (core_rst) $rose(commit_ack) |-> $past(commit_req_sync));
+  assert property (@(posedge core_clk) disable iff (core_rst) $fell(commit_ack) |-> $past(!commit_req_sync));
+
+  // replace only idle tables
+  assert property (@(posedge core_clk) disable iff (core_rst) !pic_table_ack |-> $stable(table_sets));
+  assert property (@(posedge core_clk) disable iff (core_rst) pic_table_ack |-> $past(!set_busy[pic_parity] && pic_table_req));
+
+  // copy once per request
+  assert property (@(posedge core_clk) disable iff (core_rst) pic_table_ack |=> !pic_table_ack);
+
+endmodule

@@ -1,0 +1,304 @@
+// Lane window gather
+module xct_gather
+  import xct_pkg::*;
+#(
+  parameter int LANE = 0
+) (
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic [4:0]            slot_cycle,
+  input  logic                  active,
+  input  logic [MB_COL_BITS-1:0] mb_x,
+  input  logic [MB_ROW_BITS-1:0] mb_y,
+  input  logic [6:0]            ratio_x,
+  input  logic [6:0]            ratio_y,
+  input  logic [8:0]            source_columns,
+  input  logic [8:0]            source_rows,
+
+  output logic [3:0]            rd_en,
+  output logic [3:0][7:0]       rd_addr,
+
+  output logic [1:0][7:0][2:0]  slot_count,
+  output logic [1:0][7:0][2:0]  slot_offset,
+  output logic [1:0][7:0]       slot_virtual,
+  output logic [2:0]            last_position,
+
+  output logic                  h_valid,
+  output logic                  h_half,
+
+  output logic                  v_valid,
+  output logic                  v_inject,
+  output logic                  v_capture,
+  output logic                  v_capture_first,
+  output logic [2:0]            v_count,
+  output logic [2:0]            v_offset
+);
+
+  localparam int FIRST_TURN = 1;
+  localparam int LAST_TURN = 26;
+
+  // Return how many of the five boundaries lie at or before start, and the offset of the next one
+  // when it falls inside the 8-sample span that begins at start.
+  function automatic logic [5:0] span_share(input logic [4:0][7:0] bound, input logic [7:0] start);
+    logic [2:0] count;
+    logic [2:0] offset;
+    logic [7:0] next;
+    count = '0;
+    for (int i = 0; i < 5; i++) begin
+      if (bound[i] <= start) begin
+        count = count + 3'd1;
+      end
+    end
+    offset = '0;
+    next = 8'd255;
+    for (int i = 0; i < 5; i++) begin
+      if (count == 3'(i)) begin
+        next = bound[i];
+      end
+    end
+    if (count < 3'd5 && next < start + 8'd8) begin
+      offset = 3'(next - start);
+    end
+    return {count, offset};
+  endfunction
+
+  // footprint of the macroblock
+  logic [13:0] col_base;
+  logic [13:0] row_base;
+  logic [4:0][13:0] col_bound;
+  logic [4:0][13:0] row_bound;
+
+  always_comb begin
+    col_base = 14'(mb_x) * 14'(ratio_x);
+    row_base = 14'(mb_y) * 14'(ratio_y);
+    for (int i = 0; i < 5; i++) begin
+      col_bound[i] = col_base + 14'((9'(i) * 9'(ratio_x)) >> 2);
+      row_bound[i] = row_base + 14'((9'(i) * 9'(ratio_y)) >> 2);
+    end
+  end
+
+  // geometry registered in cycle 0
+  logic [9:0]       first_word;
+  logic [8:0]       last_col;
+  logic             two_halves;
+  logic [4:0][7:0]  col_rel;
+  logic [10:0]      first_row;
+  logic [10:0]      bottom_row;
+  logic [4:0][7:0]  row_rel;
+  logic [3:0][10:0] group_top;
+  logic [3:0][2:0]  group_rows;
+  logic [10:0]      virtual_first;
+  logic [3:0]       virtual_rows;
+
+  logic [10:0] next_first_row;
+  logic [10:0] next_last_row;
+  logic [10:0] picture_last_row;
+  logic [10:0] read_top;
+  logic [10:0] read_bottom;
+  logic [9:0]  next_first_word;
+  logic [9:0]  next_last_word;
+  logic [10:0] next_virtual_first;
+  logic [3:0][10:0] next_group_top;
+  logic [3:0][2:0]  next_group_rows;
+
+  always_comb begin
+    next_first_word = col_bound[0][13:4];
+    next_last_word = 10'((col_bound[4] - 14'd1) >> 4);
+    next_first_row = row_bound[0][13:3];
+    next_last_row = 11'((row_bound[4] - 14'd1) >> 3);
+    picture_last_row = 11'(source_rows) - 11'd1;
+    read_top = (next_first_row < picture_last_row) ? next_first_row : picture_last_row;
+    read_bottom = (next_last_row < picture_last_row) ? next_last_row : picture_last_row;
+    next_virtual_first = (next_first_row > picture_last_row) ? next_first_row : picture_last_row + 11'd1;
+
+    // count each group's rows, bottom first
+    for (int g = 0; g < 4; g++) begin
+      logic [1:0] down;
+      down = 2'(read_bottom - 11'(g));
+      next_group_top[g] = read_bottom - 11'(down);
+      next_group_rows[g] = '0;
+      if (read_bottom >= 11'(down) && next_group_top[g] >= read_top) begin
+        next_group_rows[g] = 3'(((next_group_top[g] - read_top) >> 2) + 11'd1);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slot_cycle == 5'd0) begin
+      first_word <= next_first_word;
+      last_col <= source_columns - 9'd1;
+      two_halves <= (next_last_word - next_first_word) >= 10'd4;
+      first_row <= next_first_row;
+      bottom_row <= read_bottom;
+      group_top <= next_group_top;
+      group_rows <= next_group_rows;
+      virtual_first <= next_virtual_first;
+      virtual_rows <= (next_last_row >= next_virtual_first) ? 4'(next_last_row - next_virtual_first + 11'd1) : 4'd0;
+      for (int i = 0; i < 5; i++) begin
+        col_rel[i] <= 8'(col_bound[i] - {next_first_word, 4'd0});
+        row_rel[i] <= 8'(row_bound[i] - {next_first_row, 3'd0});
+      end
+    end
+  end
+
+  // slot shares per half, registered in cycle 1
+  always_ff @(posedge clk) begin
+    if (slot_cycle == 5'd1) begin
+      last_position <= last_col[2:0];
+      for (int h = 0; h < 2; h++) begin
+        for (int p = 0; p < 8; p++) begin
+          logic [3:0] record;
+          logic [5:0] share;
+          record = 4'(8 * h) + 4'(3'(3'(p) - {first_word[1:0], 1'b0}));
+          share = span_share(col_rel, {1'b0, record, 3'd0});
+          slot_count[h][p] <= share[5:3];
+          slot_offset[h][p] <= share[2:0];
+          slot_virtual[h][p] <= ({first_word, 1'b0} + 11'(record)) > 11'(last_col);
+        end
+      end
+    end
+  end
+
+  // turn counters per group
+  logic [3:0][2:0] turn;
+  logic [2:0]      group;
+  logic            group_owned;
+  logic            turn_open;
+
+  always_comb begin
+    group = 3'((32'(slot_cycle) + 32'd1 + 32'(LANE)) % GROUPS);
+    group_owned = group < 3'd4;
+    turn_open = active && slot_cycle >= 5'(FIRST_TURN) && slot_cycle <= 5'(LAST_TURN) && group_owned;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || slot_cycle == 5'd0) begin
+      turn <= '0;
+    end else if (turn_open) begin
+      turn[group[1:0]] <= turn[group[1:0]] + 3'd1;
+    end
+  end
+
+  // request of this turn
+  logic [2:0]  turn_row;
+  logic        turn_half;
+  logic        request;
+  logic [10:0] row;
+  logic [9:0]  span_word;
+  logic [9:0]  last_word;
+
+  always_comb begin
+    turn_row = two_halves ? {1'b0, turn[group[1:0]][2:1]} : turn[group[1:0]];
+    turn_half = two_halves & turn[group[1:0]][0];
+    request = turn_open && turn_row < group_rows[group[1:0]];
+    row = group_top[group[1:0]] - {6'd0, turn_row, 2'd0};
+    span_word = first_word + {7'd0, turn_half, 2'd0};
+    last_word = 10'(last_col[8:1]);
+    for (int i = 0; i < 4; i++) begin
+      logic [9:0] word;
+      word = span_word + 10'(2'(2'(i) - first_word[1:0]));
+      rd_en[i] = request && (word <= last_word || 2'(i) == last_word[1:0]);
+      if (word > last_word) begin
+        word = last_word;
+      end
+      rd_addr[i] = 8'(8'(WINDOW_ROW_WORDS) * 8'(row[3:2]) + 8'(word[9:2]));
+    end
+  end
+
+  // row shares
+  logic [5:0] row_share;
+  logic [5:0] virtual_share;
+  logic [10:0] virtual_row;
+  logic [3:0]  virtual_left;
+
+  always_comb begin
+    row_share = '0;
+    if (row >= first_row) begin
+      row_share = span_share(row_rel, 8'({row - first_row, 3'd0}));
+    end
+  end
+
+  // meta pipeline: request, two cycles in flight, data, vertical stage
+  typedef struct packed {
+    logic       valid;
+    logic       half;
+    logic       bottom;
+    logic       bottom_last;
+    logic [5:0] share;
+  } meta_t;
+
+  meta_t meta_request;
+  meta_t [3:0] meta;
+
+  always_comb begin
+    meta_request.valid = request;
+    meta_request.half = turn_half;
+    meta_request.bottom = row == bottom_row;
+    meta_request.bottom_last = (row == bottom_row) && (turn_half == two_halves);
+    meta_request.share = row_share;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      meta <= '0;
+    end else begin
+      meta[0] <= meta_request;
+      meta[1] <= meta[0];
+      meta[2] <= meta[1];
+      meta[3] <= meta[2];
+    end
+  end
+
+  // virtual rows below the picture reuse the bottom row's partial sums
+  logic bottom_ready;
+  logic inject;
+
+  always_comb begin
+    inject = active && bottom_ready && virtual_left != 4'd0 && !meta[3].valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || slot_cycle == 5'd0) begin
+      bottom_ready <= 1'b0;
+      virtual_left <= '0;
+      virtual_row <= '0;
+      virtual_share <= '0;
+    end else begin
+      if (slot_cycle == 5'd1) begin
+        virtual_left <= virtual_rows;
+        virtual_row <= virtual_first;
+        virtual_share <= span_share(row_rel, 8'({virtual_first - first_row, 3'd0}));
+      end else if (inject) begin
+        virtual_left <= virtual_left - 4'd1;
+        virtual_row <= virtual_row + 11'd1;
+        virtual_share <= span_share(row_rel, 8'({virtual_row + 11'd1 - first_row, 3'd0}));
+      end
+      if (meta[3].valid && meta[3].bottom_last) begin
+        bottom_ready <= 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    h_valid = meta[2].valid;
+    h_half = meta[2].half;
+    v_valid = meta[3].valid | inject;
+    v_inject = inject;
+    v_capture = meta[3].valid & meta[3].bottom;
+    v_capture_first = ~meta[3].half;
+    v_count = inject ? virtual_share[5:3] : meta[3].share[5:3];
+    v_offset = inject ? virtual_share[2:0] : meta[3].share[2:0];
+  end
+
+  // Check that reads stay in the owned group and that the gather ends inside the slot
+  a_turn_group : assert property (@(posedge clk) disable iff (rst) request |-> row[1:0] == group[1:0]);
+  a_rows_read : assert property (@(posedge clk) disable iff (rst)
+                                 active && slot_cycle == 5'(LAST_TURN + 1) |->
+                                 (4'(turn[0]) >= 4'(group_rows[0]) << two_halves) &&
+                                 (4'(turn[1]) >= 4'(group_rows[1]) << two_halves) &&
+                                 (4'(turn[2]) >= 4'(group_rows[2]) << two_halves) &&
+                                 (4'(turn[3]) >= 4'(group_rows[3]) << two_halves));
+  a_virtual_done : assert property (@(posedge clk) disable iff (rst)
+                                    active && slot_cycle == 5'd31 |-> virtual_left == 4'd0);
+
+endmodule
