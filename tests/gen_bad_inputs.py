@@ -102,6 +102,14 @@ def netlist_text(flops_per_chain=5, gate_open=False, stuck_scan_enable=None):
     return "\n".join(lines) + "\n"
 
 
+def chains_text(flops_per_chain=5):
+    lines = ["# chain clock flops first last"]
+    for chain in range(CHAINS):
+        clock = "core_clk" if chain < 12 else "apb_clk"
+        lines.append(f"{chain} {clock} {flops_per_chain} u_chain{chain}_reg_0 u_chain{chain}_reg_{flops_per_chain - 1}")
+    return "\n".join(lines) + "\n"
+
+
 def def_text(counts):
     """A DEF of the given (cell, prefix, number) rows, placed on a grid."""
     rows = []
@@ -249,7 +257,9 @@ def main():
     write(bad / "hold_share" / "final.def", hold_bad_def())
     write(bad / "scan_shift" / "final.v", netlist_text(stuck_scan_enable=(6, 2)))
     write(bad / "reset_x" / "upwind_xct.sv", reset_bad_rtl())
+    write(bad / "scan_shift" / "scan_chains.txt", chains_text())
     write(bad / "idle_power" / "final.v", netlist_text(gate_open=True))
+    write(bad / "idle_power" / "stand_in_tb.sv", full_load_bench())
 
     # Write the good stand-ins
     if options.good:
@@ -258,6 +268,7 @@ def main():
         write(good / "final.v", netlist_text())
         write(good / "rtl" / "upwind_xct.sv", reset_good_rtl())
         write(good / "stand_in_tb.sv", full_load_bench())
+        write(good / "scan_chains.txt", chains_text())
 
 
 if __name__ == "__main__":

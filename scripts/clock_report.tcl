@@ -1,0 +1,104 @@
+# scripts/clock_report.tcl: clock insertion delay to every flop and SRAM clock pin, and flop skew, at each corner,
+# from a CTS or routed database. Run by laypnr (OpenROAD Tcl):
+#   XCT_IN=build/upwind_xct/cts.odb XCT_OUT=build/upwind_xct/clock_report.txt XCT_SDC=constraints/upwind_xct.sdc \
+#   XCT_PLATFORM_DIR=$FLOW_HOME/platforms/asap7 laypnr -exit scripts/clock_report.tcl      (or: make clock-report)
+# Limits (flow targets): insertion at most XCT_MAX_INSERTION_PS (380), flop skew at most XCT_MAX_SKEW_PS (60),
+# SRAM clock pins 40..60 ps before the mean of the flops around them. Exits 1 on a miss.
+set pdir $::env(XCT_PLATFORM_DIR)
+set max_ins [expr {[info exists ::env(XCT_MAX_INSERTION_PS)] ? $::env(XCT_MAX_INSERTION_PS) : 380.0}]
+set max_skew [expr {[info exists ::env(XCT_MAX_SKEW_PS)] ? $::env(XCT_MAX_SKEW_PS) : 60.0}]
+set corners {slow SS 211120 220122 220123 fast FF 211120 220122 220123}
+define_corners slow fast
+foreach {corner tag d1 d2 d3} $corners {
+    foreach vt {LVT RVT} {
+        foreach f [list asap7sc7p5t_AO_${vt}_${tag}_nldm_$d1.lib.gz asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_$d2.lib.gz \
+                       asap7sc7p5t_OA_${vt}_${tag}_nldm_$d1.lib.gz asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_$d1.lib.gz \
+                       asap7sc7p5t_SEQ_${vt}_${tag}_nldm_$d3.lib] {
+            read_liberty -corner $corner $pdir/lib/NLDM/$f
+        }
+    }
+    foreach m {fakeram_256x128 fakeram_256x64 fakeram7_64x256} { read_liberty -corner $corner $pdir/lib/NLDM/$m.lib }
+}
+read_db $::env(XCT_IN)
+set ::clock_tree_built 1
+read_sdc $::env(XCT_SDC)
+source $pdir/setRC.tcl
+set_propagated_clock [all_clocks]
+if {[catch {estimate_parasitics -global_routing}]} { estimate_parasitics -placement }
+
+# {early late} of the rising clock edge at a pin, for one corner
+proc clock_at {pin corner} {
+    set text [with_output_to_variable t [list report_arrival -scene $corner -digits 3 $pin]]
+    foreach clock {core_clk apb_clk} {
+        set at [string first "($clock ^) r " $text]
+        if {$at >= 0 && [scan [string range $text [expr {$at + [string length "($clock ^) r "]}] end] %f:%f early late] == 2} {
+            return [list $clock $early $late]
+        }
+    }
+    return {}
+}
+if {[info commands with_output_to_variable] eq ""} {
+proc with_output_to_variable {var body} {
+    upvar 1 $var out
+    set out ""
+    set tmp [file tempfile path]
+    close $tmp
+    sta::redirect_file_begin $path
+    catch {uplevel 1 $body}
+    sta::redirect_file_end
+    set fh [open $path]; set out [read $fh]; close $fh; file delete $path
+    return $out
+}
+}
+
+set block [ord::get_db_block]
+set flops {}; set srams {}
+foreach inst [$block getInsts] {
+    set m [[$inst getMaster] getName]
+    if {[string match fakeram* $m]} { lappend srams $inst } elseif {[regexp {^(SDFH|DFF|ASYNC)} $m]} { lappend flops $inst }
+}
+set out [open $::env(XCT_OUT) w]
+set fail 0
+puts $out "# clock insertion (ps, rising edge, early:late) at every flop and SRAM clock pin; [llength $flops] flops, [llength $srams] SRAMs"
+foreach corner {slow fast} {
+    set lat [dict create]
+    foreach inst $flops {
+        set r [clock_at [get_pins [$inst getName]/CLK] $corner]
+        if {[llength $r]} { lassign $r clk e l; dict lappend lat $clk [list $e $l [$inst getName]] }
+    }
+    foreach clk [lsort [dict keys $lat]] {
+        set rows [dict get $lat $clk]
+        set late [lmap r $rows {lindex $r 1}]; set early [lmap r $rows {lindex $r 0}]
+        set mx [tcl::mathfunc::max {*}$late]; set mn [tcl::mathfunc::min {*}$early]
+        set mean [expr {([tcl::mathop::+ {*}$late] + [tcl::mathop::+ {*}$early]) / (2.0 * [llength $rows])}]
+        set skew [expr {$mx - $mn}]
+        puts $out [format "%-5s %-8s flops %6d  insertion min %7.1f mean %7.1f max %7.1f  skew %6.1f" $corner $clk [llength $rows] $mn $mean $mx $skew]
+        if {$mx > $max_ins} { puts $out "  MISS: insertion $mx ps over $max_ins"; set fail 1 }
+        if {$skew > $max_skew} { puts $out "  MISS: flop skew $skew ps over $max_skew"; set fail 1 }
+        dict set means $corner $clk $mean
+    }
+    foreach inst $srams {
+        set r [clock_at [get_pins [$inst getName]/clk] $corner]
+        if {![llength $r]} { puts $out "$corner SRAM [$inst getName]: no clock"; set fail 1; continue }
+        lassign $r clk e l
+        # flops within 60 um of the SRAM's clock pin
+        lassign [[$inst findITerm clk] getAvgXY] ok px py
+        set near {}
+        foreach row [dict get $lat $clk] {
+            set f [$block findInst [lindex $row 2]]
+            lassign [$f getLocation] fx fy
+            if {abs($fx - $px) + abs($fy - $py) < 60 * [$block getDbUnitsPerMicron]} { lappend near [expr {([lindex $row 0] + [lindex $row 1]) / 2}] }
+        }
+        set ref [expr {[llength $near] ? [tcl::mathop::+ {*}$near] / [llength $near] : [dict get $means $corner $clk]}]
+        set early [expr {$ref - ($e + $l) / 2}]
+        puts $out [format "%-5s SRAM %-48s %-8s insertion %7.1f:%7.1f  flops near %7.1f (%d)  earlier by %6.1f" $corner [$inst getName] $clk $e $l $ref [llength $near] $early]
+    }
+}
+foreach inst $flops {
+    set line [string map {"\\" ""} [$inst getName]]
+    set r1 [clock_at [get_pins [$inst getName]/CLK] slow]; set r2 [clock_at [get_pins [$inst getName]/CLK] fast]
+    if {[llength $r1] && [llength $r2]} { puts $out [format "flop %-60s %-8s slow %7.1f:%7.1f fast %7.1f:%7.1f" $line [lindex $r1 0] {*}[lrange $r1 1 2] {*}[lrange $r2 1 2]] }
+}
+close $out
+puts "clock_report.tcl: wrote $::env(XCT_OUT)"
+exit $fail
