@@ -35,7 +35,7 @@ module xct_gather
 );
 
   localparam int FIRST_TURN = 1;
-  localparam int LAST_TURN = 26;
+  localparam int LAST_TURN = 25;
 
   // Return how many of the five boundaries lie at or before start, and the offset of the next one
   // when it falls inside the 8-sample span that begins at start.
@@ -254,7 +254,7 @@ module xct_gather
   logic inject;
 
   always_comb begin
-    inject = active && bottom_ready && virtual_left != 4'd0 && !meta[3].valid;
+    inject = active && bottom_ready && virtual_left != 4'd0 && !meta[3].valid && slot_cycle < 5'd30;
   end
 
   always_ff @(posedge clk) begin
@@ -299,6 +299,6 @@ module xct_gather
                                  (4'(turn[2]) >= 4'(group_rows[2]) << two_halves) &&
                                  (4'(turn[3]) >= 4'(group_rows[3]) << two_halves));
   a_virtual_done : assert property (@(posedge clk) disable iff (rst)
-                                    active && slot_cycle == 5'd31 |-> virtual_left == 4'd0);
+                                    active && slot_cycle == 5'd30 |-> virtual_left == 4'd0);
 
 endmodule

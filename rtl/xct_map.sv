@@ -232,6 +232,39 @@ module xct_map
     end
   end
 
+  // register the weighted parts, then accumulate in the next cycle
+  logic [3:0][1:0][22:0] keep_upper_x;
+  logic [3:0][1:0][21:0] keep_upper_y;
+  logic [3:0][1:0][7:0]  keep_upper_area;
+  logic [3:0][1:0][22:0] keep_lower_x;
+  logic [3:0][1:0][21:0] keep_lower_y;
+  logic [3:0][1:0][7:0]  keep_lower_area;
+  logic [1:0][8:0]       keep_upper_total;
+  logic [1:0][8:0]       keep_lower_total;
+  logic [1:0][1:0][4:0]  keep_smallest;
+  logic                  keep_valid;
+  logic [2:0]            keep_count;
+  logic                  keep_split;
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      keep_valid <= 1'b0;
+    end else begin
+      keep_valid <= v_valid;
+    end
+    keep_upper_x <= upper_x;
+    keep_upper_y <= upper_y;
+    keep_upper_area <= upper_area;
+    keep_lower_x <= lower_x;
+    keep_lower_y <= lower_y;
+    keep_lower_area <= lower_area;
+    keep_upper_total <= upper_total;
+    keep_lower_total <= lower_total;
+    keep_smallest <= source.smallest;
+    keep_count <= v_count;
+    keep_split <= split_row;
+  end
+
   always_ff @(posedge clk) begin
     if (rst || clear) begin
       area <= '0;
@@ -239,20 +272,20 @@ module xct_map
       sum_y <= '0;
       total <= '0;
       smallest <= {8{5'd16}};
-    end else if (v_valid) begin
+    end else if (keep_valid) begin
       for (int r = 0; r < 4; r++) begin
         logic upper;
         logic lower;
-        upper = v_count == 3'(r + 1);
-        lower = v_count == 3'(r) && split_row;
+        upper = keep_count == 3'(r + 1);
+        lower = keep_count == 3'(r) && keep_split;
         for (int c = 0; c < 4; c++) begin
           for (int l = 0; l < 2; l++) begin
             logic [22:0] add_x;
             logic [21:0] add_y;
             logic [7:0]  add_area;
-            add_x = upper ? upper_x[c][l] : (lower ? lower_x[c][l] : 23'd0);
-            add_y = upper ? upper_y[c][l] : (lower ? lower_y[c][l] : 22'd0);
-            add_area = upper ? upper_area[c][l] : (lower ? lower_area[c][l] : 8'd0);
+            add_x = upper ? keep_upper_x[c][l] : (lower ? keep_lower_x[c][l] : 23'd0);
+            add_y = upper ? keep_upper_y[c][l] : (lower ? keep_lower_y[c][l] : 22'd0);
+            add_area = upper ? keep_upper_area[c][l] : (lower ? keep_lower_area[c][l] : 8'd0);
             sum_x[4 * r + c][l] <= sum_x[4 * r + c][l] + 24'($signed(add_x));
             sum_y[4 * r + c][l] <= sum_y[4 * r + c][l] + 23'($signed(add_y));
             area[4 * r + c][l] <= area[4 * r + c][l] + 10'(add_area);
@@ -262,18 +295,18 @@ module xct_map
       for (int k = 0; k < 4; k++) begin
         logic upper;
         logic lower;
-        upper = v_count == 3'(2 * (k / 2) + 1) || v_count == 3'(2 * (k / 2) + 2);
-        lower = split_row && (v_count == 3'(2 * (k / 2)) || v_count == 3'(2 * (k / 2) + 1));
-        if (v_count == 3'(2 * (k / 2) + 1) && split_row) begin
-          total[k] <= total[k] + 12'(upper_total[k % 2]) + 12'(lower_total[k % 2]);
+        upper = keep_count == 3'(2 * (k / 2) + 1) || keep_count == 3'(2 * (k / 2) + 2);
+        lower = keep_split && (keep_count == 3'(2 * (k / 2)) || keep_count == 3'(2 * (k / 2) + 1));
+        if (keep_count == 3'(2 * (k / 2) + 1) && keep_split) begin
+          total[k] <= total[k] + 12'(keep_upper_total[k % 2]) + 12'(keep_lower_total[k % 2]);
         end else if (upper) begin
-          total[k] <= total[k] + 12'(upper_total[k % 2]);
+          total[k] <= total[k] + 12'(keep_upper_total[k % 2]);
         end else if (lower) begin
-          total[k] <= total[k] + 12'(lower_total[k % 2]);
+          total[k] <= total[k] + 12'(keep_lower_total[k % 2]);
         end
         for (int l = 0; l < 2; l++) begin
-          if ((upper || lower) && source.smallest[l][k % 2] < smallest[k][l]) begin
-            smallest[k][l] <= source.smallest[l][k % 2];
+          if ((upper || lower) && keep_smallest[l][k % 2] < smallest[k][l]) begin
+            smallest[k][l] <= keep_smallest[l][k % 2];
           end
         end
       end

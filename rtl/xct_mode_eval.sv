@@ -139,14 +139,18 @@ module xct_mode_eval
   endfunction
 
   // Return the median of three signed values.
+  // The three comparisons run side by side to keep the first stage short.
   function automatic logic [13:0] median(input logic [13:0] a, input logic [13:0] b, input logic [13:0] c);
-    logic signed [13:0] low;
-    logic signed [13:0] high;
-    logic signed [13:0] middle;
-    low = ($signed(a) < $signed(b)) ? a : b;
-    high = ($signed(a) < $signed(b)) ? b : a;
-    middle = ($signed(high) < $signed(c)) ? high : c;
-    return ($signed(low) > $signed(middle)) ? low : middle;
+    logic ab;
+    logic bc;
+    logic ac;
+    ab = $signed(a) < $signed(b);
+    bc = $signed(b) < $signed(c);
+    ac = $signed(a) < $signed(c);
+    if (ab) begin
+      return bc ? b : (ac ? c : a);
+    end
+    return ac ? a : (bc ? c : b);
   endfunction
 
   // Return the bit length of a magnitude.
@@ -210,9 +214,18 @@ module xct_mode_eval
   assign eval_use = block_use;
 
   // stage 1: candidates, predictor and block ports of each unit
-  logic [4:0] issue;
+  // The issue step is kept one-hot, a cycle ahead, so the position selects decode from a register.
+  logic [ISSUES-1:0] issue;
 
-  assign issue = slot_cycle - 5'(FIRST_ISSUE);
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issue <= '0;
+    end else begin
+      for (int s = 0; s < ISSUES; s++) begin
+        issue[s] <= slot_cycle == 5'(FIRST_ISSUE + s - 1);
+      end
+    end
+  end
 
   vector_t [1:0][25:0]     position_vector;
   vector_t [1:0][1:0][3:0] candidate_next;
@@ -254,7 +267,7 @@ module xct_mode_eval
         code = {setup.port[3], setup.port[2], setup.port[1], setup.port[0],
                 setup.corner, setup.right, setup.above, setup.left, setup.own};
         for (int role = 0; role < 9; role++) begin
-          if (code[role] != NONE && issue == 5'(s)) begin
+          if (code[role] != NONE && issue[s]) begin
             select[u][role][code[role]] = 1'b1;
           end
         end
@@ -422,7 +435,10 @@ module xct_mode_eval
     end
   end
 
-  // stage 4: choose per partition and keep the macroblock's best
+  // stage 4: choose per partition
+  result_t [1:0][1:0] upper_next;
+  result_t [1:0][1:0] whole_next;
+  result_t [1:0]      joint_next_result;
   result_t [1:0][1:0] upper_result;
   result_t [1:0][1:0] whole_result;
   result_t [1:0]      joint_result;
@@ -438,12 +454,12 @@ module xct_mode_eval
           avail[c] = priced[l][u][c].avail;
         end
         pick = cheapest(costs, avail);
-        upper_result[l][u] = {priced[l][u][pick].upper, priced[l][u][pick].x, priced[l][u][pick].y};
+        upper_next[l][u] = {priced[l][u][pick].upper, priced[l][u][pick].x, priced[l][u][pick].y};
         for (int c = 0; c < 4; c++) begin
           costs[c] = priced[l][u][c].whole;
         end
         pick = cheapest(costs, avail);
-        whole_result[l][u] = {priced[l][u][pick].whole, priced[l][u][pick].x, priced[l][u][pick].y};
+        whole_next[l][u] = {priced[l][u][pick].whole, priced[l][u][pick].x, priced[l][u][pick].y};
       end
       begin
         logic [3:0]  avail;
@@ -452,9 +468,15 @@ module xct_mode_eval
           avail[c] = priced[l][0][c].avail;
         end
         pick = cheapest(joint[l], avail);
-        joint_result[l] = {joint[l][pick], priced[l][0][pick].x, priced[l][0][pick].y};
+        joint_next_result[l] = {joint[l][pick], priced[l][0][pick].x, priced[l][0][pick].y};
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    upper_result <= upper_next;
+    whole_result <= whole_next;
+    joint_result <= joint_next_result;
   end
 
   // Return a partition's cost over the lists its 8x8 block uses.
@@ -462,12 +484,12 @@ module xct_mode_eval
     return saturate(lists[0] ? 20'(list0) : 20'd0, lists[1] ? 20'(list1) : 20'd0);
   endfunction
 
-  // decisions
+  // stage 5: keep the macroblock's best
   logic [4:0] decide;
   logic       deciding;
 
-  assign decide = slot_cycle - 5'(FIRST_ISSUE + 3);
-  assign deciding = slot_cycle >= 5'(FIRST_ISSUE + 3) && slot_cycle < 5'(FIRST_ISSUE + 3 + ISSUES);
+  assign decide = slot_cycle - 5'(FIRST_ISSUE + 4);
+  assign deciding = slot_cycle >= 5'(FIRST_ISSUE + 4) && slot_cycle < 5'(FIRST_ISSUE + 4 + ISSUES);
 
   logic [3:0][17:0] sub_cost;
   logic [17:0]      quarter_cost;

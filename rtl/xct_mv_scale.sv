@@ -31,7 +31,7 @@ module xct_mv_scale
 );
 
   localparam int DIVIDE_STAGES = 7;
-  localparam int FIRST_ISSUE = 1;
+  localparam int FIRST_ISSUE = 2;
   localparam int ISSUES = 16;
 
   // Return the 4x4 block index of member n (raster) of 8x8 block k.
@@ -125,7 +125,10 @@ module xct_mv_scale
     end
   end
 
-  // 8x8 sums of the 8x8 block being issued, one block every four cycles
+  // 8x8 sums of the 8x8 block being issued, one block every four cycles, in two steps
+  logic [1:0][1:0][10:0] pair_area;
+  logic [1:0][1:0][24:0] pair_x;
+  logic [1:0][1:0][23:0] pair_y;
   logic [1:0][11:0] eight_area;
   logic [1:0][25:0] eight_x;
   logic [1:0][24:0] eight_y;
@@ -133,20 +136,21 @@ module xct_mv_scale
   always_ff @(posedge clk) begin
     if (slot_cycle[1:0] == 2'd0 && slot_cycle < 5'd16) begin
       for (int l = 0; l < 2; l++) begin
-        logic [11:0] sum_area;
-        logic [25:0] sum_vx;
-        logic [24:0] sum_vy;
-        sum_area = '0;
-        sum_vx = '0;
-        sum_vy = '0;
-        for (int n = 0; n < 4; n++) begin
-          sum_area = sum_area + 12'(block_area[member(slot_cycle[3:2], 2'(n))][l]);
-          sum_vx = sum_vx + 26'($signed(block_x[member(slot_cycle[3:2], 2'(n))][l]));
-          sum_vy = sum_vy + 25'($signed(block_y[member(slot_cycle[3:2], 2'(n))][l]));
+        for (int h = 0; h < 2; h++) begin
+          pair_area[l][h] <= 11'(block_area[member(slot_cycle[3:2], 2'(2 * h))][l]) +
+                             11'(block_area[member(slot_cycle[3:2], 2'(2 * h + 1))][l]);
+          pair_x[l][h] <= 25'($signed(block_x[member(slot_cycle[3:2], 2'(2 * h))][l])) +
+                          25'($signed(block_x[member(slot_cycle[3:2], 2'(2 * h + 1))][l]));
+          pair_y[l][h] <= 24'($signed(block_y[member(slot_cycle[3:2], 2'(2 * h))][l])) +
+                          24'($signed(block_y[member(slot_cycle[3:2], 2'(2 * h + 1))][l]));
         end
-        eight_area[l] <= sum_area;
-        eight_x[l] <= sum_vx;
-        eight_y[l] <= sum_vy;
+      end
+    end
+    if (slot_cycle[1:0] == 2'd1 && slot_cycle < 5'd16) begin
+      for (int l = 0; l < 2; l++) begin
+        eight_area[l] <= 12'(pair_area[l][0]) + 12'(pair_area[l][1]);
+        eight_x[l] <= 26'($signed(pair_x[l][0])) + 26'($signed(pair_x[l][1]));
+        eight_y[l] <= 25'($signed(pair_y[l][0])) + 25'($signed(pair_y[l][1]));
       end
     end
   end
