@@ -106,7 +106,8 @@ and rows R19 and later from work on the design.
      - An inverse ratio of 5.5 on a 3520x1980 source made macroblock rows touch three CTU rows, and the window
        deadlocked.
      - serious
-     - The commit refuses tables in which any row touches three CTU rows.
+     - Inverse ratios are whole ratios from 2 to 6, which keep every row within two CTU rows, and the commit
+       refuses any other ratio.
      - ``geometry``
    * - R17
      - An asynchronously asserted reset changed ``ct_tready`` and ``mb_tvalid`` between clock edges, inside the
@@ -128,3 +129,10 @@ and rows R19 and later from work on the design.
      - The reference of an 8x8 block is the smallest index with area in its footprint, and the vector sums take every
        record of the list.
      - every bench run (the model applies the same rule)
+   * - R20
+     - The first lane, written for inverse ratios in sixteenths, weighted every record of a turn into every column
+       with general multipliers and needed 131,000 cells and 1.1 ns at 714 ps.
+     - serious
+     - Inverse ratios are whole (2 to 6), so axis weights are 0, 4 or 8 and need no multiplier, and the evaluator
+       sweeps its distinct candidate vectors once each.
+     - lane cell count and placed timing in the first placement run

@@ -172,8 +172,9 @@ reference index. In a word, index 2n is in [15:0] and index 2n+1 in [31:16].
 
 Table fields:
 
-- Inverse ratio: source samples per target macroblock, from 32 to 96 (2.0 to 6.0 times the target size). It also
-  gives the source footprint of every target sample, in sixteenths.
+- Inverse ratio: source samples per target macroblock, one of 32, 48, 64, 80 and 96 (2 to 6 times the target size).
+  It also gives the source footprint of every target sample, in sixteenths. COMMIT refuses any other value on an
+  enabled rung.
 - Scale: the vector scale, in 1/256 (256 = 1.0). Software writes 4096 divided by the inverse ratio, rounded.
 - Lambda: the weight of one vector bit in the cost.
 - Vertical vector limit: the largest vertical vector magnitude of the rung's level, in quarter samples.
@@ -181,9 +182,9 @@ Table fields:
 Tables
 ------
 
-Tables are written into a shadow set on apb_clk. Writing 1 to COMMIT first checks that no target macroblock row of any
-enabled rung covers source lines of three CTU rows. The check takes up to 300 apb_clk cycles and STATUS[2] is set
-meanwhile. A failing commit sets IRQ_STATUS[3] and is dropped. A passing one sets STATUS[0] until the core has copied
+Tables are written into a shadow set on apb_clk. Writing 1 to COMMIT first checks that every enabled rung's inverse
+ratios are whole ratios from 2 to 6, which keeps every macroblock row within two CTU rows. The check takes 4 apb_clk
+cycles and STATUS[2] is set meanwhile. A failing commit sets IRQ_STATUS[3] and is dropped. A passing one sets STATUS[0] until the core has copied
 the shadow set. While STATUS[0] or STATUS[2] is set, writes to tables and to COMMIT complete with ``apb_pslverr`` = 1 and
 change nothing.
 

@@ -25,7 +25,10 @@ the picture takes the edge records.
 Footprints and weights
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A rung has inverse ratios Rx and Ry (32 to 96, in sixteenths of a source sample per target sample). Target sample
+A rung has inverse ratios Rx and Ry in sixteenths of a source sample per target sample. Each is a whole ratio from 2
+to 6 (32, 48, 64, 80 or 96), which covers the standard rungs of a 3840x2160 source (2, 3, 4 and 6) and of a
+1920x1080 source (2 and 3). Every footprint edge then falls on a multiple of 4 source samples, so each axis weight is
+0, 4 or 8 and the weights need no multiplier. Target sample
 column t maps to source column ``(t * Rx) >> 4``. A target 4x4 block at sample column tx (a multiple of 4) has the
 horizontal footprint ``[x0, x1)`` with ``x0 = (tx * Rx) >> 4`` and ``x1 = ((tx + 4) * Rx) >> 4``, and vertically alike
 with Ry. Because Rx is at least 32, every footprint is at least 8 samples wide, so a record overlaps at most two
@@ -208,7 +211,9 @@ The input unit may write CTU row R only when no macroblock still to be gathered,
 R - 2. Footprints are clamped to the last coded record row and column, and CTU rows below the picture count as written,
 so the padded bottom rows (1080p row 67, 540p row 33 and 360p row 22 at 2160 lines) never wait for source that will
 not come. A footprint must not touch three CTU rows, because the window could then hold neither the oldest nor the
-newest of them. The commit check refuses such tables.
+newest of them. With a whole ratio r from 2 to 6 a macroblock row starts at line ``16 r j``, whose offset in its CTU
+row is a multiple of 16 (of 32 for r = 6), so the offset plus the row's ``16 r`` lines is at most 48 + 80 = 128 and
+the row ends inside the next CTU row. The commit check refuses any other ratio.
 
 Tables and pictures
 ~~~~~~~~~~~~~~~~~~~

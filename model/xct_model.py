@@ -8,6 +8,7 @@ MVX_MIN, MVX_MAX = -8192, 8191
 MVY_MIN, MVY_MAX = -4096, 4095
 COST_MAX = 262143
 RATIO_MIN, RATIO_MAX = 32, 96
+WHOLE_RATIOS = (32, 48, 64, 80, 96)
 RUNGS = 4
 
 KIND_PICTURE, KIND_CTU, KIND_PU, KIND_RESERVED = 0, 1, 2, 3
@@ -84,8 +85,14 @@ def commit_refusals(tables):
     return refusals
 
 
+def ratio_refusals(tables):
+    # Return the enabled rungs whose inverse ratio is not a whole ratio from 2 to 6
+    return [index for index, rung in enumerate(tables.rungs)
+            if rung.enable and (rung.ratio_x not in WHOLE_RATIOS or rung.ratio_y not in WHOLE_RATIOS)]
+
+
 def commit_passes(tables):
-    return not commit_refusals(tables)
+    return not commit_refusals(tables) and not ratio_refusals(tables)
 
 
 def ref_word(entries, pair):
@@ -647,6 +654,8 @@ def translate_rung(record_field, width, height, rung_index, rung, parity):
 def translate_picture(record_field, tables, parity):
     # Return (rung, mb_y, mb_x, record) for every enabled rung in rung order.
     check_ratios(tables)
+    if ratio_refusals(tables):
+        raise ValueError(f"rungs {ratio_refusals(tables)}: inverse ratios must be one of {WHOLE_RATIOS}")
     out = []
     for index, rung in enumerate(tables.rungs):
         if rung.enable:

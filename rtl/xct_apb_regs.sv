@@ -156,38 +156,21 @@ module xct_apb_regs
     end
   end
 
-  // check two MB rows per cycle
-  // Row j fails when its lines [j*Ry, (j+1)*Ry) reach two CTU rows below its top row, with both ends clamped
-  // to the last CTU row. That reduces to (top line mod 64) + Ry > 128 and top CTU row + 2 <= last CTU row.
+  // check one rung per cycle
+  // Whole inverse ratios from 2 to 6 keep every MB row within two CTU rows (doc: Scheduler and flow control),
+  // so the check only refuses other ratios on an enabled rung.
   /* verilator lint_off UNUSEDSIGNAL */
   rung_table_t check_table;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0] check_rung;
-  logic [5:0] check_pair;
-  logic [13:0] check_line;
-  logic [13:0] check_line_next;
-  logic [5:0] last_ctu_row;
-  logic [6:0] row_even;
-  logic [6:0] row_odd;
-  logic fail_even;
-  logic fail_odd;
-  logic rung_done;
+  logic fail_rung;
 
-  assign check_table = shadow.rungs[check_rung];
-  assign last_ctu_row = 6'((shadow.source_height - 12'd1) >> 6);
-  assign row_even = {check_pair, 1'b0};
-  assign row_odd = {check_pair, 1'b1};
-  assign check_line_next = check_line + 14'(check_table.ratio_y);
-
-  function automatic logic spans_three(input logic [13:0] line, input logic [6:0] ratio, input logic [5:0] last);
-    return (8'(line[5:0]) + 8'(ratio) > 8'd128) && (9'(line[13:6]) + 9'd2 <= 9'(last));
+  function automatic logic whole_ratio(input logic [6:0] ratio);
+    return ratio[3:0] == 4'd0 && ratio[6:4] >= 3'd2 && ratio[6:4] <= 3'd6;
   endfunction
 
-  assign fail_even = check_table.enable && row_even < check_table.mb_rows
-                     && spans_three(check_line, check_table.ratio_y, last_ctu_row);
-  assign fail_odd = check_table.enable && row_odd < check_table.mb_rows
-                    && spans_three(check_line_next, check_table.ratio_y, last_ctu_row);
-  assign rung_done = !check_table.enable || 8'(row_odd) + 8'd1 >= 8'(check_table.mb_rows);
+  assign check_table = shadow.rungs[check_rung];
+  assign fail_rung = check_table.enable && !(whole_ratio(check_table.ratio_x) && whole_ratio(check_table.ratio_y));
 
   // run control and status
   logic [31:0] ctrl_word;
@@ -199,7 +182,7 @@ module xct_apb_regs
   logic snap_pending;
   logic snap_launch;
 
-  assign check_fail = check_busy && !core_rst_sync && (fail_even || fail_odd);
+  assign check_fail = check_busy && !core_rst_sync && fail_rung;
   assign irq_set = {check_fail, (event_toggle_sync ^ event_seen) & {EVENTS{!core_rst_sync}}};
   assign irq_clear = (write && sel_irq_status) ? apb_pwdata[3:0] : 4'd0;
   assign snap_launch = (snap_write || snap_pending) && !snap_req && !snap_ack_sync;
@@ -212,8 +195,6 @@ module xct_apb_regs
       irq <= 1'b0;
       check_busy <= 1'b0;
       check_rung <= '0;
-      check_pair <= '0;
-      check_line <= '0;
       commit_req <= 1'b0;
       snap_req <= 1'b0;
       snap_pending <= 1'b0;
@@ -231,22 +212,15 @@ module xct_apb_regs
       if (commit_write) begin
         check_busy <= 1'b1;
         check_rung <= '0;
-        check_pair <= '0;
-        check_line <= '0;
       end else if (check_busy) begin
-        if (core_rst_sync || fail_even || fail_odd) begin
+        if (core_rst_sync || fail_rung) begin
           check_busy <= 1'b0;
-        end else if (rung_done) begin
-          check_pair <= '0;
-          check_line <= '0;
+        end else begin
           check_rung <= check_rung + 2'd1;
           if (check_rung == 2'd3) begin
             check_busy <= 1'b0;
             commit_req <= 1'b1;
           end
-        end else begin
-          check_pair <= check_pair + 6'd1;
-          check_line <= check_line_next + 14'(check_table.ratio_y);
         end
       end
 

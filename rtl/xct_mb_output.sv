@@ -182,9 +182,18 @@ module xct_mb_output
   always_ff @(posedge clk) begin
     if (buffer_pull) begin
       mb_tdata <= buffer_data[buffer_head];
-      {mb_tlast, mb_tuser} <= buffer_user[buffer_head];
     end else if (load && arrive_valid) begin
       mb_tdata <= arrive_data;
+    end
+  end
+
+  // Clear the side-band bits in reset so that no control output is unknown
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      {mb_tlast, mb_tuser} <= '0;
+    end else if (buffer_pull) begin
+      {mb_tlast, mb_tuser} <= buffer_user[buffer_head];
+    end else if (load && arrive_valid) begin
       {mb_tlast, mb_tuser} <= arrive_user;
     end
   end

@@ -252,11 +252,11 @@ def varied_tables(rng, width, height, choice, negative=False):
     # Return one of a few rung mixes, each of which passes the commit check.
     mixes = (
         ((32, 32), (48, 48), (64, 64), (96, 96)),
-        ((40, 40), (64, 64), (88, 64), (96, 80)),
-        ((32, 32), (72, 72), (48, 64), (88, 96)),
-        ((40, 48), None, (80, 80), (64, 96)),
+        ((48, 32), (64, 64), (80, 64), (96, 80)),
+        ((32, 32), (80, 80), (48, 64), (96, 48)),
+        ((32, 48), None, (80, 80), (64, 96)),
         (None, (48, 48), None, (96, 96)),
-        ((36, 40), (56, 32), (70, 72), (88, 80)),
+        ((48, 80), (64, 32), (80, 96), (96, 64)),
     )
     tables = xm.Tables(width=width, height=height)
     for index, ratios in enumerate(mixes[choice % len(mixes)]):
@@ -335,7 +335,7 @@ def case_edge(rng):
     tables = xm.Tables(width=width, height=height)
     tables.rungs[0] = make_rung(width, height, 32, 32, 3, 4095, random_refs(rng, 4), random_refs(rng, 3))
     tables.rungs[1] = make_rung(width, height, 96, 96, 1, 300, random_refs(rng, 4), random_refs(rng, 3))
-    tables.rungs[3] = make_rung(width, height, 48, 40, 0, 2047, random_refs(rng, 4), random_refs(rng, 3),
+    tables.rungs[3] = make_rung(width, height, 48, 80, 0, 2047, random_refs(rng, 4), random_refs(rng, 3),
                                 cols=3, rows=2)
     pictures.append(Picture(tables, picture_beats(maker, width, height, poc=3), overlap=True))
     return pictures, []
@@ -353,11 +353,11 @@ def case_tables(rng):
     first.rungs[3] = make_rung(width, height, 96, 96, 3, 511, [(64, 0), (64, 0), (64, 0), (64, 0)],
                                [(64, 0), (64, 0), (64, 0)])
     second = xm.Tables(width=width, height=height)
-    second.rungs[0] = make_rung(width, height, 40, 40, 12, 4095, [(-64, 3), (-128, 2), (-32, 1), (64, 0)],
+    second.rungs[0] = make_rung(width, height, 48, 48, 12, 4095, [(-64, 3), (-128, 2), (-32, 1), (64, 0)],
                                 [(-64, 0), (127, 1), (-96, 2)])
-    second.rungs[1] = make_rung(width, height, 72, 72, 2, 255, [(-64, 0), (32, 5), (-21, 9), (96, 15)],
+    second.rungs[1] = make_rung(width, height, 80, 80, 2, 255, [(-64, 0), (32, 5), (-21, 9), (96, 15)],
                                 [(-128, 7), (-1, 6), (0, 5)])
-    second.rungs[3] = make_rung(width, height, 80, 80, 0, 2047, [(0, 0), (-64, 1), (64, 2), (-127, 3)],
+    second.rungs[3] = make_rung(width, height, 96, 64, 0, 2047, [(0, 0), (-64, 1), (64, 2), (-127, 3)],
                                 [(64, 4), (-64, 4), (32, 4)])
     for number, tables in enumerate((first, second)):
         motion = MotionField(rng, width, height, amplitude=30)
@@ -373,7 +373,7 @@ def case_refuse(rng):
     assert not xm.commit_passes(refused)
     prologue = table_commands(refused) + [(xm.OP_SYNC,)]
     tables = standard_tables(width, height)
-    tables.rungs[1] = make_rung(width, height, 48, 72, 5, 2047, identity_refs(), identity_refs())
+    tables.rungs[1] = make_rung(width, height, 48, 80, 5, 2047, identity_refs(), identity_refs())
     motion = MotionField(rng, width, height, amplitude=20)
     maker = TreeMaker(rng, motion)
     return [Picture(tables, picture_beats(maker, width, height, poc=7))], prologue

@@ -301,11 +301,15 @@ def test_commit_check():
     tables = xm.Tables(width=512, height=288)
     tables.rungs[0] = one_rung(48, 88, cols=11, rows=4)
     assert xm.commit_refusals(tables) == [(0, 2)]
-    for ratio in (32, 64, 72, 80, 96):
+    for ratio in (32, 48, 64, 80, 96):
         tables.rungs[0] = one_rung(ratio, ratio, cols=10, rows=20)
         assert xm.commit_passes(tables), ratio
+    tables.rungs[0] = one_rung(72, 72, cols=10, rows=2)
+    assert xm.ratio_refusals(tables) == [0]
+    assert not xm.commit_passes(tables)
     tables.rungs[0] = one_rung(48, 88, cols=11, rows=2)
-    assert xm.commit_passes(tables)
+    assert not xm.commit_refusals(tables)
+    assert not xm.commit_passes(tables)
 
 
 def test_ratio_range():
