@@ -187,9 +187,10 @@ Neighbor lines
 ~~~~~~~~~~~~~~
 
 Each rung has two banks of 256 entries: entry c >> 1 of bank 2r + (c & 1) holds 4x4 column c of rung r. The widest
-rung has 480 columns, so 240 entries a bank. Lane l accesses the lines only in slot cycles 6l to 6l + 5, which fit up to
-five lanes in a slot. A macroblock reads five entries (four above it and the one above-right) and writes four. The
-above-left entry is the last top entry read by the previous macroblock of the row, kept in the lane.
+rung has 480 columns, so 240 entries a bank. Lane l accesses the lines only in slot cycles 8l to 8l + 7, one entry a
+cycle, which fits up to four lanes in a slot. In each slot a lane reads the entries above its S1 macroblock and writes
+the four bottom-row entries of its S3 macroblock. The above-left entry and the entries already read by the previous
+macroblock of the row are kept in the lane, so four reads are enough.
 
 Scheduler and flow control
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -34,6 +34,17 @@ module xct_gather
   output logic [2:0]            v_offset
 );
 
+  // count the slot locally, registered
+  logic [4:0] cycle;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cycle <= '0;
+    end else begin
+      cycle <= slot_cycle + 5'd1;
+    end
+  end
+
   localparam int FIRST_TURN = 1;
   localparam int LAST_TURN = 25;
 
@@ -124,7 +135,7 @@ module xct_gather
   end
 
   always_ff @(posedge clk) begin
-    if (slot_cycle == 5'd0) begin
+    if (cycle == 5'd0) begin
       first_word <= next_first_word;
       last_col <= source_columns - 9'd1;
       two_halves <= (next_last_word - next_first_word) >= 10'd4;
@@ -143,7 +154,7 @@ module xct_gather
 
   // slot shares per half, registered in cycle 1
   always_ff @(posedge clk) begin
-    if (slot_cycle == 5'd1) begin
+    if (cycle == 5'd1) begin
       last_position <= last_col[2:0];
       for (int h = 0; h < 2; h++) begin
         for (int p = 0; p < 8; p++) begin
@@ -166,13 +177,13 @@ module xct_gather
   logic            turn_open;
 
   always_comb begin
-    group = 3'((32'(slot_cycle) + 32'd1 + 32'(LANE)) % GROUPS);
+    group = 3'((32'(cycle) + 32'd1 + 32'(LANE)) % GROUPS);
     group_owned = group < 3'd4;
-    turn_open = active && slot_cycle >= 5'(FIRST_TURN) && slot_cycle <= 5'(LAST_TURN) && group_owned;
+    turn_open = active && cycle >= 5'(FIRST_TURN) && cycle <= 5'(LAST_TURN) && group_owned;
   end
 
   always_ff @(posedge clk) begin
-    if (rst || slot_cycle == 5'd0) begin
+    if (rst || cycle == 5'd0) begin
       turn <= '0;
     end else if (turn_open) begin
       turn[group[1:0]] <= turn[group[1:0]] + 3'd1;
@@ -254,17 +265,17 @@ module xct_gather
   logic inject;
 
   always_comb begin
-    inject = active && bottom_ready && virtual_left != 4'd0 && !meta[3].valid && slot_cycle < 5'd30;
+    inject = active && bottom_ready && virtual_left != 4'd0 && !meta[3].valid && cycle < 5'd30;
   end
 
   always_ff @(posedge clk) begin
-    if (rst || slot_cycle == 5'd0) begin
+    if (rst || cycle == 5'd0) begin
       bottom_ready <= 1'b0;
       virtual_left <= '0;
       virtual_row <= '0;
       virtual_share <= '0;
     end else begin
-      if (slot_cycle == 5'd1) begin
+      if (cycle == 5'd1) begin
         virtual_left <= virtual_rows;
         virtual_row <= virtual_first;
         virtual_share <= span_share(row_rel, 8'({virtual_first - first_row, 3'd0}));
@@ -293,12 +304,12 @@ module xct_gather
   // Check that reads stay in the owned group and that the gather ends inside the slot
   a_turn_group : assert property (@(posedge clk) disable iff (rst) request |-> row[1:0] == group[1:0]);
   a_rows_read : assert property (@(posedge clk) disable iff (rst)
-                                 active && slot_cycle == 5'(LAST_TURN + 1) |->
+                                 active && cycle == 5'(LAST_TURN + 1) |->
                                  (4'(turn[0]) >= 4'(group_rows[0]) << two_halves) &&
                                  (4'(turn[1]) >= 4'(group_rows[1]) << two_halves) &&
                                  (4'(turn[2]) >= 4'(group_rows[2]) << two_halves) &&
                                  (4'(turn[3]) >= 4'(group_rows[3]) << two_halves));
   a_virtual_done : assert property (@(posedge clk) disable iff (rst)
-                                    active && slot_cycle == 5'd30 |-> virtual_left == 4'd0);
+                                    active && cycle == 5'd30 |-> virtual_left == 4'd0);
 
 endmodule

@@ -66,27 +66,48 @@ module xct_lane
     end
   end
 
-  // tables of each stage's picture and rung
-  logic [6:0]             ratio_x;
-  logic [6:0]             ratio_y;
+  // tables of each stage's picture and rung, loaded with the descriptor and moved with it
+  // A table set is only written while no macroblock of its parity is in the lane, so the copies
+  // stay valid for the whole stage.
+  logic [6:0]             ratio_x0;
+  logic [6:0]             ratio_y0;
+  logic [8:0]             source_columns;
+  logic [8:0]             source_rows;
+  logic [2:0]             units_x1;
+  logic [2:0]             units_y1;
   logic [MB_COL_BITS-1:0] mb_cols;
   logic [MB_ROW_BITS-1:0] mb_rows;
   logic [8:0]             scale_x;
   logic [8:0]             scale_y;
   logic [11:0]            mvy_limit;
-  ref_entry_t [1:0][15:0] refs;
+  logic [7:0]             lambda1;
   logic [7:0]             lambda;
+  ref_entry_t [1:0][15:0] refs;
 
-  assign ratio_x = table_sets[desc0.parity].rungs[desc0.rung].ratio_x;
-  assign ratio_y = table_sets[desc0.parity].rungs[desc0.rung].ratio_y;
-  assign mb_cols = table_sets[desc1.parity].rungs[desc1.rung].mb_cols;
-  assign mb_rows = table_sets[desc1.parity].rungs[desc1.rung].mb_rows;
-  assign scale_x = table_sets[desc1.parity].rungs[desc1.rung].scale_x;
-  assign scale_y = table_sets[desc1.parity].rungs[desc1.rung].scale_y;
-  assign mvy_limit = table_sets[desc1.parity].rungs[desc1.rung].mvy_limit;
   assign refs[0] = table_sets[desc1.parity].rungs[desc1.rung].refs0;
   assign refs[1] = table_sets[desc1.parity].rungs[desc1.rung].refs1;
-  assign lambda = table_sets[desc2.parity].rungs[desc2.rung].lambda;
+
+  always_ff @(posedge clk) begin
+    if (step && step_new) begin
+      ratio_x0 <= table_sets[mb_in.parity].rungs[mb_in.rung].ratio_x;
+      ratio_y0 <= table_sets[mb_in.parity].rungs[mb_in.rung].ratio_y;
+      source_columns <= table_sets[mb_in.parity].source_width[11:3];
+      source_rows <= table_sets[mb_in.parity].source_height[11:3];
+    end
+    if (step && step_advance) begin
+      units_x1 <= ratio_x0[6:4];
+      units_y1 <= ratio_y0[6:4];
+      mb_cols <= table_sets[desc0.parity].rungs[desc0.rung].mb_cols;
+      mb_rows <= table_sets[desc0.parity].rungs[desc0.rung].mb_rows;
+      scale_x <= table_sets[desc0.parity].rungs[desc0.rung].scale_x;
+      scale_y <= table_sets[desc0.parity].rungs[desc0.rung].scale_y;
+      mvy_limit <= table_sets[desc0.parity].rungs[desc0.rung].mvy_limit;
+      lambda1 <= table_sets[desc0.parity].rungs[desc0.rung].lambda;
+    end
+    if (step) begin
+      lambda <= lambda1;
+    end
+  end
 
   // S0: window reads and sums
   logic [1:0][7:0][2:0] slot_count;
@@ -109,10 +130,10 @@ module xct_lane
     .active          (gathering),
     .mb_x            (desc0.mb_x),
     .mb_y            (desc0.mb_y),
-    .ratio_x         (ratio_x),
-    .ratio_y         (ratio_y),
-    .source_columns  (table_sets[desc0.parity].source_width[11:3]),
-    .source_rows     (table_sets[desc0.parity].source_height[11:3]),
+    .ratio_x         (ratio_x0),
+    .ratio_y         (ratio_y0),
+    .source_columns  (source_columns),
+    .source_rows     (source_rows),
     .rd_en           (rd_en),
     .rd_addr         (rd_addr),
     .slot_count      (slot_count),
@@ -129,10 +150,9 @@ module xct_lane
     .v_offset        (v_offset)
   );
 
-  logic [15:0][1:0][9:0]  area;
-  logic [15:0][1:0][23:0] sum_x;
-  logic [15:0][1:0][22:0] sum_y;
-  logic [3:0][11:0]       total;
+  logic [15:0][1:0][5:0]  area;
+  logic [15:0][1:0][19:0] sum_x;
+  logic [15:0][1:0][18:0] sum_y;
   logic [3:0][1:0][4:0]   smallest;
 
   xct_map u_map (
@@ -155,7 +175,6 @@ module xct_lane
     .area            (area),
     .sum_x           (sum_x),
     .sum_y           (sum_y),
-    .total           (total),
     .smallest        (smallest)
   );
 
@@ -175,8 +194,9 @@ module xct_lane
     .area       (area),
     .sum_x      (sum_x),
     .sum_y      (sum_y),
-    .total      (total),
     .smallest   (smallest),
+    .units_x    (units_x1),
+    .units_y    (units_y1),
     .mb_x       (desc1.mb_x),
     .mb_y       (desc1.mb_y),
     .mb_cols    (mb_cols),

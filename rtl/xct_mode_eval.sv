@@ -32,6 +32,17 @@ module xct_mode_eval
   output logic                        eval_intra
 );
 
+  // count the slot locally, registered
+  logic [4:0] cycle;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cycle <= '0;
+    end else begin
+      cycle <= slot_cycle + 5'd1;
+    end
+  end
+
   localparam int FIRST_ISSUE = 1;
   localparam int ISSUES = 17;
   localparam logic [4:0] NONE = 5'd31;
@@ -222,7 +233,7 @@ module xct_mode_eval
       issue <= '0;
     end else begin
       for (int s = 0; s < ISSUES; s++) begin
-        issue[s] <= slot_cycle == 5'(FIRST_ISSUE + s - 1);
+        issue[s] <= cycle == 5'(FIRST_ISSUE + s - 1);
       end
     end
   end
@@ -415,7 +426,7 @@ module xct_mode_eval
           priced_next[l][u][c].whole = saturate(20'(bits), 20'(measure[l][u][c].whole));
         end
         deviation = 20'(measure[l][0][c].whole) + 20'(measure[l][1][c].whole);
-        if (slot_cycle == 5'(FIRST_ISSUE + 2 + 16)) begin
+        if (cycle == 5'(FIRST_ISSUE + 2 + 16)) begin
           deviation = deviation + 20'(first_pass[l][c]);
         end
         joint_next[l][c] = saturate(20'(14'(lambda) * 14'({measure[l][0][c].length, 1'b0} + 6'd2)), deviation);
@@ -426,7 +437,7 @@ module xct_mode_eval
   always_ff @(posedge clk) begin
     priced <= priced_next;
     joint <= joint_next;
-    if (slot_cycle == 5'(FIRST_ISSUE + 2 + 14)) begin
+    if (cycle == 5'(FIRST_ISSUE + 2 + 14)) begin
       for (int l = 0; l < 2; l++) begin
         for (int c = 0; c < 4; c++) begin
           first_pass[l][c] <= 18'(measure[l][0][c].whole) + 18'(measure[l][1][c].whole);
@@ -488,8 +499,8 @@ module xct_mode_eval
   logic [4:0] decide;
   logic       deciding;
 
-  assign decide = slot_cycle - 5'(FIRST_ISSUE + 4);
-  assign deciding = slot_cycle >= 5'(FIRST_ISSUE + 4) && slot_cycle < 5'(FIRST_ISSUE + 4 + ISSUES);
+  assign decide = cycle - 5'(FIRST_ISSUE + 4);
+  assign deciding = cycle >= 5'(FIRST_ISSUE + 4) && cycle < 5'(FIRST_ISSUE + 4 + ISSUES);
 
   logic [3:0][17:0] sub_cost;
   logic [17:0]      quarter_cost;
@@ -696,6 +707,6 @@ module xct_mode_eval
   end
 
   // Check that the evaluation ends inside the slot
-  a_inside_slot : assert property (@(posedge clk) disable iff (rst) deciding |-> slot_cycle < 5'd31);
+  a_inside_slot : assert property (@(posedge clk) disable iff (rst) deciding |-> cycle < 5'd31);
 
 endmodule

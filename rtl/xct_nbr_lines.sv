@@ -104,7 +104,7 @@ module xct_nbr_lines
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_check
     assert property (@(posedge clk) disable iff (rst)
-                     nbr_req_valid[lane] |-> 5'(slot_cycle - 5'(6*lane)) < 5'd6);
+                     nbr_req_valid[lane] |-> 5'(slot_cycle - 5'(8*lane)) < 5'd8);
   end
 
 endmodule

@@ -45,6 +45,17 @@ module xct_pack
   output logic [255:0]                rec_data
 );
 
+  // count the slot locally, registered
+  logic [4:0] cycle;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cycle <= '0;
+    end else begin
+      cycle <= slot_cycle + 5'd1;
+    end
+  end
+
   // Each lane owns eight cycles of the slot on the neighbor line: four reads, then four writes.
   localparam int NBR_WINDOW = 8;
   localparam int NBR_FIRST = NBR_WINDOW * LANE;
@@ -138,11 +149,11 @@ module xct_pack
       rec_valid <= 1'b0;
       if (step) begin
         sent <= 1'b0;
-      end else if (desc3.valid && !sent && slot_cycle < 5'd4) begin
+      end else if (desc3.valid && !sent && cycle < 5'd4) begin
         rec_valid <= 1'b1;
-        rec_beat <= slot_cycle[1:0];
-        rec_data <= record[256 * slot_cycle[1:0] +: 256];
-        if (slot_cycle == 5'd3) begin
+        rec_beat <= cycle[1:0];
+        rec_data <= record[256 * cycle[1:0] +: 256];
+        if (cycle == 5'd3) begin
           sent <= 1'b1;
         end
       end
@@ -189,8 +200,8 @@ module xct_pack
   logic [2:0]  destination;
 
   always_comb begin
-    window = 3'(slot_cycle - 5'(NBR_FIRST));
-    in_window = 5'(slot_cycle - 5'(NBR_FIRST)) < 5'(NBR_WINDOW);
+    window = 3'(cycle - 5'(NBR_FIRST));
+    in_window = 5'(cycle - 5'(NBR_FIRST)) < 5'(NBR_WINDOW);
     columns_left = {columns1, 2'd0} - 9'd1 - {desc1.mb_x, 2'd0};
     reads = '0;
     if (desc1.valid && desc1.mb_y != '0) begin

@@ -1,0 +1,53 @@
+UPWIND-XCT integration notes
+============================
+
+UPWIND-XCT is delivered as one hardened block for the simulcast transcoder's top level. This page tells you what the
+hand-off contains, how to connect and constrain the block, and which figures rest on estimates.
+
+Hand-off views
+--------------
+
+``make handoff`` rebuilds every view from the committed sources into ``build/upwind_xct/handoff``.
+
+==========================  ===============================================================
+View                        Use
+==========================  ===============================================================
+``upwind_xct.gds``          layout, merged with the standard cells and the SRAM macros' views
+``upwind_xct.lef``          abstract with the pins in the block's pin order (west ``ct_``, east ``mb_``,
+                            north APB, south clocks, resets and scan)
+``upwind_xct_ss.lib``       timing view at SS 0.63 V 100 C
+``upwind_xct_ff.lib``       timing view at FF 0.77 V 0 C
+``upwind_xct.v``            final netlist, with scan flops and the stitched chains
+``upwind_xct.spef``         extracted parasitics
+``upwind_xct.sdc``          the block's constraints (``constraints/upwind_xct.sdc``), both modes
+==========================  ===============================================================
+
+The timing views are written one corner at a time from an SDC without driving cells, because a view written with
+several corners loaded takes the slow clock-to-output at the fast corner and would hide hold misses at your level.
+
+Clocks and resets
+-----------------
+
+Drive ``core_clk`` at 714 ps and ``apb_clk`` at 10 ns from independent sources. Both enter at the south edge near the
+middle. The core clock tree starts at that pin, so your clock arrival at the pin is the block's latency origin.
+
+Assert each reset for at least 80 ns. Either reset can be asserted alone at any time, and the block synchronizes it
+on assertion and release, so its handshake outputs change only on their clock's edges.
+
+In scan shift, hold ``scan_en`` and ``scan_mode`` at 1 and clock both clocks at 10 ns. The 16 chains run from
+``scan_in[i]`` to ``scan_out[i]``. Each chain holds the flops of one clock only.
+
+Port timing
+-----------
+
+The port budgets assume the neighbors of the plan: the mode-decision stage on the west edge uses 285 ps of the
+core period outside the block, the NoC port on the east edge 360 ps, and the APB master 4.5 ns of the APB period.
+The block's own share counts from the mean clock arrival at its port registers.
+
+Power
+-----
+
+The supply is fed from the chip's bumps, 50 um apart for each rail. Each bump is modelled in the IR analysis as points
+on the M9 straps under its 16 um pad. The SRAM macros' power is an estimate on abstract models: 4 mW for each
+256x128 bank, 2 mW for each 256x64 bank and 3 mW for each 64x256 bank at 1.4 GHz. Every IR and power figure that
+includes them is an estimate too.
