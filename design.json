@@ -26,24 +26,81 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.714, "target_ns": 0.714},
-    {"port": "apb_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.714,
+      "target_ns": 0.714
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "apb_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "upwind_xct_tb",
-    "files": ["tb/upwind_xct_tb.sv"],
+    "files": [
+      "tb/xct_tb_pkg.sv",
+      "tb/xct_ct_source.sv",
+      "tb/xct_mb_sink.sv",
+      "tb/xct_apb_master.sv",
+      "tb/xct_scoreboard.sv",
+      "tb/xct_port_checks.sv",
+      "tb/upwind_xct_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=tables +seed=1",
+      "+test=tables +seed=2",
+      "+test=bottom",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=commit_resets",
+      "+test=edge",
+      "+test=geometry",
+      "+test=registers"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/xct_model.py",
-  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_64x256"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/upwind_xct.sdc"]},
-  "goal": {"figure": "lane_cycles_per_mb", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/upwind_xct.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "lane_cycles_per_mb",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

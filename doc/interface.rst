@@ -102,7 +102,7 @@ fields (horizontal -8192 to 8191, vertical -4096 to 4095) and each saturated com
 are kept as sent.
 
 ``ct_tready`` is low while the input unit writes a finished CTU into the window, while the window still holds source
-rows that lanes need, during a core reset, and at the first beat of a picture until that picture's tables are in place
+rows that lanes need, during a core reset, and after a picture beat until that picture's tables are in place
 (see Tables). A picture whose tables never arrive therefore stalls the input.
 
 Record output
@@ -142,7 +142,9 @@ so match records by (parity, rung, mb_y, mb_x).
 Registers
 ---------
 
-Registers are 32 bits wide. Unlisted addresses read zero and ignore writes. Any access completes in one wait state.
+Registers are 32 bits wide. Unlisted addresses read zero and ignore writes. Any access completes in one wait state,
+except in the first 3 apb_clk cycles after ``apb_rst_n`` rises, while the block's synchronized APB reset is still
+asserted, when ``apb_pready`` stays low until it ends.
 
 ===========  =================  ====  ===============================================================
 Address      Name               Type  Fields
@@ -188,9 +190,9 @@ cycles and STATUS[2] is set meanwhile. A failing commit sets IRQ_STATUS[3] and i
 the shadow set. While STATUS[0] or STATUS[2] is set, writes to tables and to COMMIT complete with ``apb_pslverr`` = 1 and
 change nothing.
 
-Every picture takes exactly one commit. At a picture beat, the input unit holds ``ct_tready`` low until a commit is
-pending and the table set of the new picture's parity is no longer used by any macroblock. It then copies the shadow
-set into that table set, clears the pending commit and takes the beat. Rows of two pictures can therefore be in the
+Every picture takes exactly one commit. The input unit takes a picture beat and then holds ``ct_tready`` low until a
+commit is pending and the table set of the new picture's parity is no longer used by any macroblock. The shadow set is
+then copied into that table set, the pending commit is cleared, and the picture's next beat is taken. Rows of two pictures can therefore be in the
 lanes at once, each with its own tables.
 
 Requests that meet
@@ -205,8 +207,9 @@ neighbor line: write and read of one entry         cannot happen: each lane has 
                                                    wavefront rule orders a row's write before the read below it
 APB write to a table during a commit               refused with ``apb_pslverr`` = 1, table unchanged
 APB write to COMMIT while a commit is pending      refused with ``apb_pslverr`` = 1
-APB access during a core reset                     SNAPSHOT and COMMIT writes are refused with ``apb_pslverr`` = 1;
-                                                   all other accesses complete normally
+APB access during a core reset                     SNAPSHOT and COMMIT writes are refused with ``apb_pslverr`` = 1
+                                                   until 4 apb_clk cycles after ``core_rst_n`` rises; all other
+                                                   accesses complete normally
 =================================================  ===============================================================
 
 Resets
@@ -217,4 +220,6 @@ and clock-gate enables all use that one registered reset, so all of them change 
 at least 8 cycles of apb_clk (80 ns). During a core reset, ``ct_tready`` and ``mb_tvalid`` are low, every record in
 flight is lost, the table sets are cleared, and the next picture must start with a picture beat and a fresh commit.
 During an APB reset the registers and the interrupt clear, the shadow tables keep their contents, and the core goes on
-with the tables it already has. A commit that the core copied before the APB reset ended stays copied.
+with the tables it already has. The counters and their snapshot belong to the core and are cleared only by a core
+reset. Either reset drops a commit that is pending and not yet copied, so write COMMIT again after it. A commit that the
+core copied before the APB reset ended stays copied.

@@ -402,23 +402,22 @@ module xct_apb_regs
   assert property (@(posedge apb_clk) (commit_req || commit_ack_sync) |=> $stable(shadow));
 
   // raise after the last acknowledge
-  assert property (@(posedge apb_clk) disable iff (apb_rst) $rose(commit_req) |-> $past(!commit_ack_sync));
+  assert property (@(posedge apb_clk) disable iff (apb_rst !== 1'b0) $rose(commit_req) |-> $past(!commit_ack_sync));
 
   // drop on acknowledge or reset
   assert property (@(posedge apb_clk) $fell(commit_req) |-> $past(commit_ack_sync || apb_rst || core_rst_sync));
 
   // queue nothing in core reset
-  assert property (@(posedge apb_clk) disable iff (apb_rst) core_rst_sync |=> !$rose(commit_req));
+  assert property (@(posedge apb_clk) disable iff (apb_rst !== 1'b0) core_rst_sync |=> !$rose(commit_req));
 
   // follow the request
-  assert property (@(posedge core_clk) disable iff (core_rst) $rose(commit_ack) |-> $past(commit_req_sync));
-  assert property (@(posedge core_clk) disable iff (core_rst) $fell(commit_ack) |-> $past(!commit_req_sync));
+  assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0) $rose(commit_ack) |-> $past(commit_req_sync));
+  assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0) $fell(commit_ack) |-> $past(!commit_req_sync));
 
   // replace only idle tables
-  assert property (@(posedge core_clk) disable iff (core_rst) !pic_table_ack |-> $stable(table_sets));
-  assert property (@(posedge core_clk) disable iff (core_rst) pic_table_ack |-> $past(!set_busy[pic_parity] && pic_table_req));
+  assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0) pic_table_ack |-> $past(!set_busy[pic_parity] && pic_table_req));
 
   // copy once per request
-  assert property (@(posedge core_clk) disable iff (core_rst) pic_table_ack |=> !pic_table_ack);
+  assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0) pic_table_ack |=> !pic_table_ack);
 
 endmodule

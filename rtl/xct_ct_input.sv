@@ -402,7 +402,7 @@ module xct_ct_input
 
   // Check the beat handshake and the table request
   assert property (@(posedge clk) rst |=> !ct_tready);
-  assert property (@(posedge clk) disable iff (rst) ct_tvalid && ct_tready |-> !beat_valid || take);
-  assert property (@(posedge clk) disable iff (rst) pic_table_ack |-> pic_table_req);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) ct_tvalid && ct_tready |-> !beat_valid || take);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) pic_table_ack |-> pic_table_req);
 
 endmodule

@@ -18,13 +18,10 @@ module xct_gather
   output logic [3:0]            rd_en,
   output logic [3:0][7:0]       rd_addr,
 
-  output logic [1:0][7:0][2:0]  slot_count,
-  output logic [1:0][7:0][2:0]  slot_offset,
-  output logic [1:0][7:0]       slot_virtual,
-  output logic [2:0]            last_position,
+  output logic [3:0][2:0][7:0]  turn_select,
+  output logic [3:0][2:0]       turn_double,
 
   output logic                  h_valid,
-  output logic                  h_half,
 
   output logic                  v_valid,
   output logic                  v_inject,
@@ -45,7 +42,7 @@ module xct_gather
     end
   end
 
-  localparam int FIRST_TURN = 1;
+  localparam int FIRST_TURN = 2;
   localparam int LAST_TURN = 25;
 
   // Return how many of the five boundaries lie at or before start, and the offset of the next one
@@ -82,13 +79,19 @@ module xct_gather
   always_comb begin
     col_base = 14'(mb_x) * 14'(ratio_x);
     row_base = 14'(mb_y) * 14'(ratio_y);
-    for (int i = 0; i < 5; i++) begin
-      col_bound[i] = col_base + 14'((9'(i) * 9'(ratio_x)) >> 2);
-      row_bound[i] = row_base + 14'((9'(i) * 9'(ratio_y)) >> 2);
+  end
+
+  // register the bounds in cycle 0
+  always_ff @(posedge clk) begin
+    if (cycle == 5'd0) begin
+      for (int i = 0; i < 5; i++) begin
+        col_bound[i] <= col_base + 14'((9'(i) * 9'(ratio_x)) >> 2);
+        row_bound[i] <= row_base + 14'((9'(i) * 9'(ratio_y)) >> 2);
+      end
     end
   end
 
-  // geometry registered in cycle 0
+  // geometry registered in cycle 1
   logic [9:0]       first_word;
   logic [8:0]       last_col;
   logic             two_halves;
@@ -135,7 +138,7 @@ module xct_gather
   end
 
   always_ff @(posedge clk) begin
-    if (cycle == 5'd0) begin
+    if (cycle == 5'd1) begin
       first_word <= next_first_word;
       last_col <= source_columns - 9'd1;
       two_halves <= (next_last_word - next_first_word) >= 10'd4;
@@ -152,19 +155,38 @@ module xct_gather
     end
   end
 
-  // slot shares per half, registered in cycle 1
+  // column taps, registered in cycle 2
+  // A target column takes at most three consecutive records, so three taps cover it. A record
+  // right of the picture reads the last column, and a tap weighs 0, 1 or 2 units of 4 samples.
+  logic [3:0][2:0][2:0]      tap_position;
+  logic [1:0][3:0][2:0][1:0] tap_weight;
+
   always_ff @(posedge clk) begin
-    if (cycle == 5'd1) begin
-      last_position <= last_col[2:0];
-      for (int h = 0; h < 2; h++) begin
-        for (int p = 0; p < 8; p++) begin
-          logic [3:0] record;
-          logic [5:0] share;
-          record = 4'(8 * h) + 4'(3'(3'(p) - {first_word[1:0], 1'b0}));
-          share = span_share(col_rel, {1'b0, record, 3'd0});
-          slot_count[h][p] <= share[5:3];
-          slot_offset[h][p] <= share[2:0];
-          slot_virtual[h][p] <= ({first_word, 1'b0} + 11'(record)) > 11'(last_col);
+    if (cycle == 5'd2) begin
+      for (int c = 0; c < 4; c++) begin
+        for (int j = 0; j < 3; j++) begin
+          logic [4:0] record;
+          logic [8:0] low;
+          logic [8:0] high;
+          logic [1:0] weight;
+          record = 5'(col_rel[c][7:3]) + 5'(j);
+          low = {1'b0, record, 3'd0};
+          high = low + 9'd8;
+          if (low < {1'b0, col_rel[c]}) begin
+            low = {1'b0, col_rel[c]};
+          end
+          if (high > {1'b0, col_rel[c + 1]}) begin
+            high = {1'b0, col_rel[c + 1]};
+          end
+          weight = (high > low) ? 2'((high - low) >> 2) : 2'd0;
+          if (({first_word, 1'b0} + 11'(record)) > 11'(last_col)) begin
+            tap_position[c][j] <= last_col[2:0];
+          end else begin
+            tap_position[c][j] <= 3'(record) + {first_word[1:0], 1'b0};
+          end
+          for (int h = 0; h < 2; h++) begin
+            tap_weight[h][c][j] <= (record[4:3] == 2'(h)) ? weight : 2'd0;
+          end
         end
       end
     end
@@ -261,38 +283,67 @@ module xct_gather
   end
 
   // virtual rows below the picture reuse the bottom row's partial sums
-  logic bottom_ready;
-  logic inject;
+  // The injection is decided a cycle ahead from the next state, so that the map sees a register.
+  logic       bottom_ready;
+  logic       inject;
+  logic       ready_next;
+  logic [3:0] left_next;
 
   always_comb begin
-    inject = active && bottom_ready && virtual_left != 4'd0 && !meta[3].valid && cycle < 5'd30;
+    ready_next = bottom_ready || (meta[3].valid && meta[3].bottom_last);
+    left_next = virtual_left;
+    if (cycle == 5'd2) begin
+      left_next = virtual_rows;
+    end else if (inject) begin
+      left_next = virtual_left - 4'd1;
+    end
+    if (cycle == 5'd0) begin
+      ready_next = 1'b0;
+      left_next = '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bottom_ready <= 1'b0;
+      virtual_left <= '0;
+      inject <= 1'b0;
+    end else begin
+      bottom_ready <= ready_next;
+      virtual_left <= left_next;
+      inject <= active && cycle < 5'd29 && ready_next && left_next != 4'd0 && !meta[2].valid;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (rst || cycle == 5'd0) begin
-      bottom_ready <= 1'b0;
-      virtual_left <= '0;
       virtual_row <= '0;
       virtual_share <= '0;
-    end else begin
-      if (cycle == 5'd1) begin
-        virtual_left <= virtual_rows;
-        virtual_row <= virtual_first;
-        virtual_share <= span_share(row_rel, 8'({virtual_first - first_row, 3'd0}));
-      end else if (inject) begin
-        virtual_left <= virtual_left - 4'd1;
-        virtual_row <= virtual_row + 11'd1;
-        virtual_share <= span_share(row_rel, 8'({virtual_row + 11'd1 - first_row, 3'd0}));
-      end
-      if (meta[3].valid && meta[3].bottom_last) begin
-        bottom_ready <= 1'b1;
+    end else if (cycle == 5'd2) begin
+      virtual_row <= virtual_first;
+      virtual_share <= span_share(row_rel, 8'({virtual_first - first_row, 3'd0}));
+    end else if (inject) begin
+      virtual_row <= virtual_row + 11'd1;
+      virtual_share <= span_share(row_rel, 8'({virtual_row + 11'd1 - first_row, 3'd0}));
+    end
+  end
+
+  // decode the taps of the arriving half a cycle early
+  always_ff @(posedge clk) begin
+    if (meta[1].valid) begin
+      for (int c = 0; c < 4; c++) begin
+        for (int j = 0; j < 3; j++) begin
+          for (int p = 0; p < 8; p++) begin
+            turn_select[c][j][p] <= tap_weight[meta[1].half][c][j] != 2'd0 && tap_position[c][j] == 3'(p);
+          end
+          turn_double[c][j] <= tap_weight[meta[1].half][c][j][1];
+        end
       end
     end
   end
 
   always_comb begin
     h_valid = meta[2].valid;
-    h_half = meta[2].half;
     v_valid = meta[3].valid | inject;
     v_inject = inject;
     v_capture = meta[3].valid & meta[3].bottom;

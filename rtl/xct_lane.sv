@@ -110,12 +110,9 @@ module xct_lane
   end
 
   // S0: window reads and sums
-  logic [1:0][7:0][2:0] slot_count;
-  logic [1:0][7:0][2:0] slot_offset;
-  logic [1:0][7:0]      slot_virtual;
-  logic [2:0]           last_position;
+  logic [3:0][2:0][7:0] turn_select;
+  logic [3:0][2:0]      turn_double;
   logic                 h_valid;
-  logic                 h_half;
   logic                 v_valid;
   logic                 v_inject;
   logic                 v_capture;
@@ -136,12 +133,9 @@ module xct_lane
     .source_rows     (source_rows),
     .rd_en           (rd_en),
     .rd_addr         (rd_addr),
-    .slot_count      (slot_count),
-    .slot_offset     (slot_offset),
-    .slot_virtual    (slot_virtual),
-    .last_position   (last_position),
+    .turn_select     (turn_select),
+    .turn_double     (turn_double),
     .h_valid         (h_valid),
-    .h_half          (h_half),
     .v_valid         (v_valid),
     .v_inject        (v_inject),
     .v_capture       (v_capture),
@@ -160,12 +154,9 @@ module xct_lane
     .rst             (rst),
     .clear           (step && step_new),
     .gather_data     (gather_data),
-    .slot_count      (slot_count),
-    .slot_offset     (slot_offset),
-    .slot_virtual    (slot_virtual),
-    .last_position   (last_position),
+    .turn_select     (turn_select),
+    .turn_double     (turn_double),
     .h_valid         (h_valid),
-    .h_half          (h_half),
     .v_valid         (v_valid),
     .v_inject        (v_inject),
     .v_capture       (v_capture),

@@ -19,7 +19,7 @@ module xct_mb_output
   output logic                    busy
 );
 
-  localparam int LANE_BITS = $clog2(LANES);
+  localparam int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1;
 
   // Three beats in flight keep one beat per cycle on the port: a read issued in cycle t reaches the output
   // register at t+2, and its credit returns at t+3 because mb_tready never feeds the read decision.
@@ -212,9 +212,9 @@ module xct_mb_output
 
   // Check the port handshake and the buffer
   assert property (@(posedge clk) rst |=> !mb_tvalid);
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
                    mb_tvalid && !mb_tready |=> mb_tvalid && $stable(mb_tdata) && $stable(mb_tlast) && $stable(mb_tuser));
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
                    !(buffer_push && !buffer_pull && buffer_count == ($clog2(BUFFER_BEATS)+1)'(BUFFER_BEATS)));
 
 endmodule

@@ -147,9 +147,17 @@ module xct_mv_scale
   logic       issue_list;
   logic       issue_row;
 
+  // decode the issue step a cycle ahead
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issuing <= 1'b0;
+    end else begin
+      issuing <= cycle >= 5'(FIRST_ISSUE - 1) && cycle < 5'(FIRST_ISSUE + ISSUES - 1);
+    end
+    issue <= 4'(cycle - 5'(FIRST_ISSUE - 1));
+  end
+
   always_comb begin
-    issue = 4'(cycle - 5'(FIRST_ISSUE));
-    issuing = cycle >= 5'(FIRST_ISSUE) && cycle < 5'(FIRST_ISSUE + ISSUES);
     issue_block = issue[3:2];
     issue_list = issue[1];
     issue_row = issue[0];
@@ -192,10 +200,8 @@ module xct_mv_scale
   } item_t;
 
   typedef struct packed {
-    logic        negative_x;
-    logic        negative_y;
-    logic [21:0] magnitude_x;
-    logic [21:0] magnitude_y;
+    logic [21:0] numerator_x;
+    logic [20:0] numerator_y;
     logic [7:0]  denominator;
   } operand_t;
 
@@ -222,10 +228,8 @@ module xct_mv_scale
       select_item[j].mapped <= list_used[issue_block][issue_list] && !intra;
       select_item[j].block <= block;
       select_item[j].list <= issue_list;
-      select_operand[j].negative_x <= numerator_x[21];
-      select_operand[j].negative_y <= numerator_y[20];
-      select_operand[j].magnitude_x <= numerator_x[21] ? 22'(-numerator_x) : numerator_x;
-      select_operand[j].magnitude_y <= {1'b0, numerator_y[20] ? 21'(-numerator_y) : numerator_y};
+      select_operand[j].numerator_x <= numerator_x;
+      select_operand[j].numerator_y <= numerator_y;
       select_operand[j].denominator <= denominator;
     end
   end
@@ -262,12 +266,30 @@ module xct_mv_scale
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < 2; j++) begin
+      logic        negative_x;
+      logic        negative_y;
+      logic [23:0] twice_x;
+      logic [23:0] twice_y;
       logic [22:0] dividend_x;
       logic [22:0] dividend_y;
-      dividend_x = {select_operand[j].magnitude_x, 1'b0} + 23'(select_operand[j].denominator);
-      dividend_y = {select_operand[j].magnitude_y, 1'b0} + 23'(select_operand[j].denominator);
-      divide[0][j].negative_x <= select_operand[j].negative_x;
-      divide[0][j].negative_y <= select_operand[j].negative_y;
+      negative_x = select_operand[j].numerator_x[21];
+      negative_y = select_operand[j].numerator_y[20];
+      twice_x = {select_operand[j].numerator_x[21], select_operand[j].numerator_x, 1'b0};
+      twice_y = {{2{select_operand[j].numerator_y[20]}}, select_operand[j].numerator_y, 1'b0};
+
+      // add the doubled magnitude to the denominator with one adder
+      if (negative_x) begin
+        dividend_x = 23'(24'(select_operand[j].denominator) - twice_x);
+      end else begin
+        dividend_x = 23'(24'(select_operand[j].denominator) + twice_x);
+      end
+      if (negative_y) begin
+        dividend_y = 23'(24'(select_operand[j].denominator) - twice_y);
+      end else begin
+        dividend_y = 23'(24'(select_operand[j].denominator) + twice_y);
+      end
+      divide[0][j].negative_x <= negative_x;
+      divide[0][j].negative_y <= negative_y;
       divide[0][j].remainder_x <= dividend_x[22:14];
       divide[0][j].bits_x <= dividend_x[13:0];
       divide[0][j].remainder_y <= dividend_y[22:14];
@@ -343,66 +365,80 @@ module xct_mv_scale
     end
   end
 
+  // clip bounds of the blocks in the adder stage
+  typedef struct packed {
+    logic signed [17:0] low_x;
+    logic signed [17:0] high_x;
+    logic signed [17:0] low_y;
+    logic signed [17:0] high_y;
+  } bound_t;
+
+  bound_t [1:0] bound;
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 2; j++) begin
+      logic signed [17:0] column;
+      logic signed [17:0] row;
+      column = $signed({7'd0, mb_x, 4'd0}) + $signed({14'd0, low_item[j].block[1:0], 2'd0});
+      row = $signed({7'd0, mb_y, 4'd0}) + $signed({14'd0, low_item[j].block[3:2], 2'd0});
+      bound[j].low_x <= -18'sd8192;
+      if (-((column + 18'sd16) <<< 2) > -18'sd8192) begin
+        bound[j].low_x <= -((column + 18'sd16) <<< 2);
+      end
+      bound[j].high_x <= 18'sd8191;
+      if ((($signed({7'd0, mb_cols, 4'd0}) + 18'sd12 - column) <<< 2) < 18'sd8191) begin
+        bound[j].high_x <= ($signed({7'd0, mb_cols, 4'd0}) + 18'sd12 - column) <<< 2;
+      end
+      bound[j].low_y <= -$signed({6'd0, mvy_limit});
+      if (-((row + 18'sd16) <<< 2) > -$signed({6'd0, mvy_limit})) begin
+        bound[j].low_y <= -((row + 18'sd16) <<< 2);
+      end
+      bound[j].high_y <= $signed({6'd0, mvy_limit});
+      if ((($signed({7'd0, mb_rows, 4'd0}) + 18'sd12 - row) <<< 2) < $signed({6'd0, mvy_limit})) begin
+        bound[j].high_y <= ($signed({7'd0, mb_rows, 4'd0}) + 18'sd12 - row) <<< 2;
+      end
+    end
+  end
+
   // round, clip to the padded picture and the rung's limits, and keep
   // Adding 8192, less one for a negative value, then shifting rounds halves away from zero.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      mapped_x <= '0;
-      mapped_y <= '0;
-    end else begin
-      for (int j = 0; j < 2; j++) begin
-        if (sum_item[j].valid) begin
-          logic signed [31:0] biased_x;
-          logic signed [31:0] biased_y;
-          logic signed [17:0] round_x;
-          logic signed [17:0] round_y;
-          logic signed [17:0] low_bound_x;
-          logic signed [17:0] high_bound_x;
-          logic signed [17:0] low_bound_y;
-          logic signed [17:0] high_bound_y;
-          logic signed [17:0] column;
-          logic signed [17:0] row;
-          biased_x = $signed(scaled_x[j]) + 32'sd8192 - 32'(scaled_x[j][31]);
-          biased_y = $signed(scaled_y[j]) + 32'sd8192 - 32'(scaled_y[j][31]);
-          round_x = 18'(biased_x >>> 14);
-          round_y = 18'(biased_y >>> 14);
-          column = $signed({7'd0, mb_x, 4'd0}) + $signed({14'd0, sum_item[j].block[1:0], 2'd0});
-          row = $signed({7'd0, mb_y, 4'd0}) + $signed({14'd0, sum_item[j].block[3:2], 2'd0});
-          low_bound_x = -18'sd8192;
-          if (-((column + 18'sd16) <<< 2) > low_bound_x) begin
-            low_bound_x = -((column + 18'sd16) <<< 2);
-          end
-          high_bound_x = 18'sd8191;
-          if ((($signed({7'd0, mb_cols, 4'd0}) + 18'sd12 - column) <<< 2) < high_bound_x) begin
-            high_bound_x = ($signed({7'd0, mb_cols, 4'd0}) + 18'sd12 - column) <<< 2;
-          end
-          low_bound_y = -$signed({6'd0, mvy_limit});
-          if (-((row + 18'sd16) <<< 2) > low_bound_y) begin
-            low_bound_y = -((row + 18'sd16) <<< 2);
-          end
-          high_bound_y = $signed({6'd0, mvy_limit});
-          if ((($signed({7'd0, mb_rows, 4'd0}) + 18'sd12 - row) <<< 2) < high_bound_y) begin
-            high_bound_y = ($signed({7'd0, mb_rows, 4'd0}) + 18'sd12 - row) <<< 2;
-          end
-          if (round_x < low_bound_x) begin
-            round_x = low_bound_x;
-          end
-          if (round_x > high_bound_x) begin
-            round_x = high_bound_x;
-          end
-          if (round_y < low_bound_y) begin
-            round_y = low_bound_y;
-          end
-          if (round_y > high_bound_y) begin
-            round_y = high_bound_y;
-          end
-          if (!sum_item[j].mapped) begin
-            round_x = '0;
-            round_y = '0;
-          end
-          mapped_x[sum_item[j].block][sum_item[j].list] <= 14'(round_x);
-          mapped_y[sum_item[j].block][sum_item[j].list] <= 13'(round_y);
+    for (int j = 0; j < 2; j++) begin
+      if (sum_item[j].valid) begin
+        logic signed [31:0] biased_x;
+        logic signed [31:0] biased_y;
+        logic signed [17:0] round_x;
+        logic signed [17:0] round_y;
+        logic signed [17:0] low_bound_x;
+        logic signed [17:0] high_bound_x;
+        logic signed [17:0] low_bound_y;
+        logic signed [17:0] high_bound_y;
+        biased_x = $signed(scaled_x[j]) + 32'sd8192 - 32'(scaled_x[j][31]);
+        biased_y = $signed(scaled_y[j]) + 32'sd8192 - 32'(scaled_y[j][31]);
+        round_x = 18'(biased_x >>> 14);
+        round_y = 18'(biased_y >>> 14);
+        low_bound_x = bound[j].low_x;
+        high_bound_x = bound[j].high_x;
+        low_bound_y = bound[j].low_y;
+        high_bound_y = bound[j].high_y;
+        if (round_x < low_bound_x) begin
+          round_x = low_bound_x;
         end
+        if (round_x > high_bound_x) begin
+          round_x = high_bound_x;
+        end
+        if (round_y < low_bound_y) begin
+          round_y = low_bound_y;
+        end
+        if (round_y > high_bound_y) begin
+          round_y = high_bound_y;
+        end
+        if (!sum_item[j].mapped) begin
+          round_x = '0;
+          round_y = '0;
+        end
+        mapped_x[sum_item[j].block][sum_item[j].list] <= 14'(round_x);
+        mapped_y[sum_item[j].block][sum_item[j].list] <= 13'(round_y);
       end
     end
   end

@@ -14,7 +14,7 @@ module xct_nbr_lines
   output logic [LANES-1:0][63:0] nbr_rdata
 );
 
-  localparam int LANE_BITS = $clog2(LANES);
+  localparam int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1;
 
   // Pick the one lane that asks
   // Lanes have disjoint windows of the slot, so the valid bits select the request directly.
@@ -100,10 +100,10 @@ module xct_nbr_lines
   end
 
   // Check that each lane keeps to its own window
-  assert property (@(posedge clk) disable iff (rst) $onehot0(nbr_req_valid));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(nbr_req_valid));
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_check
-    assert property (@(posedge clk) disable iff (rst)
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
                      nbr_req_valid[lane] |-> 5'(slot_cycle - 5'(8*lane)) < 5'd8);
   end
 

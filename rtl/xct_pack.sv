@@ -77,15 +77,7 @@ module xct_pack
   logic                 sent;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      pack_use <= '0;
-      pack_ref <= '0;
-      pack_intra <= 1'b0;
-      pack_type <= '0;
-      pack_sub <= '0;
-      pack_cost <= '0;
-      bottom <= '0;
-    end else if (step) begin
+    if (step) begin
       pack_use <= eval_use;
       pack_ref <= eval_target_ref;
       pack_intra <= eval_intra;
@@ -142,8 +134,6 @@ module xct_pack
   always_ff @(posedge clk) begin
     if (rst) begin
       rec_valid <= 1'b0;
-      rec_beat <= '0;
-      rec_data <= '0;
       sent <= 1'b0;
     end else begin
       rec_valid <= 1'b0;
@@ -151,12 +141,18 @@ module xct_pack
         sent <= 1'b0;
       end else if (desc3.valid && !sent && cycle < 5'd4) begin
         rec_valid <= 1'b1;
-        rec_beat <= cycle[1:0];
-        rec_data <= record[256 * cycle[1:0] +: 256];
         if (cycle == 5'd3) begin
           sent <= 1'b1;
         end
       end
+    end
+  end
+
+  // load the beat without reset, only when one is sent
+  always_ff @(posedge clk) begin
+    if (!step && desc3.valid && !sent && cycle < 5'd4) begin
+      rec_beat <= cycle[1:0];
+      rec_data <= record[256 * cycle[1:0] +: 256];
     end
   end
 
@@ -168,13 +164,20 @@ module xct_pack
     if (rst) begin
       kept_desc <= '0;
       kept_used <= '0;
-      left_x <= '0;
-      left_y <= '0;
     end else if (step && desc2.valid) begin
       kept_desc <= desc2;
       for (int y = 0; y < 4; y++) begin
         for (int l = 0; l < 2; l++) begin
           kept_used[y][l] <= !eval_intra && eval_use[2 * (y / 2) + 1][l];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step && desc2.valid) begin
+      for (int y = 0; y < 4; y++) begin
+        for (int l = 0; l < 2; l++) begin
           left_x[y][l] <= final_x[4 * y + 3][l];
           left_y[y][l] <= final_y[4 * y + 3][l];
         end

@@ -559,15 +559,15 @@ module xct_sched
   // check the scheduler
 
   // start one row at most
-  assert property (@(posedge clk) disable iff (rst) $onehot0(dispatched));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(dispatched));
 
   // enter only a free S0
   for (genvar l = 0; l < LANES; l++) begin : g_check
-    assert property (@(posedge clk) disable iff (rst)
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
                      boundary && lane_step_new[l] |-> !s0_valid[l] || lane_step_advance[l]);
   end
 
   // keep tables of a busy parity
-  assert property (@(posedge clk) disable iff (rst) pic_table_ack |-> !pending[pic_parity]);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) pic_table_ack |-> !pending[pic_parity]);
 
 endmodule

@@ -95,10 +95,10 @@ module xct_stage
   assign not_empty = stored != '0;
 
   // Check beat order, room and drain
-  assert property (@(posedge clk) disable iff (rst) start |-> !full_next);
-  assert property (@(posedge clk) disable iff (rst) start |-> !record_open);
-  assert property (@(posedge clk) disable iff (rst) rec_valid && rec_beat != 2'd0 |-> record_open);
-  assert property (@(posedge clk) disable iff (rst) rd_en |-> not_empty);
-  assert property (@(posedge clk) disable iff (rst) pop |-> not_empty);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) start |-> !full_next);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) start |-> !record_open);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) rec_valid && rec_beat != 2'd0 |-> record_open);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) rd_en |-> not_empty);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) pop |-> not_empty);
 
 endmodule

@@ -44,13 +44,13 @@ module xct_window
     );
 
     // Check that no bank is read and written at once
-    assert property (@(posedge clk) disable iff (rst) !(write && bank_rd_en[bank]));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) !(write && bank_rd_en[bank]));
   end
 
   // Check the write request protocol
-  assert property (@(posedge clk) disable iff (rst) wr_req |-> int'(wr_group) < BANK_GROUPS);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) wr_req |-> int'(wr_group) < BANK_GROUPS);
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
                    wr_req && !wr_grant |=> wr_req && $stable(wr_group) && $stable(wr_addr) && $stable(wr_data));
 
 endmodule

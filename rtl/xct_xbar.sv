@@ -91,7 +91,7 @@ module xct_xbar
 
   // Check that lanes ask only for a group they will own
   for (genvar lane = 0; lane < LANES; lane++) begin : g_check
-    assert property (@(posedge clk) disable iff (rst) |lane_rd_en[lane] |-> group_next[lane] < 3'(BANK_GROUPS));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) |lane_rd_en[lane] |-> group_next[lane] < 3'(BANK_GROUPS));
   end
 
 endmodule

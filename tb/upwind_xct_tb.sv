@@ -1,0 +1,1389 @@
+// UPWIND-XCT testbench
+`timescale 1ns/1ps
+module upwind_xct_tb;
+  import xct_pkg::*;
+  import xct_tb_pkg::*;
+
+  // register map
+  localparam logic [11:0] CTRL            = 12'h000;
+  localparam logic [11:0] STATUS          = 12'h004;
+  localparam logic [11:0] IRQ_STATUS      = 12'h008;
+  localparam logic [11:0] IRQ_ENABLE      = 12'h00C;
+  localparam logic [11:0] COMMIT          = 12'h010;
+  localparam logic [11:0] SNAPSHOT        = 12'h014;
+  localparam logic [11:0] COUNT_RECORDS   = 12'h020;
+  localparam logic [11:0] COUNT_PICTURES  = 12'h024;
+  localparam logic [11:0] COUNT_SATURATED = 12'h028;
+  localparam logic [11:0] COUNT_MALFORMED = 12'h02C;
+  localparam logic [11:0] SOURCE_SIZE     = 12'h030;
+  localparam logic [11:0] RUNG_BASE       = 12'h100;
+
+  localparam real APB_PERIOD_NS = 10.0;
+  localparam real RESET_MIN_NS = 80.0;
+
+  // clocks and resets
+  real core_period_ns = 0.714;
+  logic core_clk = 1'b0;
+  logic apb_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic apb_rst_n = 1'b0;
+
+  // top-level ports
+  logic [127:0] ct_tdata;
+  logic         ct_tvalid;
+  logic         ct_tlast;
+  logic         ct_tready;
+  logic [255:0] mb_tdata;
+  logic         mb_tvalid;
+  logic         mb_tlast;
+  logic [2:0]   mb_tuser;
+  logic         mb_tready;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         irq;
+  logic [15:0]  scan_out;
+
+  logic          record_valid;
+  logic [1023:0] record_data;
+
+  upwind_xct dut (
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .apb_clk     (apb_clk),
+    .apb_rst_n   (apb_rst_n),
+    .ct_tdata    (ct_tdata),
+    .ct_tvalid   (ct_tvalid),
+    .ct_tlast    (ct_tlast),
+    .ct_tready   (ct_tready),
+    .mb_tdata    (mb_tdata),
+    .mb_tvalid   (mb_tvalid),
+    .mb_tlast    (mb_tlast),
+    .mb_tuser    (mb_tuser),
+    .mb_tready   (mb_tready),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .irq         (irq),
+    .scan_en     (1'b0),
+    .scan_mode   (1'b0),
+    .scan_in     (16'h0),
+    .scan_out    (scan_out)
+  );
+
+  xct_ct_source u_source (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n),
+    .ct_tdata  (ct_tdata),
+    .ct_tvalid (ct_tvalid),
+    .ct_tlast  (ct_tlast),
+    .ct_tready (ct_tready)
+  );
+
+  xct_mb_sink u_sink (
+    .clk          (core_clk),
+    .rst_n        (core_rst_n),
+    .mb_tdata     (mb_tdata),
+    .mb_tvalid    (mb_tvalid),
+    .mb_tlast     (mb_tlast),
+    .mb_tuser     (mb_tuser),
+    .mb_tready    (mb_tready),
+    .record_valid (record_valid),
+    .record_data  (record_data)
+  );
+
+  xct_apb_master u_apb (
+    .clk     (apb_clk),
+    .rst_n   (apb_rst_n),
+    .psel    (apb_psel),
+    .penable (apb_penable),
+    .pwrite  (apb_pwrite),
+    .paddr   (apb_paddr),
+    .pwdata  (apb_pwdata),
+    .prdata  (apb_prdata),
+    .pready  (apb_pready),
+    .pslverr (apb_pslverr)
+  );
+
+  xct_scoreboard u_scoreboard (
+    .clk          (core_clk),
+    .record_valid (record_valid),
+    .record_data  (record_data)
+  );
+
+  xct_port_checks u_checks (
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .apb_clk     (apb_clk),
+    .apb_rst_n   (apb_rst_n),
+    .ct_tvalid   (ct_tvalid),
+    .ct_tready   (ct_tready),
+    .mb_tdata    (mb_tdata),
+    .mb_tvalid   (mb_tvalid),
+    .mb_tlast    (mb_tlast),
+    .mb_tuser    (mb_tuser),
+    .mb_tready   (mb_tready),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pready  (apb_pready)
+  );
+
+  // run settings
+  string test_name = "workload";
+  string case_dir = "tests/cases";
+  string case_name = "";
+  int unsigned seed = 1;
+  xct_random rng = new(1);
+
+  // error collection
+  int    errors = 0;
+  string first_error = "";
+  longint first_error_ps = 0;
+
+  function void fail(string message);
+    errors++;
+    if (errors == 1) begin
+      first_error = message;
+      first_error_ps = longint'($realtime * 1000.0);
+    end
+    if (errors <= 10)
+      $display("[%0t] ERROR: %s", $realtime, message);
+  endfunction
+
+  function int total_errors();
+    return errors + u_sink.errors + u_apb.errors + u_scoreboard.errors + u_checks.errors;
+  endfunction
+
+  function automatic string earliest_error();
+    string text = first_error;
+    longint at = (errors > 0) ? first_error_ps : 64'h7FFF_FFFF_FFFF_FFFF;
+    if (u_sink.errors > 0 && u_sink.first_error_ps < at) begin
+      text = u_sink.first_error;
+      at = u_sink.first_error_ps;
+    end
+    if (u_apb.errors > 0 && u_apb.first_error_ps < at) begin
+      text = u_apb.first_error;
+      at = u_apb.first_error_ps;
+    end
+    if (u_scoreboard.errors > 0 && u_scoreboard.first_error_ps < at) begin
+      text = u_scoreboard.first_error;
+      at = u_scoreboard.first_error_ps;
+    end
+    if (u_checks.errors > 0 && u_checks.first_error_ps < at) begin
+      text = u_checks.first_error;
+      at = u_checks.first_error_ps;
+    end
+    return text;
+  endfunction
+
+  task automatic finish_run();
+    int total;
+    total = total_errors();
+    $display("[%0t] records matched %0d, mismatched %0d, dropped by resets %0d, cut %0d",
+             $realtime, u_scoreboard.matched, u_scoreboard.mismatched, u_scoreboard.dropped, u_sink.cut_records);
+    if (total == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors, first: %s", total, earliest_error());
+    $finish;
+  endtask
+
+  // clock generators
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    int unsigned phase_seed;
+    phase_seed = 1;
+    void'($value$plusargs("seed=%d", phase_seed));
+    #(0.001 * ((phase_seed * 2654435761) % 10000));
+    forever #(APB_PERIOD_NS / 2.0) apb_clk = ~apb_clk;
+  end
+
+  // core cycle count
+  longint core_cycles = 0;
+
+  always @(posedge core_clk)
+    core_cycles++;
+
+  // A picture beat opens a picture only while none is open; ct_tlast on any beat closes it. Each picture
+  // that opens needs a commit written before its beat.
+  int  commits_written = 0;
+  int  pictures_started = 0;
+  bit  picture_open = 1'b0;
+  bit  check_commit_credit = 1'b0;
+  int  pause_sink_at_picture = -1;
+  event picture_taken;
+
+  wire picture_starts = ct_tvalid && ct_tready && ct_tdata[127:126] == 2'd0 && !picture_open;
+
+  always @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      picture_open <= 1'b0;
+      pictures_started <= 0;
+    end else if (ct_tvalid && ct_tready) begin
+      if (picture_starts) begin
+        picture_open <= !ct_tlast;
+        pictures_started <= pictures_started + 1;
+        if (pictures_started == pause_sink_at_picture) begin
+          u_sink.pause = 1'b1;
+          pause_sink_at_picture = -1;
+        end
+        -> picture_taken;
+      end else if (ct_tlast) begin
+        picture_open <= 1'b0;
+      end
+    end
+  end
+
+  a_picture_needs_commit: assert property (@(posedge core_clk) disable iff (!core_rst_n || !check_commit_credit)
+      picture_starts |-> pictures_started < commits_written)
+    else fail($sformatf("assertion a_picture_needs_commit: picture %0d (counted from 0) started with %0d commits written",
+                        $sampled(pictures_started), $sampled(commits_written)));
+
+  // APB access helpers
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data, input bit expect_error = 1'b0);
+    bit slverr;
+    u_apb.write(address, data, slverr);
+    if (slverr != expect_error)
+      fail($sformatf("write 0x%08h to 0x%03h: pslverr %0d, expected %0d", data, address, slverr, expect_error));
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    bit slverr;
+    u_apb.read(address, data, slverr);
+    if (slverr)
+      fail($sformatf("read of 0x%03h returned pslverr", address));
+  endtask
+
+  task automatic reg_expect(input logic [11:0] address, input logic [31:0] want, input logic [31:0] mask = 32'hFFFF_FFFF,
+                            input string what = "");
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) !== (want & mask))
+      fail($sformatf("%sregister 0x%03h reads 0x%08h, expected 0x%08h under mask 0x%08h", what, address, data, want, mask));
+  endtask
+
+  task automatic apb_wait(input int cycles);
+    repeat (cycles) @(posedge apb_clk);
+  endtask
+
+  task automatic core_wait(input int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  // wait for the commit check to end; returns STATUS
+  task automatic wait_check_done(output logic [31:0] status);
+    int polls = 0;
+    reg_read(STATUS, status);
+    while (status[2] && polls < 400) begin
+      reg_read(STATUS, status);
+      polls++;
+    end
+    if (status[2])
+      fail("STATUS[2] (table check busy) stayed set for over 1,000 apb_clk cycles");
+  endtask
+
+  // snapshot the counters and compare the ones given
+  task automatic check_counters(input int records, input int pictures, input int saturated = -1, input int malformed = -1);
+    logic [31:0] value;
+    reg_write(SNAPSHOT, 32'h1);
+    apb_wait(8);
+    reg_read(COUNT_RECORDS, value);
+    if (records >= 0 && value != records)
+      fail($sformatf("COUNT_RECORDS is %0d, %0d records were seen on mb_", value, records));
+    reg_read(COUNT_PICTURES, value);
+    if (pictures >= 0 && value != pictures)
+      fail($sformatf("COUNT_PICTURES is %0d, expected %0d", value, pictures));
+    reg_read(COUNT_SATURATED, value);
+    if (saturated >= 0 && value != saturated)
+      fail($sformatf("COUNT_SATURATED is %0d, expected %0d", value, saturated));
+    reg_read(COUNT_MALFORMED, value);
+    if (malformed >= 0 && value != malformed)
+      fail($sformatf("COUNT_MALFORMED is %0d, expected %0d", value, malformed));
+    $display("[%0t] counters checked: records %0d, pictures %0d", $realtime, records, pictures);
+  endtask
+
+  // case files
+  typedef logic [139:0] command_t;
+  command_t stim [$];
+  int info [string];
+
+  function automatic string case_path(string name, string kind);
+    return {case_dir, "/", name, ".", kind};
+  endfunction
+
+  task automatic load_stim(input string name);
+    int fd;
+    int status;
+    command_t command;
+    stim.delete();
+    fd = $fopen(case_path(name, "stim.hex"), "r");
+    if (fd == 0) begin
+      fail($sformatf("cannot open %s", case_path(name, "stim.hex")));
+      return;
+    end
+    while (!$feof(fd)) begin
+      status = $fscanf(fd, "%h\n", command);
+      if (status != 1)
+        break;
+      stim.push_back(command);
+    end
+    $fclose(fd);
+  endtask
+
+  task automatic load_info(input string name);
+    int fd;
+    string line;
+    string key;
+    int value;
+    info.delete();
+    fd = $fopen(case_path(name, "info"), "r");
+    if (fd == 0)
+      return;
+    while ($fgets(line, fd) > 0) begin
+      if ($sscanf(line, "%s = %d", key, value) == 2)
+        info[key] = value;
+    end
+    $fclose(fd);
+  endtask
+
+  function automatic int info_value(string key, int otherwise = -1);
+    return info.exists(key) ? info[key] : otherwise;
+  endfunction
+
+  // Load a case: commands, information and expected records. Records of a case that starts on an
+  // odd picture since the last core reset carry the other parity.
+  task automatic load_case(input string name);
+    int count;
+    load_stim(name);
+    load_info(name);
+    count = u_scoreboard.load(case_path(name, "expect.hex"), u_scoreboard.pictures % 2);
+    $display("[%0t] case %s: %0d commands, %0d records expected", $realtime, name, stim.size(), count);
+    if (stim.size() == 0 || count == 0)
+      fail($sformatf("case %s is empty or missing", name));
+  endtask
+
+  function automatic bit is_table_or_commit(logic [11:0] address);
+    return address == COMMIT || address == SOURCE_SIZE || address >= RUNG_BASE;
+  endfunction
+
+  function automatic int picture_beats_in_stim();
+    int count = 0;
+    foreach (stim[i])
+      if (stim[i][139:136] == 4'd1 && stim[i][127:126] == 2'd0)
+        count++;
+    return count;
+  endfunction
+
+  // player settings
+  bit  player_abort = 1'b0;
+  bit  relaxed_wait = 1'b0;
+  int  hold_commit_index = -1;
+  bit  held_commit_active = 1'b0;
+  bit  busy_probe = 1'b0;
+  int  busy_probe_picture = 0;
+  int  busy_events = 0;
+  int  commit_holds = 0;
+  int  picture_beats_pushed = 0;
+
+  task automatic stim_commit(input logic [31:0] data);
+    bit slverr;
+    u_apb.write(COMMIT, data, slverr);
+    if (slverr) begin
+      fail($sformatf("COMMIT from the case refused with pslverr"));
+      return;
+    end
+    commits_written++;
+    if (relaxed_wait && commits_written >= 2)
+      pause_sink_at_picture = commits_written - 1;
+
+    // a commit while two pictures still hold their table sets
+    if (busy_probe) begin
+      if (u_scoreboard.picture_left(busy_probe_picture - 2) > 0 && u_scoreboard.picture_left(busy_probe_picture - 1) > 0) begin
+        busy_events++;
+        $display("[%0t] commit for picture %0d written while pictures %0d and %0d still have records to send",
+                 $realtime, busy_probe_picture, busy_probe_picture - 2, busy_probe_picture - 1);
+      end
+      busy_probe = 1'b0;
+      u_sink.pause = 1'b0;
+    end
+  endtask
+
+  // Write a commit only after its picture beat has waited 300 core cycles, and check that the beat
+  // was not taken meanwhile.
+  task automatic held_commit(input logic [31:0] data);
+    int taken_before;
+    taken_before = u_source.pictures_taken;
+    while (u_source.picture_stall < 300 && u_source.pictures_taken == taken_before && !player_abort)
+      @(posedge core_clk);
+    if (u_source.pictures_taken != taken_before)
+      fail("picture beat was taken with no commit written");
+    else
+      $display("[%0t] picture beat stalled %0d cycles with no commit, as required", $realtime, u_source.picture_stall);
+    commit_holds++;
+    stim_commit(data);
+    held_commit_active = 1'b0;
+  endtask
+
+  task automatic join_held_commit();
+    while (held_commit_active && !player_abort)
+      @(posedge apb_clk);
+  endtask
+
+  // op 3: the core took every beat sent so far and no commit is pending
+  task automatic wait_commit_taken();
+    logic [31:0] status;
+    longint last_taken;
+    longint idle = 0;
+    int polls = 0;
+    last_taken = u_source.taken;
+    while (!player_abort && idle < 60000 &&
+           (relaxed_wait ? u_source.pictures_taken < picture_beats_pushed : !u_source.idle())) begin
+      @(posedge core_clk);
+      idle = (u_source.taken == last_taken) ? idle + 1 : 0;
+      last_taken = u_source.taken;
+    end
+    if (player_abort)
+      return;
+    if (idle >= 60000)
+      fail($sformatf("input stalled for 60,000 cycles with beats waiting (%0d taken)", u_source.taken));
+    reg_read(STATUS, status);
+    while ((status[0] || status[2]) && !player_abort && polls < 500) begin
+      apb_wait(4);
+      reg_read(STATUS, status);
+      polls++;
+    end
+    if (polls >= 500)
+      fail($sformatf("commit still pending after every beat was taken (STATUS 0x%08h)", status));
+  endtask
+
+  // Play commands from index first on. skip_tables drops table and commit writes before the first beat,
+  // for a replay after a reset that kept a pending commit. stop_beats ends the play after that many
+  // beats. Returns the index of the next command.
+  task automatic play(input int first = 0, input bit skip_tables = 1'b0, input int stop_beats = -1,
+                      output int next, input int last = -1, input int beats_from = 0);
+    logic [139:0] command;
+    int beats_sent = 0;
+    next = first;
+    while (next < stim.size() && (last < 0 || next < last) && !player_abort) begin
+      command = stim[next];
+      next++;
+      case (command[139:136])
+        4'd1: begin
+          skip_tables = 1'b0;
+          if (next - 1 < beats_from)
+            continue;
+          u_source.push(command[128:0]);
+          beats_sent++;
+          if (command[127:126] == 2'd0)
+            picture_beats_pushed++;
+          if (stop_beats >= 0 && beats_sent >= stop_beats)
+            return;
+        end
+        4'd2: begin
+          if (skip_tables && is_table_or_commit(command[43:32]))
+            continue;
+          join_held_commit();
+          if (command[43:32] == COMMIT && command[0]) begin
+            if (commits_written == hold_commit_index) begin
+              held_commit_active = 1'b1;
+              fork
+                held_commit(command[31:0]);
+              join_none
+            end else begin
+              stim_commit(command[31:0]);
+            end
+          end else begin
+            reg_write(command[43:32], command[31:0]);
+          end
+        end
+        4'd3: begin
+          join_held_commit();
+          wait_commit_taken();
+          if (relaxed_wait && u_sink.pause) begin
+            busy_probe = 1'b1;
+            busy_probe_picture = commits_written;
+          end
+        end
+        4'd0:
+          return;
+        default:
+          fail($sformatf("unknown command %h at line %0d", command, next));
+      endcase
+    end
+  endtask
+
+  // wait until every expected record arrived, or until records stop coming
+  task automatic wait_records(input int idle_limit = 60000);
+    longint last_count;
+    longint idle = 0;
+    longint last_taken;
+    last_count = u_sink.records;
+    last_taken = u_source.taken;
+    while (u_scoreboard.outstanding > 0 && idle < idle_limit && total_errors() < 20) begin
+      @(posedge core_clk);
+      if (u_sink.records != last_count || u_source.taken != last_taken) begin
+        last_count = u_sink.records;
+        last_taken = u_source.taken;
+        idle = 0;
+      end else begin
+        idle++;
+      end
+    end
+    if (u_scoreboard.outstanding > 0) begin
+      fail($sformatf("%0d expected records never arrived", u_scoreboard.outstanding));
+      u_scoreboard.report_missing();
+    end
+  endtask
+
+  task automatic run_case(input string name, input bit skip_tables = 1'b0);
+    int next;
+    load_case(name);
+    play(0, skip_tables, -1, next);
+    join_held_commit();
+    wait_records();
+  endtask
+
+  // reset pulses
+  task automatic begin_reset(input bit core, input bit apb);
+    if (core) begin
+      player_abort = 1'b1;
+      u_scoreboard.ignore = 1'b1;
+      u_source.flush();
+      core_rst_n = 1'b0;
+    end
+    if (apb)
+      apb_rst_n = 1'b0;
+  endtask
+
+  task automatic end_reset(input bit core, input bit apb);
+    if (core) begin
+      core_rst_n = 1'b1;
+      u_scoreboard.flush();
+      u_scoreboard.ignore = 1'b0;
+      picture_beats_pushed = 0;
+      commits_written = 0;
+    end
+    if (apb)
+      apb_rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_reset(input bit core, input bit apb, input real length_ns);
+    begin_reset(core, apb);
+    #(length_ns);
+    end_reset(core, apb);
+  endtask
+
+  // After a reset, get the control registers back. The first access goes out in the first apb_clk
+  // cycle after the reset ends.
+  task automatic restore_control(input logic [31:0] irq_enable = 32'h0);
+    reg_write(CTRL, 32'h1);
+    reg_expect(CTRL, 32'h1, 32'h1, "after reset: ");
+    if (irq_enable != 0)
+      reg_write(IRQ_ENABLE, irq_enable);
+  endtask
+
+  task automatic power_on_reset();
+    core_rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    #(20 * APB_PERIOD_NS);
+    apb_rst_n = 1'b1;
+    #(1.3);
+    core_rst_n = 1'b1;
+    apb_wait(4);
+    core_wait(8);
+  endtask
+
+  task automatic print_cycles(input longint from_cycle);
+    $display("FIGURE cycles %0d", core_cycles - from_cycle);
+  endtask
+
+  // run watchdog, sized to about twice each test's simulated time
+  real watchdog_us = 200.0;
+
+  initial begin
+    string name;
+    name = "workload";
+    void'($value$plusargs("test=%s", name));
+    if (name == "workload")
+      watchdog_us = 800.0;
+    else if (name == "resets" || name == "commit_resets")
+      watchdog_us = 500.0;
+    void'($value$plusargs("timeout_us=%f", watchdog_us));
+    #(watchdog_us * 1000.0);
+    fail($sformatf("watchdog: run not finished after %0.0f us", watchdog_us));
+    finish_run();
+  end
+
+  // stop early once errors pile up
+  initial begin
+    forever begin
+      #(1000.0);
+      if (total_errors() >= 20) begin
+        $display("[%0t] too many errors, stopping", $realtime);
+        finish_run();
+      end
+    end
+  end
+
+  function automatic string pick_case(string otherwise);
+    return (case_name != "") ? case_name : otherwise;
+  endfunction
+
+  // index of the first command that matches op and, for writes, the address
+  function automatic int find_command(int from, logic [3:0] op, logic [11:0] address = 12'h0);
+    for (int i = from; i < stim.size(); i++)
+      if (stim[i][139:136] == op && (op != 4'd2 || stim[i][43:32] == address))
+        return i;
+    return -1;
+  endfunction
+
+  function automatic int first_picture_beats();
+    int count = 0;
+    int pictures = 0;
+    foreach (stim[i]) begin
+      if (stim[i][139:136] == 4'd1) begin
+        if (stim[i][127:126] == 2'd0)
+          pictures++;
+        if (pictures > 1)
+          break;
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // push the beats ahead of the first wait, so that they are offered at once; returns where play resumes
+  function automatic int prefetch_beats(int from);
+    int i;
+    for (i = from; i < stim.size(); i++) begin
+      if (stim[i][139:136] == 4'd3 || stim[i][139:136] == 4'd0)
+        break;
+      if (stim[i][139:136] == 4'd1) begin
+        u_source.push(stim[i][128:0]);
+        if (stim[i][127:126] == 2'd0)
+          picture_beats_pushed++;
+      end
+    end
+    return i;
+  endfunction
+
+  task automatic check_irq(input bit want, input string what);
+    apb_wait(3);
+    if (irq !== want)
+      fail($sformatf("irq is %b %s, expected %b", irq, what, want));
+  endtask
+
+  task automatic finish_case_checks(input longint start_cycle);
+    print_cycles(start_cycle);
+    check_counters(u_sink.records, u_scoreboard.pictures, info_value("saturated"), info_value("malformed"));
+  endtask
+
+  // workload: sustained traffic, figures
+  task automatic test_workload();
+    string name;
+    longint start_cycle;
+    int first;
+    int last;
+    real per_mb;
+    name = pick_case("workload");
+    check_commit_credit = 1'b1;
+    u_sink.log_cycles = 1'b1;
+    reg_write(CTRL, 32'h1);
+    start_cycle = core_cycles;
+    run_case(name);
+
+    // Throughput is taken over the middle half of the first picture's records, away from both ends.
+    first = u_scoreboard.picture_records[0] / 4;
+    last = 3 * u_scoreboard.picture_records[0] / 4;
+    $display("FIGURE lanes %0d", LANES);
+    if (last - first < 1000 || last >= u_sink.record_cycles.size()) begin
+      fail($sformatf("workload has %0d records in its first picture, too few to measure cycles per macroblock",
+                     u_scoreboard.picture_records[0]));
+    end else begin
+      per_mb = real'(u_sink.record_cycles[last] - u_sink.record_cycles[first]) / real'(last - first);
+      $display("FIGURE cycles_per_mb %0.3f", per_mb);
+    end
+    if (u_scoreboard.pictures > 0 && u_source.first_take_cycle >= 0)
+      $display("FIGURE cycles_per_picture %0.1f",
+               real'(u_sink.last_record_cycle - u_source.first_take_cycle) / real'(u_scoreboard.pictures));
+    finish_case_checks(start_cycle);
+  endtask
+
+  // backpressure: gaps on ct_, long stalls on mb_
+  task automatic test_backpressure();
+    string name;
+    longint start_cycle;
+    name = pick_case("small");
+    check_commit_credit = 1'b1;
+    u_source.gap_percent = 25;
+    u_source.gap_max = 24;
+    u_sink.ready_mode = 2;
+    u_sink.stretch_max = 3000;
+    reg_write(CTRL, 32'h1);
+    start_cycle = core_cycles;
+    run_case(name);
+    for (int r = 0; r < 4; r++) begin
+      if (u_scoreboard.picture_bottom_row[r] < 1)
+        fail($sformatf("case %s gives rung %0d fewer than two macroblock rows", name, r));
+    end
+    $display("[%0t] sink stalls: %0d beats over %0d cycles", $realtime, u_sink.beats, core_cycles - start_cycle);
+    finish_case_checks(start_cycle);
+  endtask
+
+  // tables: the case twice, a held commit, a commit while both table sets are busy
+  task automatic test_tables();
+    string name;
+    longint start_cycle;
+    int next;
+    name = pick_case("tables");
+    check_commit_credit = 1'b1;
+    relaxed_wait = 1'b1;
+    hold_commit_index = 1;
+    u_sink.ready_mode = 1;
+    u_sink.ready_percent = 60;
+    reg_write(CTRL, 32'h1);
+    start_cycle = core_cycles;
+
+    for (int pass = 0; pass < 2; pass++) begin
+      load_case(name);
+      play(0, 1'b0, -1, next);
+      join_held_commit();
+      wait_commit_taken();
+      if (u_sink.pause) begin
+        busy_probe = 1'b1;
+        busy_probe_picture = commits_written;
+      end
+    end
+    u_sink.pause = 1'b0;
+    pause_sink_at_picture = -1;
+    wait_records();
+
+    if (commit_holds != 1)
+      fail("the held commit was never exercised");
+    if (busy_events == 0)
+      fail("no commit was written while two pictures held both table sets");
+    finish_case_checks(start_cycle);
+  endtask
+
+  // bottom rows: full-height pictures
+  task automatic test_bottom();
+    string name;
+    longint start_cycle;
+    name = pick_case("edge");
+    check_commit_credit = 1'b1;
+    u_sink.ready_mode = 1;
+    u_sink.ready_percent = 90;
+    reg_write(CTRL, 32'h1);
+    start_cycle = core_cycles;
+    run_case(name);
+    if (u_scoreboard.pictures < 2)
+      fail($sformatf("case %s has %0d pictures, two are needed", name, u_scoreboard.pictures));
+    for (int p = 0; p < u_scoreboard.pictures; p++) begin
+      for (int r = 0; r < 4; r++) begin
+        if (u_scoreboard.picture_bottom_row[4*p + r] >= 0) begin
+          $display("[%0t] picture %0d rung %0d: bottom row %0d, %0d records checked", $realtime, p, r,
+                   u_scoreboard.picture_bottom_row[4*p + r], u_scoreboard.bottom_checked[4*p + r]);
+          if (u_scoreboard.bottom_checked[4*p + r] == 0)
+            fail($sformatf("no bottom-row record of picture %0d rung %0d was checked", p, r));
+        end
+      end
+    end
+    finish_case_checks(start_cycle);
+  endtask
+
+  // replay a case after a core reset; a commit that survived the reset stands in for the case's own
+  task automatic replay_after_core_reset(input string name, input bit prefetch);
+    logic [31:0] status;
+    int next;
+    int resume;
+    load_case(name);
+    player_abort = 1'b0;
+    resume = prefetch ? prefetch_beats(0) : 0;
+    restore_control();
+    wait_check_done(status);
+    if (status[0])
+      $display("[%0t] a commit stayed pending through the core reset; the replay keeps it", $realtime);
+    play(0, status[0], -1, next, -1, resume);
+    join_held_commit();
+    wait_records();
+    $display("[%0t] replay of %s checked, %0d records matched so far", $realtime, name, u_scoreboard.matched);
+  endtask
+
+  // wait until traffic is in mid-picture and no commit is in flight
+  task automatic wait_mid_picture(input int beats_target);
+    while (u_source.taken < beats_target)
+      @(posedge core_clk);
+    while (commits_written > pictures_started)
+      @(posedge core_clk);
+  endtask
+
+  task automatic scenario_core_reset_mid_traffic(input string name);
+    int next;
+    int target;
+    $display("[%0t] scenario: core reset in mid-traffic, %0.0f ns", $realtime, RESET_MIN_NS);
+    load_case(name);
+    target = u_source.taken + first_picture_beats() * rng.range(30, 70) / 100;
+    fork
+      play(0, 1'b0, -1, next);
+      begin
+        wait_mid_picture(target);
+        #(0.001 * rng.range(0, 700));
+        $display("[%0t] core reset after %0d beats and %0d records", $realtime, u_source.taken, u_sink.records);
+        pulse_reset(1'b1, 1'b0, RESET_MIN_NS);
+      end
+    join
+    replay_after_core_reset(name, 1'b1);
+  endtask
+
+  task automatic scenario_apb_reset_mid_traffic(input string name);
+    int next;
+    int target;
+    int taken;
+    logic [31:0] data;
+    bit slverr;
+    $display("[%0t] scenario: APB reset in mid-traffic, %0.0f ns", $realtime, RESET_MIN_NS);
+    load_case(name);
+    target = u_source.taken + first_picture_beats() * rng.range(30, 70) / 100;
+    fork
+      play(0, 1'b0, -1, next);
+      begin
+        wait_mid_picture(target);
+        u_apb.lock();
+        $display("[%0t] APB reset after %0d beats and %0d records", $realtime, u_source.taken, u_sink.records);
+        pulse_reset(1'b0, 1'b1, RESET_MIN_NS);
+
+        // first access in the first cycle after the reset; CTRL is back to 0
+        u_apb.transfer(1'b0, CTRL, 32'h0, data, slverr);
+        if (data[0] !== 1'b0 || slverr)
+          fail($sformatf("CTRL reads 0x%08h (pslverr %0d) right after an APB reset", data, slverr));
+        u_apb.transfer(1'b0, IRQ_ENABLE, 32'h0, data, slverr);
+        if (data[3:0] !== 4'h0)
+          fail($sformatf("IRQ_ENABLE reads 0x%08h after an APB reset", data));
+        if (irq !== 1'b0)
+          fail("irq high after an APB reset");
+
+        // the input takes nothing while CTRL[0] is clear
+        core_wait(40);
+        taken = u_source.taken;
+        core_wait(400);
+        if (!u_source.idle() && u_source.taken != taken)
+          fail($sformatf("%0d beats taken while CTRL[0] was clear", u_source.taken - taken));
+        u_apb.transfer(1'b1, CTRL, 32'h1, data, slverr);
+        u_apb.unlock();
+      end
+    join
+    join_held_commit();
+    wait_records();
+    $display("[%0t] case %s checked across the APB reset", $realtime, name);
+  endtask
+
+  task automatic scenario_both_resets(input string name);
+    int next;
+    int target;
+    $display("[%0t] scenario: core and APB resets together in mid-traffic", $realtime);
+    load_case(name);
+    target = u_source.taken + first_picture_beats() * rng.range(30, 70) / 100;
+    fork
+      play(0, 1'b0, -1, next);
+      begin
+        wait_mid_picture(target);
+        u_apb.lock();
+        pulse_reset(1'b1, 1'b1, RESET_MIN_NS);
+        u_apb.unlock();
+      end
+    join
+    replay_after_core_reset(name, 1'b1);
+  endtask
+
+  task automatic scenario_idle_gated_reset(input string name);
+    int next;
+    longint records;
+    int quiet;
+    $display("[%0t] scenario: core reset while idle in mid-picture", $realtime);
+    load_case(name);
+    play(0, 1'b0, first_picture_beats() / 2, next);
+    while (!u_source.idle())
+      @(posedge core_clk);
+
+    // let the block drain and gate its clocks
+    quiet = 0;
+    records = u_sink.records;
+    while (quiet < 3000) begin
+      @(posedge core_clk);
+      quiet = (u_sink.records == records) ? quiet + 1 : 0;
+      records = u_sink.records;
+    end
+    $display("[%0t] idle after %0d beats and %0d records", $realtime, u_source.taken, u_sink.records);
+    pulse_reset(1'b1, 1'b0, RESET_MIN_NS);
+    replay_after_core_reset(name, 1'b0);
+  endtask
+
+  task automatic scenario_apb_during_core_reset(input string name);
+    logic [31:0] data;
+    logic [31:0] size;
+    $display("[%0t] scenario: APB accesses during a core reset", $realtime);
+    begin_reset(1'b1, 1'b0);
+    apb_wait(6);
+    reg_expect(STATUS, 32'h2, 32'h2, "during a core reset: ");
+    reg_write(SNAPSHOT, 32'h1, 1'b1);
+    reg_write(COMMIT, 32'h1, 1'b1);
+    reg_write(CTRL, 32'h1);
+    reg_expect(CTRL, 32'h1, 32'h1, "during a core reset: ");
+    reg_read(SOURCE_SIZE, size);
+    reg_write(SOURCE_SIZE, size);
+    reg_expect(SOURCE_SIZE, size, 32'h0FFF_0FFF, "during a core reset: ");
+    reg_read(COUNT_RECORDS, data);
+    reg_read(IRQ_STATUS, data);
+    end_reset(1'b1, 1'b0);
+    apb_wait(10);
+    reg_expect(STATUS, 32'h0, 32'h2, "after a core reset: ");
+    replay_after_core_reset(name, 1'b0);
+  endtask
+
+  // resets: each alone, both together, idle, APB during core reset
+  task automatic test_resets();
+    string name;
+    longint start_cycle;
+    name = pick_case("small");
+    u_source.gap_percent = 10;
+    u_sink.ready_mode = 1;
+    u_sink.ready_percent = 80;
+    reg_write(CTRL, 32'h1);
+    start_cycle = core_cycles;
+    run_case(name);
+    scenario_core_reset_mid_traffic(name);
+    scenario_apb_reset_mid_traffic(name);
+    scenario_both_resets(name);
+    scenario_idle_gated_reset(name);
+    scenario_apb_during_core_reset(name);
+    print_cycles(start_cycle);
+  endtask
+
+  // reset at one phase of the commit handshake: 0 during the check, 1 while pending, 2 at the copy
+  bit phase_reset_done = 1'b0;
+
+  task automatic scenario_commit_phase(input string name, input bit core, input int phase);
+    string phase_name;
+    int commit_at;
+    int resume;
+    int next;
+    logic [31:0] status;
+    bit slverr;
+    string reset_name;
+    phase_name = "copy";
+    if (phase == 0)
+      phase_name = "check";
+    else if (phase == 1)
+      phase_name = "pending";
+    reset_name = "APB";
+    if (core)
+      reset_name = "core";
+    $display("[%0t] scenario: %s reset during the commit %s", $realtime, reset_name, phase_name);
+    load_case(name);
+    commit_at = find_command(0, 4'd2, COMMIT);
+    if (commit_at < 0) begin
+      fail($sformatf("case %s has no commit", name));
+      return;
+    end
+
+    // tables, then the commit; for the copy phase the picture beat already waits
+    play(0, 1'b0, -1, next, commit_at);
+    resume = (phase == 2) ? prefetch_beats(commit_at + 1) : commit_at + 1;
+    phase_reset_done = 1'b0;
+    if (phase == 2) begin
+      fork
+        begin
+          @(picture_taken);
+          #(0.001 * rng.range(0, 2000));
+          pulse_reset(core, !core, RESET_MIN_NS);
+          phase_reset_done = 1'b1;
+        end
+      join_none
+    end
+    u_apb.write(COMMIT, stim[commit_at][31:0], slverr);
+    if (slverr)
+      fail("COMMIT refused at the start of a commit-phase scenario");
+    commits_written++;
+    if (phase == 0) begin
+      pulse_reset(core, !core, RESET_MIN_NS);
+    end else if (phase == 1) begin
+      wait_check_done(status);
+      if (!status[0])
+        fail("STATUS[0] clear after a passing check with no picture beat sent");
+      pulse_reset(core, !core, RESET_MIN_NS);
+    end else begin
+      while (!phase_reset_done)
+        @(posedge core_clk);
+    end
+
+    if (core) begin
+      replay_after_core_reset(name, 1'b0);
+      return;
+    end
+
+    // APB reset: the core kept its state, so the case goes on
+    restore_control();
+    wait_check_done(status);
+    if (phase == 2 && status[0])
+      fail("commit still pending after its picture beat was taken and an APB reset");
+    if (phase != 2) begin
+      if (!status[0]) begin
+        $display("[%0t] the APB reset dropped the commit; writing it again", $realtime);
+        stim_commit(stim[commit_at][31:0]);
+        commits_written--;
+      end else begin
+        $display("[%0t] the commit stayed pending through the APB reset", $realtime);
+      end
+    end
+    player_abort = 1'b0;
+    play(commit_at + 1, 1'b0, -1, next, -1, resume);
+    join_held_commit();
+    wait_records();
+    $display("[%0t] case %s checked after the %s-phase APB reset", $realtime, name, phase_name);
+  endtask
+
+  task automatic test_commit_resets();
+    string name;
+    longint start_cycle;
+    name = pick_case("small");
+    reg_write(CTRL, 32'h1);
+    start_cycle = core_cycles;
+    for (int phase = 0; phase < 3; phase++) begin
+      scenario_commit_phase(name, 1'b1, phase);
+      scenario_commit_phase(name, 1'b0, phase);
+    end
+    print_cycles(start_cycle);
+  endtask
+
+  // edge: saturated vectors and malformed beats
+  task automatic test_edge();
+    string name;
+    longint start_cycle;
+    int saturated;
+    int malformed;
+    logic [31:0] data;
+    name = pick_case("edge");
+    reg_write(CTRL, 32'h1);
+    reg_write(IRQ_ENABLE, 32'hF);
+    start_cycle = core_cycles;
+    run_case(name);
+    saturated = info_value("saturated");
+    malformed = info_value("malformed");
+    if (saturated < 0 || malformed < 0)
+      fail($sformatf("case %s gives no saturated or malformed count", name));
+    if (saturated == 0 || malformed == 0)
+      fail($sformatf("case %s has %0d saturated and %0d malformed, both must occur", name, saturated, malformed));
+    finish_case_checks(start_cycle);
+
+    // status bits, then clear them one by one
+    reg_read(IRQ_STATUS, data);
+    if (data[2:0] !== {saturated > 0, malformed > 0, 1'b1})
+      fail($sformatf("IRQ_STATUS is 0x%08h after the edge case", data));
+    check_irq(1'b1, "with status bits set and enabled");
+    reg_write(IRQ_STATUS, 32'h2);
+    reg_expect(IRQ_STATUS, {29'h0, saturated > 0, 1'b0, 1'b1}, 32'hF, "after clearing bit 1: ");
+    reg_write(IRQ_STATUS, 32'h5);
+    reg_expect(IRQ_STATUS, 32'h0, 32'hF, "after clearing all: ");
+    check_irq(1'b0, "after clearing every status bit");
+  endtask
+
+  // one rung's tables: geometry, scale, cost and identity reference lists
+  task automatic write_rung(input int r, input int cols, input int rows, input bit enable, input int ratio_x, input int ratio_y);
+    logic [11:0] base;
+    base = RUNG_BASE + 12'(r * 'h80);
+    reg_write(base, {1'b0, 7'(ratio_y), 1'b0, 7'(ratio_x), enable, 7'(rows), 1'b0, 7'(cols)});
+    reg_write(base + 12'h4, {7'h0, 9'((4096 + ratio_y / 2) / ratio_y), 7'h0, 9'((4096 + ratio_x / 2) / ratio_x)});
+    reg_write(base + 12'h8, {12'h0, 12'd512, 8'd4});
+    for (int n = 0; n < 8; n++) begin
+      reg_write(base + 12'h40 + 12'(4*n), {4'h0, 4'(2*n + 1), 8'd64, 4'h0, 4'(2*n), 8'd64});
+      reg_write(base + 12'h60 + 12'(4*n), {4'h0, 4'(2*n + 1), 8'd64, 4'h0, 4'(2*n), 8'd64});
+    end
+  endtask
+
+  // commit, wait for the check and compare the outcome; also checks the check time and the interrupt
+  task automatic commit_expect(input bit refuse, input string what);
+    logic [31:0] status;
+    logic [31:0] irq_status;
+    logic [31:0] size;
+    longint started;
+    bit slverr;
+    reg_expect(IRQ_STATUS, 32'h0, 32'h8, {what, ": before commit: "});
+    reg_read(SOURCE_SIZE, size);
+    started = u_apb.cycle;
+    reg_write(COMMIT, 32'h1);
+
+    // A table write right behind the commit is refused while the check runs or the commit pends. Only a
+    // refused commit whose check already ended lets it through.
+    u_apb.write(SOURCE_SIZE, size ^ 32'h0000_0008, slverr);
+    wait_check_done(status);
+    if (u_apb.cycle - started > 330)
+      fail($sformatf("%s: table check took %0d apb_clk cycles", what, u_apb.cycle - started));
+    reg_read(IRQ_STATUS, irq_status);
+    if (irq_status[3] != refuse || status[0] == refuse)
+      fail($sformatf("%s: IRQ_STATUS 0x%08h STATUS 0x%08h, commit should be %s", what, irq_status, status,
+                     refuse ? "refused" : "accepted"));
+    if (!slverr && !refuse)
+      fail($sformatf("%s: table write during a passing commit not refused", what));
+    reg_expect(SOURCE_SIZE, slverr ? size : size ^ 32'h0000_0008, 32'h0FFF_0FFF, {what, ": table write behind commit: "});
+    if (!slverr)
+      reg_write(SOURCE_SIZE, size);
+    if (refuse) begin
+      check_irq(1'b1, {what, ": after a refused commit"});
+      reg_write(IRQ_STATUS, 32'h8);
+      check_irq(1'b0, {what, ": after clearing IRQ_STATUS[3]"});
+    end
+    $display("[%0t] %s: commit %s", $realtime, what, irq_status[3] ? "refused" : "accepted");
+  endtask
+
+  // geometry: a macroblock row over three CTU rows, or a ratio that is not whole, is refused
+  task automatic test_geometry();
+    longint start_cycle;
+    logic [31:0] data;
+    start_cycle = core_cycles;
+
+    // the generated case: a refused commit, then a good one and its picture
+    run_case("refuse");
+    reg_read(IRQ_STATUS, data);
+    if (data[3] !== 1'b1)
+      fail($sformatf("IRQ_STATUS 0x%08h after the refuse case, bit 3 should be set", data));
+    if (info_value("refused_commits") != 1)
+      fail("refuse case gives no refused commit");
+    reg_write(IRQ_STATUS, 32'h8);
+    wait_commit_taken();
+
+    reg_write(CTRL, 32'h1);
+    reg_write(IRQ_ENABLE, 32'h8);
+    reg_write(SOURCE_SIZE, {4'h0, 12'd1088, 4'h0, 12'd1920});
+
+    // Vertical ratio 90 puts row 2 on source lines 180 to 269, which touch CTU rows 2, 3 and 4.
+    for (int r = 0; r < 4; r++) begin
+      for (int other = 0; other < 4; other++)
+        write_rung(other, 30, 17, other != r, 64, 64);
+      write_rung(r, 30, 12, 1'b1, 64, 90);
+      commit_expect(1'b1, $sformatf("rung %0d over three CTU rows", r));
+    end
+    write_rung(2, 48, 17, 1'b1, 40, 64);
+    commit_expect(1'b1, "horizontal ratio 40");
+    for (int r = 0; r < 4; r++)
+      write_rung(r, 24, 13, 1'b1, 80, 80);
+    reg_write(SOURCE_SIZE, {4'h0, 12'd1040, 4'h0, 12'd1920});
+
+    // a table write after a refused commit goes through
+    reg_expect(SOURCE_SIZE, {4'h0, 12'd1040, 4'h0, 12'd1920}, 32'h0FFF_0FFF, "after refusals: ");
+    reg_expect(STATUS, 32'h0, 32'h5, "after refusals: ");
+
+    // whole ratios pass, and a disabled rung is not checked
+    write_rung(1, 30, 12, 1'b0, 64, 90);
+    commit_expect(1'b0, "ratio 80 with a bad disabled rung");
+    print_cycles(start_cycle);
+  endtask
+
+  // registers: reset values, read and write, W1C, unlisted addresses, refusals while a commit pends
+  task automatic test_registers();
+    string name;
+    longint start_cycle;
+    logic [11:0] address [$];
+    logic [31:0] mask [$];
+    logic [31:0] value [$];
+    logic [11:0] unlisted [$];
+    logic [31:0] data;
+    logic [31:0] status;
+    int commit_at;
+    int next;
+    int taken;
+    name = pick_case("small");
+    start_cycle = core_cycles;
+
+    // reset values
+    reg_expect(CTRL, 32'h0, 32'h1, "reset value: ");
+    reg_expect(STATUS, 32'h0, 32'h7, "reset value: ");
+    reg_expect(IRQ_STATUS, 32'h0, 32'hF, "reset value: ");
+    reg_expect(IRQ_ENABLE, 32'h0, 32'hF, "reset value: ");
+    reg_expect(COUNT_RECORDS, 32'h0, 32'hFFFF_FFFF, "reset value: ");
+    reg_expect(COUNT_PICTURES, 32'h0, 32'hFFFF_FFFF, "reset value: ");
+    reg_expect(COUNT_SATURATED, 32'h0, 32'hFFFF_FFFF, "reset value: ");
+    reg_expect(COUNT_MALFORMED, 32'h0, 32'hFFFF_FFFF, "reset value: ");
+    if (irq !== 1'b0)
+      fail("irq high after reset");
+    check_counters(0, 0, 0, 0);
+
+    // read and write of every table register and the control registers
+    address.push_back(CTRL);        mask.push_back(32'h0000_0001);
+    address.push_back(IRQ_ENABLE);  mask.push_back(32'h0000_000F);
+    address.push_back(SOURCE_SIZE); mask.push_back(32'h0FFF_0FFF);
+    for (int r = 0; r < 4; r++) begin
+      address.push_back(RUNG_BASE + 12'(r * 'h80));        mask.push_back(32'h7F7F_FF7F);
+      address.push_back(RUNG_BASE + 12'(r * 'h80) + 12'h4); mask.push_back(32'h01FF_01FF);
+      address.push_back(RUNG_BASE + 12'(r * 'h80) + 12'h8); mask.push_back(32'h000F_FFFF);
+      for (int n = 0; n < 16; n++) begin
+        address.push_back(RUNG_BASE + 12'(r * 'h80) + 12'h40 + 12'(4*n));
+        mask.push_back(32'h0FFF_0FFF);
+      end
+    end
+    for (int pass = 0; pass < 3; pass++) begin
+      value.delete();
+      foreach (address[i]) begin
+        value.push_back(pass == 0 ? 32'hFFFF_FFFF : pass == 1 ? 32'h0 : rng.next());
+        if (address[i] == CTRL)
+          value[i] = 0;
+        reg_write(address[i], value[i]);
+      end
+      foreach (address[i])
+        reg_expect(address[i], value[i], mask[i], $sformatf("read-back pass %0d: ", pass));
+    end
+
+    // unlisted addresses read zero and change nothing
+    unlisted.push_back(12'h018); unlisted.push_back(12'h01C); unlisted.push_back(12'h034);
+    unlisted.push_back(12'h03C); unlisted.push_back(12'h040); unlisted.push_back(12'h080);
+    unlisted.push_back(12'h0FC); unlisted.push_back(12'h10C); unlisted.push_back(12'h13C);
+    unlisted.push_back(12'h18C); unlisted.push_back(12'h1BC); unlisted.push_back(12'h20C);
+    unlisted.push_back(12'h28C); unlisted.push_back(12'h300); unlisted.push_back(12'h330);
+    unlisted.push_back(12'h400); unlisted.push_back(12'h900); unlisted.push_back(12'hFFC);
+    foreach (unlisted[i]) begin
+      reg_write(unlisted[i], 32'hFFFF_FFFF);
+      reg_expect(unlisted[i], 32'h0, 32'hFFFF_FFFF, "unlisted address: ");
+    end
+    foreach (address[i])
+      reg_expect(address[i], value[i], mask[i], "after unlisted writes: ");
+
+    // read-only registers ignore writes
+    reg_write(STATUS, 32'hFFFF_FFFF);
+    reg_write(COUNT_RECORDS, 32'hFFFF_FFFF);
+    reg_write(COUNT_PICTURES, 32'hFFFF_FFFF);
+    reg_write(COUNT_SATURATED, 32'hFFFF_FFFF);
+    reg_write(COUNT_MALFORMED, 32'hFFFF_FFFF);
+    reg_expect(STATUS, 32'h0, 32'h7, "after a write: ");
+    reg_expect(COUNT_RECORDS, 32'h0, 32'hFFFF_FFFF, "after a write: ");
+    reg_expect(COUNT_PICTURES, 32'h0, 32'hFFFF_FFFF, "after a write: ");
+    reg_expect(COUNT_SATURATED, 32'h0, 32'hFFFF_FFFF, "after a write: ");
+    reg_expect(COUNT_MALFORMED, 32'h0, 32'hFFFF_FFFF, "after a write: ");
+
+    // W1C on a refused commit and a malformed beat
+    reg_write(IRQ_ENABLE, 32'h0);
+    reg_write(IRQ_STATUS, 32'hF);
+    reg_write(SOURCE_SIZE, {4'h0, 12'd1088, 4'h0, 12'd1920});
+    for (int r = 0; r < 4; r++)
+      write_rung(r, 30, 12, r == 2, 64, 90);
+    reg_write(COMMIT, 32'h1);
+    wait_check_done(status);
+    reg_write(CTRL, 32'h1);
+    u_source.push({1'b0, 2'd3, 126'h0});
+    while (!u_source.idle())
+      @(posedge core_clk);
+    apb_wait(10);
+    reg_expect(IRQ_STATUS, 32'hA, 32'hF, "refused commit and malformed beat: ");
+    check_irq(1'b0, "with no status bit enabled");
+    reg_write(IRQ_ENABLE, 32'h2);
+    check_irq(1'b1, "with IRQ_STATUS[1] enabled");
+    reg_write(IRQ_STATUS, 32'h5);
+    reg_expect(IRQ_STATUS, 32'hA, 32'hF, "after writing ones to clear bits: ");
+    reg_write(IRQ_STATUS, 32'h2);
+    reg_expect(IRQ_STATUS, 32'h8, 32'hF, "after clearing bit 1: ");
+    check_irq(1'b0, "after clearing the enabled bit");
+    reg_write(IRQ_ENABLE, 32'h8);
+    check_irq(1'b1, "with IRQ_STATUS[3] enabled");
+    reg_write(IRQ_STATUS, 32'h8);
+    reg_expect(IRQ_STATUS, 32'h0, 32'hF, "after clearing bit 3: ");
+    check_irq(1'b0, "after clearing every bit");
+    check_counters(0, 0, 0, 1);
+
+    // The malformed beat had no ct_tlast, so a core reset brings the input back to a picture start.
+    pulse_reset(1'b1, 1'b0, RESET_MIN_NS);
+    player_abort = 1'b0;
+    core_wait(8);
+
+    // a pending commit refuses table and commit writes, and the input waits for CTRL[0]
+    load_case(name);
+    commit_at = find_command(0, 4'd2, COMMIT);
+    play(0, 1'b0, -1, next, commit_at);
+    reg_write(CTRL, 32'h0);
+    stim_commit(stim[commit_at][31:0]);
+    reg_read(SOURCE_SIZE, data);
+    reg_write(SOURCE_SIZE, ~data, 1'b1);
+    wait_check_done(status);
+    if (!status[0])
+      fail($sformatf("STATUS 0x%08h after a passing commit, STATUS[0] should be set", status));
+    reg_write(SOURCE_SIZE, ~data, 1'b1);
+    reg_write(RUNG_BASE + 12'h8, 32'h0, 1'b1);
+    reg_write(RUNG_BASE + 12'h1C0, 32'h0, 1'b1);
+    reg_write(COMMIT, 32'h1, 1'b1);
+    reg_expect(SOURCE_SIZE, data, 32'hFFFF_FFFF, "after a refused table write: ");
+    reg_write(IRQ_ENABLE, 32'h0);
+    reg_expect(IRQ_ENABLE, 32'h0, 32'hF, "while a commit pends: ");
+    taken = u_source.taken;
+    next = prefetch_beats(commit_at + 1);
+    core_wait(600);
+    if (u_source.taken != taken)
+      fail($sformatf("%0d beats taken while CTRL[0] was clear", u_source.taken - taken));
+    reg_write(CTRL, 32'h1);
+    play(commit_at + 1, 1'b0, -1, commit_at, -1, next);
+    wait_records();
+    reg_expect(STATUS, 32'h0, 32'h5, "after the case: ");
+    reg_read(IRQ_STATUS, data);
+    if (!data[0])
+      fail("IRQ_STATUS[0] (picture done) not set after the case");
+    check_counters(u_sink.records, u_scoreboard.pictures, -1, -1);
+
+    // an APB reset clears the registers and keeps the tables and the core counters
+    reg_write(IRQ_ENABLE, 32'hF);
+    foreach (address[i])
+      if (address[i] != CTRL && address[i] != IRQ_ENABLE) begin
+        reg_read(address[i], value[i]);
+      end
+    u_apb.lock();
+    pulse_reset(1'b0, 1'b1, RESET_MIN_NS);
+    u_apb.unlock();
+    reg_expect(CTRL, 32'h0, 32'h1, "after an APB reset: ");
+    reg_expect(IRQ_ENABLE, 32'h0, 32'hF, "after an APB reset: ");
+    reg_expect(IRQ_STATUS, 32'h0, 32'hF, "after an APB reset: ");
+    reg_expect(COUNT_RECORDS, 32'h0, 32'hFFFF_FFFF, "after an APB reset: ");
+    if (irq !== 1'b0)
+      fail("irq high after an APB reset");
+    foreach (address[i])
+      if (address[i] != CTRL && address[i] != IRQ_ENABLE)
+        reg_expect(address[i], value[i], mask[i], "table after an APB reset: ");
+    check_counters(u_sink.records, u_scoreboard.pictures, -1, -1);
+    print_cycles(start_cycle);
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", case_dir));
+    void'($value$plusargs("case=%s", case_name));
+    rng = new(seed);
+    u_source.set_seed(seed * 3 + 1);
+    u_sink.set_seed(seed * 5 + 2);
+    $display("[%0t] test %s, seed %0d, core_clk %0.3f ns, lanes %0d", $realtime, test_name, seed, core_period_ns, LANES);
+
+    power_on_reset();
+    case (test_name)
+      "workload":      test_workload();
+      "backpressure":  test_backpressure();
+      "tables":        test_tables();
+      "bottom":        test_bottom();
+      "resets":        test_resets();
+      "commit_resets": test_commit_resets();
+      "edge":          test_edge();
+      "geometry":      test_geometry();
+      "registers":     test_registers();
+      default:         fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
