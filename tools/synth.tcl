@@ -51,6 +51,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFLQN* DHLx* DLLx* 
 set_dont_use {DFFHQN*_ASAP7_75t_R DFFHQN*_ASAP7_75t_SL DFFASRHQN*_ASAP7_75t_R DFFASRHQN*_ASAP7_75t_SL}
 # the inferred clock gate is ICGx1 (LVT); instantiated ones stay whatever they are
 unset_dont_use ICGx1_ASAP7_75t_L
+unset_dont_use ICGx1_ASAP7_75t_R
 
 # --- registers: keep names and polarity for the checks that pair registers ---
 set_register_policy keep
@@ -65,6 +66,7 @@ link_design $top
 
 # --- constraints (func mode; the SDC sources /opt/signoff/sdc.tcl) ---
 set ::SIGNOFF_MODE $opt(mode)
+set ::XCT_SYNTHESIS 1
 read_sdc -read_dir /opt/signoff $opt(sdc)
 
 # --- instantiated clock gates: keep every one; always-enabled ones need dont_touch to survive ---
