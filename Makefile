@@ -7,7 +7,6 @@ DESIGN := upwind_xct
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 NUM_CORES ?= 8
 
--include tools/tools.mk
 -include flow/flow.mk
 -include scripts/checks.mk
 

@@ -34,6 +34,12 @@ set_clock_uncertainty -hold 8.0 [get_clocks {core_clk apb_clk}]
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
+# (synthesis sets ::XCT_SYNTHESIS so that no case analysis turns test logic into constants there)
+if {$xct_mode eq "func" && ![info exists ::XCT_SYNTHESIS]} {
+    # Functional mode: test mode is off, so the reset synchronizers' scan bypass (reset pin straight to the
+    # flops) is not a functional path; scan_en stays free so that shift paths still get hold repair.
+    set_case_analysis 0 [get_ports scan_mode]
+}
 if {$xct_mode eq "shift"} {
     # Scan shift: the scan enable selects SI on every scan flop and opens every clock gate.
     set_case_analysis 1 [get_ports scan_en]
@@ -103,24 +109,25 @@ set_output_delay {*}$apb_edge -min 0.0    $apb_out
 
 # ----------------------------------------------------------------------------
 # Crossings and asynchronous inputs: bounded, never cut.
-# The bound is one core_clk period, so a value that crosses settles before the
-# synchronizer's second stage samples it.
+# APB to core: one core_clk period, so a value that crosses settles before the synchronizer's second
+# stage samples it; core to APB: one apb_clk period (the core holds what APB reads, see below).
 # ----------------------------------------------------------------------------
 set xct_bound $core_period
-# core_clk and apb_clk are asynchronous: the APB registers pass their words to the core
-# through toggle synchronizers, so only the delay up to the first stage is bounded.
+# core_clk and apb_clk are asynchronous: the APB registers pass their tables to the core by a
+# request/acknowledge over xct_sync two-flop synchronizers, so only the delay into the core is bounded.
 set_max_delay $xct_bound -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
 # apb_clk to core_clk: hold has no meaning between asynchronous clocks, the synchronizer covers it.
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
-# core status words read over APB cross through synchronizers too, bounded the same way.
-set_max_delay $xct_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+# core words read over APB (held records) stay stable until the acknowledge has crossed back through
+# xct_sync (two apb_clk edges), so they are bounded by one apb_clk period.
+set_max_delay $apb_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
 # core_clk to apb_clk: hold has no meaning between asynchronous clocks, the synchronizer covers it.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
-# core_rst_n is an asynchronous reset into the 2-flop synchronizer u_core_reset: bound its wire delay.
+# core_rst_n is an asynchronous reset, sampled by the 2-flop synchronizer u_core_reset: bound its wire delay.
 set_max_delay $xct_bound -ignore_clock_latency -from [get_ports core_rst_n]
-# core_rst_n asserts asynchronously and is released through u_core_reset, so it has no hold check.
+# core_rst_n changes at any time and only u_core_reset samples it, so it has no hold check.
 set_false_path -hold -from [get_ports core_rst_n]
-# apb_rst_n is an asynchronous reset into the 2-flop synchronizer u_apb_reset: bound its wire delay.
+# apb_rst_n is an asynchronous reset, sampled by the 2-flop synchronizer u_apb_reset: bound its wire delay.
 set_max_delay $xct_bound -ignore_clock_latency -from [get_ports apb_rst_n]
-# apb_rst_n asserts asynchronously and is released through u_apb_reset, so it has no hold check.
+# apb_rst_n changes at any time and only u_apb_reset samples it, so it has no hold check.
 set_false_path -hold -from [get_ports apb_rst_n]

@@ -135,7 +135,9 @@ def main():
     notes.append(f"utilisation {util:.1%} (cells and taps {area_cells:.0f} um2, macros {area_macros:.0f} um2)")
     if util > a.util_max: miss(f"utilisation {util:.1%} is over {a.util_max:.0%}")
     if util < a.util_min: miss(f"utilisation {util:.1%} is under {a.util_min:.0%}")
-    if len(macros) != 32: miss(f"{len(macros)} SRAM macros, the design has 32")
+    lanes = len({re.match(r'g_lane\[(\d+)\]', unescape(n)).group(1) for n in macros if unescape(n).startswith('g_lane[')})
+    if len(macros) != 24 + 2 * lanes: miss(f"{len(macros)} SRAM macros; 16 window, 8 neighbour and 2 per lane ({lanes}) make {24 + 2 * lanes}")
+    if not 2 <= lanes <= 4: miss(f"{lanes} lanes have staging banks; the plan places 2 to 4")
     mboxes = {}
     for n, c in macros.items():
         b = box(n); mboxes[n] = b
@@ -223,8 +225,10 @@ def main():
         for m in misses[:60]: print("check_floorplan: MISS:", m)
         if len(misses) > 60: print(f"check_floorplan: ... and {len(misses) - 60} more")
         print(f"check_floorplan: FAIL ({len(misses)} misses) in {a.deffile}")
+        print(f"CHECK floorplan FAIL {len(misses)} " + "; ".join(misses))
         return 1
     print(f"check_floorplan: PASS {a.deffile}")
+    print(f"CHECK floorplan PASS 0 {a.deffile}")
     return 0
 
 def check_chains(a, d, lefs, miss, notes):
@@ -284,7 +288,7 @@ def check_chains(a, d, lefs, miss, notes):
         while todo and len(found) < 4096:
             n = todo.pop(); found.append(n)
             for i, p in loads.get(n, []):
-                if p == 'A' and re.match(r'^(BUF|INV|HB)', comps[i]['master']):
+                if p == 'A' and re.match(r'^(BUF|INV|HB|CKINV)', comps[i]['master']):
                     out = by_pin.get((i, 'Y'))
                     if out and out not in found: todo.append(out)
         return found

@@ -1,7 +1,7 @@
 # scripts/clock_report.tcl: clock insertion delay to every flop and SRAM clock pin, and flop skew, at each corner,
-# from a CTS or routed database. Run by laypnr (OpenROAD Tcl):
+# from a CTS or routed database. OpenROAD Tcl, run by the tool that tools/tools.mk names (make clock-report):
 #   XCT_IN=build/upwind_xct/cts.odb XCT_OUT=build/upwind_xct/clock_report.txt XCT_SDC=constraints/upwind_xct.sdc \
-#   XCT_PLATFORM_DIR=$FLOW_HOME/platforms/asap7 laypnr -exit scripts/clock_report.tcl      (or: make clock-report)
+#   XCT_PLATFORM_DIR=$FLOW_HOME/platforms/asap7 <place-and-route tool> -exit scripts/clock_report.tcl
 # Limits (flow targets): insertion at most XCT_MAX_INSERTION_PS (380), flop skew at most XCT_MAX_SKEW_PS (60),
 # SRAM clock pins 40..60 ps before the mean of the flops around them. Exits 1 on a miss.
 set pdir $::env(XCT_PLATFORM_DIR)
@@ -24,11 +24,12 @@ set ::clock_tree_built 1
 read_sdc $::env(XCT_SDC)
 source $pdir/setRC.tcl
 set_propagated_clock [all_clocks]
-if {[catch {estimate_parasitics -global_routing}]} { estimate_parasitics -placement }
+# routed: extracted-like global-route estimate; placed: clock wires as M5, as the flow's tree was built
+if {[catch {estimate_parasitics -global_routing}]} { set_wire_rc -clock -layer M5; estimate_parasitics -placement }
 
 # {early late} of the rising clock edge at a pin, for one corner
 proc clock_at {pin corner} {
-    set text [with_output_to_variable t [list report_arrival -scene $corner -digits 3 $pin]]
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
     foreach clock {core_clk apb_clk} {
         set at [string first "($clock ^) r " $text]
         if {$at >= 0 && [scan [string range $text [expr {$at + [string length "($clock ^) r "]}] end] %f:%f early late] == 2} {
@@ -81,17 +82,20 @@ foreach corner {slow fast} {
         set r [clock_at [get_pins [$inst getName]/clk] $corner]
         if {![llength $r]} { puts $out "$corner SRAM [$inst getName]: no clock"; set fail 1; continue }
         lassign $r clk e l
-        # flops within 60 um of the SRAM's clock pin
-        lassign [[$inst findITerm clk] getAvgXY] ok px py
+        # flops within 60 um of the SRAM's outline
+        set mb [$inst getBBox]
+        set lim [expr {60 * [$block getDbUnitsPerMicron]}]
         set near {}
         foreach row [dict get $lat $clk] {
             set f [$block findInst [lindex $row 2]]
             lassign [$f getLocation] fx fy
-            if {abs($fx - $px) + abs($fy - $py) < 60 * [$block getDbUnitsPerMicron]} { lappend near [expr {([lindex $row 0] + [lindex $row 1]) / 2}] }
+            set d [expr {max([$mb xMin] - $fx, 0, $fx - [$mb xMax]) + max([$mb yMin] - $fy, 0, $fy - [$mb yMax])}]
+            if {$d < $lim} { lappend near [expr {([lindex $row 0] + [lindex $row 1]) / 2}] }
         }
         set ref [expr {[llength $near] ? [tcl::mathop::+ {*}$near] / [llength $near] : [dict get $means $corner $clk]}]
         set early [expr {$ref - ($e + $l) / 2}]
         puts $out [format "%-5s SRAM %-48s %-8s insertion %7.1f:%7.1f  flops near %7.1f (%d)  earlier by %6.1f" $corner [$inst getName] $clk $e $l $ref [llength $near] $early]
+        if {$early < 40 || $early > 60} { puts $out "  note: not 40-60 ps before the flops around it" }
     }
 }
 foreach inst $flops {

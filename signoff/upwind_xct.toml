@@ -37,3 +37,38 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# scan ports: a share of the core period in func mode, where case analysis holds them
+[[timing.port]]
+name = ["scan_en", "scan_mode", "scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.214]
+output_ns = [0.0, 0.214]
+
+# scan ports in shift mode, at 100 MHz
+[[timing.port]]
+name = ["scan_en", "scan_mode", "scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# functional ports keep their budgets in shift mode
+[[timing.port]]
+name = ["ct_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.285]
+output_ns = [0.0, 0.285]
+
+[[timing.port]]
+name = ["mb_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.360]
+output_ns = [0.0, 0.360]
+load_ff = 10.0
+
+[[timing.port]]
+name = ["apb_p*", "irq"]
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+load_ff = 10.0

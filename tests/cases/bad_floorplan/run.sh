@@ -1,13 +1,15 @@
 #!/usr/bin/env bash
-# Deliberate bad input: check_floorplan.py must fail on it, and name each planted miss.
+# Deliberate bad input: scripts/check_floorplan.py must fail on bad.def (made by gen_bad_def.py, which must
+# still make the same file), and name each planted miss.
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 tmp=$(mktemp -d)
+status=0
 python3 "$here/gen_bad_def.py" "$tmp/bad.def"
-python3 "$here/../../../scripts/check_floorplan.py" --def "$tmp/bad.def" --chains 16 > "$tmp/out.txt" 2>&1
+cmp -s "$tmp/bad.def" "$here/bad.def" || { echo "bad_floorplan: bad.def differs from what gen_bad_def.py makes"; status=1; }
+python3 "$here/../../../scripts/check_floorplan.py" --def "$here/bad.def" --chains 16 > "$tmp/out.txt" 2>&1
 rc=$?
 cat "$tmp/out.txt"
-status=0
 [ $rc -ne 0 ] || { echo "bad_floorplan: the checker passed a bad layout"; status=1; }
 for want in "wants R180" "on the north edge, the plan has west" "keep-out" "mixes clocks" "complete scan chains"; do
   grep -q "$want" "$tmp/out.txt" || { echo "bad_floorplan: no miss naming '$want'"; status=1; }

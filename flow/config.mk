@@ -1,0 +1,90 @@
+# ORFS design configuration of UPWIND-XCT (asap7). Read by the ORFS Makefile as DESIGN_CONFIG=flow/config.mk.
+# Tools and their options live under tools/ (tools/tools.mk passes OPENROAD_EXE and the netlist);
+# this file holds the design's flow settings and names only OpenROAD/ORFS variables.
+
+XCT_FLOW_DIR  := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+XCT_ROOT      ?= $(abspath $(XCT_FLOW_DIR)/..)
+XCT_BUILD     ?= $(XCT_ROOT)/build/upwind_xct
+
+export DESIGN_NAME     = upwind_xct
+export DESIGN_NICKNAME = upwind_xct
+export PLATFORM        = asap7
+
+# ---- netlist (the synthesis tool's, tools/synth.tcl) and constraints -------------------------------------------------
+export SYNTH_NETLIST_FILES ?= $(XCT_BUILD)/synth.v
+export SDC_FILE             = $(XCT_ROOT)/constraints/upwind_xct.sdc
+# ORFS unsets SDC_FILE after synthesis: the hooks re-read the SDC under this name.
+export XCT_SDC              = $(XCT_ROOT)/constraints/upwind_xct.sdc
+export SIGNOFF_MODE        ?= func
+export XCT_FLOW_DIR
+
+# ---- cells and corners ---------------------------------------------------------------------
+# LVT first: flops and clock buffers in LVT; RVT for the rest of the logic.
+export ASAP7_USE_VT ?= LVT RVT
+export CORNER        = WC
+XCT_MACROS           = fakeram_256x128 fakeram_256x64 fakeram7_64x256
+XCT_MACRO_LIBS       = $(foreach m,$(XCT_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export ADDITIONAL_LEFS = $(foreach m,$(XCT_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(XCT_MACRO_LIBS)
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(XCT_MACRO_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(XCT_MACRO_LIBS)
+# The platform's bars, plus flops without a scan twin (DFFHQx4): ORFS overwrites DONT_USE_CELLS
+# from the platform, so tools/tools.mk passes this list on make's command line.
+export XCT_DONT_USE    = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*
+
+# ---- floorplan: die and core 3:2, long edges north/south -----------------------------------
+# Core size in um (start 360 x 240; flow/flow.mk can set it from synthesis at 63 % utilisation).
+XCT_CORE_W   ?= 360
+XCT_CORE_H   ?= 240
+XCT_MARGIN_X ?= 3
+XCT_MARGIN_Y ?= 2
+export XCT_CORE_W XCT_CORE_H XCT_MARGIN_X XCT_MARGIN_Y
+export DIE_AREA  = 0 0 $(shell echo "$(XCT_CORE_W) + 2*$(XCT_MARGIN_X)" | bc) $(shell echo "$(XCT_CORE_H) + 2*$(XCT_MARGIN_Y)" | bc)
+export CORE_AREA = $(XCT_MARGIN_X) $(XCT_MARGIN_Y) $(shell echo "$(XCT_CORE_W) + $(XCT_MARGIN_X)" | bc) $(shell echo "$(XCT_CORE_H) + $(XCT_MARGIN_Y)" | bc)
+
+export POST_FLOORPLAN_TCL   = $(XCT_FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL  = $(XCT_FLOW_DIR)/macros.tcl
+export IO_CONSTRAINTS       = $(XCT_FLOW_DIR)/pins.tcl
+export TAPCELL_TCL          = $(XCT_FLOW_DIR)/tapcell.tcl
+export PDN_TCL              = $(XCT_FLOW_DIR)/pdn.tcl
+export MACRO_PLACE_HALO     = 2 2
+export MACRO_ROWS_HALO_X    = 2
+export MACRO_ROWS_HALO_Y    = 2
+# fences (regions that hold a unit's cells), sized to their cells: a list of input xbar output lane0..lane3,
+# all, or 0. The lanes' fences (a band of the lane column and one of the corridor, across the spine) cost
+# 3.5 ns of slack at placement on the RTL of 2026-12-22 (WNS -4.4 ns against -0.9 ns without fences), and
+# input/xbar/output fences alone 0.3 ns (-1.2 ns), so fences are off by default: the plan holds the macros, pins,
+# clock gates and the density report. XCT_FENCES="input xbar output" or all turns them on.
+export XCT_FENCES          ?= 0
+
+# ---- placement -----------------------------------------------------------------------------
+export PLACE_DENSITY       ?= 0.70
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(XCT_FLOW_DIR)/scan_stitch.tcl
+export XCT_SCAN_CHAINS     ?= 16
+export POST_DETAIL_PLACE_TCL = $(XCT_FLOW_DIR)/place_report.tcl
+
+# ---- clock tree ----------------------------------------------------------------------------
+export PRE_CTS_TCL          = $(XCT_FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL         = $(XCT_FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST         = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CTS_ARGS             = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -root_buf BUFx16f_ASAP7_75t_L -max_skew 40 -sink_clustering_size 30 -sink_clustering_max_diameter 50
+export XCT_SRAM_EARLY_PS    ?= 50
+# 1: SRAM clock pins off before the tree, hung on the register tree after by a buffer each (cts_pre/cts_post);
+# 0: the tree builder clocks them. On the RTL of 2026-12-22 (SS, after CTS) hanging left them 4..198 ps late and
+# flop skew 215 ps; the builder's tree left them 7..29 ps late and skew 119 ps, so 0 is the default for now.
+export XCT_SRAM_HANG       ?= 0
+export HOLD_SLACK_MARGIN   ?= 10
+export SETUP_SLACK_MARGIN  ?= 0
+
+# ---- routing -------------------------------------------------------------------------------
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+export PRE_GLOBAL_ROUTE_TCL  = $(XCT_FLOW_DIR)/grt_pre.tcl
+export PRE_FINAL_REPORT_TCL  = $(XCT_FLOW_DIR)/final_pre.tcl
+
+# ---- run -----------------------------------------------------------------------------------
+NUM_CORES ?= 8
+export NUM_CORES

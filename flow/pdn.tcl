@@ -1,0 +1,40 @@
+# PDN_TCL: the platform's M1/M2 rails, M5/M6 straps, M7, and M8/M9 straps that are denser over the
+# window rows. Macros (M4 supply pins) join through M5 straps over them (macro grid, M4-M5 vias).
+# Cut pitches as 'signoff help closing' gives them: M6-M7 0.078, M8-M9 0.114.
+source $::env(XCT_FLOW_DIR)/xct_geom.tcl
+
+add_global_connection -net {VDD} -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net {VSS} -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
+
+define_pdn_grid -name {top} -voltage_domains {CORE} -pins {M9}
+add_pdn_stripe -grid {top} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} -followpins
+add_pdn_stripe -grid {top} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
+add_pdn_stripe -grid {top} -layer {M5} -width {0.12} -spacing {0.072} -pitch {5.4} -offset {0.300}
+add_pdn_stripe -grid {top} -layer {M6} -width {0.288} -spacing {0.096} -pitch {5.4} -offset {0.513}
+add_pdn_stripe -grid {top} -layer {M7} -width {0.544} -spacing {0.192} -pitch {21.6} -offset {2.0}
+lassign [::xct::core] cx cy W H
+# M8 horizontal: a base pitch of 32 um, and extra straps between them over the two window rows
+add_pdn_stripe -grid {top} -layer {M8} -width {1.6} -spacing {1.6} -pitch {32.0} -offset {8.0}
+set hrow [lindex $::xct::ram128 1]
+foreach y0 [list 0 [expr {$H - $hrow}]] {
+    add_pdn_stripe -grid {top} -layer {M8} -width {1.6} -spacing {1.6} -pitch {16.0} \
+        -offset [expr {$y0 + 16.0}] -number_of_straps [expr {int(($hrow - 16.0) / 16.0)}]
+}
+# M9 vertical: a base pitch of 32 um, denser (16) over the window band x 46..236
+add_pdn_stripe -grid {top} -layer {M9} -width {1.6} -spacing {1.6} -pitch {32.0} -offset {8.0}
+add_pdn_stripe -grid {top} -layer {M9} -width {1.6} -spacing {1.6} -pitch {32.0} \
+    -offset [expr {$::xct::win_x0 + 16.0}] -number_of_straps [expr {int(($::xct::win_x1 - $::xct::win_x0) / 32.0)}]
+add_pdn_connect -grid {top} -layers {M1 M2}
+add_pdn_connect -grid {top} -layers {M2 M5}
+add_pdn_connect -grid {top} -layers {M5 M6}
+add_pdn_connect -grid {top} -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid {top} -layers {M7 M8}
+add_pdn_connect -grid {top} -layers {M8 M9} -cut_pitch 0.114
+
+# macros: M5 straps over each SRAM reach its M4 supply pins
+define_pdn_grid -name {sram} -voltage_domains {CORE} -macro -cells {fakeram.*} -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid {sram} -layer {M5} -width {0.12} -spacing {0.072} -pitch {2.7} -offset {0.300}
+add_pdn_connect -grid {sram} -layers {M4 M5}
+add_pdn_connect -grid {sram} -layers {M5 M6}
