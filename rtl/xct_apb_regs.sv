@@ -415,7 +415,7 @@ module xct_apb_regs
   assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0) $fell(commit_ack) |-> $past(!commit_req_sync));
 
   // replace only idle tables
-  assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0) pic_table_ack |-> $past(!set_busy[pic_parity] && pic_table_req));
+  assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0) pic_table_ack |-> $past(!set_busy[next_parity] && pic_table_req));
 
   // copy once per request
   assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0) pic_table_ack |=> !pic_table_ack);
