@@ -10,11 +10,11 @@ NUM_CORES ?= 8
 -include flow/flow.mk
 -include scripts/checks.mk
 
-.PHONY: help model-test cases ci signoff-function signoff-early signoff clean
+.PHONY: help model-test cases ci ci-function ci-flow ci-early ci-layout ci-checks signoff signoff-own clean
 
 help:
 	@echo "make ci            checks run on every landing"
-	@echo "make signoff       rebuild from RTL to GDS and run the whole sign-off"
+	@echo "make signoff       rebuild from RTL to GDS and run the whole sign-off and the project's own checks"
 	@echo "make model-test    reference-model unit tests"
 	@echo "make cases         regenerate tests/cases from the generator"
 
@@ -23,11 +23,44 @@ model-test:
 	python3 -m pytest -q tests/test_model.py
 
 cases:
-	python3 tests/gen_cases.py --out tests/cases
+	python3 tests/gen_cases.py
 
-# sign-off groups that need only the sources
-signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+# checks on every landing
+ci: model-test ci-checks ci-function ci-flow ci-early ci-layout
+	@echo "ci: done"
+
+ci-checks:
+	$(MAKE) --no-print-directory flow-check-bad
+	$(MAKE) --no-print-directory checks-bad-inputs
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff/ci-function
+
+# the flow at full size through detailed routing; the GDS stage fails while router faults remain,
+# and the layout checks below then judge the routed DEF against the pending list
+ci-flow:
+	$(MAKE) --no-print-directory synth outline NUM_CORES=$(NUM_CORES)
+	$(MAKE) --no-print-directory place cts route NUM_CORES=$(NUM_CORES)
+	$(MAKE) --no-print-directory final NUM_CORES=$(NUM_CORES) || echo "ci: the GDS stage failed; the layout checks judge the routed DEF"
+	$(MAKE) --no-print-directory flow-check
+
+ci-early:
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/$(DESIGN)/place.def -j 4 --out $(BUILD)/signoff/ci-early
+
+ci-layout:
+	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,slack -j 4 --out $(BUILD)/signoff/ci-layout
+
+# whole sign-off from a clean build
+signoff:
+	$(MAKE) --no-print-directory synth outline NUM_CORES=$(NUM_CORES)
+	$(MAKE) --no-print-directory place cts route NUM_CORES=$(NUM_CORES)
+	$(MAKE) --no-print-directory final NUM_CORES=$(NUM_CORES) || echo "signoff: the GDS stage failed; see build/upwind_xct/orfs/logs"
+	rc=0; signoff run $(SIGNOFF_CONFIG) -j 4 --out $(BUILD)/signoff/$(DESIGN) || rc=$$?; \
+	$(MAKE) --no-print-directory signoff-own || rc=1; exit $$rc
+
+# the project's own checks of what sign-off does not measure
+signoff-own:
+	$(MAKE) --no-print-directory -k flow-check clock-report checks
 
 clean:
 	rm -rf $(BUILD)/$(DESIGN) $(BUILD)/signoff

@@ -41,8 +41,11 @@ module reset_x_tb;
   always #(APB_HALF_NS) apb_clk = ~apb_clk;
 
   // check the core side outputs
+  // ct_tready follows CTRL.enable, which only the APB reset defines, so it is judged once the APB side was reset.
+  bit apb_defined = 1'b0;
+
   task automatic check_core(string when);
-    if ($isunknown({ct_tready, mb_tvalid, mb_tlast, mb_tuser})) begin
+    if ($isunknown({mb_tvalid, mb_tlast, mb_tuser}) || (apb_defined && $isunknown(ct_tready))) begin
       $display("RESETX unknown core outputs %s: ct_tready=%b mb_tvalid=%b mb_tlast=%b mb_tuser=%b",
                when, ct_tready, mb_tvalid, mb_tlast, mb_tuser);
       unknowns++;
@@ -69,6 +72,7 @@ module reset_x_tb;
     if (apb) check_apb({"at the end of the ", name, " reset"});
     core_rst_n = 1'b1;
     apb_rst_n = 1'b1;
+    if (apb) apb_defined = 1'b1;
     repeat (SETTLE_CYCLES) begin
       @(negedge apb_clk);
       if (core) check_core({"after the ", name, " reset"});
@@ -92,6 +96,7 @@ module reset_x_tb;
       "core": begin
         apply(1, 0, "core");
         apply(0, 1, "APB");
+        apply(1, 0, "core");
       end
       "apb": begin
         apply(0, 1, "APB");
