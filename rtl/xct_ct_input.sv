@@ -86,12 +86,17 @@ module xct_ct_input
     end
   end
 
+  // Close the port behind a picture beat at once, so no beat of the picture is taken before its tables
+  logic picture_arrives;
+
+  assign picture_arrives = (ct_tvalid && ct_tready && ct_tdata[127:126] == 2'd0) || (beat_valid && kind == 2'd0);
+
   // Offer a beat only when the next cycle consumes whatever the register holds
   always_ff @(posedge clk) begin
     if (rst) begin
       ct_tready <= 1'b0;
     end else begin
-      ct_tready <= core_enable && state_next == IDLE;
+      ct_tready <= core_enable && state_next == IDLE && !picture_arrives;
     end
   end
 

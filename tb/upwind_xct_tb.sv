@@ -214,18 +214,26 @@ module upwind_xct_tb;
 
   // core cycle count
   longint core_cycles = 0;
+  realtime core_release_ns = 0.0;
+
+  always @(posedge core_rst_n)
+    core_release_ns = $realtime;
 
   always @(posedge core_clk)
     core_cycles++;
 
-  // A picture beat opens a picture only while none is open; ct_tlast on any beat closes it. Each picture
-  // that opens needs a commit written before its beat.
+  // A picture beat opens a picture only while none is open; ct_tlast on any beat closes it. The input
+  // takes the picture beat and holds the next one back until the picture's commit has been copied.
+  // The copy cannot come before the commit's check of 4 apb_clk cycles has ended, 3 cycles after
+  // the COMMIT write completes.
   int  commits_written = 0;
+  realtime commit_done_ns = 0.0;
   int  pictures_started = 0;
   bit  picture_open = 1'b0;
+  bit  tables_due = 1'b0;
+  bit  tables_ready = 1'b0;
   bit  check_commit_credit = 1'b0;
   int  pause_sink_at_picture = -1;
-  event picture_taken;
 
   wire picture_starts = ct_tvalid && ct_tready && ct_tdata[127:126] == 2'd0 && !picture_open;
 
@@ -233,7 +241,9 @@ module upwind_xct_tb;
     if (!core_rst_n) begin
       picture_open <= 1'b0;
       pictures_started <= 0;
+      tables_due <= 1'b0;
     end else if (ct_tvalid && ct_tready) begin
+      tables_due <= picture_starts;
       if (picture_starts) begin
         picture_open <= !ct_tlast;
         pictures_started <= pictures_started + 1;
@@ -241,17 +251,26 @@ module upwind_xct_tb;
           u_sink.pause = 1'b1;
           pause_sink_at_picture = -1;
         end
-        -> picture_taken;
       end else if (ct_tlast) begin
         picture_open <= 1'b0;
       end
     end
   end
 
-  a_picture_needs_commit: assert property (@(posedge core_clk) disable iff (!core_rst_n || !check_commit_credit)
-      picture_starts |-> pictures_started < commits_written)
-    else fail($sformatf("assertion a_picture_needs_commit: picture %0d (counted from 0) started with %0d commits written",
-                        $sampled(pictures_started), $sampled(commits_written)));
+  always @(negedge core_clk)
+    tables_ready = commits_written > pictures_started ||
+                   (commits_written == pictures_started && $realtime - commit_done_ns >= 3.0 * APB_PERIOD_NS);
+
+  a_beat_waits_for_tables: assert property (@(posedge core_clk) disable iff (!core_rst_n || !check_commit_credit)
+      ct_tvalid && ct_tready && tables_due |-> tables_ready)
+    else fail($sformatf("assertion a_beat_waits_for_tables: beat behind picture %0d taken with %0d commits, the last %0.1f ns ago",
+                        $sampled(pictures_started) - 1, $sampled(commits_written), $realtime - commit_done_ns));
+
+  // count a commit that the block accepted
+  function void note_commit();
+    commits_written++;
+    commit_done_ns = $realtime;
+  endfunction
 
   // APB access helpers
   task automatic reg_write(input logic [11:0] address, input logic [31:0] data, input bit expect_error = 1'b0);
@@ -406,7 +425,7 @@ module upwind_xct_tb;
       fail($sformatf("COMMIT from the case refused with pslverr"));
       return;
     end
-    commits_written++;
+    note_commit();
     if (relaxed_wait && commits_written >= 2)
       pause_sink_at_picture = commits_written - 1;
 
@@ -422,19 +441,42 @@ module upwind_xct_tb;
     end
   endtask
 
-  // Write a commit only after its picture beat has waited 300 core cycles, and check that the beat
-  // was not taken meanwhile.
-  task automatic held_commit(input logic [31:0] data);
-    int taken_before;
-    taken_before = u_source.pictures_taken;
-    while (u_source.picture_stall < 300 && u_source.pictures_taken == taken_before && !player_abort)
+  // Hold a picture's table writes and commit back until its picture beat has been taken and has
+  // waited 300 core cycles, so that the tables in place when the beat arrived are not the picture's.
+  logic [43:0] held_writes [$];
+
+  task automatic held_commit();
+    int pictures_before;
+    int beats_at_picture;
+    logic [31:0] status;
+    int polls = 0;
+    pictures_before = u_source.pictures_taken;
+    while (u_source.pictures_taken == pictures_before && !player_abort)
       @(posedge core_clk);
-    if (u_source.pictures_taken != taken_before)
-      fail("picture beat was taken with no commit written");
+    beats_at_picture = u_source.taken;
+    core_wait(300);
+    $display("[%0t] picture beat taken with no commit; %0d beats taken behind it in 300 cycles", $realtime,
+             u_source.taken - beats_at_picture);
+
+    // tables, commit, then the copy
+    foreach (held_writes[i]) begin
+      if (held_writes[i][43:32] == COMMIT)
+        stim_commit(held_writes[i][31:0]);
+      else
+        reg_write(held_writes[i][43:32], held_writes[i][31:0]);
+    end
+    held_writes.delete();
+    wait_check_done(status);
+    while (status[0] && polls < 200 && !player_abort) begin
+      reg_read(STATUS, status);
+      polls++;
+    end
+    if (status[0])
+      fail($sformatf("held commit not copied after its picture beat (STATUS 0x%08h)", status));
     else
-      $display("[%0t] picture beat stalled %0d cycles with no commit, as required", $realtime, u_source.picture_stall);
+      $display("[%0t] held commit copied, %0d beats taken behind the picture beat", $realtime,
+               u_source.taken - beats_at_picture);
     commit_holds++;
-    stim_commit(data);
     held_commit_active = 1'b0;
   endtask
 
@@ -496,16 +538,22 @@ module upwind_xct_tb;
         4'd2: begin
           if (skip_tables && is_table_or_commit(command[43:32]))
             continue;
-          join_held_commit();
-          if (command[43:32] == COMMIT && command[0]) begin
-            if (commits_written == hold_commit_index) begin
+
+          // defer the held picture's tables and commit
+          if (commits_written == hold_commit_index && commit_holds == 0 && !held_commit_active) begin
+            held_writes.push_back(command[43:0]);
+            if (command[43:32] == COMMIT && command[0]) begin
               held_commit_active = 1'b1;
               fork
-                held_commit(command[31:0]);
+                held_commit();
               join_none
-            end else begin
-              stim_commit(command[31:0]);
             end
+            continue;
+          end
+
+          join_held_commit();
+          if (command[43:32] == COMMIT && command[0]) begin
+            stim_commit(command[31:0]);
           end else begin
             reg_write(command[43:32], command[31:0]);
           end
@@ -681,6 +729,20 @@ module upwind_xct_tb;
     return i;
   endfunction
 
+  // push the next count beats from index from on; returns the index after the last one
+  function automatic int push_next_beats(int from, int count);
+    int i;
+    for (i = from; i < stim.size() && count > 0; i++) begin
+      if (stim[i][139:136] == 4'd1) begin
+        u_source.push(stim[i][128:0]);
+        if (stim[i][127:126] == 2'd0)
+          picture_beats_pushed++;
+        count--;
+      end
+    end
+    return i;
+  endfunction
+
   task automatic check_irq(input bit want, input string what);
     apb_wait(3);
     if (irq !== want)
@@ -805,7 +867,7 @@ module upwind_xct_tb;
     finish_case_checks(start_cycle);
   endtask
 
-  // replay a case after a core reset; a commit that survived the reset stands in for the case's own
+  // replay a case after a core reset, which dropped any commit not yet copied
   task automatic replay_after_core_reset(input string name, input bit prefetch);
     logic [31:0] status;
     int next;
@@ -816,8 +878,8 @@ module upwind_xct_tb;
     restore_control();
     wait_check_done(status);
     if (status[0])
-      $display("[%0t] a commit stayed pending through the core reset; the replay keeps it", $realtime);
-    play(0, status[0], -1, next, -1, resume);
+      fail($sformatf("commit still pending after a core reset (STATUS 0x%08h)", status));
+    play(0, 1'b0, -1, next, -1, resume);
     join_held_commit();
     wait_records();
     $display("[%0t] replay of %s checked, %0d records matched so far", $realtime, name, u_scoreboard.matched);
@@ -932,6 +994,30 @@ module upwind_xct_tb;
     replay_after_core_reset(name, 1'b0);
   endtask
 
+  // a COMMIT or SNAPSHOT write whose access edge is at the given place around a core reset release
+  task automatic probe_core_release(input logic [11:0] address, input logic [31:0] data, input bit refuse,
+                                    input string what);
+    logic [31:0] unused;
+    bit slverr;
+    u_apb.transfer(1'b1, address, data, unused, slverr);
+    if (slverr != refuse)
+      fail($sformatf("%s write %0.1f ns after the core reset released: pslverr %0d, expected %0d", what,
+                     u_apb.access_ns - core_release_ns, slverr, refuse));
+    else
+      $display("[%0t] %s write %0.1f ns after the core reset released: %s", $realtime, what,
+               u_apb.access_ns - core_release_ns, refuse ? "refused" : "accepted");
+  endtask
+
+  // a core reset released 1 ns ahead of an apb_clk edge; returns two edges later
+  task automatic release_before_edge();
+    begin_reset(1'b1, 1'b0);
+    apb_wait(10);
+    @(posedge apb_clk);
+    #(APB_PERIOD_NS - 1.0);
+    end_reset(1'b1, 1'b0);
+    apb_wait(2);
+  endtask
+
   task automatic scenario_apb_during_core_reset(input string name);
     logic [31:0] data;
     logic [31:0] size;
@@ -948,9 +1034,40 @@ module upwind_xct_tb;
     reg_expect(SOURCE_SIZE, size, 32'h0FFF_0FFF, "during a core reset: ");
     reg_read(COUNT_RECORDS, data);
     reg_read(IRQ_STATUS, data);
-    end_reset(1'b1, 1'b0);
+
+    // release 1 ns into the access phase of a SNAPSHOT write: refused
+    u_apb.lock();
+    fork
+      probe_core_release(SNAPSHOT, 32'h1, 1'b1, "SNAPSHOT");
+      begin
+        @(posedge apb_penable);
+        #(1.0);
+        end_reset(1'b1, 1'b0);
+      end
+    join
+
+    // release 1 ns ahead of an edge; the access edge 4 cycles on is the first that must go through
+    release_before_edge();
+    probe_core_release(SNAPSHOT, 32'h1, 1'b0, "SNAPSHOT");
+
+    // the same for COMMIT, with a write of 0 that queues nothing where it goes through
+    begin_reset(1'b1, 1'b0);
     apb_wait(10);
-    reg_expect(STATUS, 32'h0, 32'h2, "after a core reset: ");
+    fork
+      probe_core_release(COMMIT, 32'h1, 1'b1, "COMMIT");
+      begin
+        @(posedge apb_penable);
+        #(1.0);
+        end_reset(1'b1, 1'b0);
+      end
+    join
+    release_before_edge();
+    probe_core_release(COMMIT, 32'h0, 1'b0, "COMMIT");
+    u_apb.unlock();
+
+    apb_wait(10);
+    reg_expect(STATUS, 32'h0, 32'h7, "after a core reset: ");
+    check_counters(0, 0, 0, 0);
     replay_after_core_reset(name, 1'b0);
   endtask
 
@@ -974,7 +1091,6 @@ module upwind_xct_tb;
   endtask
 
   // reset at one phase of the commit handshake: 0 during the check, 1 while pending, 2 at the copy
-  bit phase_reset_done = 1'b0;
 
   task automatic scenario_commit_phase(input string name, input bit core, input int phase);
     string phase_name;
@@ -983,6 +1099,8 @@ module upwind_xct_tb;
     int next;
     logic [31:0] status;
     bit slverr;
+    bit copied;
+    int taken;
     string reset_name;
     phase_name = "copy";
     if (phase == 0)
@@ -1000,54 +1118,50 @@ module upwind_xct_tb;
       return;
     end
 
-    // tables, then the commit; for the copy phase the picture beat already waits
+    // tables, then the commit; for the copy phase the picture beat is already taken and waits
     play(0, 1'b0, -1, next, commit_at);
     resume = (phase == 2) ? prefetch_beats(commit_at + 1) : commit_at + 1;
-    phase_reset_done = 1'b0;
-    if (phase == 2) begin
-      fork
-        begin
-          @(picture_taken);
-          #(0.001 * rng.range(0, 2000));
-          pulse_reset(core, !core, RESET_MIN_NS);
-          phase_reset_done = 1'b1;
-        end
-      join_none
-    end
     u_apb.write(COMMIT, stim[commit_at][31:0], slverr);
     if (slverr)
       fail("COMMIT refused at the start of a commit-phase scenario");
-    commits_written++;
-    if (phase == 0) begin
-      pulse_reset(core, !core, RESET_MIN_NS);
-    end else if (phase == 1) begin
+    note_commit();
+    if (phase == 1) begin
       wait_check_done(status);
       if (!status[0])
         fail("STATUS[0] clear after a passing check with no picture beat sent");
-      pulse_reset(core, !core, RESET_MIN_NS);
-    end else begin
-      while (!phase_reset_done)
-        @(posedge core_clk);
     end
+
+    // The copy follows the 4-cycle check by a few core cycles. An APB reset takes hold two apb_clk
+    // edges after its pin falls, so it starts two cycles earlier to land at the same point.
+    if (phase == 2)
+      #((core ? 3.0 : 1.0) * APB_PERIOD_NS + 0.001 * rng.range(0, 4000));
+    pulse_reset(core, !core, RESET_MIN_NS);
 
     if (core) begin
       replay_after_core_reset(name, 1'b0);
       return;
     end
 
-    // APB reset: the core kept its state, so the case goes on
+    // APB reset: the core kept its state; a commit not yet copied is gone
     restore_control();
     wait_check_done(status);
-    if (phase == 2 && status[0])
-      fail("commit still pending after its picture beat was taken and an APB reset");
-    if (phase != 2) begin
-      if (!status[0]) begin
-        $display("[%0t] the APB reset dropped the commit; writing it again", $realtime);
-        stim_commit(stim[commit_at][31:0]);
-        commits_written--;
-      end else begin
-        $display("[%0t] the commit stayed pending through the APB reset", $realtime);
-      end
+    if (status[0])
+      fail($sformatf("commit still pending after an APB reset in the commit %s (STATUS 0x%08h)", phase_name, status));
+    copied = 1'b0;
+    if (phase == 2) begin
+
+      // two beats of the picture go in only if its tables were copied
+      taken = u_source.taken;
+      resume = push_next_beats(resume, 2);
+      core_wait(400);
+      copied = u_source.taken - taken >= 2;
+    end
+    if (copied) begin
+      $display("[%0t] the commit was copied before the APB reset took hold", $realtime);
+    end else begin
+      $display("[%0t] the APB reset dropped the commit; writing it again", $realtime);
+      stim_commit(stim[commit_at][31:0]);
+      commits_written--;
     end
     player_abort = 1'b0;
     play(commit_at + 1, 1'b0, -1, next, -1, resume);
@@ -1338,7 +1452,7 @@ module upwind_xct_tb;
       fail("IRQ_STATUS[0] (picture done) not set after the case");
     check_counters(u_sink.records, u_scoreboard.pictures, -1, -1);
 
-    // an APB reset clears the registers and keeps the tables and the core counters
+    // an APB reset clears the registers and keeps the tables, the counters and their snapshot
     reg_write(IRQ_ENABLE, 32'hF);
     foreach (address[i])
       if (address[i] != CTRL && address[i] != IRQ_ENABLE) begin
@@ -1350,14 +1464,58 @@ module upwind_xct_tb;
     reg_expect(CTRL, 32'h0, 32'h1, "after an APB reset: ");
     reg_expect(IRQ_ENABLE, 32'h0, 32'hF, "after an APB reset: ");
     reg_expect(IRQ_STATUS, 32'h0, 32'hF, "after an APB reset: ");
-    reg_expect(COUNT_RECORDS, 32'h0, 32'hFFFF_FFFF, "after an APB reset: ");
+    reg_expect(COUNT_RECORDS, u_sink.records, 32'hFFFF_FFFF, "snapshot after an APB reset: ");
+    reg_expect(COUNT_PICTURES, u_scoreboard.pictures, 32'hFFFF_FFFF, "snapshot after an APB reset: ");
     if (irq !== 1'b0)
       fail("irq high after an APB reset");
     foreach (address[i])
       if (address[i] != CTRL && address[i] != IRQ_ENABLE)
         reg_expect(address[i], value[i], mask[i], "table after an APB reset: ");
     check_counters(u_sink.records, u_scoreboard.pictures, -1, -1);
+
+    // either reset drops a commit that no picture has copied
+    reg_write(COMMIT, 32'h1);
+    wait_check_done(status);
+    if (!status[0])
+      fail($sformatf("STATUS 0x%08h after a passing commit with no picture, STATUS[0] should be set", status));
+    u_apb.lock();
+    pulse_reset(1'b0, 1'b1, RESET_MIN_NS);
+    u_apb.unlock();
+    reg_expect(STATUS, 32'h0, 32'h5, "after an APB reset with a commit pending: ");
+    reg_write(COMMIT, 32'h1);
+    wait_check_done(status);
+    if (!status[0])
+      fail($sformatf("STATUS 0x%08h after the commit written again, STATUS[0] should be set", status));
+    pulse_reset(1'b1, 1'b0, RESET_MIN_NS);
+    apb_wait(8);
+    reg_expect(STATUS, 32'h0, 32'h7, "after a core reset with a commit pending: ");
+
+    // only the core reset clears the counters and their snapshot
+    reg_expect(COUNT_RECORDS, 32'h0, 32'hFFFF_FFFF, "snapshot after a core reset: ");
+    reg_expect(COUNT_PICTURES, 32'h0, 32'hFFFF_FFFF, "snapshot after a core reset: ");
+    check_counters(0, 0, 0, 0);
     print_cycles(start_cycle);
+    quiet_tail(2000.0);
+  endtask
+
+  // The clock runs on with both streams and APB quiet, for an idle-power window. Nothing may move.
+  task automatic quiet_tail(input real length_ns);
+    int beats;
+    int taken;
+    int accesses;
+    bit moved;
+    beats = u_sink.beats;
+    taken = u_source.taken;
+    accesses = u_apb.accesses;
+    moved = 1'b0;
+    $display("[%0t] quiet for %0.0f ns: clocks running, ct_, mb_ and APB idle", $realtime, length_ns);
+    repeat (int'(length_ns / core_period_ns)) begin
+      @(posedge core_clk);
+      moved |= mb_tvalid || ct_tvalid || apb_psel || irq !== 1'b0;
+    end
+    if (moved || u_sink.beats != beats || u_source.taken != taken || u_apb.accesses != accesses)
+      fail("traffic or irq during the quiet window");
+    $display("[%0t] quiet window ended", $realtime);
   endtask
 
   initial begin

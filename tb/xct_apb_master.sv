@@ -14,10 +14,12 @@ module xct_apb_master (
 );
 
   localparam int TIMEOUT_CYCLES = 64;
+  localparam real PERIOD_NS = 10.0;
 
   bit  busy = 1'b0;
   longint cycle = 0;
-  longint release_cycle = 0;
+  realtime release_ns = -1000.0;
+  realtime access_ns = 0.0;
   int  accesses = 0;
 
   int    errors = 0;
@@ -32,11 +34,18 @@ module xct_apb_master (
     pwdata = '0;
   end
 
-  always @(posedge clk) begin
+  always @(posedge clk)
     cycle++;
+
+  always @(posedge rst_n)
+    release_ns = $realtime;
+
+  // apb_clk edges from the last release of apb_rst_n up to this one
+  function automatic int edges_since_release();
     if (!rst_n)
-      release_cycle = cycle;
-  end
+      return 0;
+    return int'($floor(($realtime - release_ns) / PERIOD_NS)) + 1;
+  endfunction
 
   function void error(string message);
     errors++;
@@ -63,10 +72,12 @@ module xct_apb_master (
   task automatic transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                           output logic [31:0] rdata, output bit slverr);
     int waits;
-    bit early;
+    int first_access;
+    int done_edge;
+    bit in_reset;
 
     @(posedge clk);
-    early = (cycle - release_cycle) < 4;
+    in_reset = !rst_n;
     psel <= 1'b1;
     penable <= 1'b0;
     pwrite <= write;
@@ -74,29 +85,37 @@ module xct_apb_master (
     pwdata <= write ? wdata : 32'h0;
 
     @(posedge clk);
+    in_reset |= !rst_n;
     penable <= 1'b1;
 
     // wait for pready
     waits = 0;
     @(posedge clk);
+    first_access = edges_since_release();
+    access_ns = $realtime;
     while (!pready && waits < TIMEOUT_CYCLES) begin
+      in_reset |= !rst_n;
+      access_ns = $realtime;
       waits++;
       @(posedge clk);
     end
+    done_edge = edges_since_release();
     rdata = prdata;
     slverr = pslverr;
     psel <= 1'b0;
     penable <= 1'b0;
     accesses++;
 
-    // One wait state is the rule. Right after an APB reset the register block can still be held
-    // by its reset synchronizer, so a few more are allowed there.
+    // One wait state is the rule. An access that meets an APB reset, or the first 3 cycles after one,
+    // waits while the synchronized reset still holds, and gets pready by the fifth edge after the release.
     if (!pready)
       error($sformatf("%s of 0x%03h got no pready in %0d cycles", write ? "write" : "read", address, TIMEOUT_CYCLES));
-    else if (!early && waits != 1)
+    else if (in_reset || first_access <= 3) begin
+      if (done_edge > 5 && done_edge > first_access + 1)
+        error($sformatf("%s of 0x%03h after an APB reset took %0d wait states, done %0d cycles after the release",
+                        write ? "write" : "read", address, waits, done_edge));
+    end else if (waits != 1)
       error($sformatf("%s of 0x%03h took %0d wait states, expected 1", write ? "write" : "read", address, waits));
-    else if (early && waits > 4)
-      error($sformatf("%s of 0x%03h after reset took %0d wait states", write ? "write" : "read", address, waits));
     if (!write && $isunknown(rdata))
       error($sformatf("read of 0x%03h returned unknown bits %h", address, rdata));
     if ($isunknown(slverr))

@@ -22,7 +22,6 @@ module xct_ct_source
   int  pushed = 0;
   int  taken = 0;
   int  pictures_taken = 0;
-  int  picture_stall = 0;
   longint cycle = 0;
   longint last_take_cycle = 0;
   longint first_take_cycle = -1;
@@ -51,7 +50,6 @@ module xct_ct_source
     beats.delete();
     ct_tvalid = 1'b0;
     gap_left = 0;
-    picture_stall = 0;
     pushed = 0;
     taken = 0;
     pictures_taken = 0;
@@ -71,12 +69,6 @@ module xct_ct_source
       if (beats.size() > 0)
         void'(beats.pop_front());
     end
-
-    // track a picture beat waiting for its tables
-    if (ct_tvalid && !ct_tready && ct_tdata[127:126] == 2'd0)
-      picture_stall++;
-    else
-      picture_stall = 0;
 
     // present the next beat unless one is still waiting
     if (!(ct_tvalid && !ct_tready)) begin
