@@ -56,7 +56,7 @@ Kind  Name       Meaning
 3     .          reserved
 ====  =========  =============================================================================
 
-Picture beat (kind 0): [31:0] picture order count, reported back in no field and kept for software. Other bits are zero.
+Picture beat (kind 0): [31:0] picture order count, which the block does not use. Other bits are zero.
 
 CTU beat (kind 1): [5:0] CTU column, [13:8] CTU row. CTUs arrive in raster order, so the position is known from the
 order. A position that differs from the expected one is counted as a malformed beat and the expected position is used.
@@ -155,7 +155,8 @@ Address      Name               Type  Fields
                                       [3] commit refused
 0x00C        IRQ_ENABLE         RW    same bits as IRQ_STATUS
 0x010        COMMIT             WO    write 1 to check the shadow tables and queue them
-0x014        SNAPSHOT           WO    write 1 to copy the counters below from the core
+0x014        SNAPSHOT           WO    write 1 to copy the counters below from the core; read them
+                                      at least 4 apb_clk cycles later
 0x020        COUNT_RECORDS      RO    records sent on ``mb_`` since reset, from the last snapshot
 0x024        COUNT_PICTURES     RO    pictures finished since reset
 0x028        COUNT_SATURATED    RO    saturated vector components
