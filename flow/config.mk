@@ -48,9 +48,11 @@ export MACRO_PLACEMENT_TCL  = $(XCT_FLOW_DIR)/macros.tcl
 export IO_CONSTRAINTS       = $(XCT_FLOW_DIR)/pins.tcl
 export TAPCELL_TCL          = $(XCT_FLOW_DIR)/tapcell.tcl
 export PDN_TCL              = $(XCT_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL         = $(XCT_FLOW_DIR)/pdn_check.tcl
 export MACRO_PLACE_HALO     = 2 2
 export MACRO_ROWS_HALO_X    = 2
-export MACRO_ROWS_HALO_Y    = 2
+# rows end 2.5 um from the macros, clear of the macro grid's 2 um halo: at 2 um the last rail lost its vias up (PDN-0195)
+export MACRO_ROWS_HALO_Y    = 2.5
 # fences (regions that hold a unit's cells), sized to their cells: a list of input xbar output lane0..lane3,
 # all, or 0. The lanes' fences (a band of the lane column and one of the corridor, across the spine) cost
 # 3.5 ns of slack at placement on the RTL of 2026-12-22 (WNS -4.4 ns against -0.9 ns without fences), and
@@ -68,8 +70,9 @@ export POST_DETAIL_PLACE_TCL = $(XCT_FLOW_DIR)/place_report.tcl
 export PRE_CTS_TCL          = $(XCT_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL         = $(XCT_FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST         = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-export CTS_ARGS             = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -root_buf BUFx16f_ASAP7_75t_L -max_skew 40 -sink_clustering_size 30 -sink_clustering_max_diameter 50
+# BUFx12 and up only: the small buffers left leaves with slews over 200 ps and 14 levels
+export CTS_BUF_LIST         = BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CTS_ARGS             = -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -root_buf BUFx16f_ASAP7_75t_L -max_skew 40 -sink_clustering_size 30 -sink_clustering_max_diameter 60
 export XCT_SRAM_EARLY_PS    ?= 50
 # 1: SRAM clock pins off before the tree, hung on the register tree after by a buffer each (cts_pre/cts_post);
 # 0: the tree builder clocks them. On the RTL of 2026-12-22 (SS, after CTS) hanging left them 4..198 ps late and

@@ -53,7 +53,7 @@ outline: synth
 
 floorplan: synth
 	@$(XCT_STAGE) floorplan "$(XCT_BUILD)/floorplan.odb $(XCT_BUILD)/floorplan.def" -- $(XCT_RES)/1_synth.odb $(XCT_CFG) \
-	  $(addprefix $(XCT_ROOT)/flow/,scan_swap.tcl macros.tcl pins.tcl tapcell.tcl pdn.tcl) -- $(XCT_VARS) -- $(XCT_SELF) xct-run-floorplan
+	  $(addprefix $(XCT_ROOT)/flow/,scan_swap.tcl macros.tcl pins.tcl tapcell.tcl pdn.tcl pdn_check.tcl) -- $(XCT_VARS) -- $(XCT_SELF) xct-run-floorplan
 
 place: floorplan
 	@$(XCT_STAGE) place "$(XCT_BUILD)/place.odb $(XCT_BUILD)/place.def" -- $(XCT_BUILD)/floorplan.odb $(XCT_CFG) \

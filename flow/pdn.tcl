@@ -33,8 +33,9 @@ add_pdn_connect -grid {top} -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid {top} -layers {M7 M8}
 add_pdn_connect -grid {top} -layers {M8 M9} -cut_pitch 0.114
 
-# macros: M5 straps over each SRAM reach its M4 supply pins
+# macros: M5 straps over each SRAM reach its M4 supply pins. At an offset of 0.300 the last VDD strap
+# overhung the pins' ends by 0.08 um and took no via (PDN-0110); at 0.376 it falls clear of them.
 define_pdn_grid -name {sram} -voltage_domains {CORE} -macro -cells {fakeram.*} -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe -grid {sram} -layer {M5} -width {0.12} -spacing {0.072} -pitch {2.7} -offset {0.300}
+add_pdn_stripe -grid {sram} -layer {M5} -width {0.12} -spacing {0.072} -pitch {2.7} -offset {0.376}
 add_pdn_connect -grid {sram} -layers {M4 M5}
 add_pdn_connect -grid {sram} -layers {M5 M6}

@@ -8,6 +8,7 @@ namespace eval ::xct {
     variable ram7   {33.25 46.8}      ;# fakeram7_64x256 (staging)
     variable win_channel 13.0         ;# pin channel between a facing window pair
     variable nbr_channel 12.56        ;# pin channel between a facing neighbour pair
+    variable stack_gap 0.48           ;# between stacked banks (rd_out[0] lies 0.048 um from the edge)
     variable win_x0 46.0              ;# window band x 46 .. 236
     variable win_x1 236.0
     variable spine_w 8.0              ;# spine x 236 .. 244 (south pins, north APB pins)
@@ -67,7 +68,7 @@ proc ::xct::boxes {} {
 
 # Macro plan: list of {instance-name-regexp x y orientation master} in core coordinates (lower-left of the placed outline).
 proc ::xct::macro_plan {} {
-    variable ram128; variable ram64; variable ram7; variable win_channel; variable nbr_channel
+    variable ram128; variable ram64; variable ram7; variable win_channel; variable nbr_channel; variable stack_gap
     variable win_x0; variable win_x1; variable stage_w; variable stage_east_gap
     lassign [core] cx cy W H
     lassign $ram128 w128 h128
@@ -88,7 +89,9 @@ proc ::xct::macro_plan {} {
     # neighbour lines: rung r = banks 2r (left) and 2r+1 (right), a facing pair; rungs 0,1 stacked in the
     # south-west corner, rungs 2,3 in the north-west
     set xr [expr {$w64 + $nbr_channel}]
-    foreach {r y orl orr} [list 0 0 R180 MX 1 $h64 R180 MX 2 [expr {$H - 2*$h64}] MY R0 3 [expr {$H - $h64}] MY R0] {
+    set y1 [expr {$h64 + $stack_gap}]
+    set y2 [expr {$H - 2*$h64 - $stack_gap}]
+    foreach {r y orl orr} [list 0 0 R180 MX 1 $y1 R180 MX 2 $y2 MY R0 3 [expr {$H - $h64}] MY R0] {
         lappend plan [list [format {u_nbr\.g_bank\[%d\]\.} [expr {2*$r}]]   0   $y $orl fakeram_256x64]
         lappend plan [list [format {u_nbr\.g_bank\[%d\]\.} [expr {2*$r+1}]] $xr $y $orr fakeram_256x64]
     }
@@ -96,7 +99,9 @@ proc ::xct::macro_plan {} {
     # read data (lower half of the pin edge) toward the output unit between the groups
     set st1 [expr {$W - $stage_east_gap}]; set st0 [expr {$st1 - $stage_w}]
     set xe [expr {$st1 - $w7}]
-    foreach {lane y ow oe} [list 0 [expr {$H - $h7}] MY R0 1 [expr {$H - 2*$h7}] MY R0 2 $h7 R180 MX 3 0 R180 MX] {
+    set y1 [expr {$H - 2*$h7 - $stack_gap}]
+    set y2 [expr {$h7 + $stack_gap}]
+    foreach {lane y ow oe} [list 0 [expr {$H - $h7}] MY R0 1 $y1 MY R0 2 $y2 R180 MX 3 0 R180 MX] {
         lappend plan [list [format {g_lane\[%d\]\.u_stage\.g_bank\[0\]\.} $lane] $st0 $y $ow fakeram7_64x256]
         lappend plan [list [format {g_lane\[%d\]\.u_stage\.g_bank\[1\]\.} $lane] $xe  $y $oe fakeram7_64x256]
     }
