@@ -21,6 +21,7 @@ rtl/xct_stage.sv
 rtl/xct_mb_output.sv
 rtl/upwind_xct.sv
 macros/ICGx1_ASAP7_75t_R.sv
+macros/AOI22x1_ASAP7_75t_R.sv
 macros/fakeram_256x128.sv
 macros/fakeram_256x64.sv
 macros/fakeram7_64x256.sv
