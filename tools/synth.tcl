@@ -76,6 +76,13 @@ if {[llength $gates]} {
     puts "synth.tcl: [llength $gates] instantiated clock gates under dont_touch"
 }
 
+# --- the reset synchronizers' scan-mode select is a kit cell: keep it, or the reset pin melts into the logic ---
+set reset_selects [get_cells -quiet -hierarchical -filter {ref_name =~ AOI22x1_ASAP7_75t_R}]
+if {[llength $reset_selects]} {
+    set_dont_touch $reset_selects
+    puts "synth.tcl: [llength $reset_selects] reset selects under dont_touch"
+}
+
 # --- clock gating inference with the library's ICG (test enable tied low) ---
 set_clock_gating -cells ICGx1_ASAP7_75t_L
 
