@@ -239,15 +239,21 @@ module xct_gather
   end
 
   // row shares
-  logic [5:0] row_share;
-  logic [5:0] virtual_share;
+  // A request's share is taken a cycle after the request, from its registered row.
+  logic [10:0] request_row;
+  logic [5:0]  row_share;
+  logic [5:0]  virtual_share;
   logic [10:0] virtual_row;
   logic [3:0]  virtual_left;
 
+  always_ff @(posedge clk) begin
+    request_row <= row;
+  end
+
   always_comb begin
     row_share = '0;
-    if (row >= first_row) begin
-      row_share = span_share(row_rel, 8'({row - first_row, 3'd0}));
+    if (request_row >= first_row) begin
+      row_share = span_share(row_rel, 8'({request_row - first_row, 3'd0}));
     end
   end
 
@@ -268,7 +274,7 @@ module xct_gather
     meta_request.half = turn_half;
     meta_request.bottom = row == bottom_row;
     meta_request.bottom_last = (row == bottom_row) && (turn_half == two_halves);
-    meta_request.share = row_share;
+    meta_request.share = '0;
   end
 
   always_ff @(posedge clk) begin
@@ -277,6 +283,7 @@ module xct_gather
     end else begin
       meta[0] <= meta_request;
       meta[1] <= meta[0];
+      meta[1].share <= row_share;
       meta[2] <= meta[1];
       meta[3] <= meta[2];
     end

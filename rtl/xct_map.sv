@@ -52,12 +52,30 @@ module xct_map
   end
 
   // weigh the taps and add per column
+  // The smallest reference of the six weighted taps of an 8x8 column is found from a thermometer code:
+  // bit v is set when some tap has a reference of v or less.
   row_t row_next;
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
       for (int s = 0; s < 2; s++) begin
+        logic [15:0] reached;
+        reached = '0;
+        for (int n = 0; n < 6; n++) begin
+          list_motion_t motion;
+          motion = (l == 0) ? tap[2 * s + n / 3][n % 3].list0 : tap[2 * s + n / 3][n % 3].list1;
+          for (int v = 0; v < 16; v++) begin
+            if (motion.used && turn_select[2 * s + n / 3][n % 3] != '0 && motion.ref_index <= 4'(v)) begin
+              reached[v] = 1'b1;
+            end
+          end
+        end
         row_next.smallest[l][s] = 5'd16;
+        for (int v = 15; v >= 0; v--) begin
+          if (reached[v]) begin
+            row_next.smallest[l][s] = 5'(v);
+          end
+        end
       end
     end
 
@@ -81,11 +99,6 @@ module xct_map
             term_x[j] = single_x;
             term_y[j] = single_y;
             term_area[j] = {2'b0, motion.used};
-          end
-
-          // track the smallest reference per 8x8 column over taps with weight
-          if (motion.used && turn_select[c][j] != '0 && {1'b0, motion.ref_index} < row_next.smallest[l][c / 2]) begin
-            row_next.smallest[l][c / 2] = {1'b0, motion.ref_index};
           end
         end
         row_next.column[c].x[l] = term_x[0] + term_x[1] + term_x[2];

@@ -45,6 +45,8 @@ module xct_mode_eval
 
   localparam int FIRST_ISSUE = 1;
   localparam int ISSUES = 17;
+  localparam int PRICE_CYCLE = FIRST_ISSUE + 3;
+  localparam int COST_CYCLE = FIRST_ISSUE + 6;
   localparam logic [4:0] NONE = 5'd31;
   localparam logic [17:0] COST_MAX = 18'h3FFFF;
 
@@ -345,14 +347,77 @@ module xct_mode_eval
     port <= port_next;
   end
 
-  // stage 2: deviations over the block ports and the code length to the predictor
+  // stage 2: distances to the available block ports and code length to the predictor
+  typedef struct packed {
+    logic             avail;
+    logic [13:0]      x;
+    logic [12:0]      y;
+    logic [3:0][13:0] port_x;
+    logic [3:0][12:0] port_y;
+    logic [3:0]       length_x;
+    logic [3:0]       length_y;
+  } distance_t;
+
+  // Return the magnitude of a - b, from both differences taken side by side.
+  function automatic logic [14:0] distance(input logic [14:0] a, input logic [14:0] b);
+    logic [14:0] forward;
+    logic [14:0] backward;
+    forward = a - b;
+    backward = b - a;
+    return forward[14] ? backward : forward;
+  endfunction
+
+  // Return the bit length of the magnitude of a - b.
+  // Both differences are measured before the sign picks one, so the sign only drives four bits.
+  function automatic logic [3:0] distance_length(input logic [14:0] a, input logic [14:0] b);
+    logic [14:0] forward;
+    logic [14:0] backward;
+    forward = a - b;
+    backward = b - a;
+    return forward[14] ? bit_length(backward) : bit_length(forward);
+  endfunction
+
+  distance_t [1:0][1:0][3:0] distance_next;
+  distance_t [1:0][1:0][3:0] spread;
+
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      for (int u = 0; u < 2; u++) begin
+        for (int c = 0; c < 4; c++) begin
+          logic [14:0] cx;
+          logic [14:0] cy;
+          cx = {candidate[l][u][c].x[13], candidate[l][u][c].x};
+          cy = {{2{candidate[l][u][c].y[12]}}, candidate[l][u][c].y};
+          for (int p = 0; p < 4; p++) begin
+            distance_next[l][u][c].port_x[p] = '0;
+            distance_next[l][u][c].port_y[p] = '0;
+            if (port[l][u][p].avail) begin
+              distance_next[l][u][c].port_x[p] = 14'(distance(cx, {port[l][u][p].x[13], port[l][u][p].x}));
+              distance_next[l][u][c].port_y[p] = 13'(distance(cy, {{2{port[l][u][p].y[12]}}, port[l][u][p].y}));
+            end
+          end
+          distance_next[l][u][c].avail = candidate[l][u][c].avail;
+          distance_next[l][u][c].x = candidate[l][u][c].x;
+          distance_next[l][u][c].y = candidate[l][u][c].y;
+          distance_next[l][u][c].length_x = distance_length(cx, {predictor[l][u].x[13], predictor[l][u].x});
+          distance_next[l][u][c].length_y = distance_length(cy, {{2{predictor[l][u].y[12]}}, predictor[l][u].y});
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    spread <= distance_next;
+  end
+
+  // stage 3: deviation sums and the rate of the code length
   typedef struct packed {
     logic        avail;
     logic [13:0] x;
     logic [12:0] y;
     logic [15:0] upper;
     logic [16:0] whole;
-    logic [4:0]  length;
+    logic [13:0] bits;
   } measure_t;
 
   measure_t [1:0][1:0][3:0] measure_next;
@@ -362,31 +427,20 @@ module xct_mode_eval
     for (int l = 0; l < 2; l++) begin
       for (int u = 0; u < 2; u++) begin
         for (int c = 0; c < 4; c++) begin
-          logic [3:0][14:0] deviation;
-          logic signed [14:0] dx;
-          logic signed [14:0] dy;
+          logic [7:0][13:0] term;
+          logic [4:0]       length;
           for (int p = 0; p < 4; p++) begin
-            logic signed [14:0] ex;
-            logic signed [14:0] ey;
-            ex = $signed({candidate[l][u][c].x[13], candidate[l][u][c].x}) - $signed({port[l][u][p].x[13], port[l][u][p].x});
-            ey = $signed({{2{candidate[l][u][c].y[12]}}, candidate[l][u][c].y}) -
-                 $signed({{2{port[l][u][p].y[12]}}, port[l][u][p].y});
-            ex = (ex < 0) ? -ex : ex;
-            ey = (ey < 0) ? -ey : ey;
-            deviation[p] = port[l][u][p].avail ? 15'(ex) + 15'(ey) : 15'd0;
+            term[2 * p] = spread[l][u][c].port_x[p];
+            term[2 * p + 1] = 14'(spread[l][u][c].port_y[p]);
           end
-          dx = $signed({candidate[l][u][c].x[13], candidate[l][u][c].x}) -
-               $signed({predictor[l][u].x[13], predictor[l][u].x});
-          dy = $signed({{2{candidate[l][u][c].y[12]}}, candidate[l][u][c].y}) -
-               $signed({{2{predictor[l][u].y[12]}}, predictor[l][u].y});
-          dx = (dx < 0) ? -dx : dx;
-          dy = (dy < 0) ? -dy : dy;
-          measure_next[l][u][c].avail = candidate[l][u][c].avail;
-          measure_next[l][u][c].x = candidate[l][u][c].x;
-          measure_next[l][u][c].y = candidate[l][u][c].y;
-          measure_next[l][u][c].upper = 16'(deviation[0]) + 16'(deviation[1]);
-          measure_next[l][u][c].whole = 17'(deviation[0]) + 17'(deviation[1]) + 17'(deviation[2]) + 17'(deviation[3]);
-          measure_next[l][u][c].length = 5'(bit_length(dx)) + 5'(bit_length(dy));
+          measure_next[l][u][c].avail = spread[l][u][c].avail;
+          measure_next[l][u][c].x = spread[l][u][c].x;
+          measure_next[l][u][c].y = spread[l][u][c].y;
+          length = 5'(spread[l][u][c].length_x) + 5'(spread[l][u][c].length_y);
+          measure_next[l][u][c].upper = 16'(term[0]) + 16'(term[1]) + 16'(term[2]) + 16'(term[3]);
+          measure_next[l][u][c].whole = 17'(term[0]) + 17'(term[1]) + 17'(term[2]) + 17'(term[3]) +
+                                        17'(term[4]) + 17'(term[5]) + 17'(term[6]) + 17'(term[7]);
+          measure_next[l][u][c].bits = 14'(lambda) * 14'({length, 1'b0} + 6'd2);
         end
       end
     end
@@ -396,7 +450,7 @@ module xct_mode_eval
     measure <= measure_next;
   end
 
-  // stage 3: costs of every candidate for the unit's partitions and for both units together
+  // stage 4: costs of every candidate for the unit's partitions and for both units together
   // The 16x16 partition takes two passes; the first pass's deviations are kept per candidate.
   typedef struct packed {
     logic        avail;
@@ -411,25 +465,36 @@ module xct_mode_eval
   logic    [1:0][3:0][17:0] joint_next;
   logic    [1:0][3:0][17:0] joint;
   logic    [1:0][3:0][17:0] first_pass;
+  logic                     keep_pass;
+  logic                     second_pass;
+
+  // decode the passes a cycle ahead
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      keep_pass <= 1'b0;
+      second_pass <= 1'b0;
+    end else begin
+      keep_pass <= cycle == 5'(PRICE_CYCLE + 14 - 1);
+      second_pass <= cycle == 5'(PRICE_CYCLE + 16 - 1);
+    end
+  end
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
       for (int c = 0; c < 4; c++) begin
         logic [19:0] deviation;
         for (int u = 0; u < 2; u++) begin
-          logic [13:0] bits;
-          bits = 14'(lambda) * 14'({measure[l][u][c].length, 1'b0} + 6'd2);
           priced_next[l][u][c].avail = measure[l][u][c].avail;
           priced_next[l][u][c].x = measure[l][u][c].x;
           priced_next[l][u][c].y = measure[l][u][c].y;
-          priced_next[l][u][c].upper = saturate(20'(bits), 20'(measure[l][u][c].upper));
-          priced_next[l][u][c].whole = saturate(20'(bits), 20'(measure[l][u][c].whole));
+          priced_next[l][u][c].upper = saturate(20'(measure[l][u][c].bits), 20'(measure[l][u][c].upper));
+          priced_next[l][u][c].whole = saturate(20'(measure[l][u][c].bits), 20'(measure[l][u][c].whole));
         end
         deviation = 20'(measure[l][0][c].whole) + 20'(measure[l][1][c].whole);
-        if (cycle == 5'(FIRST_ISSUE + 2 + 16)) begin
+        if (second_pass) begin
           deviation = deviation + 20'(first_pass[l][c]);
         end
-        joint_next[l][c] = saturate(20'(14'(lambda) * 14'({measure[l][0][c].length, 1'b0} + 6'd2)), deviation);
+        joint_next[l][c] = saturate(20'(measure[l][0][c].bits), deviation);
       end
     end
   end
@@ -437,7 +502,7 @@ module xct_mode_eval
   always_ff @(posedge clk) begin
     priced <= priced_next;
     joint <= joint_next;
-    if (cycle == 5'(FIRST_ISSUE + 2 + 14)) begin
+    if (keep_pass) begin
       for (int l = 0; l < 2; l++) begin
         for (int c = 0; c < 4; c++) begin
           first_pass[l][c] <= 18'(measure[l][0][c].whole) + 18'(measure[l][1][c].whole);
@@ -446,13 +511,13 @@ module xct_mode_eval
     end
   end
 
-  // stage 4: choose per partition
+  // stage 5: choose per partition
   result_t [1:0][1:0] upper_next;
   result_t [1:0][1:0] whole_next;
   result_t [1:0]      joint_next_result;
-  result_t [1:0][1:0] upper_result;
-  result_t [1:0][1:0] whole_result;
-  result_t [1:0]      joint_result;
+  result_t [1:0][1:0] upper_best;
+  result_t [1:0][1:0] whole_best;
+  result_t [1:0]      joint_best;
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
@@ -485,9 +550,9 @@ module xct_mode_eval
   end
 
   always_ff @(posedge clk) begin
-    upper_result <= upper_next;
-    whole_result <= whole_next;
-    joint_result <= joint_next_result;
+    upper_best <= upper_next;
+    whole_best <= whole_next;
+    joint_best <= joint_next_result;
   end
 
   // Return a partition's cost over the lists its 8x8 block uses.
@@ -495,18 +560,179 @@ module xct_mode_eval
     return saturate(lists[0] ? 20'(list0) : 20'd0, lists[1] ? 20'(list1) : 20'd0);
   endfunction
 
-  // stage 5: keep the macroblock's best
-  logic [4:0] decide;
-  logic       deciding;
+  // stage 6: list sums of the partitions of the next decision, two cycles ahead
+  // A decision step compares a fresh cost with one that the step before kept, so the sums are taken here
+  // and in stage 7, and the decision stage only compares and writes.
+  logic [4:0]         decide_early;
+  logic [1:0]         k_early;
+  logic [4:0]         decide_sum;
+  logic               deciding_sum;
+  logic [1:0]         k_sum;
+  logic [1:0]         cost_lists;
+  logic               cost_whole;
+  logic               cost_joint;
+  logic               add_quarter_sum;
+  logic               add_big_sum;
 
-  assign decide = cycle - 5'(FIRST_ISSUE + 4);
-  assign deciding = cycle >= 5'(FIRST_ISSUE + 4) && cycle < 5'(FIRST_ISSUE + 4 + ISSUES);
+  assign decide_early = cycle - 5'(COST_CYCLE - 2);
+  assign k_early = decide_early[3:0] < 4'd12 ? 2'(decide_early[3:0] / 4'd3) : 2'd0;
 
-  logic [3:0][17:0] sub_cost;
-  logic [17:0]      quarter_cost;
-  result_t [1:0][1:0] quarter_result;
-  logic [17:0]      big_cost;
-  result_t [1:0]    big_result;
+  // decode the decision step and its operands a cycle ahead
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      decide_sum <= '0;
+      deciding_sum <= 1'b0;
+      k_sum <= '0;
+      cost_lists <= '0;
+      cost_whole <= 1'b0;
+      cost_joint <= 1'b0;
+      add_quarter_sum <= 1'b0;
+      add_big_sum <= 1'b0;
+    end else begin
+      decide_sum <= decide_early;
+      deciding_sum <= cycle >= 5'(COST_CYCLE - 2) && cycle < 5'(COST_CYCLE - 2 + ISSUES);
+      k_sum <= k_early;
+      if (decide_early < 5'd12) begin
+        cost_lists <= block_use[k_early];
+        cost_whole <= decide_early % 5'd3 == 5'd1;
+        cost_joint <= 1'b0;
+        add_quarter_sum <= decide_early % 5'd3 == 5'd2;
+        add_big_sum <= 1'b0;
+      end else begin
+        cost_lists <= (decide_early == 5'd13) ? block_use[1] : ((decide_early == 5'd15) ? block_use[2] : block_use[0]);
+        cost_whole <= 1'b0;
+        cost_joint <= 1'b1;
+        add_quarter_sum <= 1'b0;
+        add_big_sum <= decide_early == 5'd13 || decide_early == 5'd15;
+      end
+    end
+  end
+
+  // add the used lists of each partition
+  logic [1:0][18:0] column_next;
+  logic [18:0]      eight_next;
+  logic [19:0]      quarter_next;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      logic [1:0][17:0] costs;
+      for (int l = 0; l < 2; l++) begin
+        costs[l] = cost_whole ? whole_best[l][p].cost : upper_best[l][p].cost;
+        if (cost_joint) begin
+          costs[l] = (p == 0) ? joint_best[l].cost : 18'd0;
+        end
+        if (!cost_lists[l]) begin
+          costs[l] = '0;
+        end
+      end
+      column_next[p] = 19'(costs[0]) + 19'(costs[1]);
+    end
+    eight_next = (cost_lists[0] ? 19'(whole_best[0][0].cost) : 19'd0) + (cost_lists[1] ? 19'(whole_best[1][0].cost) : 19'd0);
+    quarter_next = '0;
+    for (int l = 0; l < 2; l++) begin
+      if (cost_lists[l]) begin
+        quarter_next = quarter_next + 20'(upper_best[l][0].cost) + 20'(upper_best[l][1].cost);
+      end
+    end
+  end
+
+  typedef struct packed {
+    logic [13:0] x;
+    logic [12:0] y;
+  } motion_t;
+
+  logic [4:0]         decide_ahead;
+  logic               deciding_ahead;
+  logic [1:0]         k_ahead;
+  logic               add_quarter;
+  logic               add_big;
+  logic [1:0][18:0]   column_sum;
+  logic [18:0]        eight_sum;
+  logic [19:0]        quarter_sum;
+  motion_t [1:0][1:0] upper_ready;
+  motion_t [1:0][1:0] whole_ready;
+  motion_t [1:0]      joint_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      decide_ahead <= '0;
+      deciding_ahead <= 1'b0;
+      k_ahead <= '0;
+      add_quarter <= 1'b0;
+      add_big <= 1'b0;
+    end else begin
+      decide_ahead <= decide_sum;
+      deciding_ahead <= deciding_sum;
+      k_ahead <= k_sum;
+      add_quarter <= add_quarter_sum;
+      add_big <= add_big_sum;
+    end
+    column_sum <= column_next;
+    eight_sum <= eight_next;
+    quarter_sum <= quarter_next;
+    for (int l = 0; l < 2; l++) begin
+      for (int p = 0; p < 2; p++) begin
+        upper_ready[l][p] <= {upper_best[l][p].x, upper_best[l][p].y};
+        whole_ready[l][p] <= {whole_best[l][p].x, whole_best[l][p].y};
+      end
+      joint_ready[l] <= {joint_best[l].x, joint_best[l].y};
+    end
+  end
+
+  // stage 7: saturated step cost, with the cost kept by the step before
+  // Every term is at most COST_MAX, so one saturation at the end equals one after each addition.
+  logic [20:0] step_sum;
+  logic [17:0] step_cost_next;
+  logic [17:0] quarter_ahead;
+  logic [17:0] big_ahead;
+
+  always_comb begin
+    logic [17:0] kept;
+    kept = add_quarter ? quarter_ahead : (add_big ? big_ahead : 18'd0);
+    step_sum = 21'(kept) + 21'(column_sum[0]) + 21'(column_sum[1]);
+    step_cost_next = (step_sum > 21'(COST_MAX)) ? COST_MAX : step_sum[17:0];
+  end
+
+  logic [4:0]         decide;
+  logic               deciding;
+  logic [1:0]         k_step;
+  logic [17:0]        step_cost;
+  logic [17:0]        eight_cost;
+  motion_t [1:0][1:0] upper_result;
+  motion_t [1:0][1:0] whole_result;
+  motion_t [1:0]      joint_result;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      decide <= '0;
+      deciding <= 1'b0;
+      k_step <= '0;
+      step_cost <= '0;
+      eight_cost <= '0;
+      quarter_ahead <= '0;
+      big_ahead <= '0;
+    end else begin
+      decide <= decide_ahead;
+      deciding <= deciding_ahead;
+      k_step <= k_ahead;
+      step_cost <= step_cost_next;
+      eight_cost <= (eight_sum > 19'(COST_MAX)) ? COST_MAX : eight_sum[17:0];
+      if (deciding_ahead && decide_ahead < 5'd12 && decide_ahead % 5'd3 == 5'd1) begin
+        quarter_ahead <= (quarter_sum > 20'(COST_MAX)) ? COST_MAX : quarter_sum[17:0];
+      end
+      if (deciding_ahead && (decide_ahead == 5'd12 || decide_ahead == 5'd14)) begin
+        big_ahead <= step_cost_next;
+      end
+    end
+    upper_result <= upper_ready;
+    whole_result <= whole_ready;
+    joint_result <= joint_ready;
+  end
+
+  // stage 8: keep the macroblock's best
+  logic [3:0][17:0]   sub_cost;
+  motion_t [1:0][1:0] quarter_result;
+  motion_t [1:0]      big_result;
 
   logic [1:0] same_half;
   logic [1:0] same_column;
@@ -520,44 +746,44 @@ module xct_mode_eval
     same_all = same_half[0] && same_half[1] && same_column[0];
   end
 
+  // add the sub-partition costs, saturated once
+  logic [20:0] sub_sum;
+  logic [17:0] sub_total;
+
+  assign sub_sum = 21'(sub_cost[0]) + 21'(sub_cost[1]) + 21'(sub_cost[2]) + 21'(sub_cost[3]);
+  assign sub_total = (sub_sum > 21'(COST_MAX)) ? COST_MAX : sub_sum[17:0];
+
   // final vector writes: per 4x4 block a source result and an enable
   logic [15:0]          write;
-  result_t [15:0][1:0]  write_result;
+  motion_t [15:0][1:0]  write_result;
 
   always_comb begin
     logic [1:0]  k;
     logic [1:0]  kx;
     logic [1:0]  ky;
-    logic [17:0] candidate_cost;
     write = '0;
     write_result = '0;
-    k = decide[3:0] < 4'd12 ? 2'(decide[3:0] / 4'd3) : 2'd0;
+    k = k_step;
     kx = {k[0], 1'b0};
     ky = {k[1], 1'b0};
-    candidate_cost = '0;
     if (deciding && decide < 5'd12) begin
       case (decide % 5'd3)
         5'd0: begin
-          logic [17:0] eight;
-          logic [17:0] wide;
-          eight = partition_cost(block_use[k], whole_result[0][0].cost, whole_result[1][0].cost);
-          wide = saturate(20'(partition_cost(block_use[k], upper_result[0][0].cost, upper_result[1][0].cost)),
-                          20'(partition_cost(block_use[k], upper_result[0][1].cost, upper_result[1][1].cost)));
+          logic wide;
+          wide = step_cost < eight_cost;
           for (int dy = 0; dy < 2; dy++) begin
             for (int dx = 0; dx < 2; dx++) begin
               int b;
               b = 4 * (int'(ky) + dy) + int'(kx) + dx;
               write[b] = 1'b1;
               for (int l = 0; l < 2; l++) begin
-                write_result[b][l] = (wide < eight) ? upper_result[l][dy] : whole_result[l][0];
+                write_result[b][l] = wide ? upper_result[l][dy] : whole_result[l][0];
               end
             end
           end
         end
         5'd1: begin
-          candidate_cost = saturate(20'(partition_cost(block_use[k], whole_result[0][0].cost, whole_result[1][0].cost)),
-                                    20'(partition_cost(block_use[k], whole_result[0][1].cost, whole_result[1][1].cost)));
-          if (candidate_cost < sub_cost[k]) begin
+          if (step_cost < sub_cost[k]) begin
             for (int dy = 0; dy < 2; dy++) begin
               for (int dx = 0; dx < 2; dx++) begin
                 int b;
@@ -571,10 +797,7 @@ module xct_mode_eval
           end
         end
         default: begin
-          candidate_cost = saturate(20'(quarter_cost),
-                                    20'(saturate(20'(partition_cost(block_use[k], upper_result[0][0].cost, upper_result[1][0].cost)),
-                                                 20'(partition_cost(block_use[k], upper_result[0][1].cost, upper_result[1][1].cost)))));
-          if (candidate_cost < sub_cost[k]) begin
+          if (step_cost < sub_cost[k]) begin
             for (int dy = 0; dy < 2; dy++) begin
               for (int dx = 0; dx < 2; dx++) begin
                 int b;
@@ -589,8 +812,7 @@ module xct_mode_eval
         end
       endcase
     end else if (deciding && decide == 5'd13) begin
-      candidate_cost = saturate(20'(big_cost), 20'(partition_cost(block_use[1], joint_result[0].cost, joint_result[1].cost)));
-      if (same_column[0] && same_column[1] && candidate_cost <= cost) begin
+      if (same_column[0] && same_column[1] && step_cost <= cost) begin
         for (int b = 0; b < 16; b++) begin
           write[b] = 1'b1;
           for (int l = 0; l < 2; l++) begin
@@ -599,8 +821,7 @@ module xct_mode_eval
         end
       end
     end else if (deciding && decide == 5'd15) begin
-      candidate_cost = saturate(20'(big_cost), 20'(partition_cost(block_use[2], joint_result[0].cost, joint_result[1].cost)));
-      if (same_half[0] && same_half[1] && candidate_cost <= cost) begin
+      if (same_half[0] && same_half[1] && step_cost <= cost) begin
         for (int b = 0; b < 16; b++) begin
           write[b] = 1'b1;
           for (int l = 0; l < 2; l++) begin
@@ -609,8 +830,7 @@ module xct_mode_eval
         end
       end
     end else if (deciding && decide == 5'd16) begin
-      candidate_cost = partition_cost(block_use[0], joint_result[0].cost, joint_result[1].cost);
-      if (same_all && candidate_cost <= cost) begin
+      if (same_all && step_cost <= cost) begin
         for (int b = 0; b < 16; b++) begin
           write[b] = 1'b1;
           for (int l = 0; l < 2; l++) begin
@@ -626,32 +846,24 @@ module xct_mode_eval
     if (rst) begin
       sub_cost <= '0;
       sub_type <= '0;
-      quarter_cost <= '0;
-      big_cost <= '0;
       cost <= '0;
       mb_type <= '0;
     end else if (deciding) begin
       logic [1:0] k;
-      k = decide[3:0] < 4'd12 ? 2'(decide[3:0] / 4'd3) : 2'd0;
+      k = k_step;
       if (decide < 5'd12) begin
         case (decide % 5'd3)
           5'd0: begin
-            logic [17:0] eight;
-            logic [17:0] wide;
-            eight = partition_cost(block_use[k], whole_result[0][0].cost, whole_result[1][0].cost);
-            wide = saturate(20'(partition_cost(block_use[k], upper_result[0][0].cost, upper_result[1][0].cost)),
-                            20'(partition_cost(block_use[k], upper_result[0][1].cost, upper_result[1][1].cost)));
-            sub_cost[k] <= (wide < eight) ? wide : eight;
-            sub_type[k] <= (wide < eight) ? 2'd1 : 2'd0;
+            logic wide;
+            wide = step_cost < eight_cost;
+            sub_cost[k] <= wide ? step_cost : eight_cost;
+            sub_type[k] <= wide ? 2'd1 : 2'd0;
           end
           5'd1: begin
             if (write[{k[1], 1'b0, k[0], 1'b0}]) begin
-              sub_cost[k] <= saturate(20'(partition_cost(block_use[k], whole_result[0][0].cost, whole_result[1][0].cost)),
-                                      20'(partition_cost(block_use[k], whole_result[0][1].cost, whole_result[1][1].cost)));
+              sub_cost[k] <= step_cost;
               sub_type[k] <= 2'd2;
             end
-            quarter_cost <= saturate(20'(partition_cost(block_use[k], upper_result[0][0].cost, upper_result[1][0].cost)),
-                                     20'(partition_cost(block_use[k], upper_result[0][1].cost, upper_result[1][1].cost)));
             for (int l = 0; l < 2; l++) begin
               quarter_result[l][0] <= upper_result[l][0];
               quarter_result[l][1] <= upper_result[l][1];
@@ -659,30 +871,24 @@ module xct_mode_eval
           end
           default: begin
             if (write[{k[1], 1'b0, k[0], 1'b0}]) begin
-              sub_cost[k] <= saturate(20'(quarter_cost),
-                                      20'(saturate(20'(partition_cost(block_use[k], upper_result[0][0].cost, upper_result[1][0].cost)),
-                                                   20'(partition_cost(block_use[k], upper_result[0][1].cost, upper_result[1][1].cost)))));
+              sub_cost[k] <= step_cost;
               sub_type[k] <= 2'd3;
             end
           end
         endcase
       end else if (decide == 5'd12 || decide == 5'd14) begin
-        big_cost <= partition_cost(block_use[0], joint_result[0].cost, joint_result[1].cost);
         big_result <= joint_result;
         if (decide == 5'd12) begin
-          cost <= saturate(20'(saturate(20'(sub_cost[0]), 20'(sub_cost[1]))),
-                           20'(saturate(20'(sub_cost[2]), 20'(sub_cost[3]))));
+          cost <= sub_total;
           mb_type <= 2'd3;
         end
       end else if (write[0]) begin
+        cost <= step_cost;
         if (decide == 5'd13) begin
-          cost <= saturate(20'(big_cost), 20'(partition_cost(block_use[1], joint_result[0].cost, joint_result[1].cost)));
           mb_type <= 2'd2;
         end else if (decide == 5'd15) begin
-          cost <= saturate(20'(big_cost), 20'(partition_cost(block_use[2], joint_result[0].cost, joint_result[1].cost)));
           mb_type <= 2'd1;
         end else begin
-          cost <= partition_cost(block_use[0], joint_result[0].cost, joint_result[1].cost);
           mb_type <= 2'd0;
         end
       end

@@ -164,20 +164,24 @@ module xct_mv_scale
   end
 
   // 8x8 sums of the block and list being issued, a cycle ahead
+  // The block and list of these sums are decoded one more cycle ahead.
   logic [7:0]  eight_area;
   logic [21:0] eight_x;
   logic [20:0] eight_y;
+  logic [1:0]  ahead_block;
+  logic        ahead_list;
 
   always_ff @(posedge clk) begin
-    logic [3:1]  ahead;
-    logic [1:0]  ahead_block;
-    logic        ahead_list;
+    logic [3:1] ahead;
+    ahead = 3'((cycle - 5'(FIRST_ISSUE - 2)) >> 1);
+    ahead_block <= ahead[3:2];
+    ahead_list <= ahead[1];
+  end
+
+  always_ff @(posedge clk) begin
     logic [7:0]  sum_area;
     logic [21:0] sum_x8;
     logic [20:0] sum_y8;
-    ahead = 3'((cycle - 5'(FIRST_ISSUE - 1)) >> 1);
-    ahead_block = ahead[3:2];
-    ahead_list = ahead[1];
     sum_area = '0;
     sum_x8 = '0;
     sum_y8 = '0;
@@ -314,8 +318,13 @@ module xct_mv_scale
   end
 
   // scale factor Q * P of the 8x8 block and list leaving the divider
-  // Both issued blocks share the 8x8 block and list, so one factor serves both.
+  // Both issued blocks share the 8x8 block and list, so one factor serves both. The product takes two
+  // cycles: the low and the signed high nibble of the factor, then their sum.
   logic signed [7:0]  factor;
+  logic [12:0]        part_low_x;
+  logic [12:0]        part_low_y;
+  logic [12:0]        part_high_x;
+  logic [12:0]        part_high_y;
   logic signed [16:0] product_x;
   logic signed [16:0] product_y;
 
@@ -324,8 +333,34 @@ module xct_mv_scale
     index = source_ref[{item[DIVIDE_STAGES - 2][0].block[3], item[DIVIDE_STAGES - 2][0].block[1]}]
                       [item[DIVIDE_STAGES - 2][0].list];
     factor <= $signed(refs[item[DIVIDE_STAGES - 2][0].list][index].poc_factor);
-    product_x <= $signed({1'b0, scale_x}) * factor;
-    product_y <= $signed({1'b0, scale_y}) * factor;
+    part_low_x <= {4'd0, scale_x} * {9'd0, factor[3:0]};
+    part_low_y <= {4'd0, scale_y} * {9'd0, factor[3:0]};
+    part_high_x <= $signed({4'd0, scale_x}) * 13'($signed(factor[7:4]));
+    part_high_y <= $signed({4'd0, scale_y}) * 13'($signed(factor[7:4]));
+    product_x <= $signed({4'd0, part_low_x} + {part_high_x, 4'd0});
+    product_y <= $signed({4'd0, part_low_y} + {part_high_y, 4'd0});
+  end
+
+  // sign the mean
+  item_t [1:0]       mean_item;
+  logic  [1:0][14:0] mean_x;
+  logic  [1:0][14:0] mean_y;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mean_item <= '0;
+    end else begin
+      mean_item <= item[DIVIDE_STAGES];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 2; j++) begin
+      mean_x[j] <= divide[DIVIDE_STAGES][j].negative_x ? -{1'b0, divide[DIVIDE_STAGES][j].bits_x}
+                                                       : {1'b0, divide[DIVIDE_STAGES][j].bits_x};
+      mean_y[j] <= divide[DIVIDE_STAGES][j].negative_y ? -{1'b0, divide[DIVIDE_STAGES][j].bits_y}
+                                                       : {1'b0, divide[DIVIDE_STAGES][j].bits_y};
+    end
   end
 
   // multiply the mean by the factor in two halves, then add them
@@ -343,23 +378,17 @@ module xct_mv_scale
       low_item <= '0;
       sum_item <= '0;
     end else begin
-      low_item <= item[DIVIDE_STAGES];
+      low_item <= mean_item;
       sum_item <= low_item;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < 2; j++) begin
-      logic signed [14:0] mean_x;
-      logic signed [14:0] mean_y;
-      mean_x = divide[DIVIDE_STAGES][j].negative_x ? -$signed({1'b0, divide[DIVIDE_STAGES][j].bits_x})
-                                                   : $signed({1'b0, divide[DIVIDE_STAGES][j].bits_x});
-      mean_y = divide[DIVIDE_STAGES][j].negative_y ? -$signed({1'b0, divide[DIVIDE_STAGES][j].bits_y})
-                                                   : $signed({1'b0, divide[DIVIDE_STAGES][j].bits_y});
-      low_x[j] <= 24'(mean_x * $signed({1'b0, product_x[8:0]}));
-      low_y[j] <= 24'(mean_y * $signed({1'b0, product_y[8:0]}));
-      high_x[j] <= 23'(mean_x * $signed(product_x[16:9]));
-      high_y[j] <= 23'(mean_y * $signed(product_y[16:9]));
+      low_x[j] <= 24'($signed(mean_x[j]) * $signed({1'b0, product_x[8:0]}));
+      low_y[j] <= 24'($signed(mean_y[j]) * $signed({1'b0, product_y[8:0]}));
+      high_x[j] <= 23'($signed(mean_x[j]) * $signed(product_x[16:9]));
+      high_y[j] <= 23'($signed(mean_y[j]) * $signed(product_y[16:9]));
       scaled_x[j] <= 32'($signed(low_x[j])) + (32'($signed(high_x[j])) << 9);
       scaled_y[j] <= 32'($signed(low_y[j])) + (32'($signed(high_y[j])) << 9);
     end

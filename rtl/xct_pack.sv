@@ -185,10 +185,28 @@ module xct_pack
     end
   end
 
-  always_comb begin
-    for (int y = 0; y < 4; y++) begin
-      for (int l = 0; l < 2; l++) begin
-        left_avail[y][l] = left_of(kept_desc, desc2) && kept_used[y][l];
+  // decide the left neighbors at the step, from the state the step leaves
+  // The lane moves desc1 into desc2 at every step, so desc1 is the next S2 macroblock here.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      left_avail <= '0;
+    end else if (step) begin
+      mb_desc_t        next_desc;
+      logic [3:0][1:0] next_used;
+      next_desc = kept_desc;
+      next_used = kept_used;
+      if (desc2.valid) begin
+        next_desc = desc2;
+        for (int y = 0; y < 4; y++) begin
+          for (int l = 0; l < 2; l++) begin
+            next_used[y][l] = !eval_intra && eval_use[2 * (y / 2) + 1][l];
+          end
+        end
+      end
+      for (int y = 0; y < 4; y++) begin
+        for (int l = 0; l < 2; l++) begin
+          left_avail[y][l] <= left_of(next_desc, desc1) && next_used[y][l];
+        end
       end
     end
   end
