@@ -101,7 +101,9 @@ that covers the block's centre sample (4, 4). Blocks that no PU covers are intra
 fields (horizontal -8192 to 8191, vertical -4096 to 4095) and each saturated component is counted. Reference indices
 are kept as sent.
 
-``ct_tready`` is low while the input unit writes a finished CTU into the window, while the window still holds source
+``ct_tready`` follows ``ct_tvalid``: after a cycle without a beat it rises in the second cycle after ``ct_tvalid``
+rises, and then stays high for back-to-back beats. It is also low while the input unit writes a finished CTU into
+the window, while the window still holds source
 rows that lanes need, during a core reset, and after a picture beat until that picture's tables are in place
 (see Tables). A picture whose tables never arrive therefore stalls the input.
 

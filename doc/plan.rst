@@ -258,3 +258,60 @@ Scan
 Scan is full: 16 chains, none of which mixes clocks, stitched by location and balanced within 10%. The two
 synchronizer flip-flops of each reset are the only non-scan flip-flops. In shift mode the SDC sets ``scan_en`` = 1 and
 ``scan_mode`` = 1 and clocks both clocks at 10 ns.
+
+Size
+~~~~
+
+LANES sets the size. The plan's estimate was 83,000 cells at four lanes, with 13,000 cells a lane. The lane as
+built takes about 92,000 to 99,000 cells, most of them in the evaluator (41 partitions, four candidates each, both
+lists) and in the map and scale stages' wide registers, so four lanes came to 514,282 cells and two to about 220,000.
+The sign-off machine takes about 110,000 cells in one level on ASAP7, so LANES is 1, below its accepted range, which
+the requirements allow in that case. One lane still sustains 32 cycles per macroblock, the lane rate that the
+specification sets, but the block as a whole then finishes a macroblock every 32 cycles instead of every 8, and the
+four-rung ladder of a 4K picture (14,720 macroblocks) takes about 471,000 cycles, 0.34 ms at 1.4 GHz.
+
+At LANES = 1 synthesis gives 134,173 cells (run 04).
+
+Floorplan
+~~~~~~~~~
+
+The core is a 3:2 rectangle with its long edges north and south, sized from synthesis at 63% utilization (standard
+cells with scan flops and the macros over the core): 49,414 um2 of cells, 1,930 um2 of scan, and 31,202 um2 of macros
+give 361.3 x 240.8 um at LANES = 1 (run 02).
+
+===============================  ==========================================================================
+Region (um from the core's       Contents
+lower-left corner)
+===============================  ==========================================================================
+x 0 to 46, y 84 to 156           input unit, at the ``ct_`` pins on the west edge
+x 0 to 46, corners               neighbor lines, four banks in each of the north-west and south-west corners
+x 46 to 236, south and north     window, eight banks in each row, as four facing pairs with a 13 um pin
+                                 channel. Group g takes south pair g and north pair g, and both rows face
+                                 their read-data pins toward the corridor
+y 84 to 156, x 46 to 236         crossbar and gather registers, between the window rows
+x 236 to 244                     spine: clock, resets and scan pins on the south edge, APB pins on the north
+x 244 to 280 and the corridor    lanes, lane 0 in the north
+x 282 to 358                     staging banks in the north-east and south-east, output unit between them at
+                                 the ``mb_`` pins
+===============================  ==========================================================================
+
+Stacked macros keep a gap of 0.48 um, because the neighbor-line bank's first read-data pin lies 0.048 um from its
+edge and the router could not reach it against an abutting bank.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+=============================  ===============================================================================
+Budget                         Derivation
+=============================  ===============================================================================
+register to register           714 ps less 25 ps of uncertainty, about 45 ps of flop clock-to-output and 15 ps
+                               of setup, 5% derate on data and clock, and 40 ps of skew leave about 470 ps
+SRAM read to gather register   714 - 25 - 240 (218 ps SRAM clock-to-output with its 10% typical-view derate)
+                               - setup leaves about 410 ps for the 4:1 group select and up to 200 um of wire
+``ct_`` input to register      714 - 285 ps outside leaves about 400 ps, so the input registers sit within
+                               40 um of the west pins
+register to ``mb_`` output     714 - 360 ps outside leaves about 330 ps less clock-to-output, so the output
+                               registers sit within 40 um of the east pins
+insertion delay                at most 380 ps, with LVT clock buffers, the trunk on M5 and M6 and the root
+                               gate counted
+=============================  ===============================================================================

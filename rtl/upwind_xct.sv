@@ -68,9 +68,16 @@ module upwind_xct
   logic output_busy;
   logic [LANES-1:0] lane_busy;
 
+  // Wake the input unit a cycle after a beat is offered, from a register, to keep the port off the gate enable
+  logic ct_waiting;
+
+  always_ff @(posedge gclk_sched) begin
+    ct_waiting <= ct_tvalid;
+  end
+
   xct_clock_gate u_gate_input (
     .clk         (core_clk),
-    .enable      (ct_tvalid | input_busy | core_rst),
+    .enable      (ct_waiting | input_busy | core_rst),
     .test_enable (scan_en),
     .gated_clk   (gclk_input)
   );

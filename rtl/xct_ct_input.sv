@@ -91,12 +91,13 @@ module xct_ct_input
 
   assign picture_arrives = (ct_tvalid && ct_tready && ct_tdata[127:126] == 2'd0) || (beat_valid && kind == 2'd0);
 
-  // Offer a beat only when the next cycle consumes whatever the register holds
+  // Offer a beat only when the next cycle consumes whatever the register holds.
+  // Ready follows a waiting beat, so the port is closed while the unit's clock is gated off.
   always_ff @(posedge clk) begin
     if (rst) begin
       ct_tready <= 1'b0;
     end else begin
-      ct_tready <= core_enable && state_next == IDLE && !picture_arrives;
+      ct_tready <= core_enable && state_next == IDLE && !picture_arrives && ct_tvalid;
     end
   end
 
@@ -403,7 +404,7 @@ module xct_ct_input
 
   // Keep the clock while a beat, a step, an event or a change of ct_tready is due
   assign busy = beat_valid || state != IDLE || ev_picture || ev_malformed || ev_saturated != '0
-             || ct_tready != core_enable;
+             || ct_tready;
 
   // Check the beat handshake and the table request
   assert property (@(posedge clk) rst |=> !ct_tready);

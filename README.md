@@ -1,0 +1,62 @@
+# UPWIND-XCT
+
+UPWIND-XCT is the HEVC-to-H.264 mode translator of a simulcast transcoder chip. It takes the coding trees of the HEVC
+top rendition on a 128-bit AXI4-Stream, keeps an 8x8 motion field of two CTU rows in 16 SRAM banks, maps it onto the
+macroblocks of up to four H.264 rungs (1080p, 720p, 540p and 360p of a 4K source), chooses each macroblock's partition
+and vectors by a rate-deviation cost, and sends one 1,024-bit record per macroblock on a 256-bit AXI4-Stream. It is
+one flat ASAP7 block with a 714 ps core clock and an APB register port on its own 100 MHz clock.
+
+![layout, cells coloured by unit](runs/layout.png)
+
+The picture is the routed layout of run 04 (blue lane, orange input unit, green crossbar, purple scheduler, red
+registers, cyan output, grey repair and hold buffers; macros as grey boxes).
+
+## Status
+
+The block is **not signed off**. The RTL is complete and bit-exact with the reference model on every bench run, and
+the full-size design goes from RTL to GDS with no router fault, but it misses the core clock, and the lane is far
+larger than planned, so LANES is 1, below its range. Every open item is listed with its figure in
+`signoff/pending`.
+
+| Target | Limit | Measured | Run, commit |
+|---|---|---|---|
+| Setup at SS, func | 0 ps | STATUS_SETUP | RUN_REF |
+| Hold at SS and FF | 0 ps | STATUS_HOLD | RUN_REF |
+| Core clock insertion delay | at most 380 ps | STATUS_INSERTION | RUN_REF |
+| Flop skew | at most 60 ps | STATUS_SKEW | RUN_REF |
+| Hold buffers | under 7% of cell area | STATUS_HOLDBUF | RUN_REF |
+| SLVT cells | at most 28% | STATUS_SLVT | RUN_REF |
+| Static IR drop per rail | at most 3% (estimate: SRAM power is from abstract models) | STATUS_IR | RUN_REF |
+| Idle over full-load standard-cell power | at most 15% | STATUS_IDLE | RUN_REF |
+| Lane cycles per macroblock | at most 32 | 32.0 (1 lane, 32.000 cycles per macroblock, workload run) | bench, b610d99 and later |
+| Lanes | 2 to 5 | 1 | see doc/plan.rst |
+| Cells | planned 83,000 | CELLS | RUN_REF |
+
+## Use
+
+The test command, which CI runs:
+
+    make ci
+
+It runs the model's unit tests, the project's checks on their bad inputs, the sign-off groups lock, design, bench
+and mutants, the flow at full size through detailed routing, `signoff run --early` on the placed DEF, and the
+sign-off layout checks on the routed DEF. `make signoff` rebuilds everything from the RTL and runs the whole
+sign-off and the project's own checks (clock insertion and skew, scan shift through every chain, reset X check,
+hold-buffer and Vt shares, idle power).
+
+The project needs the machine's `signoff` command, which is its sign-off, and the synthesis, layout, simulation and
+equivalence tools named in `tools/README.rst`, where their versions and the step each runs are listed.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| doc/ | specification (plan.rst), interface, integration notes, design review |
+| rtl/ | the design, one module per file; macros/ holds simulation models of the macros and kit cells |
+| model/, tests/ | reference model, case generator, generated cases, the project's check inputs |
+| tb/ | the self-checking testbench |
+| constraints/ | the SDC for both modes |
+| flow/, tools/ | layout flow and its hooks; the tool include, synthesis script and tool notes |
+| scripts/ | the project's own checks and the layout picture |
+| signoff/ | sign-off configuration, the specification's limits and the pending list |
+| runs/ | run table and records |
