@@ -233,19 +233,13 @@ def schedule(pictures, prologue=()):
 # cases
 
 def case_workload(rng):
-    pictures = []
-    for number in range(2):
-        width, height = 3840, 2160
-        motion = MotionField(rng, width, height, amplitude=40)
-        maker = TreeMaker(rng, motion, split=(0.6, 0.45, 0.35), intra=0.03, noise=3)
-        if number == 0:
-            tables = standard_tables(width, height, lams=(6, 5, 4, 4))
-        else:
-            remap0 = [(64, 0), (64, 1), (43, 1), (48, 2)]
-            remap1 = [(64, 0), (32, 0), (96, 1)]
-            tables = standard_tables(width, height, lams=(8, 6, 5, 4), refs0=remap0, refs1=remap1)
-        pictures.append(Picture(tables, picture_beats(maker, width, height, poc=16 + 8 * number)))
-    return pictures, []
+    # One 1920x1080 picture with all four rungs: 3,710 records, enough for a steady-state figure and short
+    # enough for simulation of the netlists.
+    width, height = 1920, 1080
+    motion = MotionField(rng, width, height, amplitude=40)
+    maker = TreeMaker(rng, motion, split=(0.6, 0.45, 0.35), intra=0.03, noise=3)
+    tables = standard_tables(width, height, lams=(6, 5, 4, 4))
+    return [Picture(tables, picture_beats(maker, width, height, poc=16))], []
 
 
 def varied_tables(rng, width, height, choice, negative=False):
