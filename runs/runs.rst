@@ -8,7 +8,10 @@ Run    Commit      Stage reached    WNS (ps)  TNS (ns)    Hold WNS  Overflow   D
 =====  ==========  ===============  ========  ==========  ========  =========  ====  ==========  ====================
 01     0d68392     synthesis        -780      .           .         .          .     514,282     111,296 with macros
 02     b610d99     synthesis        -767      -5,280      .         .          .     127,091     80,616 with macros
-03     b610d99     detailed route   -410      .           +6.7 (p)  211        8     167,326     55,891 std cells   
+03     b610d99     detailed route   -410      .           +6.7 (p)  211        8     127,091     55,891 std cells
+04     0ed0dc3     GDS              -114.5    -88         -6.6      376        0     134,173     57,130 std cells
+05     a2e4915     GDS              -173.4    -189        -3.8      326        0     133,867     57,491 std cells
 =====  ==========  ===============  ========  ==========  ========  =========  ====  ==========  ====================
 
-(p) at placement. Run 03's cell count includes 18,410 hold buffers and the repair's buffers.
+(p) at placement. Cells are counted after synthesis; layout adds scan, clock, repair and hold cells (run 03: 167,326
+placed cells, 18,410 of them hold buffers).
