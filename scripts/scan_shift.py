@@ -127,6 +127,13 @@ def read_netlist(path, top):
                 if words[position] == ")":
                     take()
                     continue
+                # skip the SRAM macros' bus pins, which no chain passes through
+                if words[position] == "{" and cell.startswith("fakeram"):
+                    while take() != "}":
+                        pass
+                    if take() != ")":
+                        raise CheckFailed(f"unparsed pin {pin} of {instance} in {path}")
+                    continue
                 pins[pin] = net_at()
                 if take() != ")":
                     raise CheckFailed(f"unparsed pin {pin} of {instance} in {path}")
