@@ -136,3 +136,29 @@ and rows R19 and later from work on the design.
      - Inverse ratios are whole (2 to 6), so axis weights are 0, 4 or 8 and need no multiplier, and the evaluator
        sweeps its distinct candidate vectors once each.
      - lane cell count and placed timing in the first placement run
+   * - R21
+     - The input unit's clock-gate enable came straight from the ``ct_tvalid`` port. With 285 ps outside and the gate
+       near the clock root, the enable missed the gate's setup by 150 to 170 ps after routing.
+     - serious
+     - A register on the always-on branch wakes the unit a cycle after a beat is offered, and ``ct_tready`` rises only
+       behind a waiting beat, so no beat is taken while the unit's clock is off.
+     - run 05, and every bench run (the port handshake assertions)
+   * - R22
+     - Synthesis folded each reset synchronizer's scan-mode select into the logic behind it, so in functional mode
+       the raw reset pins reached lane and crossbar flops through logic, where case analysis could not cut them.
+     - serious
+     - The select is an instantiated AOI22 cell kept through synthesis.
+     - sign-off ``crossings`` and ``slack``
+   * - R23
+     - The neighbor-line banks stacked with no gap put their first read-data pin 0.048 um from the abutting bank, and
+       the router left 4 shorts and 4 spacing faults on M4 there.
+     - serious
+     - Stacked macros keep a 0.48 um gap.
+     - runs 04 and 05 (no router fault)
+   * - R24
+     - The lane as built takes about 92,000 to 99,000 cells, against 13,000 planned, so four lanes (514,282 cells)
+       or two (about 220,000) exceed what the sign-off machine takes in one level.
+     - serious
+     - LANES is 1, below its range. The lane rate stays 32 cycles per macroblock, but the block's rate drops to one
+       macroblock every 32 cycles. A smaller evaluator is the open work.
+     - runs 01 and 02, ``signoff/pending``

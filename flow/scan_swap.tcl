@@ -51,6 +51,31 @@ proc ::xct::scan_swap {} {
         if {$group ne "NULL"} { $group addInst $new }
         incr swapped
     }
+    # open the inferred clock gates in shift mode
+    # Synthesis ties their test enable low, which would keep the clock off the flops behind them while shifting.
+    set opened 0
+    set ties {}
+    foreach inst [$block getInsts] {
+        if {![string match "ICG*" [[$inst getMaster] getName]]} { continue }
+        set se [$inst findITerm SE]
+        set net [$se getNet]
+        if {$net eq "NULL" || $net eq $se_net} { continue }
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver [$other getInst] }
+        }
+        if {$driver eq "" || ![string match "TIELO*" [[$driver getMaster] getName]]} { continue }
+        $se disconnect
+        $se connect $se_net
+        if {[llength [$net getITerms]] == 1} { lappend ties $driver $net }
+        incr opened
+    }
+    foreach {tie net} $ties {
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $net
+    }
+    puts "scan_swap.tcl: $opened inferred clock gates take their test enable from scan_en"
+
     global_connect
     puts "scan_swap.tcl: $swapped flops became scan flops, $kept synchronizer flops stay plain"
     if {[llength $plain]} {

@@ -2,10 +2,13 @@
 include = "signoff/upwind_xct.limits.toml"
 design = "design.json"
 
+[vars]
+layout = "build/upwind_xct"
+
 [files]
-synth = "build/upwind_xct/synth.v"
-def = "build/upwind_xct/final.def"
-gds = "build/upwind_xct/final.gds"
+synth = "$layout/synth.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # modes
 [[mode]]
@@ -101,6 +104,12 @@ reason = "APB-side levels and toggle acknowledges into the core through two-flop
 scheme = "synchroniser"
 from = ["u_regs.commit_ack", "u_regs.snap_ack", "u_regs.event_toggle*", "u_core_reset.stages*"]
 reason = "core-side acknowledges, event toggles and the synchronized core reset into the APB side through two-flop synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["u_regs.shadow*"]
+to = ["scan_out*"]
+reason = "the last flop of an apb_clk scan chain drives its scan output, which the tester reads only in shift mode"
 
 [[crossing]]
 scheme = "qualified"
