@@ -2,10 +2,11 @@
 # Called by tools/tools.mk as:  gatesyn tools/synth.tcl key=value ...
 #   design=design.json  root=.  out=build/upwind_xct  sdc=constraints/upwind_xct.sdc
 #   platform=$FLOW_HOME/platforms/asap7  threads=8  vts="LVT RVT"  effort=medium
+#   hints=DIR (optional): also the inner stages and hints for the equivalence check (netlist unchanged)
 # Writes OUT/synth.v, OUT/synth_cells.txt (cell count and usage), OUT/synth_units.txt (cells per top-level unit).
 
 array set opt {design design.json root . out build/upwind_xct sdc constraints/upwind_xct.sdc
-               platform /opt/orfs/flow/platforms/asap7 threads 8 vts {LVT RVT} effort medium mode func}
+               platform /opt/orfs/flow/platforms/asap7 threads 8 vts {LVT RVT} effort medium mode func hints {}}
 foreach word $argv {
     if {[regexp {^([A-Za-z_]+)=(.*)$} $word -> key value]} { set opt($key) $value }
 }
@@ -86,7 +87,15 @@ if {[llength $reset_selects]} {
 # --- clock gating inference with the library's ICG (test enable tied low) ---
 set_clock_gating -cells ICGx1_ASAP7_75t_L
 
-synthesize -effort $opt(effort)
+# --- synthesis; stages and hints for eqcheck on request ---
+if {$opt(hints) ne ""} {
+    file mkdir $opt(hints)
+    puts "synth.tcl: stages and hints into $opt(hints)"
+    synthesize -effort $opt(effort) -stages $opt(hints)/stages
+    write_hints $opt(hints)
+} else {
+    synthesize -effort $opt(effort)
+}
 
 write_netlist -flat $opt(out)/synth.v
 report_results

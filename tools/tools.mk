@@ -31,8 +31,11 @@ XCT_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*
 # $(call xct_pnr_script,SCRIPT)
 xct_pnr_script = $(LAYPNR) -threads $(NUM_CORES) -exit $(1)
 
-# ---- simulation and equivalence (for the lead's checks; not run by the layout targets) -------
+# ---- simulation and equivalence (used by the checks; not run by the layout targets) -------
 # $(call xct_poppy,FILELIST,MODEL,TOP,SEED)
 xct_poppy = $(POPPY) sim -f $(1) $(2) --top $(3) --seed $(4)
 # $(call xct_eqcheck,JOB)   (run in the real folder, inputs one folder below; see README.rst)
 xct_eqcheck = $(EQCHECK) --config $(1)
+
+# ---- equivalence of the final netlist: make equiv (tools/equiv.mk) ---------------------------
+include $(XCT_ROOT)/tools/equiv.mk
