@@ -26,7 +26,7 @@ cases:
 	python3 tests/gen_cases.py
 
 # checks on every landing
-ci: model-test ci-checks ci-function ci-flow ci-early ci-layout
+ci: model-test ci-checks ci-function ci-flow equiv ci-early ci-layout
 	@echo "ci: done"
 
 ci-checks:
