@@ -223,6 +223,49 @@ def trace_chain(netlist, nets, outputs, chain):
         net = nets.find(pins["QN"])
 
 
+def closed_clock_gates(netlist, nets, traced):
+    """Clock gates ahead of chain flops whose test enable does not come from scan_en."""
+    enable = nets.find("scan_en")
+    verdict = {}
+    behind = defaultdict(set)
+
+    def source_of(net):
+        inverted = 0
+        for _ in range(FOLLOW_LIMIT):
+            net = nets.find(net)
+            if net == enable:
+                return "inverted scan_en" if inverted else "scan_en"
+            driver = nets.drivers.get(net)
+            if driver is None:
+                return net
+            cell, pins = netlist.instances[driver[0]]
+            if not ((BUFFER_CELL.match(cell) or INVERTER_CELL.match(cell)) and "A" in pins):
+                return f"{driver[0]} ({cell})"
+            inverted ^= 1 if INVERTER_CELL.match(cell) else 0
+            net = pins["A"]
+        return net
+
+    for chain, flops in traced.items():
+        for flop in flops:
+            net = netlist.instances[flop][1].get("CLK")
+            for _ in range(FOLLOW_LIMIT):
+                driver = nets.drivers.get(nets.find(net)) if net else None
+                if driver is None:
+                    break
+                cell, pins = netlist.instances[driver[0]]
+                if cell.startswith("ICG"):
+                    if driver[0] not in verdict:
+                        verdict[driver[0]] = source_of(pins["SE"]) if "SE" in pins else "nothing"
+                    if verdict[driver[0]] != "scan_en":
+                        behind[driver[0]].add((chain, flop))
+                    net = pins.get("CLK")
+                elif (BUFFER_CELL.match(cell) or INVERTER_CELL.match(cell)) and "A" in pins:
+                    net = pins["A"]
+                else:
+                    break
+    return {gate: (verdict[gate], sorted(found)) for gate, found in behind.items()}
+
+
 def read_chain_file(path):
     """Rows of chain, clock, flop count, first flop and last flop, as the stitching step writes them."""
     rows = {}
@@ -343,6 +386,19 @@ def body(check):
         raise CheckFailed(f"{total_flops - stitched} scan flops are on no chain")
     spread = 100.0 * (max(lengths) - min(lengths)) / max(lengths)
     check.say(f"chain lengths {min(lengths)} to {max(lengths)} ({spread:.1f}% apart)")
+
+    # Clock gates off scan_en
+    closed = closed_clock_gates(netlist, nets, traced)
+    if closed:
+        gated = sorted({entry for _, found in closed.values() for entry in found})
+        hit = sorted({chain for chain, _ in gated})
+        gate = min(closed, key=lambda name: min(closed[name][1]))
+        source, found = closed[gate]
+        check.say(f"{len(closed)} clock gates ahead of {len(gated)} chain flops (chains {', '.join(map(str, hit))}) "
+                  f"take their test enable from elsewhere than scan_en, so shifting depends on their enables")
+        check.say(f"for example {gate}: SE from {source}, clocks {found[0][1]} on chain {found[0][0]}")
+    else:
+        check.say("every clock gate ahead of the chains takes its test enable from scan_en")
 
     # Compare with the stitching step's description
     if options.chains:
