@@ -6,7 +6,7 @@ import re
 from collections import defaultdict
 from pathlib import Path
 
-from check_common import (CheckFailed, fill_template, macro_models, main_guard, need_file, open_text,
+from check_common import (CheckFailed, fill_template, main_guard, need_file, open_text,
                           prepare_cell_models, run_logged, write_file_list)
 
 CHAINS = 16
@@ -38,6 +38,19 @@ class Netlist:
         self.ports = {}
         self.instances = {}
         self.aliases = []
+
+
+def shift_macro_stubs(out):
+    """Pin-only SRAM stubs: a shift never reads them, and their enables hold unknown values while it runs."""
+    stubs = []
+    for name, depth_bits, width in (("fakeram_256x128", 8, 128), ("fakeram_256x64", 8, 64), ("fakeram7_64x256", 6, 256)):
+        path = out / f"{name}_stub.v"
+        path.write_text(f"module {name} (input clk, input ce_in, input we_in, input [{depth_bits - 1}:0] addr_in,\n"
+                        f"  input [{width - 1}:0] wd_in, output [{width - 1}:0] rd_out);\n"
+                        f"  assign rd_out = {width}'d0;\n"
+                        f"endmodule\n")
+        stubs.append(path)
+    return stubs
 
 
 def read_netlist(path, top):
@@ -422,7 +435,7 @@ def body(check):
     bench_path = out / "scan_shift_tb.sv"
     bench_path.write_text(bench_text(netlist, options.top, cycles, stimulus_path.resolve()))
     models = prepare_cell_models(options.platform, out / "cells")
-    files = write_file_list(out / "files.f", models + macro_models(options.platform) + [netlist_path, bench_path])
+    files = write_file_list(out / "files.f", models + shift_macro_stubs(out) + [netlist_path, bench_path])
     check.say(f"bench {bench_path}, {cycles} shift cycles")
 
     # Simulate
