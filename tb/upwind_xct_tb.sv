@@ -1183,6 +1183,27 @@ module upwind_xct_tb;
     print_cycles(start_cycle);
   endtask
 
+  // first interrupt of each event
+  logic [2:0] events_cleared = 3'b000;
+
+  task automatic clear_first_events();
+    logic [31:0] data;
+    while (events_cleared != 3'b111 && !player_abort) begin
+      @(posedge apb_clk);
+      if (irq !== 1'b1)
+        continue;
+      reg_read(IRQ_STATUS, data);
+      data[31:3] = '0;
+      data[2:0] = data[2:0] & ~events_cleared;
+      if (data == 0)
+        continue;
+      reg_write(IRQ_STATUS, data);
+      events_cleared = events_cleared | data[2:0];
+      reg_write(IRQ_ENABLE, {29'h0, ~events_cleared});
+      $display("[%0t] event bits 0b%03b cleared at their first interrupt", $realtime, data[2:0]);
+    end
+  endtask
+
   // edge: saturated vectors and malformed beats
   task automatic test_edge();
     string name;
@@ -1192,9 +1213,15 @@ module upwind_xct_tb;
     logic [31:0] data;
     name = pick_case("edge");
     reg_write(CTRL, 32'h1);
-    reg_write(IRQ_ENABLE, 32'hF);
+    reg_write(IRQ_ENABLE, 32'h7);
     start_cycle = core_cycles;
+    fork
+      clear_first_events();
+    join_none
     run_case(name);
+    if (events_cleared != 3'b111)
+      fail($sformatf("only events 0b%03b were seen and cleared while the case ran", events_cleared));
+    reg_write(IRQ_ENABLE, 32'hF);
     saturated = info_value("saturated");
     malformed = info_value("malformed");
     if (saturated < 0 || malformed < 0)

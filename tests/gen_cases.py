@@ -332,6 +332,14 @@ def case_edge(rng):
     tables.rungs[3] = make_rung(width, height, 48, 80, 0, 2047, random_refs(rng, 4), random_refs(rng, 3),
                                 cols=3, rows=2)
     pictures.append(Picture(tables, picture_beats(maker, width, height, poc=3), overlap=True))
+
+    # wide short picture, vectors past the right edge
+    width, height = 1920, 128
+    motion = MotionField(rng, width, height, amplitude=60)
+    motion.pan, motion.zoom, motion.objects = (2000.0, 0.0), 0.0, []
+    maker = TreeMaker(rng, motion, split=(0.5, 0.4, 0.3), intra=0.02, bi=0.0, backward=0.0, noise=40)
+    tables = standard_tables(width, height, lams=(2, 2, 1, 1))
+    pictures.append(Picture(tables, picture_beats(maker, width, height, poc=4), overlap=True))
     return pictures, []
 
 
