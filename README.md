@@ -20,17 +20,17 @@ larger than planned, so LANES is 1, below its range. Every open item is listed w
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, func | 0 ps | STATUS_SETUP | RUN_REF |
-| Hold at SS and FF | 0 ps | STATUS_HOLD | RUN_REF |
-| Core clock insertion delay | at most 380 ps | STATUS_INSERTION | RUN_REF |
-| Flop skew | at most 60 ps | STATUS_SKEW | RUN_REF |
-| Hold buffers | under 7% of cell area | STATUS_HOLDBUF | RUN_REF |
-| SLVT cells | at most 28% | STATUS_SLVT | RUN_REF |
+| Setup at SS, func | 0 ps | -63.6 ps, 2,654 of 96,076 endpoints | sign-off on run 06, 97b6bda |
+| Hold at SS and FF | 0 ps | -12.2 ps at FF on 7 scan paths, SS met | sign-off on run 06, 97b6bda |
+| Core clock insertion delay | at most 380 ps | 335 to 461 ps at SS | run 06, 97b6bda (project script) |
+| Flop skew | at most 60 ps | 126 ps at SS | run 06, 97b6bda (project script) |
+| Hold buffers | under 7% of cell area | 6.07% | run 06, 97b6bda (project script) |
+| SLVT cells | at most 28% | 0% (50% LVT, 50% RVT) | run 06, 97b6bda (project script) |
 | Static IR drop per rail | at most 3% (estimate: SRAM power is from abstract models) | STATUS_IR | RUN_REF |
-| Idle over full-load standard-cell power | at most 15% | STATUS_IDLE | RUN_REF |
+| Idle over full-load standard-cell power | at most 15% | 20.7% (15.2 of 73.3 mW, TT) | run 06, 97b6bda (project script) |
 | Lane cycles per macroblock | at most 32 | 32.0 (1 lane, 32.000 cycles per macroblock, workload run) | bench, b610d99 and later |
 | Lanes | 2 to 5 | 1 | see doc/plan.rst |
-| Cells | planned 83,000 | CELLS | RUN_REF |
+| Cells | planned 83,000 | 133,867 after synthesis at LANES = 1 | run 05, a2e4915 |
 
 ## Use
 
