@@ -8,7 +8,7 @@ one flat ASAP7 block with a 714 ps core clock and an APB register port on its ow
 
 ![layout, cells coloured by unit](runs/layout.png)
 
-The picture is the routed layout of run 04 (blue lane, orange input unit, green crossbar, purple scheduler, red
+The picture is the routed layout of run 06 (blue lane, orange input unit, green crossbar, purple scheduler, red
 registers, cyan output, grey repair and hold buffers; macros as grey boxes).
 
 ## Status
