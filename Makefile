@@ -10,7 +10,7 @@ NUM_CORES ?= 8
 -include flow/flow.mk
 -include scripts/checks.mk
 
-.PHONY: help model-test cases ci ci-function ci-flow ci-early ci-layout ci-checks signoff signoff-own clean
+.PHONY: help handoff model-test cases ci ci-function ci-flow ci-early ci-layout ci-checks signoff signoff-own clean
 
 help:
 	@echo "make ci            checks run on every landing"
@@ -64,3 +64,16 @@ signoff-own:
 
 clean:
 	rm -rf $(BUILD)/$(DESIGN) $(BUILD)/signoff
+
+# hand-off views from the routed layout
+HANDOFF := $(BUILD)/$(DESIGN)/handoff
+HANDOFF_RESULTS := $(BUILD)/$(DESIGN)/orfs/results/asap7/$(DESIGN)/base
+
+handoff:
+	mkdir -p $(HANDOFF)
+	cp $(BUILD)/$(DESIGN)/final.gds $(HANDOFF)/$(DESIGN).gds
+	cp $(BUILD)/$(DESIGN)/final.def $(HANDOFF)/$(DESIGN).def
+	cp $(HANDOFF_RESULTS)/6_final.v $(HANDOFF)/$(DESIGN).v
+	cp $(HANDOFF_RESULTS)/6_final.spef $(HANDOFF)/$(DESIGN).spef
+	cp constraints/$(DESIGN).sdc $(HANDOFF)/$(DESIGN).sdc
+	@echo "handoff: GDS, DEF, netlist, SPEF and SDC in $(HANDOFF); the LEF abstract and Liberty views are not built yet"
