@@ -16,7 +16,14 @@ registers, cyan output, grey repair and hold buffers; macros as grey boxes).
 The block is **not signed off**. The RTL is complete and bit-exact with the reference model on every bench run, and
 the full-size design goes from RTL to GDS with no router fault, but it misses the core clock, and the lane is far
 larger than planned, so LANES is 1, below its range. Every open item is listed with its figure in
-`signoff/pending`.
+`signoff/pending`, and `runs/` records each run that decided something. The RTL is not frozen yet: the lane's size
+and its remaining setup misses (about 64 ps) are the next work, and the outline (361.3 x 240.8 um core) is taken
+from the current synthesis at 63% utilization.
+
+The 12 bench runs pass in the sign-off's simulator and the four-state simulator, coverage passes (90% of lines and
+branches), the layout's netlist is proved equal to the synthesized one and to the RTL, and placement, grid, macros,
+routing, LVS, electrical rules, constraints and power pass in sign-off. The mutant check catches 25 of 30 mutants
+where 26 are needed.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
