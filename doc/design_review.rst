@@ -121,7 +121,7 @@ and rows R19 and later from work on the design.
      - serious
      - The shadow tables are not reset, cannot be written while the request or acknowledge is outstanding, and the
        minimum APB reset covers the round trip.
-     - ``resets`` (APB reset at each phase of a commit)
+     - ``commit_resets`` (each reset at each phase of a commit)
    * - R19
      - Choosing the reference by largest area needs vector sums for every reference index of every block, 16 times
        the accumulators that one pass over the window allows.

@@ -116,24 +116,24 @@ short, so drop a record that has not ended when a beat with ``mb_tuser[2]`` set 
 
 Record layout:
 
-===========  ==========  =====================================================================
-Bits         Field       Meaning
-===========  ==========  =====================================================================
-[6:0]        mb_x        macroblock column
-[14:8]       mb_y        macroblock row
-[17:16]      rung        0 = 1080p, 1 = 720p, 2 = 540p, 3 = 360p (the rung's table slot)
-[18]         parity      picture parity (0 for the first picture beat taken after reset, then alternating)
-[19]         intra       every 8x8 block is intra; all vector and reference fields are zero
-[21:20]      mb_type     0 = 16x16, 1 = 16x8, 2 = 8x16, 3 = 8x8
-[29:22]      sub_type    2 bits for each 8x8 block k at [23+2k:22+2k]: 0 = 8x8, 1 = 8x4, 2 = 4x8, 3 = 4x4
-[37:30]      use         2 bits for each 8x8 block k at [31+2k:30+2k]: bit 0 list 0, bit 1 list 1
-[69:38]      ref         4 bits for each list and 8x8 block at [41+4i:38+4i], i = 2k + list
-[87:70]      cost        chosen cost, saturated at 262,143
-[127:88]     .           zero
-[181+54b:128+54b]  mv    4x4 block b (raster order in the macroblock, 0 to 15): [13:0] list 0 x,
-                         [26:14] list 0 y, [40:27] list 1 x, [53:41] list 1 y
-[1023:992]   .           zero
-===========  ==========  =====================================================================
+===================  ==========  ======================================================================================
+Bits                 Field       Meaning
+===================  ==========  ======================================================================================
+[6:0]                mb_x        macroblock column
+[14:8]               mb_y        macroblock row
+[17:16]              rung        0 = 1080p, 1 = 720p, 2 = 540p, 3 = 360p (the rung's table slot)
+[18]                 parity      picture parity (0 for the first picture beat taken after reset, then alternating)
+[19]                 intra       every 8x8 block is intra; all vector and reference fields are zero
+[21:20]              mb_type     0 = 16x16, 1 = 16x8, 2 = 8x16, 3 = 8x8
+[29:22]              sub_type    2 bits for each 8x8 block k at [23+2k:22+2k]: 0 = 8x8, 1 = 8x4, 2 = 4x8, 3 = 4x4
+[37:30]              use         2 bits for each 8x8 block k at [31+2k:30+2k]: bit 0 list 0, bit 1 list 1
+[69:38]              ref         4 bits for each list and 8x8 block at [41+4i:38+4i], i = 2k + list
+[87:70]              cost        chosen cost, saturated at 262,143
+[127:88]             .           zero
+[181+54b:128+54b]    mv          4x4 block b (raster order in the macroblock, 0 to 15): [13:0] list 0 x,
+                                 [26:14] list 0 y, [40:27] list 1 x, [53:41] list 1 y
+[1023:992]           .           zero
+===================  ==========  ======================================================================================
 
 8x8 block k covers 4x4 blocks in raster order: k = 0 top left, 1 top right, 2 bottom left, 3 bottom right. Vectors are in
 quarter samples of the rung's picture. A list that an 8x8 block does not use has zero vectors and reference there.
