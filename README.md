@@ -21,7 +21,7 @@ and its remaining setup misses (about 64 ps) are the next work, and the outline 
 from the current synthesis at 63% utilization.
 
 The 12 bench runs pass in the sign-off's simulator and the four-state simulator, coverage passes (90% of lines and
-branches), the layout's netlist is proved equal to the synthesized one and to the RTL, and placement, grid, macros,
+branches), the layout's netlist is proved equal to the synthesized one and, by the equivalence target, to the RTL, and placement, grid, macros,
 routing, LVS, electrical rules, constraints and power pass in sign-off. The mutant check catches 25 of 30 mutants
 where 26 are needed.
 
