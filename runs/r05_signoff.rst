@@ -24,7 +24,7 @@ The unread port bits are now listed with their reason, the reset select is a kep
 reached flops through logic), the router's shorts at the stacked neighbor-line banks are gone (run 04), the bench
 follows the amended interface document, and the workload is one 1080p picture.
 
-full2, run 05 (commit a2e4915), read at 53 minutes
+full2, run 05 (commit a2e4915), stopped by hand after 85 minutes
 --------------------------------------------------
 
 ::
@@ -66,4 +66,8 @@ The project's own checks on run 06:
     CHECK idle_power FAIL 20.69% idle standard-cell power above 15% of full load
     core_clk flops 27852 insertion min 335.3 mean 383.9 max 461.1 skew 125.8 (MISS: insertion, flop skew)
 
-Not yet judged on any layout when this record was written: gatesim, ir, drc and goals (full2 was still running them).
+full2 also passed ir (1.97% on VDD at TT, fed over the block's 16 M9 supply pins). It was stopped in the netlist
+simulations and the DRC windows, so gatesim, drc and goals were not judged on any layout.
+
+The layout checks that CI runs (placement, macros, grid, slack) were repeated on a fresh flow build at the commit
+that adds this record, with the same results as run 06 (setup -63.6 ps, hold -12.2 ps, both listed as open).
