@@ -11,7 +11,8 @@ Run    Commit      Stage reached    WNS (ps)  TNS (ns)    Hold WNS  Overflow   D
 03     b610d99     detailed route   -410      .           +6.7 (p)  211        8     127,091     55,891 std cells
 04     0ed0dc3     GDS              -114.5    -88         -6.6      376        0     134,173     57,130 std cells
 05     a2e4915     GDS              -173.4    -189        -3.8      326        0     133,867     57,491 std cells
+06     97b6bda     GDS              -63.6 s   -58.8 s     -12.2 s   525        0     133,867     57,738 std cells
 =====  ==========  ===============  ========  ==========  ========  =========  ====  ==========  ====================
 
-(p) at placement. Cells are counted after synthesis; layout adds scan, clock, repair and hold cells (run 03: 167,326
+(p) at placement; s from sign-off's extraction and timing, the other rows from the flow's own report. Cells are counted after synthesis; layout adds scan, clock, repair and hold cells (run 03: 167,326
 placed cells, 18,410 of them hold buffers).
