@@ -28,7 +28,7 @@ where 26 are needed.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Setup at SS, func | 0 ps | -63.6 ps, 2,654 of 96,076 endpoints | sign-off on run 06, 97b6bda |
-| Hold at SS and FF | 0 ps | -12.2 ps at FF on 7 scan paths, SS met | sign-off on run 06, 97b6bda |
+| Hold at SS and FF | 0 ps | -12.2 ps at FF and -5.3 ps at TT on 7 scan paths, SS met | sign-off on run 06, 97b6bda |
 | Core clock insertion delay | at most 380 ps | 335 to 461 ps at SS | run 06, 97b6bda (project script) |
 | Flop skew | at most 60 ps | 126 ps at SS | run 06, 97b6bda (project script) |
 | Hold buffers | under 7% of cell area | 6.07% | run 06, 97b6bda (project script) |
