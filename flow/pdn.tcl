@@ -1,5 +1,5 @@
-# PDN_TCL: the platform's M1/M2 rails, M5/M6 straps, M7, and M8/M9 straps that are denser over the
-# window rows. Macros (M4 supply pins) join through M5 straps over them (macro grid, M4-M5 vias).
+# PDN_TCL: the platform's M1/M2 rails, M5/M6 straps, M7, M8 straps that are denser over the window rows,
+# and M9 straps under the bump pads. Macros (M4 supply pins) join through M5 straps over them (macro grid, M4-M5 vias).
 # Cut pitches as 'signoff help closing' gives them: M6-M7 0.078, M8-M9 0.114.
 source $::env(XCT_FLOW_DIR)/xct_geom.tcl
 
@@ -22,10 +22,8 @@ foreach y0 [list 0 [expr {$H - $hrow}]] {
     add_pdn_stripe -grid {top} -layer {M8} -width {1.6} -spacing {1.6} -pitch {16.0} \
         -offset [expr {$y0 + 16.0}] -number_of_straps [expr {int(($hrow - 16.0) / 16.0)}]
 }
-# M9 vertical: a base pitch of 32 um, denser (16) over the window band x 46..236
-add_pdn_stripe -grid {top} -layer {M9} -width {1.6} -spacing {1.6} -pitch {32.0} -offset {8.0}
-add_pdn_stripe -grid {top} -layer {M9} -width {1.6} -spacing {1.6} -pitch {32.0} \
-    -offset [expr {$::xct::win_x0 + 16.0}] -number_of_straps [expr {int(($::xct::win_x1 - $::xct::win_x0) / 32.0)}]
+# M9 vertical: one pair every 16 um, so that a 16 um bump pad always lies over a strap of its own rail
+add_pdn_stripe -grid {top} -layer {M9} -width {1.6} -spacing {1.6} -pitch {16.0} -offset {8.0}
 add_pdn_connect -grid {top} -layers {M1 M2}
 add_pdn_connect -grid {top} -layers {M2 M5}
 add_pdn_connect -grid {top} -layers {M5 M6}

@@ -65,4 +65,6 @@ checks-bad-inputs:
 	  --platform $(CHECK_PLATFORM) --simulator '$(CHECK_SIM_GATES)' --sta '$(CHECK_STA)' --out $(CHECK_OUT)/bad/idle_power
 	$(CHECK_EXPECT) vt_share "missing final DEF" -- \
 	  $(CHECK_SCRIPTS)/vt_share.py --def $(CHECK_CASES)/absent.def
-	@echo "checks-bad-inputs: 6 passed, 0 failed"
+	$(CHECK_EXPECT) bump_sources "has no strap of its rail under its pad" -- \
+	  $(CHECK_SCRIPTS)/bump_sources.py --def $(CHECK_CASES)/bump_sources/final.def --check $(CHECK_CASES)/bump_sources/config.toml
+	@echo "checks-bad-inputs: 7 passed, 0 failed"
