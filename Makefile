@@ -36,13 +36,15 @@ ci-checks:
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff/ci-function
 
-# the flow at full size through detailed routing; the GDS stage fails while router faults remain,
-# and the layout checks below then judge the routed DEF against the pending list
+# the flow at full size through detailed routing and the ECO stage; the layout checks below judge the
+# signed layout against the pending list
 ci-flow:
 	$(MAKE) --no-print-directory synth outline NUM_CORES=$(NUM_CORES)
 	$(MAKE) --no-print-directory place cts route NUM_CORES=$(NUM_CORES)
-	$(MAKE) --no-print-directory final NUM_CORES=$(NUM_CORES) || echo "ci: the GDS stage failed; the layout checks judge the routed DEF"
+	$(MAKE) --no-print-directory final NUM_CORES=$(NUM_CORES)
+	$(MAKE) --no-print-directory eco NUM_CORES=$(NUM_CORES)
 	$(MAKE) --no-print-directory flow-check
+	python3 scripts/bump_sources.py --def $(BUILD)/$(DESIGN)/eco.def --check $(SIGNOFF_CONFIG)
 
 ci-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/$(DESIGN)/place.def -j 4 --out $(BUILD)/signoff/ci-early
@@ -54,7 +56,8 @@ ci-layout:
 signoff:
 	$(MAKE) --no-print-directory synth outline NUM_CORES=$(NUM_CORES)
 	$(MAKE) --no-print-directory place cts route NUM_CORES=$(NUM_CORES)
-	$(MAKE) --no-print-directory final NUM_CORES=$(NUM_CORES) || echo "signoff: the GDS stage failed; see build/upwind_xct/orfs/logs"
+	$(MAKE) --no-print-directory final eco views NUM_CORES=$(NUM_CORES)
+	python3 scripts/bump_sources.py --def $(BUILD)/$(DESIGN)/eco.def --check $(SIGNOFF_CONFIG)
 	rc=0; signoff run $(SIGNOFF_CONFIG) -j 4 --out $(BUILD)/signoff/$(DESIGN) || rc=$$?; \
 	$(MAKE) --no-print-directory signoff-own || rc=1; exit $$rc
 
@@ -65,15 +68,15 @@ signoff-own:
 clean:
 	rm -rf $(BUILD)/$(DESIGN) $(BUILD)/signoff
 
-# hand-off views from the routed layout
+# hand-off views from the signed layout
 HANDOFF := $(BUILD)/$(DESIGN)/handoff
-HANDOFF_RESULTS := $(BUILD)/$(DESIGN)/orfs/results/asap7/$(DESIGN)/base
 
-handoff:
+handoff: views
 	mkdir -p $(HANDOFF)
-	cp $(BUILD)/$(DESIGN)/final.gds $(HANDOFF)/$(DESIGN).gds
-	cp $(BUILD)/$(DESIGN)/final.def $(HANDOFF)/$(DESIGN).def
-	cp $(HANDOFF_RESULTS)/6_final.v $(HANDOFF)/$(DESIGN).v
-	cp $(HANDOFF_RESULTS)/6_final.spef $(HANDOFF)/$(DESIGN).spef
+	cp $(BUILD)/$(DESIGN)/eco.gds $(HANDOFF)/$(DESIGN).gds
+	cp $(BUILD)/$(DESIGN)/eco.def $(HANDOFF)/$(DESIGN).def
+	cp $(BUILD)/$(DESIGN)/eco.v $(HANDOFF)/$(DESIGN).v
+	cp $(BUILD)/$(DESIGN)/eco.spef $(HANDOFF)/$(DESIGN).spef
+	cp $(BUILD)/$(DESIGN)/views/$(DESIGN).lef $(BUILD)/$(DESIGN)/views/$(DESIGN)_ss.lib $(BUILD)/$(DESIGN)/views/$(DESIGN)_ff.lib $(HANDOFF)/
 	cp constraints/$(DESIGN).sdc $(HANDOFF)/$(DESIGN).sdc
-	@echo "handoff: GDS, DEF, netlist, SPEF and SDC in $(HANDOFF); the LEF abstract and Liberty views are not built yet"
+	@echo "handoff: GDS, DEF, netlist, SPEF, SDC, LEF abstract and Liberty views at SS and FF in $(HANDOFF)"

@@ -50,7 +50,11 @@ if {$xct_mode eq "shift"} {
 # ----------------------------------------------------------------------------
 # Drivers and loads (every port, clocks too)
 # ----------------------------------------------------------------------------
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Hand-off timing views are written without drivers (XCT_VIEW=1): their model would count the clock
+# port's driver into every arc.
+if {!([info exists ::env(XCT_VIEW)] && $::env(XCT_VIEW) eq "1")} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4.0 [all_outputs]
 set_load 10.0 [get_ports {mb_tdata[*] mb_tvalid mb_tlast mb_tuser[*]}]
 set_load 10.0 [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]

@@ -34,7 +34,7 @@ PLACE_DENSITY ?= 0.70
 export XCT_FENCES PLACE_DENSITY
 
 XCT_SYNTH_EFFORT ?= medium
-.PHONY: synth floorplan place cts route final outline flow-check flow-check-bad clock-report flow-clean
+.PHONY: synth floorplan place cts route final eco views outline flow-check flow-check-bad clock-report flow-clean
 
 XCT_SELF = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
@@ -71,6 +71,17 @@ route: cts
 final: route
 	@$(XCT_STAGE) final "$(XCT_BUILD)/final.odb $(XCT_BUILD)/final.def $(XCT_BUILD)/final.gds" -- $(XCT_BUILD)/route.odb $(XCT_CFG) \
 	  $(XCT_ROOT)/flow/final_pre.tcl -- $(XCT_VARS) -- $(XCT_SELF) xct-run-final
+
+# ECO on the routed layout: sign-off's extraction of final.def gives the parasitics that the repair reads
+eco: final
+	@$(XCT_STAGE) eco "$(XCT_BUILD)/eco.odb $(XCT_BUILD)/eco.def $(XCT_BUILD)/eco.gds $(XCT_BUILD)/eco.v" -- \
+	  $(XCT_BUILD)/final.odb $(XCT_BUILD)/final.def $(XCT_CFG) $(XCT_SDC_SRC) $(XCT_ROOT)/flow/eco.tcl -- \
+	  $(XCT_VARS) HOLD=$(XCT_HOLD_MARGIN_PS) -- $(XCT_SELF) xct-run-eco
+
+# hand-off views of the signed layout, one corner per session
+views: eco
+	@$(XCT_STAGE) views "$(XCT_BUILD)/views/upwind_xct.lef $(XCT_BUILD)/views/upwind_xct_ss.lib $(XCT_BUILD)/views/upwind_xct_ff.lib" -- \
+	  $(XCT_BUILD)/eco.odb $(XCT_SDC_SRC) $(XCT_ROOT)/flow/views.tcl -- $(XCT_VARS) -- $(XCT_SELF) xct-run-views
 
 # ---- the stages' own commands (run by flow/stage.sh when their inputs changed) --------------
 .PHONY: xct-run-synth xct-run-synth_odb xct-run-floorplan xct-run-place xct-run-cts xct-run-route xct-run-final
@@ -114,6 +125,31 @@ xct-run-final:
 	cp $(XCT_RES)/6_final.def $(XCT_BUILD)/final.def && \
 	cp $(XCT_RES)/6_final.gds $(XCT_BUILD)/final.gds && \
 	if [ $$rc != 0 ]; then echo "final: the final report failed (see logs/6_report.log); GDS and DEF kept"; exit $$rc; fi
+
+XCT_HOLD_MARGIN_PS ?= 1
+XCT_ECO_TIMING = $(XCT_BUILD)/eco_timing
+xct-run-eco:
+	cd $(XCT_ROOT) && { signoff run signoff/upwind_xct.toml --only parasitics -D layout=$(XCT_BUILD) -D stage=final -j 4 \
+	  --out $(XCT_ECO_TIMING) > $(XCT_BUILD)/eco_timing.log 2>&1 || true; }
+	@for c in SS FF; do test -s $(XCT_ECO_TIMING)/parasitics/$$c.spef || \
+	  { echo "eco: sign-off wrote no $$c parasitics (see $(XCT_BUILD)/eco_timing.log)"; exit 1; }; done
+	XCT_IN=$(XCT_BUILD)/final.odb XCT_SPEF_DIR=$(XCT_ECO_TIMING)/parasitics XCT_OUT=$(XCT_BUILD)/eco \
+	  XCT_SDC=$(XCT_SDC_SRC) SIGNOFF_MODE=func XCT_PLATFORM_DIR=$(XCT_PLATFORM_DIR) XCT_HOLD_MARGIN_PS=$(XCT_HOLD_MARGIN_PS) \
+	  $(call xct_pnr_script,$(XCT_ROOT)/flow/eco.tcl) > $(XCT_BUILD)/eco.log 2>&1 || { tail -20 $(XCT_BUILD)/eco.log; exit 1; }
+	@cat $(XCT_BUILD)/eco_report.txt
+	# the GDS merge of the flow, on the ECO's DEF
+	cp $(XCT_BUILD)/eco.def $(XCT_RES)/6_final.def
+	$(call xct_orfs,do-gds)
+	cp $(XCT_RES)/6_final.gds $(XCT_BUILD)/eco.gds
+
+xct-run-views:
+	mkdir -p $(XCT_BUILD)/views
+	for c in SS FF; do \
+	  XCT_IN=$(XCT_BUILD)/eco.odb XCT_SPEF=$(XCT_BUILD)/eco.spef XCT_CORNER=$$c XCT_OUT=$(XCT_BUILD)/views \
+	    XCT_LEF=$$([ $$c = SS ] && echo 1 || echo 0) XCT_SDC=$(XCT_SDC_SRC) SIGNOFF_MODE=func \
+	    XCT_PLATFORM_DIR=$(XCT_PLATFORM_DIR) $(call xct_pnr_script,$(XCT_ROOT)/flow/views.tcl) \
+	    > $(XCT_BUILD)/views/$$c.log 2>&1 || { tail -20 $(XCT_BUILD)/views/$$c.log; exit 1; }; \
+	done
 
 flow-check:
 	python3 $(XCT_ROOT)/scripts/check_floorplan.py --def $(XCT_BUILD)/place.def --config $(XCT_ROOT)/flow/config.mk \

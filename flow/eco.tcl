@@ -1,0 +1,115 @@
+# ECO on the routed layout
+# Sign-off extracts the routed layout with its own rules, and its hold and setup read a few picoseconds
+# apart from the flow's estimate. This stage reads sign-off's parasitics of the final layout at the slow and
+# fast corners, repairs hold (then setup, where it can) against them, and routes only what changed.
+#   XCT_IN          final.odb of the routed layout
+#   XCT_SPEF_DIR    sign-off's parasitics of that layout (SS.spef, FF.spef)
+#   XCT_OUT         output stem: STEM.odb, STEM.def, STEM.v, STEM.spef and STEM_report.txt
+#   XCT_SDC, XCT_PLATFORM_DIR, XCT_HOLD_MARGIN_PS (default 1), XCT_SETUP_MARGIN_PS (default 0)
+set pdir $::env(XCT_PLATFORM_DIR)
+set out $::env(XCT_OUT)
+set hold_margin [expr {[info exists ::env(XCT_HOLD_MARGIN_PS)] ? $::env(XCT_HOLD_MARGIN_PS) : 1.0}]
+set setup_margin [expr {[info exists ::env(XCT_SETUP_MARGIN_PS)] ? $::env(XCT_SETUP_MARGIN_PS) : 0.0}]
+set report [open ${out}_report.txt w]
+proc say {text} {
+    global report
+    puts "eco.tcl: $text"
+    puts $report $text
+    flush $report
+}
+
+# libraries of both corners, as sign-off reads them
+define_corners slow fast
+foreach {corner tag d1 d2 d3} {slow SS 211120 220122 220123 fast FF 211120 220122 220123} {
+    foreach vt {LVT RVT} {
+        foreach f [list asap7sc7p5t_AO_${vt}_${tag}_nldm_$d1.lib.gz asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_$d2.lib.gz \
+                       asap7sc7p5t_OA_${vt}_${tag}_nldm_$d1.lib.gz asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_$d1.lib.gz \
+                       asap7sc7p5t_SEQ_${vt}_${tag}_nldm_$d3.lib] {
+            read_liberty -corner $corner $pdir/lib/NLDM/$f
+        }
+    }
+    foreach m {fakeram_256x128 fakeram_256x64 fakeram7_64x256} { read_liberty -corner $corner $pdir/lib/NLDM/$m.lib }
+}
+
+# layout, constraints and sign-off's parasitics
+read_db $::env(XCT_IN)
+set ::clock_tree_built 1
+read_sdc $::env(XCT_SDC)
+set_propagated_clock [all_clocks]
+source $pdir/setRC.tcl
+read_spef -corner slow $::env(XCT_SPEF_DIR)/SS.spef
+read_spef -corner fast $::env(XCT_SPEF_DIR)/FF.spef
+
+# the same cell bars as the flow: no scan-less flops
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*}
+
+proc slack_line {when} {
+    set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+    set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+    say [format "%s: setup WNS %.1f ps, hold WNS %.1f ps, %d cells" $when $setup $hold \
+             [llength [[ord::get_db_block] getInsts]]]
+}
+slack_line "before"
+
+# keep every placed cell where it is; only new cells are legalized
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+}
+remove_fillers
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+}
+
+# repair against the extracted values
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5 -verbose
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -max_passes 20
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+
+# nets whose pins changed or moved lose their wires and are routed again
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $before $name]} {
+        incr added
+    } elseif {[dict get $before $name] ne $master} {
+        incr resized
+    } else {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+say "added $added cells, resized $resized"
+global_route -end_incremental
+detailed_route -output_drc ${out}_drc.rpt -droute_end_iter 64
+set fill {}
+foreach vt {L R} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { lappend fill ${cell}_ASAP7_75t_$vt }
+}
+filler_placement $fill
+global_connect
+check_placement
+
+# timing on the new wires, from the platform's extraction rules at both corners
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $pdir/rcx_patterns.rules
+write_spef ${out}.spef
+read_spef -corner slow ${out}.spef
+read_spef -corner fast ${out}.spef
+slack_line "after (the platform's extraction)"
+write_db ${out}.odb
+write_def ${out}.def
+write_verilog -remove_cells $fill ${out}.v
+close $report
