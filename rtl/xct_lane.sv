@@ -82,10 +82,6 @@ module xct_lane
   logic [11:0]            mvy_limit;
   logic [7:0]             lambda1;
   logic [7:0]             lambda;
-  ref_entry_t [1:0][15:0] refs;
-
-  assign refs[0] = table_sets[desc1.parity].rungs[desc1.rung].refs0;
-  assign refs[1] = table_sets[desc1.parity].rungs[desc1.rung].refs1;
 
   always_ff @(posedge clk) begin
     if (step && step_new) begin
@@ -176,6 +172,13 @@ module xct_lane
   logic [3:0][1:0][3:0]   source_ref;
   logic [3:0][1:0][3:0]   target_ref;
   logic                   intra;
+  logic                   ref_list;
+  logic [3:0]             ref_index;
+  ref_entry_t             ref_entry;
+
+  // one reference entry of the S1 macroblock's table, as the scaler asks for it
+  assign ref_entry = ref_list ? table_sets[desc1.parity].rungs[desc1.rung].refs1[ref_index]
+                              : table_sets[desc1.parity].rungs[desc1.rung].refs0[ref_index];
 
   xct_mv_scale u_mv_scale (
     .clk        (clk),
@@ -195,7 +198,9 @@ module xct_lane
     .scale_x    (scale_x),
     .scale_y    (scale_y),
     .mvy_limit  (mvy_limit),
-    .refs       (refs),
+    .ref_list   (ref_list),
+    .ref_index  (ref_index),
+    .ref_entry  (ref_entry),
     .mapped_x   (mapped_x),
     .mapped_y   (mapped_y),
     .use_lists  (use_lists),

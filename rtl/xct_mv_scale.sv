@@ -21,7 +21,10 @@ module xct_mv_scale
   input  logic [8:0]                  scale_x,
   input  logic [8:0]                  scale_y,
   input  logic [11:0]                 mvy_limit,
-  input  ref_entry_t [1:0][15:0]      refs,
+
+  output logic                        ref_list,
+  output logic [3:0]                  ref_index,
+  input  ref_entry_t                  ref_entry,
 
   output logic [15:0][1:0][13:0]      mapped_x,
   output logic [15:0][1:0][12:0]      mapped_y,
@@ -32,8 +35,7 @@ module xct_mv_scale
 );
 
   localparam int DIVIDE_STAGES = 7;
-  localparam int FIRST_ISSUE = 3;
-  localparam int ISSUES = 16;
+  localparam int LAST_ISSUE = 16;
 
   // Return the 4x4 block index of member n (raster) of 8x8 block k.
   function automatic logic [3:0] member(input logic [1:0] k, input logic [1:0] n);
@@ -83,14 +85,27 @@ module xct_mv_scale
     end
   end
 
-  // list use per 8x8 block, in cycle 1
-  // The footprint of an 8x8 block is 4 * units_x * units_y units of 16 samples.
-  logic [3:0][1:0] list_used;
-  logic [7:0]      total;
+  // footprint of an 8x8 block and clip terms of the macroblock, in cycle 0
+  // The footprint of an 8x8 block is 4 * units_x * units_y units of 16 samples. The clip terms are
+  // 4 * (16 + position) on the low side and 4 * (16 * size + 12 - position) on the high side.
+  logic [7:0]         total;
+  logic signed [15:0] low_x;
+  logic signed [15:0] high_x;
+  logic signed [15:0] low_y;
+  logic signed [15:0] high_y;
 
-  always_comb begin
-    total = {6'(units_x) * 6'(units_y), 2'b00};
+  always_ff @(posedge clk) begin
+    if (cycle == 5'd0) begin
+      total <= {6'(units_x) * 6'(units_y), 2'b00};
+      low_x <= $signed({3'd0, mb_x, 6'd0}) + 16'sd64;
+      high_x <= $signed({3'd0, mb_cols, 6'd0}) - $signed({3'd0, mb_x, 6'd0}) + 16'sd48;
+      low_y <= $signed({3'd0, mb_y, 6'd0}) + 16'sd64;
+      high_y <= $signed({3'd0, mb_rows, 6'd0}) - $signed({3'd0, mb_y, 6'd0}) + 16'sd48;
+    end
   end
+
+  // list use per 8x8 block, in cycle 1
+  logic [3:0][1:0] list_used;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -113,13 +128,12 @@ module xct_mv_scale
     end
   end
 
-  // coded use and references, in cycle 2
+  // coded use and source references, in cycle 2
   // An 8x8 block that uses neither list in an inter macroblock is coded as list 0, reference 0.
   always_ff @(posedge clk) begin
     if (rst) begin
       use_lists <= '0;
       source_ref <= '0;
-      target_ref <= '0;
     end else if (cycle == 5'd2) begin
       for (int k = 0; k < 4; k++) begin
         logic [1:0] coded;
@@ -131,115 +145,75 @@ module xct_mv_scale
         end
         use_lists[k] <= coded;
         for (int l = 0; l < 2; l++) begin
-          logic [3:0] index;
-          index = list_used[k][l] ? block_smallest[k][l][3:0] : 4'd0;
-          source_ref[k][l] <= coded[l] ? index : 4'd0;
-          target_ref[k][l] <= coded[l] ? refs[l][index].target_ref : 4'd0;
+          source_ref[k][l] <= (coded[l] && list_used[k][l]) ? block_smallest[k][l][3:0] : 4'd0;
         end
       end
     end
   end
 
-  // issue order: two blocks of one 8x8 block and list per cycle
-  logic [3:0] issue;
-  logic       issuing;
-  logic [1:0] issue_block;
-  logic       issue_list;
-  logic       issue_row;
-
-  // decode the issue step a cycle ahead
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      issuing <= 1'b0;
-    end else begin
-      issuing <= cycle >= 5'(FIRST_ISSUE - 1) && cycle < 5'(FIRST_ISSUE + ISSUES - 1);
-    end
-    issue <= 4'(cycle - 5'(FIRST_ISSUE - 1));
-  end
-
-  always_comb begin
-    issue_block = issue[3:2];
-    issue_list = issue[1];
-    issue_row = issue[0];
-  end
-
-  // 8x8 sums of the block and list being issued, a cycle ahead
-  // The block and list of these sums are decoded one more cycle ahead.
-  logic [7:0]  eight_area;
-  logic [21:0] eight_x;
-  logic [20:0] eight_y;
-  logic [1:0]  ahead_block;
-  logic        ahead_list;
-
-  always_ff @(posedge clk) begin
-    logic [3:1] ahead;
-    ahead = 3'((cycle - 5'(FIRST_ISSUE - 2)) >> 1);
-    ahead_block <= ahead[3:2];
-    ahead_list <= ahead[1];
-  end
-
-  always_ff @(posedge clk) begin
-    logic [7:0]  sum_area;
-    logic [21:0] sum_x8;
-    logic [20:0] sum_y8;
-    sum_area = '0;
-    sum_x8 = '0;
-    sum_y8 = '0;
-    for (int n = 0; n < 4; n++) begin
-      sum_area = sum_area + 8'(block_area[member(ahead_block, 2'(n))][ahead_list]);
-      sum_x8 = sum_x8 + 22'($signed(block_x[member(ahead_block, 2'(n))][ahead_list]));
-      sum_y8 = sum_y8 + 21'($signed(block_y[member(ahead_block, 2'(n))][ahead_list]));
-    end
-    eight_area <= sum_area;
-    eight_x <= sum_x8;
-    eight_y <= sum_y8;
-  end
-
-  // select the numerator and denominator of each issued block
+  // read one 8x8 block and list every two cycles, with its 8x8 sums
+  // Group g is block g / 2 and list g % 2; its select is registered a cycle ahead.
   typedef struct packed {
-    logic        valid;
-    logic        mapped;
-    logic [3:0]  block;
-    logic        list;
-  } item_t;
+    logic [5:0]  area;
+    logic [19:0] x;
+    logic [18:0] y;
+  } sums_t;
 
-  typedef struct packed {
-    logic [21:0] numerator_x;
-    logic [20:0] numerator_y;
-    logic [7:0]  denominator;
-  } operand_t;
-
-  item_t    [1:0] select_item;
-  operand_t [1:0] select_operand;
+  logic [7:0]       group_select;
+  logic [2:0]       group;
+  sums_t [3:0]      group_sums;
+  logic [7:0]       eight_area;
+  logic [21:0]      eight_x;
+  logic [20:0]      eight_y;
 
   always_ff @(posedge clk) begin
-    for (int j = 0; j < 2; j++) begin
-      logic [3:0]  block;
-      logic [21:0] numerator_x;
-      logic [20:0] numerator_y;
-      logic [7:0]  denominator;
-      block = member(issue_block, {issue_row, 1'(j)});
-      if (block_area[block][issue_list] != 6'd0) begin
-        denominator = 8'(block_area[block][issue_list]);
-        numerator_x = 22'($signed(block_x[block][issue_list]));
-        numerator_y = 21'($signed(block_y[block][issue_list]));
-      end else begin
-        denominator = eight_area;
-        numerator_x = eight_x;
-        numerator_y = eight_y;
+    logic [4:0] next;
+    next = cycle + 5'd1;
+    for (int g = 0; g < 8; g++) begin
+      group_select[g] <= next == 5'(2 * g);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cycle[0] == 1'b0 && cycle <= 5'd14) begin
+      sums_t [3:0] picked;
+      logic [7:0]  picked_area;
+      logic [21:0] picked_x;
+      logic [20:0] picked_y;
+      picked = '0;
+      for (int g = 0; g < 8; g++) begin
+        for (int n = 0; n < 4; n++) begin
+          sums_t one;
+          one.area = block_area[member(2'(g / 2), 2'(n))][g % 2];
+          one.x = block_x[member(2'(g / 2), 2'(n))][g % 2];
+          one.y = block_y[member(2'(g / 2), 2'(n))][g % 2];
+          picked[n] = picked[n] | (one & {$bits(sums_t){group_select[g]}});
+        end
       end
-      select_item[j].valid <= issuing && !rst;
-      select_item[j].mapped <= list_used[issue_block][issue_list] && !intra;
-      select_item[j].block <= block;
-      select_item[j].list <= issue_list;
-      select_operand[j].numerator_x <= numerator_x;
-      select_operand[j].numerator_y <= numerator_y;
-      select_operand[j].denominator <= denominator;
+      picked_area = '0;
+      picked_x = '0;
+      picked_y = '0;
+      for (int n = 0; n < 4; n++) begin
+        picked_area = picked_area + 8'(picked[n].area);
+        picked_x = picked_x + 22'($signed(picked[n].x));
+        picked_y = picked_y + 21'($signed(picked[n].y));
+      end
+      group <= cycle[3:1];
+      group_sums <= picked;
+      eight_area <= picked_area;
+      eight_x <= picked_x;
+      eight_y <= picked_y;
     end
   end
 
-  // divider pipeline, two quotient bits per stage
-  // The quotient is at most 8192, so the top of the dividend already lies below the divisor.
+  // issue two blocks of the group each cycle, the top pair first
+  // A block without area of the list takes the means of its 8x8 block.
+  typedef struct packed {
+    logic       valid;
+    logic [2:0] group;
+    logic       half;
+  } tag_t;
+
   typedef struct packed {
     logic        negative_x;
     logic        negative_y;
@@ -250,56 +224,83 @@ module xct_mv_scale
     logic [8:0]  divisor;
   } divide_t;
 
-  item_t   [DIVIDE_STAGES:0][1:0] item;
+  logic issuing;
+  logic issue_half;
+
+  always_ff @(posedge clk) begin
+    logic [4:0] next;
+    next = cycle + 5'd1;
+    if (rst) begin
+      issuing <= 1'b0;
+    end else begin
+      issuing <= next >= 5'd1 && next <= 5'(LAST_ISSUE);
+    end
+    issue_half <= next[0] == 1'b0;
+  end
+
+  tag_t    [DIVIDE_STAGES:0]      tag;
   divide_t [DIVIDE_STAGES:0][1:0] divide;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int s = 0; s <= DIVIDE_STAGES; s++) begin
-        for (int j = 0; j < 2; j++) begin
-          item[s][j].valid <= 1'b0;
-        end
+        tag[s].valid <= 1'b0;
       end
     end else begin
-      item[0] <= select_item;
+      tag[0].valid <= issuing;
       for (int s = 0; s < DIVIDE_STAGES; s++) begin
-        item[s + 1] <= item[s];
+        tag[s + 1].valid <= tag[s].valid;
       end
+    end
+    tag[0].group <= group;
+    tag[0].half <= issue_half;
+    for (int s = 0; s < DIVIDE_STAGES; s++) begin
+      tag[s + 1].group <= tag[s].group;
+      tag[s + 1].half <= tag[s].half;
     end
   end
 
-  always_ff @(posedge clk) begin
+  // form the rounded dividend 2|S| + A over the divisor 2A with one adder per component
+  // The quotient is at most 8192, so the top of the dividend already lies below the divisor.
+  divide_t [1:0] start;
+
+  always_comb begin
     for (int j = 0; j < 2; j++) begin
-      logic        negative_x;
-      logic        negative_y;
+      sums_t       own;
+      logic [7:0]  denominator;
+      logic [21:0] numerator_x;
+      logic [20:0] numerator_y;
       logic [23:0] twice_x;
       logic [23:0] twice_y;
       logic [22:0] dividend_x;
       logic [22:0] dividend_y;
-      negative_x = select_operand[j].numerator_x[21];
-      negative_y = select_operand[j].numerator_y[20];
-      twice_x = {select_operand[j].numerator_x[21], select_operand[j].numerator_x, 1'b0};
-      twice_y = {{2{select_operand[j].numerator_y[20]}}, select_operand[j].numerator_y, 1'b0};
-
-      // add the doubled magnitude to the denominator with one adder
-      if (negative_x) begin
-        dividend_x = 23'(24'(select_operand[j].denominator) - twice_x);
+      own = group_sums[{issue_half, 1'(j)}];
+      if (own.area != 6'd0) begin
+        denominator = 8'(own.area);
+        numerator_x = 22'($signed(own.x));
+        numerator_y = 21'($signed(own.y));
       end else begin
-        dividend_x = 23'(24'(select_operand[j].denominator) + twice_x);
+        denominator = eight_area;
+        numerator_x = eight_x;
+        numerator_y = eight_y;
       end
-      if (negative_y) begin
-        dividend_y = 23'(24'(select_operand[j].denominator) - twice_y);
-      end else begin
-        dividend_y = 23'(24'(select_operand[j].denominator) + twice_y);
-      end
-      divide[0][j].negative_x <= negative_x;
-      divide[0][j].negative_y <= negative_y;
-      divide[0][j].remainder_x <= dividend_x[22:14];
-      divide[0][j].bits_x <= dividend_x[13:0];
-      divide[0][j].remainder_y <= dividend_y[22:14];
-      divide[0][j].bits_y <= dividend_y[13:0];
-      divide[0][j].divisor <= {select_operand[j].denominator, 1'b0};
+      twice_x = {numerator_x[21], numerator_x, 1'b0};
+      twice_y = {{2{numerator_y[20]}}, numerator_y, 1'b0};
+      dividend_x = numerator_x[21] ? 23'(24'(denominator) - twice_x) : 23'(24'(denominator) + twice_x);
+      dividend_y = numerator_y[20] ? 23'(24'(denominator) - twice_y) : 23'(24'(denominator) + twice_y);
+      start[j].negative_x = numerator_x[21];
+      start[j].negative_y = numerator_y[20];
+      start[j].remainder_x = dividend_x[22:14];
+      start[j].bits_x = dividend_x[13:0];
+      start[j].remainder_y = dividend_y[22:14];
+      start[j].bits_y = dividend_y[13:0];
+      start[j].divisor = {denominator, 1'b0};
     end
+  end
+
+  // divider pipeline, two quotient bits per stage
+  always_ff @(posedge clk) begin
+    divide[0] <= start;
     for (int s = 0; s < DIVIDE_STAGES; s++) begin
       for (int j = 0; j < 2; j++) begin
         logic [22:0] step_x;
@@ -317,157 +318,142 @@ module xct_mv_scale
     end
   end
 
-  // scale factor Q * P of the 8x8 block and list leaving the divider
-  // Both issued blocks share the 8x8 block and list, so one factor serves both. The product takes two
-  // cycles: the low and the signed high nibble of the factor, then their sum.
-  logic signed [7:0]  factor;
-  logic [12:0]        part_low_x;
-  logic [12:0]        part_low_y;
-  logic [12:0]        part_high_x;
-  logic [12:0]        part_high_y;
-  logic signed [16:0] product_x;
-  logic signed [16:0] product_y;
+  // look up the reference of the group two stages before the divider ends
+  // The POC factor is registered, then multiplied by the scale, so that the factors meet the
+  // group's quotients. The target reference goes to the evaluator with the coded use.
+  tag_t               lookup;
+  logic [1:0]         lookup_block;
+  logic               poc_negative;
+  logic [7:0]         poc_magnitude;
+  logic               factor_negative;
+  logic [15:0]        factor_x;
+  logic [15:0]        factor_y;
 
-  always_ff @(posedge clk) begin
-    logic [3:0] index;
-    index = source_ref[{item[DIVIDE_STAGES - 2][0].block[3], item[DIVIDE_STAGES - 2][0].block[1]}]
-                      [item[DIVIDE_STAGES - 2][0].list];
-    factor <= $signed(refs[item[DIVIDE_STAGES - 2][0].list][index].poc_factor);
-    part_low_x <= {4'd0, scale_x} * {9'd0, factor[3:0]};
-    part_low_y <= {4'd0, scale_y} * {9'd0, factor[3:0]};
-    part_high_x <= $signed({4'd0, scale_x}) * 13'($signed(factor[7:4]));
-    part_high_y <= $signed({4'd0, scale_y}) * 13'($signed(factor[7:4]));
-    product_x <= $signed({4'd0, part_low_x} + {part_high_x, 4'd0});
-    product_y <= $signed({4'd0, part_low_y} + {part_high_y, 4'd0});
+  always_comb begin
+    lookup = tag[DIVIDE_STAGES - 2];
+    lookup_block = lookup.group[2:1];
+    ref_list = lookup.group[0];
+    ref_index = source_ref[lookup_block][lookup.group[0]];
   end
 
-  // sign the mean
-  item_t [1:0]       mean_item;
-  logic  [1:0][14:0] mean_x;
-  logic  [1:0][14:0] mean_y;
+  always_ff @(posedge clk) begin
+    logic signed [7:0] poc;
+    poc = $signed(ref_entry.poc_factor);
+    poc_negative <= poc < 0;
+    poc_magnitude <= (poc < 0) ? 8'(-poc) : 8'(poc);
+    factor_negative <= poc_negative;
+    factor_x <= 16'({7'd0, scale_x} * {8'd0, poc_magnitude});
+    factor_y <= 16'({7'd0, scale_y} * {8'd0, poc_magnitude});
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      mean_item <= '0;
-    end else begin
-      mean_item <= item[DIVIDE_STAGES];
+      target_ref <= '0;
+    end else if (lookup.valid) begin
+      target_ref[lookup_block][lookup.group[0]] <= use_lists[lookup_block][lookup.group[0]] ? ref_entry.target_ref
+                                                                                               : 4'd0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int j = 0; j < 2; j++) begin
-      mean_x[j] <= divide[DIVIDE_STAGES][j].negative_x ? -{1'b0, divide[DIVIDE_STAGES][j].bits_x}
-                                                       : {1'b0, divide[DIVIDE_STAGES][j].bits_x};
-      mean_y[j] <= divide[DIVIDE_STAGES][j].negative_y ? -{1'b0, divide[DIVIDE_STAGES][j].bits_y}
-                                                       : {1'b0, divide[DIVIDE_STAGES][j].bits_y};
-    end
-  end
-
-  // multiply the mean by the factor in two halves, then add them
-  item_t [1:0]              low_item;
-  logic  [1:0][23:0]        low_x;
-  logic  [1:0][23:0]        low_y;
-  logic  [1:0][22:0]        high_x;
-  logic  [1:0][22:0]        high_y;
-  item_t [1:0]              sum_item;
-  logic  [1:0][31:0]        scaled_x;
-  logic  [1:0][31:0]        scaled_y;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      low_item <= '0;
-      sum_item <= '0;
-    end else begin
-      low_item <= mean_item;
-      sum_item <= low_item;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int j = 0; j < 2; j++) begin
-      low_x[j] <= 24'($signed(mean_x[j]) * $signed({1'b0, product_x[8:0]}));
-      low_y[j] <= 24'($signed(mean_y[j]) * $signed({1'b0, product_y[8:0]}));
-      high_x[j] <= 23'($signed(mean_x[j]) * $signed(product_x[16:9]));
-      high_y[j] <= 23'($signed(mean_y[j]) * $signed(product_y[16:9]));
-      scaled_x[j] <= 32'($signed(low_x[j])) + (32'($signed(high_x[j])) << 9);
-      scaled_y[j] <= 32'($signed(low_y[j])) + (32'($signed(high_y[j])) << 9);
-    end
-  end
-
-  // clip bounds of the blocks in the adder stage
+  // multiply each quotient by the factor in two halves
   typedef struct packed {
-    logic signed [17:0] low_x;
-    logic signed [17:0] high_x;
-    logic signed [17:0] low_y;
-    logic signed [17:0] high_y;
-  } bound_t;
+    logic        negative_x;
+    logic        negative_y;
+    logic [21:0] low_x;
+    logic [21:0] high_x;
+    logic [21:0] low_y;
+    logic [21:0] high_y;
+  } product_t;
 
-  bound_t [1:0] bound;
+  tag_t            product_tag;
+  product_t  [1:0] product;
 
   always_ff @(posedge clk) begin
+    if (rst) begin
+      product_tag.valid <= 1'b0;
+    end else begin
+      product_tag.valid <= tag[DIVIDE_STAGES].valid;
+    end
+    product_tag.group <= tag[DIVIDE_STAGES].group;
+    product_tag.half <= tag[DIVIDE_STAGES].half;
     for (int j = 0; j < 2; j++) begin
-      logic signed [17:0] column;
-      logic signed [17:0] row;
-      column = $signed({7'd0, mb_x, 4'd0}) + $signed({14'd0, low_item[j].block[1:0], 2'd0});
-      row = $signed({7'd0, mb_y, 4'd0}) + $signed({14'd0, low_item[j].block[3:2], 2'd0});
-      bound[j].low_x <= -18'sd8192;
-      if (-((column + 18'sd16) <<< 2) > -18'sd8192) begin
-        bound[j].low_x <= -((column + 18'sd16) <<< 2);
-      end
-      bound[j].high_x <= 18'sd8191;
-      if ((($signed({7'd0, mb_cols, 4'd0}) + 18'sd12 - column) <<< 2) < 18'sd8191) begin
-        bound[j].high_x <= ($signed({7'd0, mb_cols, 4'd0}) + 18'sd12 - column) <<< 2;
-      end
-      bound[j].low_y <= -$signed({6'd0, mvy_limit});
-      if (-((row + 18'sd16) <<< 2) > -$signed({6'd0, mvy_limit})) begin
-        bound[j].low_y <= -((row + 18'sd16) <<< 2);
-      end
-      bound[j].high_y <= $signed({6'd0, mvy_limit});
-      if ((($signed({7'd0, mb_rows, 4'd0}) + 18'sd12 - row) <<< 2) < $signed({6'd0, mvy_limit})) begin
-        bound[j].high_y <= ($signed({7'd0, mb_rows, 4'd0}) + 18'sd12 - row) <<< 2;
-      end
+      product[j].negative_x <= divide[DIVIDE_STAGES][j].negative_x ^ factor_negative;
+      product[j].negative_y <= divide[DIVIDE_STAGES][j].negative_y ^ factor_negative;
+      product[j].low_x <= 22'(divide[DIVIDE_STAGES][j].bits_x * factor_x[7:0]);
+      product[j].high_x <= 22'(divide[DIVIDE_STAGES][j].bits_x * factor_x[15:8]);
+      product[j].low_y <= 22'(divide[DIVIDE_STAGES][j].bits_y * factor_y[7:0]);
+      product[j].high_y <= 22'(divide[DIVIDE_STAGES][j].bits_y * factor_y[15:8]);
     end
   end
 
-  // round, clip to the padded picture and the rung's limits, and keep
-  // Adding 8192, less one for a negative value, then shifting rounds halves away from zero.
+  // add the halves with the rounding half, and pick the clip bound on the side of the sign
+  // Every low bound is at most 0 and every high bound at least 0, so clipping acts on the magnitude.
+  typedef struct packed {
+    logic        negative_x;
+    logic        negative_y;
+    logic [15:0] magnitude_x;
+    logic [15:0] magnitude_y;
+    logic [13:0] bound_x;
+    logic [13:0] bound_y;
+  } round_t;
+
+  tag_t            round_tag;
+  round_t    [1:0] rounded;
+
+  // Return the smaller of a bound term and a limit.
+  function automatic logic [13:0] limit_to(input logic signed [15:0] term, input logic [13:0] limit);
+    return (term < $signed({2'b00, limit})) ? 14'(term) : limit;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      round_tag.valid <= 1'b0;
+    end else begin
+      round_tag.valid <= product_tag.valid;
+    end
+    round_tag.group <= product_tag.group;
+    round_tag.half <= product_tag.half;
+    for (int j = 0; j < 2; j++) begin
+      logic [29:0]        sum_x_term;
+      logic [29:0]        sum_y_term;
+      logic signed [15:0] column;
+      logic signed [15:0] row;
+      column = $signed({10'd0, product_tag.group[1], 1'(j), 4'd0});
+      row = $signed({10'd0, product_tag.group[2], product_tag.half, 4'd0});
+      sum_x_term = 30'(product[j].low_x) + {product[j].high_x, 8'd0} + 30'd8192;
+      sum_y_term = 30'(product[j].low_y) + {product[j].high_y, 8'd0} + 30'd8192;
+      rounded[j].negative_x <= product[j].negative_x;
+      rounded[j].negative_y <= product[j].negative_y;
+      rounded[j].magnitude_x <= sum_x_term[29:14];
+      rounded[j].magnitude_y <= sum_y_term[29:14];
+      rounded[j].bound_x <= product[j].negative_x ? limit_to(low_x + column, 14'd8192)
+                                                  : limit_to(high_x - column, 14'd8191);
+      rounded[j].bound_y <= product[j].negative_y ? limit_to(low_y + row, {2'd0, mvy_limit})
+                                                  : limit_to(high_y - row, {2'd0, mvy_limit});
+    end
+  end
+
+  // clip, sign and keep
+  // Block j of a pair always lies in column parity j, so each vector has one source.
   always_ff @(posedge clk) begin
     for (int j = 0; j < 2; j++) begin
-      if (sum_item[j].valid) begin
-        logic signed [31:0] biased_x;
-        logic signed [31:0] biased_y;
-        logic signed [17:0] round_x;
-        logic signed [17:0] round_y;
-        logic signed [17:0] low_bound_x;
-        logic signed [17:0] high_bound_x;
-        logic signed [17:0] low_bound_y;
-        logic signed [17:0] high_bound_y;
-        biased_x = $signed(scaled_x[j]) + 32'sd8192 - 32'(scaled_x[j][31]);
-        biased_y = $signed(scaled_y[j]) + 32'sd8192 - 32'(scaled_y[j][31]);
-        round_x = 18'(biased_x >>> 14);
-        round_y = 18'(biased_y >>> 14);
-        low_bound_x = bound[j].low_x;
-        high_bound_x = bound[j].high_x;
-        low_bound_y = bound[j].low_y;
-        high_bound_y = bound[j].high_y;
-        if (round_x < low_bound_x) begin
-          round_x = low_bound_x;
-        end
-        if (round_x > high_bound_x) begin
-          round_x = high_bound_x;
-        end
-        if (round_y < low_bound_y) begin
-          round_y = low_bound_y;
-        end
-        if (round_y > high_bound_y) begin
-          round_y = high_bound_y;
-        end
-        if (!sum_item[j].mapped) begin
-          round_x = '0;
-          round_y = '0;
-        end
-        mapped_x[sum_item[j].block][sum_item[j].list] <= 14'(round_x);
-        mapped_y[sum_item[j].block][sum_item[j].list] <= 13'(round_y);
+      if (round_tag.valid) begin
+        logic [1:0]  block8;
+        logic        list;
+        logic [13:0] clipped_x;
+        logic [13:0] clipped_y;
+        logic        keep;
+        block8 = round_tag.group[2:1];
+        list = round_tag.group[0];
+        clipped_x = (rounded[j].magnitude_x < {2'd0, rounded[j].bound_x}) ? rounded[j].magnitude_x[13:0]
+                                                                           : rounded[j].bound_x;
+        clipped_y = (rounded[j].magnitude_y < {2'd0, rounded[j].bound_y}) ? rounded[j].magnitude_y[13:0]
+                                                                           : rounded[j].bound_y;
+        keep = list_used[block8][list] && !intra;
+        mapped_x[member(block8, {round_tag.half, 1'(j)})][list] <=
+          !keep ? 14'd0 : rounded[j].negative_x ? -clipped_x : clipped_x;
+        mapped_y[member(block8, {round_tag.half, 1'(j)})][list] <=
+          !keep ? 13'd0 : rounded[j].negative_y ? 13'(-clipped_y) : 13'(clipped_y);
       end
     end
   end
