@@ -18,15 +18,16 @@ module xct_gather
   output logic [3:0]            rd_en,
   output logic [3:0][7:0]       rd_addr,
 
-  output logic [3:0][2:0][7:0]  turn_select,
-  output logic [3:0][2:0]       turn_double,
+  output logic [1:0][2:0][7:0]  turn_select,
+  output logic [1:0][2:0]       turn_double,
 
   output logic                  h_valid,
+  output logic                  s_valid,
 
   output logic                  v_valid,
   output logic                  v_inject,
   output logic                  v_capture,
-  output logic                  v_capture_first,
+  output logic                  v_half,
   output logic [2:0]            v_count,
   output logic [2:0]            v_offset
 );
@@ -92,10 +93,10 @@ module xct_gather
   end
 
   // geometry registered in cycle 1
-  logic [9:0]       first_word;
-  logic [8:0]       last_col;
-  logic             two_halves;
-  logic [4:0][7:0]  col_rel;
+  // Every record row is read in two turns, one for each pair of 4x4 columns.
+  logic [1:0][9:0]      first_word;
+  logic [8:0]           last_col;
+  logic [1:0][2:0][7:0] col_rel;
   logic [10:0]      first_row;
   logic [10:0]      bottom_row;
   logic [4:0][7:0]  row_rel;
@@ -109,15 +110,15 @@ module xct_gather
   logic [10:0] picture_last_row;
   logic [10:0] read_top;
   logic [10:0] read_bottom;
-  logic [9:0]  next_first_word;
-  logic [9:0]  next_last_word;
+  logic [1:0][9:0] next_first_word;
   logic [10:0] next_virtual_first;
   logic [3:0][10:0] next_group_top;
   logic [3:0][2:0]  next_group_rows;
 
   always_comb begin
-    next_first_word = col_bound[0][13:4];
-    next_last_word = 10'((col_bound[4] - 14'd1) >> 4);
+    for (int h = 0; h < 2; h++) begin
+      next_first_word[h] = col_bound[2 * h][13:4];
+    end
     next_first_row = row_bound[0][13:3];
     next_last_row = 11'((row_bound[4] - 14'd1) >> 3);
     picture_last_row = 11'(source_rows) - 11'd1;
@@ -141,51 +142,52 @@ module xct_gather
     if (cycle == 5'd1) begin
       first_word <= next_first_word;
       last_col <= source_columns - 9'd1;
-      two_halves <= (next_last_word - next_first_word) >= 10'd4;
       first_row <= next_first_row;
       bottom_row <= read_bottom;
       group_top <= next_group_top;
       group_rows <= next_group_rows;
       virtual_first <= next_virtual_first;
       virtual_rows <= (next_last_row >= next_virtual_first) ? 4'(next_last_row - next_virtual_first + 11'd1) : 4'd0;
+      for (int h = 0; h < 2; h++) begin
+        for (int i = 0; i < 3; i++) begin
+          col_rel[h][i] <= 8'(col_bound[2 * h + i] - {next_first_word[h], 4'd0});
+        end
+      end
       for (int i = 0; i < 5; i++) begin
-        col_rel[i] <= 8'(col_bound[i] - {next_first_word, 4'd0});
         row_rel[i] <= 8'(row_bound[i] - {next_first_row, 3'd0});
       end
     end
   end
 
-  // column taps, registered in cycle 2
+  // column taps of each pair, registered in cycle 2
   // A target column takes at most three consecutive records, so three taps cover it. A record
   // right of the picture reads the last column, and a tap weighs 0, 1 or 2 units of 4 samples.
-  logic [3:0][2:0][2:0]      tap_position;
-  logic [1:0][3:0][2:0][1:0] tap_weight;
+  logic [1:0][1:0][2:0][2:0] tap_position;
+  logic [1:0][1:0][2:0][1:0] tap_weight;
 
   always_ff @(posedge clk) begin
     if (cycle == 5'd2) begin
-      for (int c = 0; c < 4; c++) begin
-        for (int j = 0; j < 3; j++) begin
-          logic [4:0] record;
-          logic [8:0] low;
-          logic [8:0] high;
-          logic [1:0] weight;
-          record = 5'(col_rel[c][7:3]) + 5'(j);
-          low = {1'b0, record, 3'd0};
-          high = low + 9'd8;
-          if (low < {1'b0, col_rel[c]}) begin
-            low = {1'b0, col_rel[c]};
-          end
-          if (high > {1'b0, col_rel[c + 1]}) begin
-            high = {1'b0, col_rel[c + 1]};
-          end
-          weight = (high > low) ? 2'((high - low) >> 2) : 2'd0;
-          if (({first_word, 1'b0} + 11'(record)) > 11'(last_col)) begin
-            tap_position[c][j] <= last_col[2:0];
-          end else begin
-            tap_position[c][j] <= 3'(record) + {first_word[1:0], 1'b0};
-          end
-          for (int h = 0; h < 2; h++) begin
-            tap_weight[h][c][j] <= (record[4:3] == 2'(h)) ? weight : 2'd0;
+      for (int h = 0; h < 2; h++) begin
+        for (int c = 0; c < 2; c++) begin
+          for (int j = 0; j < 3; j++) begin
+            logic [4:0] record;
+            logic [8:0] low;
+            logic [8:0] high;
+            record = 5'(col_rel[h][c][7:3]) + 5'(j);
+            low = {1'b0, record, 3'd0};
+            high = low + 9'd8;
+            if (low < {1'b0, col_rel[h][c]}) begin
+              low = {1'b0, col_rel[h][c]};
+            end
+            if (high > {1'b0, col_rel[h][c + 1]}) begin
+              high = {1'b0, col_rel[h][c + 1]};
+            end
+            tap_weight[h][c][j] <= (high > low) ? 2'((high - low) >> 2) : 2'd0;
+            if (({first_word[h], 1'b0} + 11'(record)) > 11'(last_col)) begin
+              tap_position[h][c][j] <= last_col[2:0];
+            end else begin
+              tap_position[h][c][j] <= 3'(record) + {first_word[h][1:0], 1'b0};
+            end
           end
         end
       end
@@ -221,15 +223,15 @@ module xct_gather
   logic [9:0]  last_word;
 
   always_comb begin
-    turn_row = two_halves ? {1'b0, turn[group[1:0]][2:1]} : turn[group[1:0]];
-    turn_half = two_halves & turn[group[1:0]][0];
+    turn_row = {1'b0, turn[group[1:0]][2:1]};
+    turn_half = turn[group[1:0]][0];
     request = turn_open && turn_row < group_rows[group[1:0]];
     row = group_top[group[1:0]] - {6'd0, turn_row, 2'd0};
-    span_word = first_word + {7'd0, turn_half, 2'd0};
+    span_word = first_word[turn_half];
     last_word = 10'(last_col[8:1]);
     for (int i = 0; i < 4; i++) begin
       logic [9:0] word;
-      word = span_word + 10'(2'(2'(i) - first_word[1:0]));
+      word = span_word + 10'(2'(2'(i) - span_word[1:0]));
       rd_en[i] = request && (word <= last_word || 2'(i) == last_word[1:0]);
       if (word > last_word) begin
         word = last_word;
@@ -257,7 +259,7 @@ module xct_gather
     end
   end
 
-  // meta pipeline: request, two cycles in flight, data, vertical stage
+  // meta pipeline: request, two cycles in flight, data, carry-save sums, row sums, vertical stage
   typedef struct packed {
     logic       valid;
     logic       half;
@@ -267,13 +269,13 @@ module xct_gather
   } meta_t;
 
   meta_t meta_request;
-  meta_t [3:0] meta;
+  meta_t [4:0] meta;
 
   always_comb begin
     meta_request.valid = request;
     meta_request.half = turn_half;
     meta_request.bottom = row == bottom_row;
-    meta_request.bottom_last = (row == bottom_row) && (turn_half == two_halves);
+    meta_request.bottom_last = (row == bottom_row) && turn_half;
     meta_request.share = '0;
   end
 
@@ -286,6 +288,7 @@ module xct_gather
       meta[1].share <= row_share;
       meta[2] <= meta[1];
       meta[3] <= meta[2];
+      meta[4] <= meta[3];
     end
   end
 
@@ -297,7 +300,7 @@ module xct_gather
   logic [3:0] left_next;
 
   always_comb begin
-    ready_next = bottom_ready || (meta[3].valid && meta[3].bottom_last);
+    ready_next = bottom_ready || (meta[4].valid && meta[4].bottom_last);
     left_next = virtual_left;
     if (cycle == 5'd2) begin
       left_next = virtual_rows;
@@ -318,7 +321,7 @@ module xct_gather
     end else begin
       bottom_ready <= ready_next;
       virtual_left <= left_next;
-      inject <= active && cycle < 5'd29 && ready_next && left_next != 4'd0 && !meta[2].valid;
+      inject <= active && cycle < 5'd29 && ready_next && left_next != 4'd0 && !meta[3].valid;
     end
   end
 
@@ -338,10 +341,10 @@ module xct_gather
   // decode the taps of the arriving half a cycle early
   always_ff @(posedge clk) begin
     if (meta[1].valid) begin
-      for (int c = 0; c < 4; c++) begin
+      for (int c = 0; c < 2; c++) begin
         for (int j = 0; j < 3; j++) begin
           for (int p = 0; p < 8; p++) begin
-            turn_select[c][j][p] <= tap_weight[meta[1].half][c][j] != 2'd0 && tap_position[c][j] == 3'(p);
+            turn_select[c][j][p] <= tap_weight[meta[1].half][c][j] != 2'd0 && tap_position[meta[1].half][c][j] == 3'(p);
           end
           turn_double[c][j] <= tap_weight[meta[1].half][c][j][1];
         end
@@ -351,22 +354,23 @@ module xct_gather
 
   always_comb begin
     h_valid = meta[2].valid;
-    v_valid = meta[3].valid | inject;
+    s_valid = meta[3].valid;
+    v_valid = meta[4].valid | inject;
     v_inject = inject;
-    v_capture = meta[3].valid & meta[3].bottom;
-    v_capture_first = ~meta[3].half;
-    v_count = inject ? virtual_share[5:3] : meta[3].share[5:3];
-    v_offset = inject ? virtual_share[2:0] : meta[3].share[2:0];
+    v_capture = meta[4].valid & meta[4].bottom;
+    v_half = meta[4].half;
+    v_count = inject ? virtual_share[5:3] : meta[4].share[5:3];
+    v_offset = inject ? virtual_share[2:0] : meta[4].share[2:0];
   end
 
   // Check that reads stay in the owned group and that the gather ends inside the slot
   a_turn_group : assert property (@(posedge clk) disable iff (rst) request |-> row[1:0] == group[1:0]);
   a_rows_read : assert property (@(posedge clk) disable iff (rst)
                                  active && cycle == 5'(LAST_TURN + 1) |->
-                                 (4'(turn[0]) >= 4'(group_rows[0]) << two_halves) &&
-                                 (4'(turn[1]) >= 4'(group_rows[1]) << two_halves) &&
-                                 (4'(turn[2]) >= 4'(group_rows[2]) << two_halves) &&
-                                 (4'(turn[3]) >= 4'(group_rows[3]) << two_halves));
+                                 (4'(turn[0]) >= 4'(group_rows[0]) << 1) &&
+                                 (4'(turn[1]) >= 4'(group_rows[1]) << 1) &&
+                                 (4'(turn[2]) >= 4'(group_rows[2]) << 1) &&
+                                 (4'(turn[3]) >= 4'(group_rows[3]) << 1));
   a_virtual_done : assert property (@(posedge clk) disable iff (rst)
                                     active && cycle == 5'd30 |-> virtual_left == 4'd0);
 

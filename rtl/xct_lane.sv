@@ -106,13 +106,14 @@ module xct_lane
   end
 
   // S0: window reads and sums
-  logic [3:0][2:0][7:0] turn_select;
-  logic [3:0][2:0]      turn_double;
+  logic [1:0][2:0][7:0] turn_select;
+  logic [1:0][2:0]      turn_double;
   logic                 h_valid;
+  logic                 s_valid;
   logic                 v_valid;
   logic                 v_inject;
   logic                 v_capture;
-  logic                 v_capture_first;
+  logic                 v_half;
   logic [2:0]           v_count;
   logic [2:0]           v_offset;
 
@@ -132,10 +133,11 @@ module xct_lane
     .turn_select     (turn_select),
     .turn_double     (turn_double),
     .h_valid         (h_valid),
+    .s_valid         (s_valid),
     .v_valid         (v_valid),
     .v_inject        (v_inject),
     .v_capture       (v_capture),
-    .v_capture_first (v_capture_first),
+    .v_half          (v_half),
     .v_count         (v_count),
     .v_offset        (v_offset)
   );
@@ -153,10 +155,11 @@ module xct_lane
     .turn_select     (turn_select),
     .turn_double     (turn_double),
     .h_valid         (h_valid),
+    .s_valid         (s_valid),
     .v_valid         (v_valid),
     .v_inject        (v_inject),
     .v_capture       (v_capture),
-    .v_capture_first (v_capture_first),
+    .v_half          (v_half),
     .v_count         (v_count),
     .v_offset        (v_offset),
     .area            (area),
