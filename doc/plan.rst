@@ -156,10 +156,11 @@ In slot cycle c, lane l owns group ``(c + l) mod G``, with G = 4 for up to four 
 then nobody's). The owner can read any of the four banks of its group in that cycle, so a turn returns up to four
 consecutive words of one record row. Every group has exactly one owner a cycle, so lanes never collide in the window.
 
-A macroblock's footprint is at most 96 samples wide and high, so at most 13 record columns (7 words) and 13 record
-rows. A row needs two turns when it spans more than four words. With 13 rows, one group holds 4 of them, so a
-macroblock needs at most 8 turns of a group, which is exactly what a lane owns in a 32-cycle slot. The standard 360p
-rung (Rx = Ry = 96, aligned) needs 12 rows of 6 words, so 6 turns of each group.
+A macroblock's footprint is at most 96 samples wide and high. With a whole ratio r it starts on a word and on a
+record row, so it covers 2r record rows of r words. Each record row is read in two turns, one for each pair of 4x4
+columns, which is one column of 8x8 blocks. A pair spans at most 48 samples, so its records lie in at most four
+words. The standard 360p rung (r = 6) needs 12 rows, 3 in each group, so 6 turns of each group, and the lane takes
+them in slot cycles 2 to 25 of the 8 turns that it owns.
 
 The input unit writes a whole CTU record row into the four banks of one group in one cycle, when no lane reads any of
 them. Even with every lane on 360p, each group is free in at least 2 of every lane's 8 turns, so 8 cycles a slot.
@@ -172,10 +173,16 @@ A slot is 32 core cycles. Each lane holds up to four macroblocks, one in each st
 =====  =====================================================================================================
 Stage  Work
 =====  =====================================================================================================
-S0     Turn requests in the lane's turns. Data arrives three cycles after the request, so the last data of a
-       slot arrives in the first cycles of the next slot and the reduce finishes there.
-S1     List use, reference, means by a pipelined divider (64 quotients), scaling and clipping. Neighbor-line
-       reads for the macroblock in the lane's own six cycles.
+S0     Turn requests in the lane's turns. Data arrives three cycles after the request. The six taps of the
+       column pair are weighed and registered in carry-save form, finished into row sums in the next cycle and
+       added into the sixteen 4x4 blocks in the cycle after, so the last turn (cycle 25) is in the sums at the
+       end of cycle 30. Rows below the picture reuse the kept bottom row in free cycles.
+S1     List use in cycle 1, coded use and source reference in cycle 2. One 8x8 block and list is read every two
+       cycles with its 8x8 sums, and its four blocks enter two radix-4 divider pipelines two a cycle, in cycles
+       1 to 16 (64 quotients). Each quotient is multiplied by the factor Q times P of its 8x8 block and list,
+       rounded and clipped on its magnitude, and the last vector is written at the end of cycle 26. The lane
+       serves the scaler one reference entry of the S1 table a cycle. Neighbor-line reads for the macroblock in
+       the lane's own six cycles.
 S2     Mode evaluation. Candidates are at fixed positions, so the evaluator steps through the distinct candidate
        vectors, computes each vector's deviation from all sixteen mapped vectors once, and updates the running best
        of every partition that has that candidate. Only this update is a one-cycle loop.
