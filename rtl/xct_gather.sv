@@ -29,7 +29,7 @@ module xct_gather
   output logic                  v_capture,
   output logic                  v_half,
   output logic [2:0]            v_count,
-  output logic [2:0]            v_offset
+  output logic                  v_split
 );
 
   // count the slot locally, registered
@@ -245,6 +245,7 @@ module xct_gather
   logic [10:0] request_row;
   logic [5:0]  row_share;
   logic [5:0]  virtual_share;
+  logic        virtual_split;
   logic [10:0] virtual_row;
   logic [3:0]  virtual_left;
 
@@ -266,6 +267,7 @@ module xct_gather
     logic       bottom;
     logic       bottom_last;
     logic [5:0] share;
+    logic       split;
   } meta_t;
 
   meta_t meta_request;
@@ -277,6 +279,7 @@ module xct_gather
     meta_request.bottom = row == bottom_row;
     meta_request.bottom_last = (row == bottom_row) && turn_half;
     meta_request.share = '0;
+    meta_request.split = 1'b0;
   end
 
   always_ff @(posedge clk) begin
@@ -286,6 +289,7 @@ module xct_gather
       meta[0] <= meta_request;
       meta[1] <= meta[0];
       meta[1].share <= row_share;
+      meta[1].split <= row_share[2:0] != 3'd0;
       meta[2] <= meta[1];
       meta[3] <= meta[2];
       meta[4] <= meta[3];
@@ -326,16 +330,20 @@ module xct_gather
   end
 
   always_ff @(posedge clk) begin
+    logic [5:0] share;
+    share = virtual_share;
     if (rst || cycle == 5'd0) begin
       virtual_row <= '0;
-      virtual_share <= '0;
+      share = '0;
     end else if (cycle == 5'd2) begin
       virtual_row <= virtual_first;
-      virtual_share <= span_share(row_rel, 8'({virtual_first - first_row, 3'd0}));
+      share = span_share(row_rel, 8'({virtual_first - first_row, 3'd0}));
     end else if (inject) begin
       virtual_row <= virtual_row + 11'd1;
-      virtual_share <= span_share(row_rel, 8'({virtual_row + 11'd1 - first_row, 3'd0}));
+      share = span_share(row_rel, 8'({virtual_row + 11'd1 - first_row, 3'd0}));
     end
+    virtual_share <= share;
+    virtual_split <= share[2:0] != 3'd0;
   end
 
   // decode the taps of the arriving half a cycle early
@@ -360,7 +368,7 @@ module xct_gather
     v_capture = meta[4].valid & meta[4].bottom;
     v_half = meta[4].half;
     v_count = inject ? virtual_share[5:3] : meta[4].share[5:3];
-    v_offset = inject ? virtual_share[2:0] : meta[4].share[2:0];
+    v_split = inject ? virtual_split : meta[4].split;
   end
 
   // Check that reads stay in the owned group and that the gather ends inside the slot

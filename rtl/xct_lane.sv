@@ -115,7 +115,7 @@ module xct_lane
   logic                 v_capture;
   logic                 v_half;
   logic [2:0]           v_count;
-  logic [2:0]           v_offset;
+  logic                 v_split;
 
   xct_gather #(.LANE(LANE)) u_gather (
     .clk             (clk),
@@ -139,7 +139,7 @@ module xct_lane
     .v_capture       (v_capture),
     .v_half          (v_half),
     .v_count         (v_count),
-    .v_offset        (v_offset)
+    .v_split         (v_split)
   );
 
   logic [15:0][1:0][5:0]  area;
@@ -161,7 +161,7 @@ module xct_lane
     .v_capture       (v_capture),
     .v_half          (v_half),
     .v_count         (v_count),
-    .v_offset        (v_offset),
+    .v_split         (v_split),
     .area            (area),
     .sum_x           (sum_x),
     .sum_y           (sum_y),

@@ -17,7 +17,7 @@ module xct_map
   input  logic                        v_capture,
   input  logic                        v_half,
   input  logic [2:0]                  v_count,
-  input  logic [2:0]                  v_offset,
+  input  logic                        v_split,
 
   output logic [15:0][1:0][5:0]       area,
   output logic [15:0][1:0][19:0]      sum_x,
@@ -181,7 +181,7 @@ module xct_map
     for (int s = 0; s < 2; s++) begin
       band_smallest[s] = v_inject ? bottom_smallest[s] : (v_half == 1'(s)) ? row_sums.smallest : {2{5'd16}};
     end
-    band_split = v_offset != 3'd0;
+    band_split = v_split;
     for (int r = 0; r < 4; r++) begin
       band_rows[r] = v_valid && (v_count == 3'(r + 1) || (band_split && v_count == 3'(r)));
     end
