@@ -82,10 +82,6 @@ module xct_lane
   logic [11:0]            mvy_limit;
   logic [7:0]             lambda1;
   logic [7:0]             lambda;
-  ref_entry_t [1:0][15:0] refs;
-
-  assign refs[0] = table_sets[desc1.parity].rungs[desc1.rung].refs0;
-  assign refs[1] = table_sets[desc1.parity].rungs[desc1.rung].refs1;
 
   always_ff @(posedge clk) begin
     if (step && step_new) begin
@@ -110,15 +106,16 @@ module xct_lane
   end
 
   // S0: window reads and sums
-  logic [3:0][2:0][7:0] turn_select;
-  logic [3:0][2:0]      turn_double;
+  logic [1:0][2:0][7:0] turn_select;
+  logic [1:0][2:0]      turn_double;
   logic                 h_valid;
+  logic                 s_valid;
   logic                 v_valid;
   logic                 v_inject;
   logic                 v_capture;
-  logic                 v_capture_first;
+  logic                 v_half;
   logic [2:0]           v_count;
-  logic [2:0]           v_offset;
+  logic                 v_split;
 
   xct_gather #(.LANE(LANE)) u_gather (
     .clk             (clk),
@@ -136,12 +133,13 @@ module xct_lane
     .turn_select     (turn_select),
     .turn_double     (turn_double),
     .h_valid         (h_valid),
+    .s_valid         (s_valid),
     .v_valid         (v_valid),
     .v_inject        (v_inject),
     .v_capture       (v_capture),
-    .v_capture_first (v_capture_first),
+    .v_half          (v_half),
     .v_count         (v_count),
-    .v_offset        (v_offset)
+    .v_split         (v_split)
   );
 
   logic [15:0][1:0][5:0]  area;
@@ -157,12 +155,13 @@ module xct_lane
     .turn_select     (turn_select),
     .turn_double     (turn_double),
     .h_valid         (h_valid),
+    .s_valid         (s_valid),
     .v_valid         (v_valid),
     .v_inject        (v_inject),
     .v_capture       (v_capture),
-    .v_capture_first (v_capture_first),
+    .v_half          (v_half),
     .v_count         (v_count),
-    .v_offset        (v_offset),
+    .v_split         (v_split),
     .area            (area),
     .sum_x           (sum_x),
     .sum_y           (sum_y),
@@ -176,6 +175,13 @@ module xct_lane
   logic [3:0][1:0][3:0]   source_ref;
   logic [3:0][1:0][3:0]   target_ref;
   logic                   intra;
+  logic                   ref_list;
+  logic [3:0]             ref_index;
+  ref_entry_t             ref_entry;
+
+  // one reference entry of the S1 macroblock's table, as the scaler asks for it
+  assign ref_entry = ref_list ? table_sets[desc1.parity].rungs[desc1.rung].refs1[ref_index]
+                              : table_sets[desc1.parity].rungs[desc1.rung].refs0[ref_index];
 
   xct_mv_scale u_mv_scale (
     .clk        (clk),
@@ -195,7 +201,9 @@ module xct_lane
     .scale_x    (scale_x),
     .scale_y    (scale_y),
     .mvy_limit  (mvy_limit),
-    .refs       (refs),
+    .ref_list   (ref_list),
+    .ref_index  (ref_index),
+    .ref_entry  (ref_entry),
     .mapped_x   (mapped_x),
     .mapped_y   (mapped_y),
     .use_lists  (use_lists),
