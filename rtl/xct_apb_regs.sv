@@ -76,6 +76,7 @@ module xct_apb_regs
   logic sel_irq_enable;
   logic sel_commit;
   logic sel_snapshot;
+  logic sel_counter;
   logic sel_source;
   logic sel_geometry;
   logic sel_scale;
@@ -97,6 +98,7 @@ module xct_apb_regs
   assign sel_irq_enable = apb_paddr[11:2] == 10'h003;
   assign sel_commit = apb_paddr[11:2] == 10'h004;
   assign sel_snapshot = apb_paddr[11:2] == 10'h005;
+  assign sel_counter = apb_paddr[11:4] == 8'h02;
   assign sel_source = apb_paddr[11:2] == 10'h00C;
   assign sel_geometry = in_rung && rung_offset == 5'd0;
   assign sel_scale = in_rung && rung_offset == 5'd1;
@@ -108,7 +110,7 @@ module xct_apb_regs
   // refuse writes during a commit
   logic check_busy;
   logic commit_busy;
-  logic table_write;
+  logic table_accept;
   logic commit_write;
   logic snap_write;
   logic refused;
@@ -117,51 +119,85 @@ module xct_apb_regs
   assign refused = (sel_table && commit_busy)
                  || (sel_commit && (commit_busy || core_rst_sync))
                  || (sel_snapshot && core_rst_sync);
-  assign table_write = write && sel_table && !commit_busy;
   assign commit_write = write && sel_commit && !refused && apb_pwdata[0];
   assign snap_write = write && sel_snapshot && !refused && apb_pwdata[0];
 
+  // Hold the reset for one more cycle. Clock-gate enables take this register instead of apb_rst or
+  // core_rst, because the scan bypass of the reset synchronizers puts those on a constrained path, and
+  // synthesis then keeps a load multiplexer on every bit behind the enable.
+  logic apb_rst_held;
+
+  always_ff @(posedge apb_clk) begin
+    apb_rst_held <= apb_rst;
+  end
+
+  // Write an accepted table word in the cycle that completes the transfer, while the master still holds
+  // its address and data, so that the shadow enables come from a register.
+  always_ff @(posedge apb_clk) begin
+    table_accept <= write && sel_table && !commit_busy && !apb_rst;
+  end
+
   // write the shadow tables
+  // Each word loads straight from apb_pwdata under an enable of its own, which synthesis turns into a
+  // clock gate.
   table_set_t shadow;
 
   always_ff @(posedge apb_clk) begin
-    if (!apb_rst && table_write) begin
-      if (sel_source) begin
-        shadow.source_width <= apb_pwdata[11:0];
-        shadow.source_height <= apb_pwdata[27:16];
+    if (table_accept && sel_source) begin
+      shadow.source_width <= apb_pwdata[11:0];
+      shadow.source_height <= apb_pwdata[27:16];
+    end
+  end
+
+  for (genvar r = 0; r < RUNGS; r++) begin : g_shadow
+    logic rung_write;
+
+    assign rung_write = table_accept && rung_sel == 2'(r);
+
+    always_ff @(posedge apb_clk) begin
+      if (rung_write && sel_geometry) begin
+        shadow.rungs[r].mb_cols <= apb_pwdata[6:0];
+        shadow.rungs[r].mb_rows <= apb_pwdata[14:8];
+        shadow.rungs[r].enable <= apb_pwdata[15];
+        shadow.rungs[r].ratio_x <= apb_pwdata[22:16];
+        shadow.rungs[r].ratio_y <= apb_pwdata[30:24];
       end
-      if (sel_geometry) begin
-        shadow.rungs[rung_sel].mb_cols <= apb_pwdata[6:0];
-        shadow.rungs[rung_sel].mb_rows <= apb_pwdata[14:8];
-        shadow.rungs[rung_sel].enable <= apb_pwdata[15];
-        shadow.rungs[rung_sel].ratio_x <= apb_pwdata[22:16];
-        shadow.rungs[rung_sel].ratio_y <= apb_pwdata[30:24];
+      if (rung_write && sel_scale) begin
+        shadow.rungs[r].scale_x <= apb_pwdata[8:0];
+        shadow.rungs[r].scale_y <= apb_pwdata[24:16];
       end
-      if (sel_scale) begin
-        shadow.rungs[rung_sel].scale_x <= apb_pwdata[8:0];
-        shadow.rungs[rung_sel].scale_y <= apb_pwdata[24:16];
+      if (rung_write && sel_cost) begin
+        shadow.rungs[r].lambda <= apb_pwdata[7:0];
+        shadow.rungs[r].mvy_limit <= apb_pwdata[19:8];
       end
-      if (sel_cost) begin
-        shadow.rungs[rung_sel].lambda <= apb_pwdata[7:0];
-        shadow.rungs[rung_sel].mvy_limit <= apb_pwdata[19:8];
-      end
-      if (sel_refs0) begin
-        shadow.rungs[rung_sel].refs0[{rung_offset[2:0], 1'b0}] <= {apb_pwdata[11:8], apb_pwdata[7:0]};
-        shadow.rungs[rung_sel].refs0[{rung_offset[2:0], 1'b1}] <= {apb_pwdata[27:24], apb_pwdata[23:16]};
-      end
-      if (sel_refs1) begin
-        shadow.rungs[rung_sel].refs1[{rung_offset[2:0], 1'b0}] <= {apb_pwdata[11:8], apb_pwdata[7:0]};
-        shadow.rungs[rung_sel].refs1[{rung_offset[2:0], 1'b1}] <= {apb_pwdata[27:24], apb_pwdata[23:16]};
+    end
+
+    for (genvar n = 0; n < 8; n++) begin : g_refs
+      always_ff @(posedge apb_clk) begin
+        if (rung_write && sel_refs0 && rung_offset[2:0] == 3'(n)) begin
+          shadow.rungs[r].refs0[2 * n] <= {apb_pwdata[11:8], apb_pwdata[7:0]};
+          shadow.rungs[r].refs0[2 * n + 1] <= {apb_pwdata[27:24], apb_pwdata[23:16]};
+        end
+        if (rung_write && sel_refs1 && rung_offset[2:0] == 3'(n)) begin
+          shadow.rungs[r].refs1[2 * n] <= {apb_pwdata[11:8], apb_pwdata[7:0]};
+          shadow.rungs[r].refs1[2 * n + 1] <= {apb_pwdata[27:24], apb_pwdata[23:16]};
+        end
       end
     end
   end
 
+  // Take every read of the shadow from its complement, which is what the kit's flops drive. The kept
+  // wire stops synthesis from rebuilding the true value with an inverter on each of the 1,828 bits.
+  (* keep *) table_set_t shadow_complement;
+  table_set_t shadow_value;
+
+  assign shadow_complement = ~shadow;
+  assign shadow_value = ~shadow_complement;
+
   // check one rung per cycle
-  // Whole inverse ratios from 2 to 6 keep every MB row within two CTU rows (doc: Scheduler and flow control),
-  // so the check only refuses other ratios on an enabled rung.
-  /* verilator lint_off UNUSEDSIGNAL */
-  rung_table_t check_table;
-  /* verilator lint_on UNUSEDSIGNAL */
+  // Whole inverse ratios from 2 to 6 keep every MB row within two CTU rows, so the check only refuses
+  // other ratios on an enabled rung.
+  logic [RUNGS-1:0] rung_fails;
   logic [1:0] check_rung;
   logic fail_rung;
 
@@ -169,11 +205,14 @@ module xct_apb_regs
     return ratio[3:0] == 4'd0 && ratio[6:4] >= 3'd2 && ratio[6:4] <= 3'd6;
   endfunction
 
-  assign check_table = shadow.rungs[check_rung];
-  assign fail_rung = check_table.enable && !(whole_ratio(check_table.ratio_x) && whole_ratio(check_table.ratio_y));
+  for (genvar r = 0; r < RUNGS; r++) begin : g_check
+    assign rung_fails[r] = shadow_value.rungs[r].enable
+                           && !(whole_ratio(shadow_value.rungs[r].ratio_x) && whole_ratio(shadow_value.rungs[r].ratio_y));
+  end
+
+  assign fail_rung = rung_fails[check_rung];
 
   // run control and status
-  logic [31:0] ctrl_word;
   logic [3:0] irq_status;
   logic [3:0] irq_enable;
   logic [3:0] irq_set;
@@ -205,7 +244,9 @@ module xct_apb_regs
       if (write && sel_irq_enable) begin
         irq_enable <= apb_pwdata[3:0];
       end
-      irq_status <= (irq_status & ~irq_clear) | irq_set;
+      if (irq_set != '0 || irq_clear != '0) begin
+        irq_status <= (irq_status & ~irq_clear) | irq_set;
+      end
       irq <= |(irq_status & irq_enable);
 
       // step the check
@@ -245,66 +286,50 @@ module xct_apb_regs
   end
 
   // select read data
-  logic [31:0] count_records;
-  logic [31:0] count_pictures;
-  logic [31:0] count_saturated;
-  logic [31:0] count_malformed;
-  logic [31:0] hold_records;
-  logic [31:0] hold_pictures;
-  logic [31:0] hold_saturated;
-  logic [31:0] hold_malformed;
-  rung_table_t read_table;
-  logic [31:0] read_data;
-
-  assign ctrl_word = {31'd0, ctrl_enable};
-  assign read_table = shadow.rungs[rung_sel];
-
   // The hold registers belong to the core domain. They change only inside a snapshot handshake, which ends
   // within a few core cycles of the SNAPSHOT write, well before the next APB access can sample them.
+  logic [3:0][31:0] hold_counts;
+  logic [31:0] read_data;
+
   always_comb begin
     read_data = '0;
     if (sel_ctrl) begin
-      read_data = ctrl_word;
+      read_data[0] = ctrl_enable;
     end
     if (sel_status) begin
-      read_data = {29'd0, check_busy, core_rst_sync, commit_req || commit_ack_sync};
+      read_data[2:0] = {check_busy, core_rst_sync, commit_req || commit_ack_sync};
     end
     if (sel_irq_status) begin
-      read_data = {28'd0, irq_status};
+      read_data[3:0] = irq_status;
     end
     if (sel_irq_enable) begin
-      read_data = {28'd0, irq_enable};
+      read_data[3:0] = irq_enable;
     end
-    if (apb_paddr[11:2] == 10'h008) begin
-      read_data = hold_records;
-    end
-    if (apb_paddr[11:2] == 10'h009) begin
-      read_data = hold_pictures;
-    end
-    if (apb_paddr[11:2] == 10'h00A) begin
-      read_data = hold_saturated;
-    end
-    if (apb_paddr[11:2] == 10'h00B) begin
-      read_data = hold_malformed;
+    if (sel_counter) begin
+      read_data = hold_counts[apb_paddr[3:2]];
     end
     if (sel_source) begin
-      read_data = {4'd0, shadow.source_height, 4'd0, shadow.source_width};
+      read_data = {4'd0, shadow_value.source_height, 4'd0, shadow_value.source_width};
     end
-    if (sel_geometry) begin
-      read_data = {1'b0, read_table.ratio_y, 1'b0, read_table.ratio_x,
-                   read_table.enable, read_table.mb_rows, 1'b0, read_table.mb_cols};
-    end
-    if (sel_scale) begin
-      read_data = {7'd0, read_table.scale_y, 7'd0, read_table.scale_x};
-    end
-    if (sel_cost) begin
-      read_data = {12'd0, read_table.mvy_limit, read_table.lambda};
-    end
-    if (sel_refs0) begin
-      read_data = {4'd0, read_table.refs0[{rung_offset[2:0], 1'b1}], 4'd0, read_table.refs0[{rung_offset[2:0], 1'b0}]};
-    end
-    if (sel_refs1) begin
-      read_data = {4'd0, read_table.refs1[{rung_offset[2:0], 1'b1}], 4'd0, read_table.refs1[{rung_offset[2:0], 1'b0}]};
+
+    // OR in the rung word under a one-hot select
+    for (int r = 0; r < RUNGS; r++) begin
+      rung_table_t word;
+      logic [31:0] pick;
+      word = shadow_value.rungs[r];
+
+      pick = {32{in_rung && rung_sel == 2'(r) && rung_offset == 5'd0}};
+      read_data |= pick & {1'b0, word.ratio_y, 1'b0, word.ratio_x, word.enable, word.mb_rows, 1'b0, word.mb_cols};
+      pick = {32{in_rung && rung_sel == 2'(r) && rung_offset == 5'd1}};
+      read_data |= pick & {7'd0, word.scale_y, 7'd0, word.scale_x};
+      pick = {32{in_rung && rung_sel == 2'(r) && rung_offset == 5'd2}};
+      read_data |= pick & {12'd0, word.mvy_limit, word.lambda};
+      for (int n = 0; n < 8; n++) begin
+        pick = {32{in_rung && rung_sel == 2'(r) && rung_offset == 5'(16 + n)}};
+        read_data |= pick & {4'd0, word.refs0[2 * n + 1], 4'd0, word.refs0[2 * n]};
+        pick = {32{in_rung && rung_sel == 2'(r) && rung_offset == 5'(24 + n)}};
+        read_data |= pick & {4'd0, word.refs1[2 * n + 1], 4'd0, word.refs1[2 * n]};
+      end
     end
   end
 
@@ -313,27 +338,51 @@ module xct_apb_regs
     if (apb_rst) begin
       apb_pready <= 1'b0;
       apb_pslverr <= 1'b0;
-      apb_prdata <= '0;
     end else begin
       apb_pready <= access;
       apb_pslverr <= access && apb_pwrite && refused;
-      if (access && !apb_pwrite) begin
-        apb_prdata <= read_data;
-      end
+    end
+  end
+
+  always_ff @(posedge apb_clk) begin
+    if (apb_rst_held || (access && !apb_pwrite)) begin
+      apb_prdata <= apb_rst ? '0 : read_data;
     end
   end
 
   // serve the core side
 
   // copy the shadow at a picture start
+  // A set is held inverted, so that it loads the shadow flops' output as it is and drives table_sets
+  // without an inverter. A reset only marks both sets empty, which clears table_sets with no reset term
+  // on the stored bits.
+  table_set_t [1:0] tables_inverted;
+  logic [1:0] set_valid;
   logic next_parity;
   logic take;
 
   assign take = pic_table_req && commit_req_sync && !commit_ack && !set_busy[next_parity];
 
+  for (genvar p = 0; p < 2; p++) begin : g_set
+    always_ff @(posedge core_clk) begin
+      if (take && next_parity == p[0]) begin
+        tables_inverted[p] <= shadow_complement;
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (core_rst) begin
+        set_valid[p] <= 1'b0;
+      end else if (take && next_parity == p[0]) begin
+        set_valid[p] <= 1'b1;
+      end
+    end
+
+    assign table_sets[p] = set_valid[p] ? ~tables_inverted[p] : '0;
+  end
+
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      table_sets <= '0;
       next_parity <= 1'b0;
       pic_table_ack <= 1'b0;
       pic_parity <= 1'b0;
@@ -341,7 +390,6 @@ module xct_apb_regs
     end else begin
       pic_table_ack <= take;
       if (take) begin
-        table_sets[next_parity] <= shadow;
         pic_parity <= next_parity;
         next_parity <= !next_parity;
         commit_ack <= 1'b1;
@@ -351,30 +399,48 @@ module xct_apb_regs
     end
   end
 
-  // count events and copy snapshots
+  // count events
+  // Counters and snapshot load only on an event, a snapshot or a reset. The reset reaches their enables
+  // through core_rst_held, so they clear from the second reset cycle to the first cycle after it, when the
+  // event inputs are still cleared.
+  logic core_rst_held;
+  logic clear_counts;
+  logic [3:0][31:0] counts;
+  logic [3:0] counting;
+  logic [3:0][2:0] steps;
+
+  always_ff @(posedge core_clk) begin
+    core_rst_held <= core_rst;
+  end
+
+  assign clear_counts = core_rst || core_rst_held;
+  assign counting = {ev_malformed, ev_saturated != 3'd0, ev_picture, ev_record};
+  assign steps = {3'd1, ev_saturated, 3'd1, 3'd1};
+
+  for (genvar c = 0; c < 4; c++) begin : g_count
+    always_ff @(posedge core_clk) begin
+      if (core_rst_held || counting[c]) begin
+        counts[c] <= clear_counts ? '0 : counts[c] + 32'(steps[c]);
+      end
+    end
+  end
+
+  // copy the counts on a snapshot request
+  logic snap_take;
+
+  assign snap_take = snap_req_sync && !snap_ack;
+
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      count_records <= '0;
-      count_pictures <= '0;
-      count_saturated <= '0;
-      count_malformed <= '0;
-      hold_records <= '0;
-      hold_pictures <= '0;
-      hold_saturated <= '0;
-      hold_malformed <= '0;
       snap_ack <= 1'b0;
     end else begin
-      count_records <= count_records + 32'(ev_record);
-      count_pictures <= count_pictures + 32'(ev_picture);
-      count_saturated <= count_saturated + 32'(ev_saturated);
-      count_malformed <= count_malformed + 32'(ev_malformed);
       snap_ack <= snap_req_sync;
-      if (snap_req_sync && !snap_ack) begin
-        hold_records <= count_records;
-        hold_pictures <= count_pictures;
-        hold_saturated <= count_saturated;
-        hold_malformed <= count_malformed;
-      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst_held || snap_take) begin
+      hold_counts <= clear_counts ? '0 : counts;
     end
   end
 
