@@ -149,12 +149,18 @@ module xct_pack
   end
 
   // load the beat without reset, only when one is sent
+  // The beat and the neighbor-line entries are held inverted. The kit's flop has only an inverting
+  // output, so a register that copies another one in the same polarity costs an inverter on each bit.
+  logic [255:0] rec_data_inverted;
+
   always_ff @(posedge clk) begin
     if (!step && desc3.valid && !sent && cycle < 5'd4) begin
       rec_beat <= cycle[1:0];
-      rec_data <= record[256 * cycle[1:0] +: 256];
+      rec_data_inverted <= ~record[256 * cycle[1:0] +: 256];
     end
   end
+
+  assign rec_data = ~rec_data_inverted;
 
   // right column kept as the next macroblock's left neighbors
   logic [3:0][1:0] kept_used;
@@ -261,8 +267,9 @@ module xct_pack
 
   // read data returns three cycles after the request
   logic [2:0][2:0]      returning;
+  motion_record_t [3:0] staged_inverted;
   motion_record_t [3:0] staged;
-  motion_record_t       start_entry;
+  motion_record_t       start_entry_inverted;
   motion_record_t       start_entry_s1;
 
   always_ff @(posedge clk) begin
@@ -277,15 +284,17 @@ module xct_pack
 
   always_ff @(posedge clk) begin
     if (returning[2] < 3'd4) begin
-      staged[returning[2][1:0]] <= nbr_rdata;
+      staged_inverted[returning[2][1:0]] <= ~nbr_rdata;
     end
     if (returning[2] == 3'd4) begin
-      start_entry <= nbr_rdata;
+      start_entry_inverted <= ~nbr_rdata;
     end
     if (step) begin
-      start_entry_s1 <= start_entry;
+      start_entry_s1 <= ~start_entry_inverted;
     end
   end
+
+  assign staged = ~staged_inverted;
 
   // top row of the S2 macroblock: two entries carried from the macroblock to the left, four read
   motion_record_t [5:0] top_entry;
@@ -318,8 +327,15 @@ module xct_pack
       top_valid <= '0;
     end else if (step && desc1.valid) begin
       top_desc <= desc1;
-      top_entry <= next_entry;
       top_valid <= next_valid;
+    end
+  end
+
+  // Keep the reset out of the entries' enable, so that synthesis gates their clock. Entries that load in
+  // a reset stay unused, because top_valid clears.
+  always_ff @(posedge clk) begin
+    if (step && desc1.valid) begin
+      top_entry <= next_entry;
     end
   end
 
