@@ -226,6 +226,21 @@ it in one cycle and acknowledges. Macroblock rows carry their picture's parity, 
 lanes at once, each with its own factors. The shadow set is never reset and cannot be written while a request or its
 acknowledge is outstanding, so the copy always reads a stable, committed set.
 
+The register file holds three copies of the 1,828-bit table set: the shadow on apb_clk and the two active sets on
+core_clk. A shadow word loads straight from ``apb_pwdata`` in the cycle that completes the APB transfer, under an
+enable that comes from a register, and an active set loads only at a copy. Synthesis therefore gives every table bit a
+clock gate and none a load multiplexer. The active sets are stored as complements, because the ASAP7 flop has only an
+inverting output. The copy then loads the shadow flops' output as it is, and the sets drive ``table_sets`` with no
+inverter. For the same reason the APB read select works on the shadow's complement, which a kept wire holds apart. A
+core reset clears one valid bit per set and leaves the stored bits as they are, so a unit that reads ``table_sets``
+sees zeros after a reset until the first copy into that set.
+
+The counters and their snapshot load only on an event, a SNAPSHOT request or a reset. The reset reaches their enables
+through a register, so they clear from the second cycle of the reset to the first cycle after it, when the event inputs
+are still cleared. No enable of a wide register in the register file carries the synchronized reset, because the
+reset's scan bypass lies on a constrained path and synthesis then keeps a multiplexer on every bit. Flat synthesis gives
+the register file about 8,600 cells, of which 5,830 are flip-flops and 870 are clock gates.
+
 Clocks and gating
 ~~~~~~~~~~~~~~~~~
 
