@@ -102,15 +102,20 @@ module xct_ct_input
   end
 
   // Picture geometry
-  logic [11:0]             source_width;
-  logic [11:0]             source_height;
+  // Keep the last CTU position from the copy on, which takes the table read and the subtraction off the
+  // beat decode. The picture's table set stays busy, so it cannot change before the picture ends.
   logic [CTU_COL_BITS-1:0] last_col;
   logic [CTU_ROW_BITS-1:0] last_row;
+  logic                    tables_taken;
 
-  assign source_width = table_sets[writing_parity].source_width;
-  assign source_height = table_sets[writing_parity].source_height;
-  assign last_col = CTU_COL_BITS'((source_width - 12'd1) >> 6);
-  assign last_row = CTU_ROW_BITS'((source_height - 12'd1) >> 6);
+  assign tables_taken = state == TABLES && pic_table_ack;
+
+  always_ff @(posedge clk) begin
+    if (tables_taken) begin
+      last_col <= CTU_COL_BITS'((table_sets[pic_parity].source_width - 12'd1) >> 6);
+      last_row <= CTU_ROW_BITS'((table_sets[pic_parity].source_height - 12'd1) >> 6);
+    end
+  end
 
   // Current CTU and the one after it
   logic                    picture_open;
@@ -241,7 +246,7 @@ module xct_ct_input
       if (picture_start) begin
         end_pending <= beat_last;
       end
-      if (state == TABLES && pic_table_ack) begin
+      if (tables_taken) begin
         writing_parity <= pic_parity;
         picture_open <= 1'b1;
         writing_active <= 1'b1;
