@@ -24,7 +24,6 @@ module xct_mb_output
   // Three beats in flight keep one beat per cycle on the port: a read issued in cycle t reaches the output
   // register at t+2, and its credit returns at t+3 because mb_tready never feeds the read decision.
   localparam int CREDITS = 3;
-  localparam int BUFFER_BEATS = CREDITS - 1;
 
   // Pick the next lane round robin
   logic [LANE_BITS-1:0] last_lane;
@@ -87,6 +86,7 @@ module xct_mb_output
   end
 
   // Track beats issued and not yet taken
+  // mb_tready arrives late in the cycle, so it only selects between two sums here and below.
   logic accept;
 
   assign accept = mb_tvalid & mb_tready;
@@ -94,8 +94,10 @@ module xct_mb_output
   always_ff @(posedge clk) begin
     if (rst) begin
       outstanding <= '0;
+    end else if (mb_tready) begin
+      outstanding <= outstanding + 2'(issue) - 2'(mb_tvalid);
     end else begin
-      outstanding <= outstanding + 2'(issue) - 2'(accept);
+      outstanding <= outstanding + 2'(issue);
     end
   end
 
@@ -106,6 +108,7 @@ module xct_mb_output
   logic [255:0]         arrive_data;
   logic [1:0]           arrive_rung;
   logic [1:0]           record_rung;
+  logic [3:0]           arrive_user;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -123,6 +126,7 @@ module xct_mb_output
 
   // Take the rung from beat 0 for the whole record
   assign arrive_rung = arrive_beat == 2'd0 ? arrive_data[17:16] : record_rung;
+  assign arrive_user = {arrive_beat == 2'd3, arrive_beat == 2'd0, arrive_rung};
 
   always_ff @(posedge clk) begin
     if (arrive_valid && arrive_beat == 2'd0) begin
@@ -130,71 +134,87 @@ module xct_mb_output
     end
   end
 
-  // Buffer beats while the port is stalled
-  logic [BUFFER_BEATS-1:0][255:0] buffer_data;
-  logic [BUFFER_BEATS-1:0][3:0]   buffer_user;
-  logic [$clog2(BUFFER_BEATS)-1:0] buffer_head;
-  logic [$clog2(BUFFER_BEATS)-1:0] buffer_tail;
-  logic [$clog2(BUFFER_BEATS):0]   buffer_count;
-  logic                            load;
-  logic                            buffer_pull;
-  logic                            buffer_push;
-  logic [3:0]                      arrive_user;
+  // Queue every arriving beat until the port takes it
+  // The queue head is the beat on the port. Every credit has an entry, so a beat is never refused.
+  localparam int QUEUE_BEATS = CREDITS;
 
-  assign arrive_user = {arrive_beat == 2'd3, arrive_beat == 2'd0, arrive_rung};
-  assign load = !mb_tvalid | mb_tready;
-  assign buffer_pull = load && buffer_count != '0;
-  assign buffer_push = arrive_valid && !(load && buffer_count == '0);
+  logic [QUEUE_BEATS-1:0][255:0] queue_data;
+  logic [QUEUE_BEATS-1:0][3:0]   queue_user;
+  logic [1:0]                    queue_head;
+  logic [1:0]                    queue_second;
+  logic [1:0]                    queue_tail;
+  logic [1:0]                    queue_count;
+
+  function automatic logic [1:0] following(input logic [1:0] entry);
+    return (entry == 2'(QUEUE_BEATS - 1)) ? 2'd0 : entry + 2'd1;
+  endfunction
+
+  assign queue_second = following(queue_head);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      buffer_head <= '0;
-      buffer_tail <= '0;
-      buffer_count <= '0;
+      queue_head <= '0;
+      queue_tail <= '0;
+      queue_count <= '0;
     end else begin
-      if (buffer_pull) begin
-        buffer_head <= buffer_head + 1'b1;
+      if (arrive_valid) begin
+        queue_tail <= following(queue_tail);
       end
-      if (buffer_push) begin
-        buffer_tail <= buffer_tail + 1'b1;
+      if (accept) begin
+        queue_head <= queue_second;
       end
-      buffer_count <= buffer_count + ($clog2(BUFFER_BEATS)+1)'(buffer_push)
-                                   - ($clog2(BUFFER_BEATS)+1)'(buffer_pull);
+      if (mb_tready) begin
+        queue_count <= queue_count + 2'(arrive_valid) - 2'(mb_tvalid);
+      end else begin
+        queue_count <= queue_count + 2'(arrive_valid);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (buffer_push) begin
-      buffer_data[buffer_tail] <= arrive_data;
-      buffer_user[buffer_tail] <= arrive_user;
+    if (arrive_valid) begin
+      queue_data[queue_tail] <= arrive_data;
+      queue_user[queue_tail] <= arrive_user;
     end
   end
 
-  // Load the output register
+  // Prepare the beat that stays on the port and the one that follows a transfer
+  logic         stay_valid;
+  logic [255:0] stay_data;
+  logic [3:0]   stay_user;
+  logic         next_valid;
+  logic [255:0] next_data;
+  logic [3:0]   next_user;
+
+  always_comb begin
+    stay_valid = queue_count != '0 || arrive_valid;
+    stay_data = (queue_count != '0) ? queue_data[queue_head] : arrive_data;
+    stay_user = (queue_count != '0) ? queue_user[queue_head] : arrive_valid ? arrive_user : 4'd0;
+    next_valid = queue_count >= 2'd2 || arrive_valid;
+    next_data = (queue_count >= 2'd2) ? queue_data[queue_second] : arrive_data;
+    next_user = (queue_count >= 2'd2) ? queue_user[queue_second] : arrive_valid ? arrive_user : 4'd0;
+  end
+
+  // Load the output register every cycle
+  // It holds no enable, so no clock gate waits for mb_tready.
   always_ff @(posedge clk) begin
     if (rst) begin
       mb_tvalid <= 1'b0;
-    end else if (load) begin
-      mb_tvalid <= buffer_count != '0 || arrive_valid;
+    end else begin
+      mb_tvalid <= mb_tready ? next_valid : stay_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (buffer_pull) begin
-      mb_tdata <= buffer_data[buffer_head];
-    end else if (load && arrive_valid) begin
-      mb_tdata <= arrive_data;
-    end
+    mb_tdata <= mb_tready ? next_data : stay_data;
   end
 
   // Clear the side-band bits in reset so that no control output is unknown
   always_ff @(posedge clk) begin
     if (rst) begin
       {mb_tlast, mb_tuser} <= '0;
-    end else if (buffer_pull) begin
-      {mb_tlast, mb_tuser} <= buffer_user[buffer_head];
-    end else if (load && arrive_valid) begin
-      {mb_tlast, mb_tuser} <= arrive_user;
+    end else begin
+      {mb_tlast, mb_tuser} <= mb_tready ? next_user : stay_user;
     end
   end
 
@@ -210,11 +230,11 @@ module xct_mb_output
 
   assign busy = outstanding != '0 || ev_record;
 
-  // Check the port handshake and the buffer
+  // Check the port handshake and the queue
   assert property (@(posedge clk) rst |=> !mb_tvalid);
   assert property (@(posedge clk) disable iff (rst !== 1'b0)
                    mb_tvalid && !mb_tready |=> mb_tvalid && $stable(mb_tdata) && $stable(mb_tlast) && $stable(mb_tuser));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
-                   !(buffer_push && !buffer_pull && buffer_count == ($clog2(BUFFER_BEATS)+1)'(BUFFER_BEATS)));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) mb_tvalid == (queue_count != '0));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(arrive_valid && !accept && queue_count == 2'(QUEUE_BEATS)));
 
 endmodule
