@@ -35,28 +35,41 @@ module xct_mv_scale
 );
 
   localparam int DIVIDE_STAGES = 7;
-  localparam int LAST_ISSUE = 16;
+  localparam int FIRST_ISSUE = 2;
+  localparam int LAST_ISSUE = 17;
 
   // Return the 4x4 block index of member n (raster) of 8x8 block k.
   function automatic logic [3:0] member(input logic [1:0] k, input logic [1:0] n);
     return {k[1], n[1], k[0], n[0]};
   endfunction
 
-  // Take two restoring division steps. The remainder stays below the divisor, at most 288.
+  // Take two restoring division steps at once. The trial 4r + 2 bits is compared with the divisor, twice
+  // and three times the divisor in parallel. The remainder stays below the divisor, at most 288.
   function automatic logic [22:0] divide_steps(input logic [8:0] remainder, input logic [13:0] bits,
-                                               input logic [8:0] divisor);
-    logic [9:0] trial;
-    for (int step = 0; step < 2; step++) begin
-      trial = {remainder, bits[13]};
-      if (trial >= {1'b0, divisor}) begin
-        trial = trial - {1'b0, divisor};
-        bits = {bits[12:0], 1'b1};
-      end else begin
-        bits = {bits[12:0], 1'b0};
-      end
-      remainder = trial[8:0];
+                                               input logic [8:0] divisor, input logic [10:0] triple);
+    logic [10:0] trial;
+    logic [11:0] less_one;
+    logic [11:0] less_two;
+    logic [11:0] less_three;
+    trial = {remainder, bits[13:12]};
+    less_one = {1'b0, trial} - {3'd0, divisor};
+    less_two = {1'b0, trial} - {2'd0, divisor, 1'b0};
+    less_three = {1'b0, trial} - {1'b0, triple};
+    if (!less_three[11]) begin
+      return {less_three[8:0], bits[11:0], 2'd3};
+    end else if (!less_two[11]) begin
+      return {less_two[8:0], bits[11:0], 2'd2};
+    end else if (!less_one[11]) begin
+      return {less_one[8:0], bits[11:0], 2'd1};
     end
-    return {remainder, bits};
+    return {trial[8:0], bits[11:0], 2'd0};
+  endfunction
+
+  // Add three vectors into carry-save form, carry above sum.
+  function automatic logic [59:0] carry_save(input logic [29:0] a, input logic [29:0] b, input logic [29:0] c);
+    logic [29:0] majority;
+    majority = (a & b) | (a & c) | (b & c);
+    return {majority[28:0], 1'b0, a ^ b ^ c};
   endfunction
 
   // count the slot locally, registered
@@ -152,7 +165,8 @@ module xct_mv_scale
   end
 
   // read one 8x8 block and list every two cycles, with its 8x8 sums
-  // Group g is block g / 2 and list g % 2; its select is registered a cycle ahead.
+  // Group g is block g / 2 and list g % 2. Its four blocks are picked in cycle 2g, with the select
+  // registered a cycle ahead, and summed in cycle 2g + 1.
   typedef struct packed {
     logic [5:0]  area;
     logic [19:0] x;
@@ -160,8 +174,11 @@ module xct_mv_scale
   } sums_t;
 
   logic [7:0]       group_select;
+  sums_t [3:0]      picked;
+  logic [2:0]       picked_group;
   logic [2:0]       group;
   sums_t [3:0]      group_sums;
+  logic [3:0]       group_empty;
   logic [7:0]       eight_area;
   logic [21:0]      eight_x;
   logic [20:0]      eight_y;
@@ -176,33 +193,41 @@ module xct_mv_scale
 
   always_ff @(posedge clk) begin
     if (cycle[0] == 1'b0 && cycle <= 5'd14) begin
-      sums_t [3:0] picked;
-      logic [7:0]  picked_area;
-      logic [21:0] picked_x;
-      logic [20:0] picked_y;
-      picked = '0;
+      sums_t [3:0] chosen;
+      chosen = '0;
       for (int g = 0; g < 8; g++) begin
         for (int n = 0; n < 4; n++) begin
           sums_t one;
           one.area = block_area[member(2'(g / 2), 2'(n))][g % 2];
           one.x = block_x[member(2'(g / 2), 2'(n))][g % 2];
           one.y = block_y[member(2'(g / 2), 2'(n))][g % 2];
-          picked[n] = picked[n] | (one & {$bits(sums_t){group_select[g]}});
+          chosen[n] = chosen[n] | (one & {$bits(sums_t){group_select[g]}});
         end
       end
-      picked_area = '0;
-      picked_x = '0;
-      picked_y = '0;
+      picked <= chosen;
+      picked_group <= cycle[3:1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cycle[0] == 1'b1 && cycle <= 5'd15) begin
+      logic [7:0]  total_area;
+      logic [21:0] total_x;
+      logic [20:0] total_y;
+      total_area = '0;
+      total_x = '0;
+      total_y = '0;
       for (int n = 0; n < 4; n++) begin
-        picked_area = picked_area + 8'(picked[n].area);
-        picked_x = picked_x + 22'($signed(picked[n].x));
-        picked_y = picked_y + 21'($signed(picked[n].y));
+        total_area = total_area + 8'(picked[n].area);
+        total_x = total_x + 22'($signed(picked[n].x));
+        total_y = total_y + 21'($signed(picked[n].y));
+        group_empty[n] <= picked[n].area == 6'd0;
       end
-      group <= cycle[3:1];
+      group <= picked_group;
       group_sums <= picked;
-      eight_area <= picked_area;
-      eight_x <= picked_x;
-      eight_y <= picked_y;
+      eight_area <= total_area;
+      eight_x <= total_x;
+      eight_y <= total_y;
     end
   end
 
@@ -222,6 +247,7 @@ module xct_mv_scale
     logic [8:0]  remainder_y;
     logic [13:0] bits_y;
     logic [8:0]  divisor;
+    logic [10:0] triple;
   } divide_t;
 
   logic issuing;
@@ -233,7 +259,7 @@ module xct_mv_scale
     if (rst) begin
       issuing <= 1'b0;
     end else begin
-      issuing <= next >= 5'd1 && next <= 5'(LAST_ISSUE);
+      issuing <= next >= 5'(FIRST_ISSUE) && next <= 5'(LAST_ISSUE);
     end
     issue_half <= next[0] == 1'b0;
   end
@@ -275,7 +301,7 @@ module xct_mv_scale
       logic [22:0] dividend_x;
       logic [22:0] dividend_y;
       own = group_sums[{issue_half, 1'(j)}];
-      if (own.area != 6'd0) begin
+      if (!group_empty[{issue_half, 1'(j)}]) begin
         denominator = 8'(own.area);
         numerator_x = 22'($signed(own.x));
         numerator_y = 21'($signed(own.y));
@@ -295,6 +321,7 @@ module xct_mv_scale
       start[j].remainder_y = dividend_y[22:14];
       start[j].bits_y = dividend_y[13:0];
       start[j].divisor = {denominator, 1'b0};
+      start[j].triple = 11'({denominator, 1'b0}) + 11'({denominator, 2'b0});
     end
   end
 
@@ -305,8 +332,10 @@ module xct_mv_scale
       for (int j = 0; j < 2; j++) begin
         logic [22:0] step_x;
         logic [22:0] step_y;
-        step_x = divide_steps(divide[s][j].remainder_x, divide[s][j].bits_x, divide[s][j].divisor);
-        step_y = divide_steps(divide[s][j].remainder_y, divide[s][j].bits_y, divide[s][j].divisor);
+        step_x = divide_steps(divide[s][j].remainder_x, divide[s][j].bits_x, divide[s][j].divisor,
+                              divide[s][j].triple);
+        step_y = divide_steps(divide[s][j].remainder_y, divide[s][j].bits_y, divide[s][j].divisor,
+                              divide[s][j].triple);
         divide[s + 1][j].negative_x <= divide[s][j].negative_x;
         divide[s + 1][j].negative_y <= divide[s][j].negative_y;
         divide[s + 1][j].remainder_x <= step_x[22:14];
@@ -314,55 +343,73 @@ module xct_mv_scale
         divide[s + 1][j].remainder_y <= step_y[22:14];
         divide[s + 1][j].bits_y <= step_y[13:0];
         divide[s + 1][j].divisor <= divide[s][j].divisor;
+        divide[s + 1][j].triple <= divide[s][j].triple;
       end
     end
   end
 
-  // look up the reference of the group two stages before the divider ends
-  // The POC factor is registered, then multiplied by the scale, so that the factors meet the
-  // group's quotients. The target reference goes to the evaluator with the coded use.
+  // look up the reference of the group five stages before the divider ends
+  // The index, the table entry, its magnitude and the two halves of the factor Q times P are each
+  // registered, so that the factors meet the group's quotients. The target reference goes to the
+  // evaluator with the coded use.
   tag_t               lookup;
-  logic [1:0]         lookup_block;
   logic               poc_negative;
   logic [7:0]         poc_magnitude;
+  logic [7:0]         poc_factor;
+  logic               part_negative;
+  logic [12:0]        part_low_x;
+  logic [12:0]        part_high_x;
+  logic [12:0]        part_low_y;
+  logic [12:0]        part_high_y;
   logic               factor_negative;
   logic [15:0]        factor_x;
   logic [15:0]        factor_y;
 
-  always_comb begin
-    lookup = tag[DIVIDE_STAGES - 2];
-    lookup_block = lookup.group[2:1];
-    ref_list = lookup.group[0];
-    ref_index = source_ref[lookup_block][lookup.group[0]];
+  always_ff @(posedge clk) begin
+    tag_t ask;
+    ask = tag[DIVIDE_STAGES - 5];
+    if (rst) begin
+      lookup.valid <= 1'b0;
+    end else begin
+      lookup.valid <= ask.valid;
+    end
+    lookup.group <= ask.group;
+    lookup.half <= ask.half;
+    ref_list <= ask.group[0];
+    ref_index <= source_ref[ask.group[2:1]][ask.group[0]];
   end
 
   always_ff @(posedge clk) begin
     logic signed [7:0] poc;
-    poc = $signed(ref_entry.poc_factor);
+    poc_factor <= ref_entry.poc_factor;
+    poc = $signed(poc_factor);
     poc_negative <= poc < 0;
     poc_magnitude <= (poc < 0) ? 8'(-poc) : 8'(poc);
-    factor_negative <= poc_negative;
-    factor_x <= 16'({7'd0, scale_x} * {8'd0, poc_magnitude});
-    factor_y <= 16'({7'd0, scale_y} * {8'd0, poc_magnitude});
+    part_negative <= poc_negative;
+    part_low_x <= 13'({4'd0, scale_x} * {9'd0, poc_magnitude[3:0]});
+    part_high_x <= 13'({4'd0, scale_x} * {9'd0, poc_magnitude[7:4]});
+    part_low_y <= 13'({4'd0, scale_y} * {9'd0, poc_magnitude[3:0]});
+    part_high_y <= 13'({4'd0, scale_y} * {9'd0, poc_magnitude[7:4]});
+    factor_negative <= part_negative;
+    factor_x <= 16'(part_low_x) + {part_high_x[11:0], 4'd0};
+    factor_y <= 16'(part_low_y) + {part_high_y[11:0], 4'd0};
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       target_ref <= '0;
     end else if (lookup.valid) begin
-      target_ref[lookup_block][lookup.group[0]] <= use_lists[lookup_block][lookup.group[0]] ? ref_entry.target_ref
-                                                                                               : 4'd0;
+      target_ref[lookup.group[2:1]][lookup.group[0]] <= use_lists[lookup.group[2:1]][lookup.group[0]]
+                                                        ? ref_entry.target_ref : 4'd0;
     end
   end
 
-  // multiply each quotient by the factor in two halves
+  // multiply each quotient by the factor in four 4-bit slices of the factor
   typedef struct packed {
-    logic        negative_x;
-    logic        negative_y;
-    logic [21:0] low_x;
-    logic [21:0] high_x;
-    logic [21:0] low_y;
-    logic [21:0] high_y;
+    logic                  negative_x;
+    logic                  negative_y;
+    logic [3:0][17:0]      slice_x;
+    logic [3:0][17:0]      slice_y;
   } product_t;
 
   tag_t            product_tag;
@@ -379,14 +426,50 @@ module xct_mv_scale
     for (int j = 0; j < 2; j++) begin
       product[j].negative_x <= divide[DIVIDE_STAGES][j].negative_x ^ factor_negative;
       product[j].negative_y <= divide[DIVIDE_STAGES][j].negative_y ^ factor_negative;
-      product[j].low_x <= 22'(divide[DIVIDE_STAGES][j].bits_x * factor_x[7:0]);
-      product[j].high_x <= 22'(divide[DIVIDE_STAGES][j].bits_x * factor_x[15:8]);
-      product[j].low_y <= 22'(divide[DIVIDE_STAGES][j].bits_y * factor_y[7:0]);
-      product[j].high_y <= 22'(divide[DIVIDE_STAGES][j].bits_y * factor_y[15:8]);
+      for (int k = 0; k < 4; k++) begin
+        product[j].slice_x[k] <= 18'(divide[DIVIDE_STAGES][j].bits_x * factor_x[4 * k +: 4]);
+        product[j].slice_y[k] <= 18'(divide[DIVIDE_STAGES][j].bits_y * factor_y[4 * k +: 4]);
+      end
     end
   end
 
-  // add the halves with the rounding half, and pick the clip bound on the side of the sign
+  // reduce the slices and the rounding half to carry-save form
+  typedef struct packed {
+    logic        negative_x;
+    logic        negative_y;
+    logic [59:0] saved_x;
+    logic [59:0] saved_y;
+  } saved_t;
+
+  tag_t            saved_tag;
+  saved_t    [1:0] saved;
+
+  // Return the four slices and the rounding half in carry-save form.
+  function automatic logic [59:0] reduce_slices(input logic [3:0][17:0] slice);
+    logic [59:0] first;
+    logic [59:0] second;
+    first = carry_save(30'(slice[0]), {8'd0, slice[1], 4'd0}, {4'd0, slice[2], 8'd0});
+    second = carry_save(first[29:0], first[59:30], {slice[3], 12'd0});
+    return carry_save(second[29:0], second[59:30], 30'd8192);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      saved_tag.valid <= 1'b0;
+    end else begin
+      saved_tag.valid <= product_tag.valid;
+    end
+    saved_tag.group <= product_tag.group;
+    saved_tag.half <= product_tag.half;
+    for (int j = 0; j < 2; j++) begin
+      saved[j].negative_x <= product[j].negative_x;
+      saved[j].negative_y <= product[j].negative_y;
+      saved[j].saved_x <= reduce_slices(product[j].slice_x);
+      saved[j].saved_y <= reduce_slices(product[j].slice_y);
+    end
+  end
+
+  // add the two rows, and pick the clip bound on the side of the sign
   // Every low bound is at most 0 and every high bound at least 0, so clipping acts on the magnitude.
   typedef struct packed {
     logic        negative_x;
@@ -409,51 +492,54 @@ module xct_mv_scale
     if (rst) begin
       round_tag.valid <= 1'b0;
     end else begin
-      round_tag.valid <= product_tag.valid;
+      round_tag.valid <= saved_tag.valid;
     end
-    round_tag.group <= product_tag.group;
-    round_tag.half <= product_tag.half;
+    round_tag.group <= saved_tag.group;
+    round_tag.half <= saved_tag.half;
     for (int j = 0; j < 2; j++) begin
       logic [29:0]        sum_x_term;
       logic [29:0]        sum_y_term;
       logic signed [15:0] column;
       logic signed [15:0] row;
-      column = $signed({10'd0, product_tag.group[1], 1'(j), 4'd0});
-      row = $signed({10'd0, product_tag.group[2], product_tag.half, 4'd0});
-      sum_x_term = 30'(product[j].low_x) + {product[j].high_x, 8'd0} + 30'd8192;
-      sum_y_term = 30'(product[j].low_y) + {product[j].high_y, 8'd0} + 30'd8192;
-      rounded[j].negative_x <= product[j].negative_x;
-      rounded[j].negative_y <= product[j].negative_y;
+      column = $signed({10'd0, saved_tag.group[1], 1'(j), 4'd0});
+      row = $signed({10'd0, saved_tag.group[2], saved_tag.half, 4'd0});
+      sum_x_term = saved[j].saved_x[29:0] + saved[j].saved_x[59:30];
+      sum_y_term = saved[j].saved_y[29:0] + saved[j].saved_y[59:30];
+      rounded[j].negative_x <= saved[j].negative_x;
+      rounded[j].negative_y <= saved[j].negative_y;
       rounded[j].magnitude_x <= sum_x_term[29:14];
       rounded[j].magnitude_y <= sum_y_term[29:14];
-      rounded[j].bound_x <= product[j].negative_x ? limit_to(low_x + column, 14'd8192)
-                                                  : limit_to(high_x - column, 14'd8191);
-      rounded[j].bound_y <= product[j].negative_y ? limit_to(low_y + row, {2'd0, mvy_limit})
-                                                  : limit_to(high_y - row, {2'd0, mvy_limit});
+      rounded[j].bound_x <= saved[j].negative_x ? limit_to(low_x + column, 14'd8192)
+                                                : limit_to(high_x - column, 14'd8191);
+      rounded[j].bound_y <= saved[j].negative_y ? limit_to(low_y + row, {2'd0, mvy_limit})
+                                                : limit_to(high_y - row, {2'd0, mvy_limit});
     end
   end
 
   // clip, sign and keep
-  // Block j of a pair always lies in column parity j, so each vector has one source.
+  // Block j of a pair always lies in column parity j, so each vector has one source. The magnitude and
+  // the bound are signed before the compare picks one.
   always_ff @(posedge clk) begin
     for (int j = 0; j < 2; j++) begin
       if (round_tag.valid) begin
         logic [1:0]  block8;
         logic        list;
-        logic [13:0] clipped_x;
-        logic [13:0] clipped_y;
+        logic [13:0] signed_x;
+        logic [12:0] signed_y;
+        logic [13:0] bound_x;
+        logic [12:0] bound_y;
         logic        keep;
         block8 = round_tag.group[2:1];
         list = round_tag.group[0];
-        clipped_x = (rounded[j].magnitude_x < {2'd0, rounded[j].bound_x}) ? rounded[j].magnitude_x[13:0]
-                                                                           : rounded[j].bound_x;
-        clipped_y = (rounded[j].magnitude_y < {2'd0, rounded[j].bound_y}) ? rounded[j].magnitude_y[13:0]
-                                                                           : rounded[j].bound_y;
+        signed_x = rounded[j].negative_x ? -rounded[j].magnitude_x[13:0] : rounded[j].magnitude_x[13:0];
+        signed_y = rounded[j].negative_y ? -rounded[j].magnitude_y[12:0] : rounded[j].magnitude_y[12:0];
+        bound_x = rounded[j].negative_x ? -rounded[j].bound_x : rounded[j].bound_x;
+        bound_y = rounded[j].negative_y ? 13'(-rounded[j].bound_y) : 13'(rounded[j].bound_y);
         keep = list_used[block8][list] && !intra;
         mapped_x[member(block8, {round_tag.half, 1'(j)})][list] <=
-          !keep ? 14'd0 : rounded[j].negative_x ? -clipped_x : clipped_x;
+          !keep ? 14'd0 : (rounded[j].magnitude_x < {2'd0, rounded[j].bound_x}) ? signed_x : bound_x;
         mapped_y[member(block8, {round_tag.half, 1'(j)})][list] <=
-          !keep ? 13'd0 : rounded[j].negative_y ? 13'(-clipped_y) : 13'(clipped_y);
+          !keep ? 13'd0 : (rounded[j].magnitude_y < {2'd0, rounded[j].bound_y}) ? signed_y : bound_y;
       end
     end
   end
