@@ -385,8 +385,7 @@ module xct_ct_input
 
   assign window_quarter = {ctu_row[0], flush_row[2]};
   assign wr_req = state == FLUSH;
-  assign wr_addr = WINDOW_ADDR_BITS'(WINDOW_ROW_WORDS) * WINDOW_ADDR_BITS'(window_quarter)
-                 + WINDOW_ADDR_BITS'(ctu_col);
+  assign wr_addr = {window_quarter, ctu_col};
   assign wr_data = records[flush_row];
 
   always_comb begin

@@ -46,85 +46,97 @@ module xct_gather
   localparam int FIRST_TURN = 2;
   localparam int LAST_TURN = 25;
 
-  // Return how many of the five boundaries lie at or before start, and the offset of the next one
-  // when it falls inside the 8-sample span that begins at start.
-  function automatic logic [5:0] span_share(input logic [4:0][7:0] bound, input logic [7:0] start);
+  // Return how many of the five boundaries lie at or before record row offset, and the offset of the next
+  // one when it falls inside that record row. The row starts on a multiple of 8 samples, so the next
+  // boundary lies inside it when their upper bits agree.
+  function automatic logic [5:0] span_share(input logic [4:0][7:0] bound, input logic [4:0] offset);
     logic [2:0] count;
-    logic [2:0] offset;
+    logic [2:0] part;
     logic [7:0] next;
     count = '0;
     for (int i = 0; i < 5; i++) begin
-      if (bound[i] <= start) begin
+      if (bound[i] <= {offset, 3'd0}) begin
         count = count + 3'd1;
       end
     end
-    offset = '0;
+    part = '0;
     next = 8'd255;
     for (int i = 0; i < 5; i++) begin
       if (count == 3'(i)) begin
         next = bound[i];
       end
     end
-    if (count < 3'd5 && next < start + 8'd8) begin
-      offset = 3'(next - start);
+    if (count < 3'd5 && next[7:3] == offset) begin
+      part = next[2:0];
     end
-    return {count, offset};
+    return {count, part};
   endfunction
 
-  // footprint of the macroblock
-  logic [13:0] col_base;
-  logic [13:0] row_base;
-  logic [4:0][13:0] col_bound;
-  logic [4:0][13:0] row_bound;
+  // footprint of the macroblock, registered in cycle 0
+  // Inverse ratios are whole (16 units of 16 samples per unit), so the footprint starts on a record row and
+  // a word, its rows are units_y * 2 record rows, and boundary i of a column pair lies 4 * units * i
+  // samples into it, plus 8 when the pair starts in the middle of a word.
+  logic [2:0]  units_x;
+  logic [2:0]  units_y;
+  logic [10:0] base_row;
+  logic [10:0] end_row;
+  logic [10:0] picture_last_row;
+  logic [1:0][9:0] base_word;
+
+  assign units_x = ratio_x[6:4];
+  assign units_y = ratio_y[6:4];
+
+  // boundaries relative to the first record row and to each pair's first word
+  logic [1:0][2:0][7:0] col_rel;
+  logic [4:0][7:0]      row_rel;
 
   always_comb begin
-    col_base = 14'(mb_x) * 14'(ratio_x);
-    row_base = 14'(mb_y) * 14'(ratio_y);
+    for (int h = 0; h < 2; h++) begin
+      for (int i = 0; i < 3; i++) begin
+        col_rel[h][i] = 8'(8'd4 * 8'(units_x) * 8'(i)) + ((units_x[0] && h == 1) ? 8'd8 : 8'd0);
+      end
+    end
+    for (int i = 0; i < 5; i++) begin
+      row_rel[i] = 8'(8'd4 * 8'(units_y) * 8'(i));
+    end
   end
 
-  // register the bounds in cycle 0
   always_ff @(posedge clk) begin
     if (cycle == 5'd0) begin
-      for (int i = 0; i < 5; i++) begin
-        col_bound[i] <= col_base + 14'((9'(i) * 9'(ratio_x)) >> 2);
-        row_bound[i] <= row_base + 14'((9'(i) * 9'(ratio_y)) >> 2);
+      base_row <= 11'(12'(mb_y) * 12'(units_y) * 12'd2);
+      end_row <= 11'(12'(8'(mb_y) + 8'd1) * 12'(units_y) * 12'd2 - 12'd1);
+      picture_last_row <= 11'(source_rows) - 11'd1;
+      for (int h = 0; h < 2; h++) begin
+        base_word[h] <= 10'((12'(mb_x) * 12'(units_x) * 12'd4 + 12'(2 * h) * 12'(units_x)) >> 2);
       end
     end
   end
 
   // geometry registered in cycle 1
-  // Every record row is read in two turns, one for each pair of 4x4 columns.
+  // Every record row is read in two turns, one for each pair of 4x4 columns. The four words of each
+  // pair are addressed here, so that a turn only picks its row.
   logic [1:0][9:0]      first_word;
   logic [8:0]           last_col;
-  logic [1:0][2:0][7:0] col_rel;
   logic [10:0]      first_row;
   logic [10:0]      bottom_row;
-  logic [4:0][7:0]  row_rel;
   logic [3:0][10:0] group_top;
   logic [3:0][2:0]  group_rows;
-  logic [10:0]      virtual_first;
   logic [3:0]       virtual_rows;
+  logic [1:0][3:0][5:0] pair_word;
+  logic [1:0][3:0]      pair_read;
 
-  logic [10:0] next_first_row;
-  logic [10:0] next_last_row;
-  logic [10:0] picture_last_row;
   logic [10:0] read_top;
   logic [10:0] read_bottom;
-  logic [1:0][9:0] next_first_word;
   logic [10:0] next_virtual_first;
   logic [3:0][10:0] next_group_top;
   logic [3:0][2:0]  next_group_rows;
+  logic [8:0] next_last_col;
+  logic [9:0] next_last_word;
 
   always_comb begin
-    for (int h = 0; h < 2; h++) begin
-      next_first_word[h] = col_bound[2 * h][13:4];
-    end
-    next_first_row = row_bound[0][13:3];
-    next_last_row = 11'((row_bound[4] - 14'd1) >> 3);
-    picture_last_row = 11'(source_rows) - 11'd1;
-    read_top = (next_first_row < picture_last_row) ? next_first_row : picture_last_row;
-    read_bottom = (next_last_row < picture_last_row) ? next_last_row : picture_last_row;
-    next_virtual_first = (next_first_row > picture_last_row) ? next_first_row : picture_last_row + 11'd1;
+    read_top = (base_row < picture_last_row) ? base_row : picture_last_row;
+    read_bottom = (end_row < picture_last_row) ? end_row : picture_last_row;
+    next_virtual_first = (base_row > picture_last_row) ? base_row : picture_last_row + 11'd1;
 
     // count each group's rows, bottom first
     for (int g = 0; g < 4; g++) begin
@@ -136,25 +148,28 @@ module xct_gather
         next_group_rows[g] = 3'(((next_group_top[g] - read_top) >> 2) + 11'd1);
       end
     end
+
+    // A word right of the picture reads the last word, in the bank where that lies.
+    next_last_col = source_columns - 9'd1;
+    next_last_word = 10'(next_last_col[8:1]);
   end
 
   always_ff @(posedge clk) begin
     if (cycle == 5'd1) begin
-      first_word <= next_first_word;
-      last_col <= source_columns - 9'd1;
-      first_row <= next_first_row;
+      first_word <= base_word;
+      last_col <= next_last_col;
+      first_row <= base_row;
       bottom_row <= read_bottom;
       group_top <= next_group_top;
       group_rows <= next_group_rows;
-      virtual_first <= next_virtual_first;
-      virtual_rows <= (next_last_row >= next_virtual_first) ? 4'(next_last_row - next_virtual_first + 11'd1) : 4'd0;
+      virtual_rows <= (end_row >= next_virtual_first) ? 4'(end_row - next_virtual_first + 11'd1) : 4'd0;
       for (int h = 0; h < 2; h++) begin
-        for (int i = 0; i < 3; i++) begin
-          col_rel[h][i] <= 8'(col_bound[2 * h + i] - {next_first_word[h], 4'd0});
+        for (int i = 0; i < 4; i++) begin
+          logic [9:0] word;
+          word = base_word[h] + 10'(2'(2'(i) - base_word[h][1:0]));
+          pair_read[h][i] <= word <= next_last_word || 2'(i) == next_last_word[1:0];
+          pair_word[h][i] <= (word > next_last_word) ? 6'(next_last_word[7:2]) : 6'(word[7:2]);
         end
-      end
-      for (int i = 0; i < 5; i++) begin
-        row_rel[i] <= 8'(row_bound[i] - {next_first_row, 3'd0});
       end
     end
   end
@@ -194,71 +209,73 @@ module xct_gather
     end
   end
 
-  // turn counters per group
+  // group, turn and turn window of the next cycle, registered
+  // Groups change every cycle, so the turn read here is not the one that this cycle advances.
   logic [3:0][2:0] turn;
   logic [2:0]      group;
-  logic            group_owned;
   logic            turn_open;
+  logic [2:0]      turn_now;
 
-  always_comb begin
-    group = 3'((32'(cycle) + 32'd1 + 32'(LANE)) % GROUPS);
-    group_owned = group < 3'd4;
-    turn_open = active && cycle >= 5'(FIRST_TURN) && cycle <= 5'(LAST_TURN) && group_owned;
+  always_ff @(posedge clk) begin
+    logic [4:0] next;
+    logic [2:0] next_group;
+    next = slot_cycle + 5'd1;
+    next_group = 3'((32'(next) + 32'd1 + 32'(LANE)) % GROUPS);
+    if (rst) begin
+      group <= '0;
+      turn_open <= 1'b0;
+      turn_now <= '0;
+    end else begin
+      group <= next_group;
+      turn_open <= active && next >= 5'(FIRST_TURN) && next <= 5'(LAST_TURN) && next_group < 3'd4;
+      turn_now <= (cycle == 5'd0) ? 3'd0 : turn[next_group[1:0]];
+    end
   end
 
   always_ff @(posedge clk) begin
     if (rst || cycle == 5'd0) begin
       turn <= '0;
     end else if (turn_open) begin
-      turn[group[1:0]] <= turn[group[1:0]] + 3'd1;
+      turn[group[1:0]] <= turn_now + 3'd1;
     end
   end
 
   // request of this turn
-  logic [2:0]  turn_row;
+  logic [1:0]  turn_row;
   logic        turn_half;
   logic        request;
   logic [10:0] row;
-  logic [9:0]  span_word;
-  logic [9:0]  last_word;
 
   always_comb begin
-    turn_row = {1'b0, turn[group[1:0]][2:1]};
-    turn_half = turn[group[1:0]][0];
-    request = turn_open && turn_row < group_rows[group[1:0]];
-    row = group_top[group[1:0]] - {6'd0, turn_row, 2'd0};
-    span_word = first_word[turn_half];
-    last_word = 10'(last_col[8:1]);
+    turn_row = turn_now[2:1];
+    turn_half = turn_now[0];
+    request = turn_open && {1'b0, turn_row} < group_rows[group[1:0]];
+    row = group_top[group[1:0]] - {7'd0, turn_row, 2'd0};
     for (int i = 0; i < 4; i++) begin
-      logic [9:0] word;
-      word = span_word + 10'(2'(2'(i) - span_word[1:0]));
-      rd_en[i] = request && (word <= last_word || 2'(i) == last_word[1:0]);
-      if (word > last_word) begin
-        word = last_word;
-      end
-      rd_addr[i] = 8'(8'(WINDOW_ROW_WORDS) * 8'(row[3:2]) + 8'(word[9:2]));
+      rd_en[i] = request && pair_read[turn_half][i];
+      rd_addr[i] = {row[3:2], pair_word[turn_half][i]};
     end
   end
 
   // row shares
-  // A request's share is taken a cycle after the request, from its registered row.
+  // A request's offset from the first row is registered a cycle after the request, and its share a cycle
+  // after that.
   logic [10:0] request_row;
+  logic        request_inside;
+  logic [4:0]  request_offset;
   logic [5:0]  row_share;
   logic [5:0]  virtual_share;
   logic        virtual_split;
-  logic [10:0] virtual_row;
+  logic [4:0]  virtual_offset;
   logic [3:0]  virtual_left;
 
   always_ff @(posedge clk) begin
     request_row <= row;
+    request_inside <= request_row >= first_row;
+    request_offset <= 5'(request_row - first_row);
   end
 
-  always_comb begin
-    row_share = '0;
-    if (request_row >= first_row) begin
-      row_share = span_share(row_rel, 8'({request_row - first_row, 3'd0}));
-    end
-  end
+  assign row_share = request_inside ? span_share(row_rel, request_offset) : 6'd0;
 
   // meta pipeline: request, two cycles in flight, data, carry-save sums, row sums, vertical stage
   typedef struct packed {
@@ -288,9 +305,9 @@ module xct_gather
     end else begin
       meta[0] <= meta_request;
       meta[1] <= meta[0];
-      meta[1].share <= row_share;
-      meta[1].split <= row_share[2:0] != 3'd0;
       meta[2] <= meta[1];
+      meta[2].share <= row_share;
+      meta[2].split <= row_share[2:0] != 3'd0;
       meta[3] <= meta[2];
       meta[4] <= meta[3];
     end
@@ -330,20 +347,19 @@ module xct_gather
   end
 
   always_ff @(posedge clk) begin
-    logic [5:0] share;
-    share = virtual_share;
     if (rst || cycle == 5'd0) begin
-      virtual_row <= '0;
-      share = '0;
-    end else if (cycle == 5'd2) begin
-      virtual_row <= virtual_first;
-      share = span_share(row_rel, 8'({virtual_first - first_row, 3'd0}));
-    end else if (inject) begin
-      virtual_row <= virtual_row + 11'd1;
-      share = span_share(row_rel, 8'({virtual_row + 11'd1 - first_row, 3'd0}));
+      virtual_offset <= '0;
+      virtual_share <= '0;
+      virtual_split <= 1'b0;
+    end else if (cycle == 5'd1) begin
+      virtual_offset <= 5'(next_virtual_first - base_row);
+    end else if (cycle == 5'd2 || inject) begin
+      logic [5:0] share;
+      share = span_share(row_rel, virtual_offset);
+      virtual_offset <= virtual_offset + 5'd1;
+      virtual_share <= share;
+      virtual_split <= share[2:0] != 3'd0;
     end
-    virtual_share <= share;
-    virtual_split <= share[2:0] != 3'd0;
   end
 
   // decode the taps of the arriving half a cycle early
