@@ -149,6 +149,23 @@ module xct_sched
     end
   end
 
+  // keep the candidate's ratios and the picture's last CTU, so that the footprint reads only registers
+  logic [6:0] cand_ratio_x;
+  logic [6:0] cand_ratio_y;
+  row_t       cand_last_row;
+  col_t       cand_last_col;
+
+  always_ff @(posedge clk) begin
+    if (slot_cycle[4:2] == SCAN_FIRST[4:2]) begin
+      if (scan_take) begin
+        cand_ratio_x <= dispatch_set.rungs[scan_rung].ratio_x;
+        cand_ratio_y <= dispatch_set.rungs[scan_rung].ratio_y;
+      end
+      cand_last_row <= dispatch_last_row;
+      cand_last_col <= dispatch_last_col;
+    end
+  end
+
   // bound the candidate footprint
   /* verilator lint_off UNUSEDSIGNAL */
   rung_table_t cand_table;
@@ -159,7 +176,7 @@ module xct_sched
   col_t cand_right;
 
   assign cand_table = dispatch_set.rungs[cand_rung];
-  assign cand_bottom_line = cand_line + LINE_BITS'(cand_table.ratio_y) - LINE_BITS'(1);
+  assign cand_bottom_line = cand_line + LINE_BITS'(cand_ratio_y) - LINE_BITS'(1);
 
   function automatic row_t clamp_row(input logic [7:0] row, input row_t last);
     return (row > 8'(last)) ? last : row_t'(row);
@@ -220,9 +237,9 @@ module xct_sched
 
   always_ff @(posedge clk) begin
     if (slot_cycle == FOOTPRINT_CYCLE) begin
-      cand_top <= cand_valid ? clamp_row(cand_line[LINE_BITS-1:6], dispatch_last_row) : '0;
-      cand_bottom <= clamp_row(cand_bottom_line[LINE_BITS-1:6], dispatch_last_row);
-      cand_right <= clamp_col(8'((cand_table.ratio_x - 7'd1) >> 6), dispatch_last_col);
+      cand_top <= cand_valid ? clamp_row(cand_line[LINE_BITS-1:6], cand_last_row) : '0;
+      cand_bottom <= clamp_row(cand_bottom_line[LINE_BITS-1:6], cand_last_row);
+      cand_right <= clamp_col(8'((cand_ratio_x - 7'd1) >> 6), cand_last_col);
       for (int l = 0; l < LANES; l++) begin
         next_right[l] <= clamp_col(8'((row_x_end[l] - LINE_BITS'(1)) >> 6), row_last_col[l]);
         wave_need[l] <= (s0_x[l] >= pred_last_x[l]) ? pred_last_x[l] : s0_x[l] + MB_COL_BITS'(1);
