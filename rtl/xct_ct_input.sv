@@ -386,7 +386,20 @@ module xct_ct_input
   assign window_quarter = {ctu_row[0], flush_row[2]};
   assign wr_req = state == FLUSH;
   assign wr_addr = {window_quarter, ctu_col};
-  assign wr_data = records[flush_row];
+
+  // The row to write is registered ahead of its grant, so the window's write data come from flops.
+  // The records do not change while the unit waits or flushes.
+  logic [511:0] flush_data;
+
+  always_ff @(posedge clk) begin
+    if (state == WAIT) begin
+      flush_data <= records[0];
+    end else if (state == FLUSH && wr_grant) begin
+      flush_data <= records[3'(flush_row + 3'd1)];
+    end
+  end
+
+  assign wr_data = flush_data;
 
   always_comb begin
     wr_group = '0;
@@ -407,8 +420,18 @@ module xct_ct_input
   end
 
   // Keep the clock while a beat, a step, an event or a change of ct_tready is due
-  assign busy = beat_valid || state != IDLE || ev_picture || ev_malformed || ev_saturated != '0
-             || ct_tready;
+  // One register marks any event, so that the gate enable does not decode the event outputs.
+  logic event_due;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      event_due <= 1'b0;
+    end else begin
+      event_due <= finish || (take && (drop || (kind == KIND_CTU && misplaced))) || (pu_write && clipped != '0);
+    end
+  end
+
+  assign busy = beat_valid || state != IDLE || event_due || ct_tready;
 
   // Check the beat handshake and the table request
   assert property (@(posedge clk) rst |=> !ct_tready);
