@@ -75,7 +75,9 @@ module xct_lane
   logic [8:0]             source_rows;
   logic [2:0]             units_x1;
   logic [2:0]             units_y1;
+  logic [MB_COL_BITS-1:0] mb_cols0;
   logic [MB_COL_BITS-1:0] mb_cols;
+  logic [2:0]             top_reads;
   logic [MB_ROW_BITS-1:0] mb_rows;
   logic [8:0]             scale_x;
   logic [8:0]             scale_y;
@@ -89,11 +91,12 @@ module xct_lane
       ratio_y0 <= table_sets[mb_in.parity].rungs[mb_in.rung].ratio_y;
       source_columns <= table_sets[mb_in.parity].source_width[11:3];
       source_rows <= table_sets[mb_in.parity].source_height[11:3];
+      mb_cols0 <= table_sets[mb_in.parity].rungs[mb_in.rung].mb_cols;
     end
     if (step && step_advance) begin
       units_x1 <= ratio_x0[6:4];
       units_y1 <= ratio_y0[6:4];
-      mb_cols <= table_sets[desc0.parity].rungs[desc0.rung].mb_cols;
+      mb_cols <= mb_cols0;
       mb_rows <= table_sets[desc0.parity].rungs[desc0.rung].mb_rows;
       scale_x <= table_sets[desc0.parity].rungs[desc0.rung].scale_x;
       scale_y <= table_sets[desc0.parity].rungs[desc0.rung].scale_y;
@@ -102,6 +105,21 @@ module xct_lane
     end
     if (step) begin
       lambda <= lambda1;
+    end
+  end
+
+  // count the neighbor-line entries above the next S1 macroblock at the step, up to four
+  // The count is needed from the first cycle of the slot, so it comes from S0's registers.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      top_reads <= '0;
+    end else if (step) begin
+      logic [8:0] columns_left;
+      columns_left = {mb_cols0, 2'd0} - 9'd1 - {desc0.mb_x, 2'd0};
+      top_reads <= '0;
+      if (step_advance && desc0.valid && desc0.mb_y != '0) begin
+        top_reads <= (columns_left < 9'd4) ? 3'(columns_left) : 3'd4;
+      end
     end
   end
 
@@ -267,7 +285,7 @@ module xct_lane
     .desc1           (desc1),
     .desc2           (desc2),
     .desc3           (desc3),
-    .columns1        (mb_cols),
+    .top_reads       (top_reads),
     .final_x         (final_x),
     .final_y         (final_y),
     .mb_type         (mb_type),

@@ -77,24 +77,42 @@ module xct_nbr_lines
   end
 
   // Track the read to the data register
+  // Rungs 0 and 1 lie in the south-west corner and rungs 2 and 3 in the north-west, so each corner's
+  // pick is registered before one of the two goes to the lane.
   logic                 answer_valid;
   logic [2:0]           answer_bank;
   logic [LANE_BITS-1:0] answer_lane;
+  logic                 picked_valid;
+  logic                 picked_north;
+  logic [LANE_BITS-1:0] picked_lane;
+  logic [63:0]          picked_south;
+  logic [63:0]          picked_north_data;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       answer_valid <= 1'b0;
+      picked_valid <= 1'b0;
     end else begin
       answer_valid <= request_valid & !request_write;
+      picked_valid <= answer_valid;
     end
     answer_bank <= request_bank;
     answer_lane <= request_lane;
+    picked_north <= answer_bank[2];
+    picked_lane <= answer_lane;
+  end
+
+  always_ff @(posedge clk) begin
+    if (answer_valid) begin
+      picked_south <= bank_rdata[{1'b0, answer_bank[1:0]}];
+      picked_north_data <= bank_rdata[{1'b1, answer_bank[1:0]}];
+    end
   end
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      if (answer_valid && answer_lane == LANE_BITS'(lane)) begin
-        nbr_rdata[lane] <= bank_rdata[answer_bank];
+      if (picked_valid && picked_lane == LANE_BITS'(lane)) begin
+        nbr_rdata[lane] <= picked_north ? picked_north_data : picked_south;
       end
     end
   end

@@ -14,7 +14,7 @@ module xct_pack
   input  mb_desc_t                    desc1,
   input  mb_desc_t                    desc2,
   input  mb_desc_t                    desc3,
-  input  logic [MB_COL_BITS-1:0]      columns1,
+  input  logic [2:0]                  top_reads,
 
   input  logic [15:0][1:0][13:0]      final_x,
   input  logic [15:0][1:0][12:0]      final_y,
@@ -220,7 +220,6 @@ module xct_pack
   // neighbor line requests: reads for S1 (and column 0 for a row start in S0), then writes for S3
   logic [2:0]  window;
   logic        in_window;
-  logic [8:0]  columns_left;
   logic [2:0]  reads;
   logic        early_read;
   logic [8:0]  column;
@@ -229,11 +228,7 @@ module xct_pack
   always_comb begin
     window = 3'(cycle - 5'(NBR_FIRST));
     in_window = 5'(cycle - 5'(NBR_FIRST)) < 5'(NBR_WINDOW);
-    columns_left = {columns1, 2'd0} - 9'd1 - {desc1.mb_x, 2'd0};
-    reads = '0;
-    if (desc1.valid && desc1.mb_y != '0) begin
-      reads = (columns_left < 9'd4) ? 3'(columns_left) : 3'd4;
-    end
+    reads = top_reads;
     early_read = row_start;
 
     nbr_req_valid = 1'b0;
@@ -265,8 +260,8 @@ module xct_pack
     nbr_req_addr = column[8:1];
   end
 
-  // read data returns three cycles after the request
-  logic [2:0][2:0]      returning;
+  // read data returns four cycles after the request
+  logic [3:0][2:0]      returning;
   motion_record_t [3:0] staged_inverted;
   motion_record_t [3:0] staged;
   motion_record_t       start_entry_inverted;
@@ -274,19 +269,20 @@ module xct_pack
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      returning <= {3{3'd7}};
+      returning <= {4{3'd7}};
     end else begin
       returning[0] <= destination;
       returning[1] <= returning[0];
       returning[2] <= returning[1];
+      returning[3] <= returning[2];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (returning[2] < 3'd4) begin
-      staged_inverted[returning[2][1:0]] <= ~nbr_rdata;
+    if (returning[3] < 3'd4) begin
+      staged_inverted[returning[3][1:0]] <= ~nbr_rdata;
     end
-    if (returning[2] == 3'd4) begin
+    if (returning[3] == 3'd4) begin
       start_entry_inverted <= ~nbr_rdata;
     end
     if (step) begin
