@@ -149,8 +149,8 @@ Window
 
 The window holds two CTU rows of a source up to 3840 samples wide: 16 record rows of 480 records, 3,840 words of two
 records, in 16 banks of 256 words (4,096). Record (X, Y) lies in word W = X div 2 of window row y = Y mod 16. Its bank
-is ``4 * (y mod 4) + (W mod 4)`` and its address ``60 * (y div 4) + (W div 4)``. The four banks with the same y mod 4
-form a group.
+is ``4 * (y mod 4) + (W mod 4)`` and its address ``64 * (y div 4) + (W div 4)``, so an address is the row quarter
+and the word index side by side and needs no adder. The four banks with the same y mod 4 form a group.
 
 In slot cycle c, lane l owns group ``(c + l) mod G``, with G = 4 for up to four lanes and G = 5 for five (group 4 is
 then nobody's). The owner can read any of the four banks of its group in that cycle, so a turn returns up to four
@@ -163,7 +163,8 @@ words. The standard 360p rung (r = 6) needs 12 rows, 3 in each group, so 6 turns
 them in slot cycles 2 to 25 of the 8 turns that it owns.
 
 The input unit writes a whole CTU record row into the four banks of one group in one cycle, when no lane reads any of
-them. Even with every lane on 360p, each group is free in at least 2 of every lane's 8 turns, so 8 cycles a slot.
+them. The row is registered before its grant, so the write data reach the banks from flip-flops. Even with every
+lane on 360p, each group is free in at least 2 of every lane's 8 turns, so 8 cycles a slot.
 
 Slots and lane pipeline
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -173,16 +174,22 @@ A slot is 32 core cycles. Each lane holds up to four macroblocks, one in each st
 =====  =====================================================================================================
 Stage  Work
 =====  =====================================================================================================
-S0     Turn requests in the lane's turns. Data arrives three cycles after the request. The six taps of the
+S0     Turn requests in the lane's turns. The group, turn and turn window are registered a cycle ahead, and the
+       word addresses of both column pairs in the geometry cycle, so a request only picks its row. Footprint rows,
+       words and boundaries come from the ratio's whole units. Data arrives three cycles after the request, and
+       the row's share of the 4x4 rows is registered two cycles after the request. The six taps of the
        column pair are weighed and registered in carry-save form, finished into row sums in the next cycle and
        added into the sixteen 4x4 blocks in the cycle after, so the last turn (cycle 25) is in the sums at the
        end of cycle 30. Rows below the picture reuse the kept bottom row in free cycles.
-S1     List use in cycle 1, coded use and source reference in cycle 2. One 8x8 block and list is read every two
-       cycles with its 8x8 sums, and its four blocks enter two radix-4 divider pipelines two a cycle, in cycles
-       1 to 16 (64 quotients). Each quotient is multiplied by the factor Q times P of its 8x8 block and list,
-       rounded and clipped on its magnitude, and the last vector is written at the end of cycle 26. The lane
-       serves the scaler one reference entry of the S1 table a cycle. Neighbor-line reads for the macroblock in
-       the lane's own six cycles.
+S1     List use in cycle 1, coded use and source reference in cycle 2. One 8x8 block and list is picked every
+       two cycles and its 8x8 sums are added in the cycle after. Its four blocks enter two radix-4 divider
+       pipelines two a cycle, in cycles 2 to 17 (64 quotients). Each divider stage compares its trial with one,
+       two and three times the divisor at once. Each quotient is multiplied by the factor Q times P of its 8x8
+       block and list in four 4-bit slices of the factor, which are reduced with the rounding half to
+       carry-save form, then added, and clipped on its magnitude. The last vector is written at the end of
+       cycle 28. The lane serves the scaler one reference entry of the S1 table a cycle from a registered
+       index, and the entry, its magnitude and the factor's two halves are registered in turn. Neighbor-line
+       reads for the macroblock in the lane's own six cycles.
 S2     Mode evaluation. Candidates are at fixed positions, so the evaluator steps through the distinct candidate
        vectors, computes each vector's deviation from all sixteen mapped vectors once, and updates the running best
        of every partition that has that candidate. Only this update is a one-cycle loop.
@@ -197,7 +204,18 @@ Each rung has two banks of 256 entries: entry c >> 1 of bank 2r + (c & 1) holds 
 rung has 480 columns, so 240 entries a bank. Lane l accesses the lines only in slot cycles 8l to 8l + 7, one entry a
 cycle, which fits up to four lanes in a slot. In each slot a lane reads the entries above its S1 macroblock and writes
 the four bottom-row entries of its S3 macroblock. The above-left entry and the entries already read by the previous
-macroblock of the row are kept in the lane, so four reads are enough.
+macroblock of the row are kept in the lane, so four reads are enough. The lane counts its reads when the macroblock
+enters S1. Each corner's four banks are picked into a register first, so read data reach the lane four cycles after
+the request.
+
+Record output
+~~~~~~~~~~~~~
+
+The output unit reads the staging banks with three beats in flight and queues every arriving beat in a queue of
+three entries, whose head is the beat on the ``mb_`` port. The port register loads in every cycle, from the queue
+head while ``mb_tready`` is low and from the entry behind it when the beat is taken. ``mb_tready`` therefore only
+selects between two registered beats and enables no clock gate, so its input budget is spent on its buffer tree
+alone.
 
 Scheduler and flow control
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
