@@ -198,8 +198,17 @@ module xct_lane
   ref_entry_t             ref_entry;
 
   // one reference entry of the S1 macroblock's table, as the scaler asks for it
-  assign ref_entry = ref_list ? table_sets[desc1.parity].rungs[desc1.rung].refs1[ref_index]
-                              : table_sets[desc1.parity].rungs[desc1.rung].refs0[ref_index];
+  // The rung's two lists are copied when the macroblock enters S1, so the lookup reads only the index.
+  ref_entry_t [1:0][15:0] refs1;
+
+  always_ff @(posedge clk) begin
+    if (step && step_advance) begin
+      refs1[0] <= table_sets[desc0.parity].rungs[desc0.rung].refs0;
+      refs1[1] <= table_sets[desc0.parity].rungs[desc0.rung].refs1;
+    end
+  end
+
+  assign ref_entry = refs1[ref_list][ref_index];
 
   xct_mv_scale u_mv_scale (
     .clk        (clk),

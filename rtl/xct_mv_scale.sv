@@ -72,6 +72,90 @@ module xct_mv_scale
     return {majority[28:0], 1'b0, a ^ b ^ c};
   endfunction
 
+  // Return scale times magnitude as two rows in carry-save form.
+  function automatic logic [59:0] factor_rows(input logic [8:0] scale, input logic [7:0] magnitude);
+    logic [29:0] rows [20];
+    logic [59:0] level;
+    for (int k = 0; k < 8; k++) begin
+      rows[k] = magnitude[k] ? 30'(scale) << k : 30'd0;
+    end
+    level = carry_save(rows[0], rows[1], rows[2]);
+    rows[8] = level[29:0];
+    rows[9] = level[59:30];
+    level = carry_save(rows[3], rows[4], rows[5]);
+    rows[10] = level[29:0];
+    rows[11] = level[59:30];
+    level = carry_save(rows[8], rows[9], rows[10]);
+    rows[12] = level[29:0];
+    rows[13] = level[59:30];
+    level = carry_save(rows[11], rows[6], rows[7]);
+    rows[14] = level[29:0];
+    rows[15] = level[59:30];
+    level = carry_save(rows[12], rows[13], rows[14]);
+    rows[16] = level[29:0];
+    rows[17] = level[59:30];
+    level = carry_save(rows[16], rows[17], rows[15]);
+    rows[18] = level[29:0];
+    rows[19] = level[59:30];
+    return {rows[19], rows[18]};
+  endfunction
+
+  // Return quotient times factor plus the rounding half as two rows in carry-save form.
+  function automatic logic [59:0] product_rows(input logic [13:0] quotient, input logic [15:0] factor);
+    logic [29:0] rows [47];
+    logic [59:0] level;
+    for (int k = 0; k < 16; k++) begin
+      rows[k] = factor[k] ? 30'(quotient) << k : 30'd0;
+    end
+    rows[16] = 30'd8192;
+    level = carry_save(rows[0], rows[1], rows[2]);
+    rows[17] = level[29:0];
+    rows[18] = level[59:30];
+    level = carry_save(rows[3], rows[4], rows[5]);
+    rows[19] = level[29:0];
+    rows[20] = level[59:30];
+    level = carry_save(rows[6], rows[7], rows[8]);
+    rows[21] = level[29:0];
+    rows[22] = level[59:30];
+    level = carry_save(rows[9], rows[10], rows[11]);
+    rows[23] = level[29:0];
+    rows[24] = level[59:30];
+    level = carry_save(rows[12], rows[13], rows[14]);
+    rows[25] = level[29:0];
+    rows[26] = level[59:30];
+    level = carry_save(rows[17], rows[18], rows[19]);
+    rows[27] = level[29:0];
+    rows[28] = level[59:30];
+    level = carry_save(rows[20], rows[21], rows[22]);
+    rows[29] = level[29:0];
+    rows[30] = level[59:30];
+    level = carry_save(rows[23], rows[24], rows[25]);
+    rows[31] = level[29:0];
+    rows[32] = level[59:30];
+    level = carry_save(rows[26], rows[15], rows[16]);
+    rows[33] = level[29:0];
+    rows[34] = level[59:30];
+    level = carry_save(rows[27], rows[28], rows[29]);
+    rows[35] = level[29:0];
+    rows[36] = level[59:30];
+    level = carry_save(rows[30], rows[31], rows[32]);
+    rows[37] = level[29:0];
+    rows[38] = level[59:30];
+    level = carry_save(rows[35], rows[36], rows[37]);
+    rows[39] = level[29:0];
+    rows[40] = level[59:30];
+    level = carry_save(rows[38], rows[33], rows[34]);
+    rows[41] = level[29:0];
+    rows[42] = level[59:30];
+    level = carry_save(rows[39], rows[40], rows[41]);
+    rows[43] = level[29:0];
+    rows[44] = level[59:30];
+    level = carry_save(rows[43], rows[44], rows[42]);
+    rows[45] = level[29:0];
+    rows[46] = level[59:30];
+    return {rows[46], rows[45]};
+  endfunction
+
   // count the slot locally, registered
   logic [4:0] cycle;
 
@@ -349,21 +433,20 @@ module xct_mv_scale
   end
 
   // look up the reference of the group five stages before the divider ends
-  // The index, the table entry, its magnitude and the two halves of the factor Q times P are each
-  // registered, so that the factors meet the group's quotients. The target reference goes to the
+  // The index, the table entry, its magnitude, the factor Q times P in carry-save form and the factor
+  // are each registered, so that the factors meet the group's quotients. The target reference goes to the
   // evaluator with the coded use.
   tag_t               lookup;
   logic               poc_negative;
   logic [7:0]         poc_magnitude;
   logic [7:0]         poc_factor;
   logic               part_negative;
-  logic [12:0]        part_low_x;
-  logic [12:0]        part_high_x;
-  logic [12:0]        part_low_y;
-  logic [12:0]        part_high_y;
+  logic [59:0]        part_x;
+  logic [59:0]        part_y;
   logic               factor_negative;
   logic [15:0]        factor_x;
   logic [15:0]        factor_y;
+  logic [3:0]         entry_target;
 
   always_ff @(posedge clk) begin
     tag_t ask;
@@ -382,58 +465,40 @@ module xct_mv_scale
   always_ff @(posedge clk) begin
     logic signed [7:0] poc;
     poc_factor <= ref_entry.poc_factor;
+    entry_target <= ref_entry.target_ref;
     poc = $signed(poc_factor);
     poc_negative <= poc < 0;
     poc_magnitude <= (poc < 0) ? 8'(-poc) : 8'(poc);
     part_negative <= poc_negative;
-    part_low_x <= 13'({4'd0, scale_x} * {9'd0, poc_magnitude[3:0]});
-    part_high_x <= 13'({4'd0, scale_x} * {9'd0, poc_magnitude[7:4]});
-    part_low_y <= 13'({4'd0, scale_y} * {9'd0, poc_magnitude[3:0]});
-    part_high_y <= 13'({4'd0, scale_y} * {9'd0, poc_magnitude[7:4]});
+    part_x <= factor_rows(scale_x, poc_magnitude);
+    part_y <= factor_rows(scale_y, poc_magnitude);
     factor_negative <= part_negative;
-    factor_x <= 16'(part_low_x) + {part_high_x[11:0], 4'd0};
-    factor_y <= 16'(part_low_y) + {part_high_y[11:0], 4'd0};
+    factor_x <= 16'(part_x[29:0] + part_x[59:30]);
+    factor_y <= 16'(part_y[29:0] + part_y[59:30]);
+  end
+
+  tag_t entry_tag;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_tag.valid <= 1'b0;
+    end else begin
+      entry_tag.valid <= lookup.valid;
+    end
+    entry_tag.group <= lookup.group;
+    entry_tag.half <= lookup.half;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       target_ref <= '0;
-    end else if (lookup.valid) begin
-      target_ref[lookup.group[2:1]][lookup.group[0]] <= use_lists[lookup.group[2:1]][lookup.group[0]]
-                                                        ? ref_entry.target_ref : 4'd0;
+    end else if (entry_tag.valid) begin
+      target_ref[entry_tag.group[2:1]][entry_tag.group[0]] <= use_lists[entry_tag.group[2:1]][entry_tag.group[0]]
+                                                              ? entry_target : 4'd0;
     end
   end
 
-  // multiply each quotient by the factor in four 4-bit slices of the factor
-  typedef struct packed {
-    logic                  negative_x;
-    logic                  negative_y;
-    logic [3:0][17:0]      slice_x;
-    logic [3:0][17:0]      slice_y;
-  } product_t;
-
-  tag_t            product_tag;
-  product_t  [1:0] product;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      product_tag.valid <= 1'b0;
-    end else begin
-      product_tag.valid <= tag[DIVIDE_STAGES].valid;
-    end
-    product_tag.group <= tag[DIVIDE_STAGES].group;
-    product_tag.half <= tag[DIVIDE_STAGES].half;
-    for (int j = 0; j < 2; j++) begin
-      product[j].negative_x <= divide[DIVIDE_STAGES][j].negative_x ^ factor_negative;
-      product[j].negative_y <= divide[DIVIDE_STAGES][j].negative_y ^ factor_negative;
-      for (int k = 0; k < 4; k++) begin
-        product[j].slice_x[k] <= 18'(divide[DIVIDE_STAGES][j].bits_x * factor_x[4 * k +: 4]);
-        product[j].slice_y[k] <= 18'(divide[DIVIDE_STAGES][j].bits_y * factor_y[4 * k +: 4]);
-      end
-    end
-  end
-
-  // reduce the slices and the rounding half to carry-save form
+  // multiply each quotient by the factor into carry-save form, with the rounding half
   typedef struct packed {
     logic        negative_x;
     logic        negative_y;
@@ -444,28 +509,19 @@ module xct_mv_scale
   tag_t            saved_tag;
   saved_t    [1:0] saved;
 
-  // Return the four slices and the rounding half in carry-save form.
-  function automatic logic [59:0] reduce_slices(input logic [3:0][17:0] slice);
-    logic [59:0] first;
-    logic [59:0] second;
-    first = carry_save(30'(slice[0]), {8'd0, slice[1], 4'd0}, {4'd0, slice[2], 8'd0});
-    second = carry_save(first[29:0], first[59:30], {slice[3], 12'd0});
-    return carry_save(second[29:0], second[59:30], 30'd8192);
-  endfunction
-
   always_ff @(posedge clk) begin
     if (rst) begin
       saved_tag.valid <= 1'b0;
     end else begin
-      saved_tag.valid <= product_tag.valid;
+      saved_tag.valid <= tag[DIVIDE_STAGES].valid;
     end
-    saved_tag.group <= product_tag.group;
-    saved_tag.half <= product_tag.half;
+    saved_tag.group <= tag[DIVIDE_STAGES].group;
+    saved_tag.half <= tag[DIVIDE_STAGES].half;
     for (int j = 0; j < 2; j++) begin
-      saved[j].negative_x <= product[j].negative_x;
-      saved[j].negative_y <= product[j].negative_y;
-      saved[j].saved_x <= reduce_slices(product[j].slice_x);
-      saved[j].saved_y <= reduce_slices(product[j].slice_y);
+      saved[j].negative_x <= divide[DIVIDE_STAGES][j].negative_x ^ factor_negative;
+      saved[j].negative_y <= divide[DIVIDE_STAGES][j].negative_y ^ factor_negative;
+      saved[j].saved_x <= product_rows(divide[DIVIDE_STAGES][j].bits_x, factor_x);
+      saved[j].saved_y <= product_rows(divide[DIVIDE_STAGES][j].bits_y, factor_y);
     end
   end
 
