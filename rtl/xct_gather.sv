@@ -87,6 +87,7 @@ module xct_gather
   assign units_y = ratio_y[6:4];
 
   // boundaries relative to the first record row and to each pair's first word
+  // The row boundaries are registered in cycle 1, because the virtual rows' shares start from them.
   logic [1:0][2:0][7:0] col_rel;
   logic [4:0][7:0]      row_rel;
 
@@ -96,8 +97,13 @@ module xct_gather
         col_rel[h][i] = 8'(8'd4 * 8'(units_x) * 8'(i)) + ((units_x[0] && h == 1) ? 8'd8 : 8'd0);
       end
     end
-    for (int i = 0; i < 5; i++) begin
-      row_rel[i] = 8'(8'd4 * 8'(units_y) * 8'(i));
+  end
+
+  always_ff @(posedge clk) begin
+    if (cycle == 5'd1) begin
+      for (int i = 0; i < 5; i++) begin
+        row_rel[i] <= 8'(8'd4 * 8'(units_y) * 8'(i));
+      end
     end
   end
 

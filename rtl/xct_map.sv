@@ -35,11 +35,6 @@ module xct_map
   } column_t;
 
   typedef struct packed {
-    column_t [1:0]    column;
-    logic [1:0][4:0]  smallest;
-  } row_t;
-
-  typedef struct packed {
     logic [1:0][16:0] sum_x;
     logic [1:0][16:0] carry_x;
     logic [1:0][15:0] sum_y;
@@ -127,23 +122,35 @@ module xct_map
     end
   end
 
-  // finish the row sums of the pair
-  row_t row_sums;
+  // finish the row sums of the pair into both halves of the band
+  // Between row sums the band loads the kept bottom row, so that a virtual row needs no select in the
+  // cycle that adds it. A capture in that cycle keeps the captured half in place.
+  column_t [3:0]        band;
+  logic [1:0][4:0]      row_smallest;
+  column_t [3:0]        bottom_columns;
+  logic [1:0][1:0][4:0] bottom_smallest;
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 4; c++) begin
+      if (s_valid) begin
+        for (int l = 0; l < 2; l++) begin
+          band[c].x[l] <= partial[c % 2].sum_x[l] + partial[c % 2].carry_x[l];
+          band[c].y[l] <= partial[c % 2].sum_y[l] + partial[c % 2].carry_y[l];
+          band[c].area[l] <= partial[c % 2].area[l];
+        end
+      end else if (!(v_capture && v_half == 1'(c / 2))) begin
+        band[c] <= bottom_columns[c];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (s_valid) begin
-      for (int c = 0; c < 2; c++) begin
-        for (int l = 0; l < 2; l++) begin
-          row_sums.column[c].x[l] <= partial[c].sum_x[l] + partial[c].carry_x[l];
-          row_sums.column[c].y[l] <= partial[c].sum_y[l] + partial[c].carry_y[l];
-          row_sums.column[c].area[l] <= partial[c].area[l];
-        end
-      end
       for (int l = 0; l < 2; l++) begin
-        row_sums.smallest[l] <= 5'd16;
+        row_smallest[l] <= 5'd16;
         for (int v = 15; v >= 0; v--) begin
           if (partial_reached[l][v]) begin
-            row_sums.smallest[l] <= 5'(v);
+            row_smallest[l] <= 5'(v);
           end
         end
       end
@@ -151,20 +158,16 @@ module xct_map
   end
 
   // keep the bottom picture row, both pairs, for the virtual rows below it
-  column_t [3:0]        bottom_columns;
-  logic [1:0][1:0][4:0] bottom_smallest;
-
   always_ff @(posedge clk) begin
     if (v_capture) begin
-      bottom_columns[2 * v_half] <= row_sums.column[0];
-      bottom_columns[2 * v_half + 1] <= row_sums.column[1];
-      bottom_smallest[v_half] <= row_sums.smallest;
+      bottom_columns[2 * v_half] <= band[2 * v_half];
+      bottom_columns[2 * v_half + 1] <= band[2 * v_half + 1];
+      bottom_smallest[v_half] <= row_smallest;
     end
   end
 
-  // take the bottom sums for a row below the picture, else the pair of this turn
+  // take all four columns for a row below the picture, else the pair of this turn
   // A whole record row goes into one 4x4 row at twice its weight, a split one into two rows once.
-  column_t [3:0]         band;
   logic [3:0]            band_columns;
   logic [1:0][1:0][4:0]  band_smallest;
   logic                  band_split;
@@ -175,11 +178,10 @@ module xct_map
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      band[c] = v_inject ? bottom_columns[c] : row_sums.column[c % 2];
       band_columns[c] = v_inject || v_half == 1'(c / 2);
     end
     for (int s = 0; s < 2; s++) begin
-      band_smallest[s] = v_inject ? bottom_smallest[s] : (v_half == 1'(s)) ? row_sums.smallest : {2{5'd16}};
+      band_smallest[s] = v_inject ? bottom_smallest[s] : (v_half == 1'(s)) ? row_smallest : {2{5'd16}};
     end
     band_split = v_split;
     for (int r = 0; r < 4; r++) begin
