@@ -180,7 +180,9 @@ S0     Turn requests in the lane's turns. The group, turn and turn window are re
        the row's share of the 4x4 rows is registered two cycles after the request. The six taps of the
        column pair are weighed and registered in carry-save form, finished into row sums in the next cycle and
        added into the sixteen 4x4 blocks in the cycle after, so the last turn (cycle 25) is in the sums at the
-       end of cycle 30. Rows below the picture reuse the kept bottom row in free cycles.
+       end of cycle 30. Rows below the picture reuse the kept bottom row in free cycles. The row sums are held
+       in a band of four columns, which loads the kept bottom row whenever no row sum arrives, so a row below
+       the picture is added without a select.
 S1     List use in cycle 1, coded use and source reference in cycle 2. One 8x8 block and list is picked every
        two cycles and its 8x8 sums are added in the cycle after. Its four blocks enter two radix-4 divider
        pipelines two a cycle, in cycles 2 to 17 (64 quotients). Each divider stage compares its trial with one,
