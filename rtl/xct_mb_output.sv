@@ -21,10 +21,9 @@ module xct_mb_output
 
   localparam int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1;
 
-  // Four beats in flight keep one beat per cycle on the port: a read issued in cycle t reaches the queue at
-  // t+2 and the output register at t+3, and its credit returns at t+4 because mb_tready never feeds the read
-  // decision.
-  localparam int CREDITS = 4;
+  // Three beats in flight keep one beat per cycle on the port: a read issued in cycle t reaches the output
+  // register at t+2, and its credit returns at t+3 because mb_tready never feeds the read decision.
+  localparam int CREDITS = 3;
 
   // Pick the next lane round robin
   logic [LANE_BITS-1:0] last_lane;
@@ -51,7 +50,7 @@ module xct_mb_output
   logic                 reading;
   logic [LANE_BITS-1:0] read_lane;
   logic [1:0]           read_beat;
-  logic [2:0]           outstanding;
+  logic [1:0]           outstanding;
   logic [LANE_BITS-1:0] current_lane;
   logic [1:0]           current_beat;
   logic                 current_valid;
@@ -61,7 +60,7 @@ module xct_mb_output
   assign current_lane = reading ? read_lane : pick_lane;
   assign current_beat = reading ? read_beat : 2'd0;
   assign current_valid = reading | pick_valid;
-  assign room = outstanding < 3'(CREDITS);
+  assign room = outstanding < 2'(CREDITS);
   assign issue = current_valid && room && stage_rd_ready[current_lane];
 
   always_comb begin
@@ -96,9 +95,9 @@ module xct_mb_output
     if (rst) begin
       outstanding <= '0;
     end else if (mb_tready) begin
-      outstanding <= outstanding + 3'(issue) - 3'(mb_tvalid);
+      outstanding <= outstanding + 2'(issue) - 2'(mb_tvalid);
     end else begin
-      outstanding <= outstanding + 3'(issue);
+      outstanding <= outstanding + 2'(issue);
     end
   end
 
@@ -136,8 +135,7 @@ module xct_mb_output
   end
 
   // Queue every arriving beat until the port takes it
-  // The queue head is the beat on the port, or the next one while the port is empty. Every credit has an
-  // entry, so a beat is never refused.
+  // The queue head is the beat on the port. Every credit has an entry, so a beat is never refused.
   localparam int QUEUE_BEATS = CREDITS;
 
   logic [QUEUE_BEATS-1:0][255:0] queue_data;
@@ -145,9 +143,13 @@ module xct_mb_output
   logic [1:0]                    queue_head;
   logic [1:0]                    queue_second;
   logic [1:0]                    queue_tail;
-  logic [2:0]                    queue_count;
+  logic [1:0]                    queue_count;
 
-  assign queue_second = queue_head + 2'd1;
+  function automatic logic [1:0] following(input logic [1:0] entry);
+    return (entry == 2'(QUEUE_BEATS - 1)) ? 2'd0 : entry + 2'd1;
+  endfunction
+
+  assign queue_second = following(queue_head);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -156,15 +158,15 @@ module xct_mb_output
       queue_count <= '0;
     end else begin
       if (arrive_valid) begin
-        queue_tail <= queue_tail + 2'd1;
+        queue_tail <= following(queue_tail);
       end
       if (accept) begin
         queue_head <= queue_second;
       end
       if (mb_tready) begin
-        queue_count <= queue_count + 3'(arrive_valid) - 3'(mb_tvalid);
+        queue_count <= queue_count + 2'(arrive_valid) - 2'(mb_tvalid);
       end else begin
-        queue_count <= queue_count + 3'(arrive_valid);
+        queue_count <= queue_count + 2'(arrive_valid);
       end
     end
   end
@@ -176,7 +178,7 @@ module xct_mb_output
     end
   end
 
-  // Prepare the beat that stays on the port and the one that follows a transfer, from registers only
+  // Prepare the beat that stays on the port and the one that follows a transfer
   logic         stay_valid;
   logic [255:0] stay_data;
   logic [3:0]   stay_user;
@@ -185,12 +187,12 @@ module xct_mb_output
   logic [3:0]   next_user;
 
   always_comb begin
-    stay_valid = queue_count != '0;
-    stay_data = queue_data[queue_head];
-    stay_user = stay_valid ? queue_user[queue_head] : 4'd0;
-    next_valid = mb_tvalid ? queue_count >= 3'd2 : stay_valid;
-    next_data = mb_tvalid ? queue_data[queue_second] : stay_data;
-    next_user = mb_tvalid ? (queue_count >= 3'd2 ? queue_user[queue_second] : 4'd0) : stay_user;
+    stay_valid = queue_count != '0 || arrive_valid;
+    stay_data = (queue_count != '0) ? queue_data[queue_head] : arrive_data;
+    stay_user = (queue_count != '0) ? queue_user[queue_head] : arrive_valid ? arrive_user : 4'd0;
+    next_valid = queue_count >= 2'd2 || arrive_valid;
+    next_data = (queue_count >= 2'd2) ? queue_data[queue_second] : arrive_data;
+    next_user = (queue_count >= 2'd2) ? queue_user[queue_second] : arrive_valid ? arrive_user : 4'd0;
   end
 
   // Load the output register every cycle
@@ -232,7 +234,7 @@ module xct_mb_output
   assert property (@(posedge clk) rst |=> !mb_tvalid);
   assert property (@(posedge clk) disable iff (rst !== 1'b0)
                    mb_tvalid && !mb_tready |=> mb_tvalid && $stable(mb_tdata) && $stable(mb_tlast) && $stable(mb_tuser));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) mb_tvalid |-> queue_count != '0);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(arrive_valid && !accept && queue_count == 3'(QUEUE_BEATS)));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) mb_tvalid == (queue_count != '0));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(arrive_valid && !accept && queue_count == 2'(QUEUE_BEATS)));
 
 endmodule
