@@ -187,10 +187,10 @@ S1     List use in cycle 1, coded use and source reference in cycle 2. One 8x8 b
        two cycles and its 8x8 sums are added in the cycle after. Its four blocks enter two radix-4 divider
        pipelines two a cycle, in cycles 2 to 17 (64 quotients). Each divider stage compares its trial with one,
        two and three times the divisor at once. Each quotient is multiplied by the factor Q times P of its 8x8
-       block and list in four 4-bit slices of the factor, which are reduced with the rounding half to
-       carry-save form, then added, and clipped on its magnitude. The last vector is written at the end of
-       cycle 28. The lane serves the scaler one reference entry of the S1 table a cycle from a registered
-       index, and the entry, its magnitude and the factor's two halves are registered in turn. Neighbor-line
+       block and list into carry-save form with the rounding half, then added, and clipped on its magnitude.
+       The last vector is written at the end of cycle 27. The lane copies the S1 rung's reference lists when
+       the macroblock enters S1 and serves the scaler one entry a cycle from a registered index. The entry,
+       its magnitude, the factor in carry-save form and the factor are registered in turn. Neighbor-line
        reads for the macroblock in the lane's own six cycles.
 S2     Mode evaluation. Candidates are at fixed positions, so the evaluator steps through the distinct candidate
        vectors, computes each vector's deviation from all sixteen mapped vectors once, and updates the running best
