@@ -162,3 +162,10 @@ and rows R19 and later from work on the design.
      - LANES is 1, below its range. The lane rate stays 32 cycles per macroblock, but the block's rate drops to one
        macroblock every 32 cycles. A smaller evaluator is the open work.
      - runs 01 and 02, ``signoff/pending``
+   * - R25
+     - A window read address of ``60 * (y div 4) + (W div 4)`` needs a multiply and an add between the gather's turn
+       state and the bank address inside the one-cycle read path, which missed setup by about 90 ps in run 07.
+     - serious
+     - Each row quarter takes 64 words, so the address is the row quarter and the word index side by side. Four
+       quarters fill the 256 words of a bank exactly, and the 60 words of a 3840-wide source still fit.
+     - every bench run (window reads and writes), run 08

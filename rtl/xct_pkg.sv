@@ -10,7 +10,6 @@ package xct_pkg;
   // window geometry
   localparam int WINDOW_BANKS = 16;
   localparam int WINDOW_ADDR_BITS = 8;
-  localparam int WINDOW_ROW_WORDS = 60;
   localparam int NBR_BANKS = 8;
   localparam int STAGE_RECORDS = 32;
 
