@@ -18,10 +18,10 @@ proc say {text} {
     flush $report
 }
 
-# libraries of both corners, as sign-off reads them
+# libraries of both corners, as sign-off reads them; SLVT joins here, for cells on failing paths only
 define_corners slow fast
 foreach {corner tag d1 d2 d3} {slow SS 211120 220122 220123 fast FF 211120 220122 220123} {
-    foreach vt {LVT RVT} {
+    foreach vt {LVT RVT SLVT} {
         foreach f [list asap7sc7p5t_AO_${vt}_${tag}_nldm_$d1.lib.gz asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_$d2.lib.gz \
                        asap7sc7p5t_OA_${vt}_${tag}_nldm_$d1.lib.gz asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_$d1.lib.gz \
                        asap7sc7p5t_SEQ_${vt}_${tag}_nldm_$d3.lib] {
@@ -33,6 +33,7 @@ foreach {corner tag d1 d2 d3} {slow SS 211120 220122 220123 fast FF 211120 22012
 
 # layout, constraints and sign-off's parasitics
 read_db $::env(XCT_IN)
+read_lef $pdir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 set ::clock_tree_built 1
 read_sdc $::env(XCT_SDC)
 set_propagated_clock [all_clocks]
@@ -40,7 +41,7 @@ source $pdir/setRC.tcl
 read_spef -corner slow $::env(XCT_SPEF_DIR)/SS.spef
 read_spef -corner fast $::env(XCT_SPEF_DIR)/FF.spef
 
-# the same cell bars as the flow: no scan-less flops
+# the same cell bars as the flow; flops and clock gates keep their cells, since the tree was balanced with them
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*}
 
 proc slack_line {when} {
@@ -51,24 +52,34 @@ proc slack_line {when} {
 }
 slack_line "before"
 
-# keep every placed cell where it is; only new cells are legalized
+# remember every cell and its master; only new and resized cells are legalized later
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
 remove_fillers
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
-}
 
-# repair against the extracted values
+# repair against the extracted values: hold first, then setup by threshold swaps, sizing and buffers,
+# with no cell moves and no change to the clock tree
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5 -verbose
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -max_passes 20
-detailed_placement
+repair_timing -setup -setup_margin $setup_margin -sequence {vt_swap size buffer} -skip_last_gasp -max_passes 20
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+
+# legalize what changed, holding the rest where it was
+set held {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
 }
 
 # nets whose pins changed or moved lose their wires and are routed again

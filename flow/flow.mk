@@ -137,9 +137,9 @@ xct-run-eco:
 	  XCT_SDC=$(XCT_SDC_SRC) SIGNOFF_MODE=func XCT_PLATFORM_DIR=$(XCT_PLATFORM_DIR) XCT_HOLD_MARGIN_PS=$(XCT_HOLD_MARGIN_PS) \
 	  $(call xct_pnr_script,$(XCT_ROOT)/flow/eco.tcl) > $(XCT_BUILD)/eco.log 2>&1 || { tail -20 $(XCT_BUILD)/eco.log; exit 1; }
 	@cat $(XCT_BUILD)/eco_report.txt
-	# the GDS merge of the flow, on the ECO's DEF
+	# the GDS merge of the flow, on the ECO's DEF, with the SLVT cells that the ECO may use
 	cp $(XCT_BUILD)/eco.def $(XCT_RES)/6_final.def
-	$(call xct_orfs,do-gds)
+	$(call xct_orfs,ASAP7_USE_VT='LVT RVT SLVT' do-gds)
 	cp $(XCT_RES)/6_final.gds $(XCT_BUILD)/eco.gds
 
 xct-run-views:
