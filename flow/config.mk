@@ -19,8 +19,10 @@ export SIGNOFF_MODE        ?= func
 export XCT_FLOW_DIR
 
 # ---- cells and corners ---------------------------------------------------------------------
-# LVT first: flops and clock buffers in LVT; RVT for the rest of the logic.
-export ASAP7_USE_VT ?= LVT RVT
+# LVT first: flops and clock buffers in LVT; RVT for the rest of the logic. Synthesis maps to LVT and RVT only;
+# the layout's timing repair may swap cells on failing paths to SLVT (run 08: 11.6% SLVT, setup -82.9 to -38.6 ps
+# in the flow's final report).
+export ASAP7_USE_VT ?= LVT RVT SLVT
 export CORNER        = WC
 XCT_MACROS           = fakeram_256x128 fakeram_256x64 fakeram7_64x256
 XCT_MACRO_LIBS       = $(foreach m,$(XCT_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
