@@ -74,6 +74,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST         = BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export CTS_ARGS             = -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -root_buf BUFx16f_ASAP7_75t_L -max_skew 40 -sink_clustering_size 30 -sink_clustering_max_diameter 60
 export XCT_SRAM_EARLY_PS    ?= 50
+# every root gate (u_gate_*, u_gate_lane) becomes this cell before the tree: LVT, as the plan asks of clock cells
+export XCT_ROOT_GATE       ?= ICGx2_ASAP7_75t_L
 # 1: SRAM clock pins off before the tree, hung on the register tree after by a buffer each (cts_pre/cts_post);
 # 0: the tree builder clocks them. On the RTL of 2026-12-22 (SS, after CTS) hanging left them 4..198 ps late and
 # flop skew 215 ps; the builder's tree left them 7..29 ps late and skew 119 ps, so 0 is the default for now.

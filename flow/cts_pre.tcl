@@ -1,7 +1,7 @@
 # PRE_CTS_TCL: before the tree is built.
 # - clock wires are estimated as M5 (the platform's 51 ohm/um is for thin layers);
-# - the clock gates of the units (xct_clock_gate: u_gate_*, g_lane[i].u_gate_lane) go near the clock root,
-#   at the centre of the corridor, and are legalised;
+# - the clock gates of the units (xct_clock_gate: u_gate_*, g_lane[i].u_gate_lane) become one LVT cell
+#   (XCT_ROOT_GATE), go near the clock root at the centre of the corridor, and are legalised;
 # - with XCT_SRAM_HANG=1 the SRAM clock pins that share a net with flops are taken off (the tree builder
 #   would put them on a macro tree of their own); cts_post.tcl hangs them on the register tree, aiming at
 #   40-60 ps before the flops around them. With 0 (the default, see config.mk) the builder clocks them.
@@ -55,6 +55,23 @@ proc ::xct::unhook_srams {} {
     puts "cts_pre.tcl: [dict size $xct_sram_clk] SRAM clock pins taken off for the tree builder"
 }
 
+# Swap the root gates to the LVT cell of XCT_ROOT_GATE before the tree is built. The RTL instantiates the RVT
+# ICGx1, which came to 42 ps at SS on every branch; the LVT ICGx2 takes about 25 to 30 ps.
+proc ::xct::size_root_gates {} {
+    set cell [expr {[info exists ::env(XCT_ROOT_GATE)] ? $::env(XCT_ROOT_GATE) : "ICGx2_ASAP7_75t_L"}]
+    set master [[ord::get_db] findMaster $cell]
+    if {$master eq "NULL"} { error "cts_pre.tcl: no cell $cell" }
+    set n 0
+    foreach inst [::xct::insts_of_master ICG*] {
+        if {[regexp {^(u_gate_[a-z0-9_]+|g_lane\[[0-9]+\]\.u_gate_lane)\.} [::xct::plain [$inst getName]]]} {
+            $inst swapMaster $master
+            incr n
+        }
+    }
+    puts "cts_pre.tcl: $n root clock gates are $cell"
+}
+
+::xct::size_root_gates
 ::xct::place_clock_gates
 detailed_placement
 # XCT_SRAM_HANG=1: SRAM clock pins come off now and cts_post.tcl hangs them on the register tree;
