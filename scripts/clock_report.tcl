@@ -2,7 +2,8 @@
 # from a CTS or routed database. OpenROAD Tcl, run by the tool that tools/tools.mk names (make clock-report):
 #   XCT_IN=build/upwind_xct/cts.odb XCT_OUT=build/upwind_xct/clock_report.txt XCT_SDC=constraints/upwind_xct.sdc \
 #   XCT_PLATFORM_DIR=$FLOW_HOME/platforms/asap7 <place-and-route tool> -exit scripts/clock_report.tcl
-# Limits (flow targets): insertion at most XCT_MAX_INSERTION_PS (380), flop skew at most XCT_MAX_SKEW_PS (60),
+# Limits (flow targets): insertion at most XCT_MAX_INSERTION_PS (380), flop skew (spread of late arrivals) at most
+# XCT_MAX_SKEW_PS (60),
 # SRAM clock pins 40..60 ps before the mean of the flops around them. Exits 1 on a miss.
 set pdir $::env(XCT_PLATFORM_DIR)
 set max_ins [expr {[info exists ::env(XCT_MAX_INSERTION_PS)] ? $::env(XCT_MAX_INSERTION_PS) : 380.0}]
@@ -72,8 +73,11 @@ foreach corner {slow fast} {
         set late [lmap r $rows {lindex $r 1}]; set early [lmap r $rows {lindex $r 0}]
         set mx [tcl::mathfunc::max {*}$late]; set mn [tcl::mathfunc::min {*}$early]
         set mean [expr {([tcl::mathop::+ {*}$late] + [tcl::mathop::+ {*}$early]) / (2.0 * [llength $rows])}]
-        set skew [expr {$mx - $mn}]
-        puts $out [format "%-5s %-8s flops %6d  insertion min %7.1f mean %7.1f max %7.1f  skew %6.1f" $corner $clk [llength $rows] $mn $mean $mx $skew]
+        # Skew is the spread of the late arrivals, the tree's balance in one analysis. The early-to-late spread
+        # adds the OCV derates, which sign-off's setup and hold already apply path by path.
+        set skew [expr {$mx - [tcl::mathfunc::min {*}$late]}]
+        set spread [expr {$mx - $mn}]
+        puts $out [format "%-5s %-8s flops %6d  insertion min %7.1f mean %7.1f max %7.1f  skew %6.1f  early-to-late %6.1f" $corner $clk [llength $rows] $mn $mean $mx $skew $spread]
         if {$mx > $max_ins} { puts $out "  MISS: insertion $mx ps over $max_ins"; set fail 1 }
         if {$skew > $max_skew} { puts $out "  MISS: flop skew $skew ps over $max_skew"; set fail 1 }
         dict set means $corner $clk $mean
