@@ -46,11 +46,13 @@ The block's own share counts from the mean clock arrival at its port registers.
 Power
 -----
 
-The supply is fed from the chip's bumps, 50 um apart for each rail. The IR analysis places the VDD bumps at
-(25 + 50i, 25 + 50j) um and the VSS bumps at (50 + 50i, 50 + 50j) um in the block's die coordinates, each under a
-16 um square pad. The M9 straps run every 16 um for each rail, so every pad lies over at least one strap of its own
-rail, and each bump feeds those straps at three points along them. ``scripts/bump_sources.py`` writes these points
-into the sign-off configuration from the layout's straps, and ``make signoff`` checks that they still agree. If the
-chip's bump grid lands elsewhere over the block, regenerate the points for it. The SRAM macros' power is an estimate on abstract models: 4 mW for each
-256x128 bank, 2 mW for each 256x64 bank and 3 mW for each 64x256 bank at 1.4 GHz. Every IR and power figure that
+The supply is fed from the chip's bumps, 50 um apart for each rail. The IR analysis places the VSS bumps at
+(x0 + 50i, y0 + 50j) um and the VDD bumps at (x0 + 25 + 50i, y0 + 25 + 50j) um in the block's die coordinates, each
+under a 16 um square pad, with the grid centred on the die (x0 = 8.63 um and y0 = 9.92 um for the 367.26 x 244.84 um
+die). The M8 and M9 straps run every 16 um for each rail, 2 um wide, so every pad lies over at least one strap of
+its own rail, and each bump feeds those straps at three points along them. ``scripts/bump_sources.py`` writes these
+points into the sign-off configuration from the layout's straps, and ``make signoff`` checks that they still agree. If the
+chip's bump grid lands elsewhere over the block, regenerate the points for it.
+
+The SRAM macros' power is an estimate on abstract models: 4 mW for each 256x128 bank, 2 mW for each 256x64 bank and 3 mW for each 64x256 bank at 1.4 GHz. Every IR and power figure that
 includes them is an estimate too.

@@ -1,5 +1,4 @@
-# PDN_TCL: the platform's M1/M2 rails, M5/M6 straps, M7, M8 straps that are denser over the window rows,
-# and M9 straps under the bump pads. Macros (M4 supply pins) join through M5 straps over them (macro grid, M4-M5 vias).
+# PDN_TCL: the platform's M1/M2 rails, M5/M6 straps, M7, and M8/M9 straps under the bump pads. Macros (M4 supply pins) join through M5 straps over them (macro grid, M4-M5 vias).
 # Cut pitches as 'signoff help closing' gives them: M6-M7 0.078, M8-M9 0.114.
 source $::env(XCT_FLOW_DIR)/xct_geom.tcl
 
@@ -14,16 +13,10 @@ add_pdn_stripe -grid {top} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} 
 add_pdn_stripe -grid {top} -layer {M5} -width {0.12} -spacing {0.072} -pitch {5.4} -offset {0.300}
 add_pdn_stripe -grid {top} -layer {M6} -width {0.288} -spacing {0.096} -pitch {5.4} -offset {0.513}
 add_pdn_stripe -grid {top} -layer {M7} -width {0.544} -spacing {0.192} -pitch {21.6} -offset {2.0}
-lassign [::xct::core] cx cy W H
-# M8 horizontal: a base pitch of 32 um, and extra straps between them over the two window rows
-add_pdn_stripe -grid {top} -layer {M8} -width {1.6} -spacing {1.6} -pitch {32.0} -offset {8.0}
-set hrow [lindex $::xct::ram128 1]
-foreach y0 [list 0 [expr {$H - $hrow}]] {
-    add_pdn_stripe -grid {top} -layer {M8} -width {1.6} -spacing {1.6} -pitch {16.0} \
-        -offset [expr {$y0 + 16.0}] -number_of_straps [expr {int(($hrow - 16.0) / 16.0)}]
-}
-# M9 vertical: one pair every 16 um, so that a 16 um bump pad always lies over a strap of its own rail
-add_pdn_stripe -grid {top} -layer {M9} -width {1.6} -spacing {1.6} -pitch {16.0} -offset {8.0}
+# M8 horizontal and M9 vertical: 2 um pairs (the layers' widest) every 16 um, so that a 16 um bump pad always lies over a strap of
+# its own rail and the SRAMs at the corners sit within 8 um of an M8 strap of each rail
+add_pdn_stripe -grid {top} -layer {M8} -width {2.0} -spacing {1.6} -pitch {16.0} -offset {8.0}
+add_pdn_stripe -grid {top} -layer {M9} -width {2.0} -spacing {1.6} -pitch {16.0} -offset {8.0}
 add_pdn_connect -grid {top} -layers {M1 M2}
 add_pdn_connect -grid {top} -layers {M2 M5}
 add_pdn_connect -grid {top} -layers {M5 M6}
