@@ -367,14 +367,19 @@ module xct_mode_eval
     return forward[14] ? backward : forward;
   endfunction
 
-  // Return the bit length of the magnitude of a - b.
-  // Both differences are measured before the sign picks one, so the sign only drives four bits.
-  function automatic logic [3:0] distance_length(input logic [14:0] a, input logic [14:0] b);
-    logic [14:0] forward;
-    logic [14:0] backward;
-    forward = a - b;
-    backward = b - a;
-    return forward[14] ? bit_length(backward) : bit_length(forward);
+  // Return the bit length of |d| from one difference d.
+  // A negative d gives ~d = |d| - 1, which is one bit shorter than |d| only when it is a run of low ones.
+  function automatic logic [3:0] signed_length(input logic [14:0] d);
+    logic [14:0] complement;
+    logic        low_ones;
+    complement = d ^ {15{d[14]}};
+    low_ones = 1'b1;
+    for (int i = 0; i < 14; i++) begin
+      if (complement[i + 1] && !complement[i]) begin
+        low_ones = 1'b0;
+      end
+    end
+    return bit_length(complement) + 4'(d[14] && low_ones);
   endfunction
 
   distance_t [1:0][1:0][3:0] distance_next;
@@ -399,8 +404,8 @@ module xct_mode_eval
           distance_next[l][u][c].avail = candidate[l][u][c].avail;
           distance_next[l][u][c].x = candidate[l][u][c].x;
           distance_next[l][u][c].y = candidate[l][u][c].y;
-          distance_next[l][u][c].length_x = distance_length(cx, {predictor[l][u].x[13], predictor[l][u].x});
-          distance_next[l][u][c].length_y = distance_length(cy, {{2{predictor[l][u].y[12]}}, predictor[l][u].y});
+          distance_next[l][u][c].length_x = signed_length(cx - {predictor[l][u].x[13], predictor[l][u].x});
+          distance_next[l][u][c].length_y = signed_length(cy - {{2{predictor[l][u].y[12]}}, predictor[l][u].y});
         end
       end
     end
