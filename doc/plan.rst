@@ -176,12 +176,43 @@ S0     Turn requests in the lane's turns. Data arrives three cycles after the re
        slot arrives in the first cycles of the next slot and the reduce finishes there.
 S1     List use, reference, means by a pipelined divider (64 quotients), scaling and clipping. Neighbor-line
        reads for the macroblock in the lane's own six cycles.
-S2     Mode evaluation. Candidates are at fixed positions, so the evaluator steps through the distinct candidate
-       vectors, computes each vector's deviation from all sixteen mapped vectors once, and updates the running best
-       of every partition that has that candidate. Only this update is a one-cycle loop.
+S2     Mode evaluation in 17 issue steps and a pipeline of about eight cycles (see Mode evaluator below).
+       Every final vector is written by slot cycle 24 and then holds until the next macroblock's first write.
 S3     Record to staging (four beats), bottom-row final vectors to the neighbor line, right-column final vectors
        kept as the next macroblock's left neighbors.
 =====  =====================================================================================================
+
+Mode evaluator
+~~~~~~~~~~~~~~
+
+The evaluator loads the S2 macroblock's mapped vectors, list use and references at the slot boundary. Partitions with
+the same top-left corner and width share their four candidates and their predictor, so it works on these classes.
+In each of 17 issue steps (slot cycles 1 to 17) two units per list take one class each. A unit selects its candidates
+and up to four block ports from the 26 positions (16 inside, 4 left, 6 above), measures every candidate against every
+port, adds the rate and keeps the cheapest candidate of each partition in the class. The 16x16 partition takes two
+steps. The sub-partition and macroblock decisions follow in issue order, from slot cycle 7 on, and write the final
+vectors, so the record beats of slot cycles 0 to 3 read the previous macroblock's vectors unchanged.
+
+The code length of a difference d is taken from d alone: for a negative d, ``~d`` is ``|d| - 1`` and is one bit
+shorter than ``|d|`` only when it is a run of low ones, which a small detector adds back. The block distances keep
+both subtractions, which synthesis builds smaller here than one subtraction with the sign added back in the sums.
+
+The evaluator is far over the lane budget. The table gives a quick unit synthesis at the slow corner, and what each
+part saves when it is taken out of the baseline alone, so the rows overlap slightly. Of the flip-flops, 1,728 hold the
+mapped and final vectors.
+
+===============================================================  ===========
+Part                                                             Cells
+===============================================================  ===========
+whole evaluator, before the code-length change                   51,714
+whole evaluator, now, with 9,022 flip-flops                      49,851
+block distances, their sums and registers, block-port selects    about 29,300
+code lengths, lambda products and predictors                     about 10,600
+stage-1 selects and registers, with the mapped vectors           about 9,000
+===============================================================  ===========
+
+The 64 block distances of every step (two units, two lists, four candidates, four ports) are the part to narrow.
+About a third of them idle over the 17 steps.
 
 Neighbor lines
 ~~~~~~~~~~~~~~
