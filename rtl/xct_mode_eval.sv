@@ -32,44 +32,35 @@ module xct_mode_eval
   output logic                        eval_intra
 );
 
-  // count the slot locally, registered
-  logic [4:0] cycle;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      cycle <= '0;
-    end else begin
-      cycle <= slot_cycle + 5'd1;
-    end
-  end
-
-  localparam int FIRST_ISSUE = 1;
-  localparam int ISSUES = 17;
-  localparam int PRICE_CYCLE = FIRST_ISSUE + 3;
-  localparam int COST_CYCLE = FIRST_ISSUE + 6;
+  localparam int STEPS = 16;
+  localparam int POSITIONS = 26;
   localparam logic [4:0] NONE = 5'd31;
   localparam logic [17:0] COST_MAX = 18'h3FFFF;
 
+  // Write cycles: the decision of 8x8 block k writes its four blocks in cycles 12 + 4k to 15 + 4k,
+  // and a macroblock-level choice rewrites them in cycles 28 and 29.
+  localparam int FIRST_WRITE = 12;
+  localparam int WIDE_WRITE = 28;
+  localparam int WIDE_DECISION = 24;
+
   typedef struct packed {
-    logic        avail;
     logic [13:0] x;
     logic [12:0] y;
-  } vector_t;
+  } motion_t;
 
+  // Positions of one class: partitions with the same top-left corner and width.
   typedef struct packed {
     logic [4:0]      own;
     logic [4:0]      left;
     logic [4:0]      above;
     logic [4:0]      right;
     logic [4:0]      corner;
-    logic [3:0][4:0] port;
-  } unit_config_t;
+  } class_t;
 
   typedef struct packed {
     logic [17:0] cost;
-    logic [13:0] x;
-    logic [12:0] y;
-  } result_t;
+    logic [1:0]  pick;
+  } choice_t;
 
   // Return the position code of 4x4 position (x, y) relative to the macroblock:
   // 0-15 inside, 16-19 left column, 20-25 top row from x = -1, NONE otherwise.
@@ -86,62 +77,29 @@ module xct_mode_eval
     return NONE;
   endfunction
 
-  // Return the candidate positions and block ports of unit u at issue step s.
-  function automatic unit_config_t unit_config(input int s, input int u);
-    unit_config_t result;
+  // Return the positions of class c. Classes 6k to 6k + 5 are the 8x8, lower 8x4, left and right 4x8,
+  // and lower-left and lower-right 4x4 classes of 8x8 block k, 24 and 25 the upper and lower 16-wide ones.
+  function automatic class_t class_of(input int c);
+    class_t result;
     int px;
     int py;
     int pw;
     int kx;
     int ky;
-    result.port = {4{NONE}};
-    px = 0;
-    py = 0;
-    pw = 4;
-    if (s < 12) begin
-      kx = 2 * ((s / 3) % 2);
-      ky = 2 * ((s / 3) / 2);
-      case (s % 3)
-        0: begin
-          px = kx;
-          py = ky + u;
-          pw = 2;
-          result.port[0] = position(kx, ky + u);
-          result.port[1] = position(kx + 1, ky + u);
-          if (u == 0) begin
-            result.port[2] = position(kx, ky + 1);
-            result.port[3] = position(kx + 1, ky + 1);
-          end
-        end
-        1: begin
-          px = kx + u;
-          py = ky;
-          pw = 1;
-          result.port[0] = position(kx + u, ky);
-          result.port[2] = position(kx + u, ky + 1);
-        end
-        default: begin
-          px = kx + u;
-          py = ky + 1;
-          pw = 1;
-          result.port[0] = position(kx + u, ky + 1);
-        end
-      endcase
-    end else if (s < 14) begin
-      px = 2 * (s - 12);
-      py = 0;
-      pw = 2;
-      result.port[0] = position(px, 2 * u);
-      result.port[1] = position(px + 1, 2 * u);
-      result.port[2] = position(px, 2 * u + 1);
-      result.port[3] = position(px + 1, 2 * u + 1);
-    end else begin
+    kx = 2 * ((c / 6) % 2);
+    ky = 2 * ((c / 6) / 2);
+    case (c % 6)
+      0: begin px = kx;     py = ky;     pw = 2; end
+      1: begin px = kx;     py = ky + 1; pw = 2; end
+      2: begin px = kx;     py = ky;     pw = 1; end
+      3: begin px = kx + 1; py = ky;     pw = 1; end
+      4: begin px = kx;     py = ky + 1; pw = 1; end
+      default: begin px = kx + 1; py = ky + 1; pw = 1; end
+    endcase
+    if (c >= 24) begin
       px = 0;
-      py = (s == 15) ? 2 : 0;
+      py = (c == 24) ? 0 : 2;
       pw = 4;
-      for (int i = 0; i < 4; i++) begin
-        result.port[i] = position(i, ((s == 14) ? 0 : 2) + u);
-      end
     end
     result.own = position(px, py);
     result.left = position(px - 1, py);
@@ -151,62 +109,147 @@ module xct_mode_eval
     return result;
   endfunction
 
-  // Return the median of three signed values.
-  // The three comparisons run side by side to keep the first stage short.
-  function automatic logic [13:0] median(input logic [13:0] a, input logic [13:0] b, input logic [13:0] c);
-    logic ab;
-    logic bc;
-    logic ac;
-    ab = $signed(a) < $signed(b);
-    bc = $signed(b) < $signed(c);
-    ac = $signed(a) < $signed(c);
-    if (ab) begin
-      return bc ? b : (ac ? c : a);
-    end
-    return ac ? a : (bc ? c : b);
+  // Return the class of the block unit at issue step s.
+  function automatic int block_class(input int s);
+    case (s)
+      0, 1: return 0;
+      2: return 1;
+      3, 4: return 6;
+      5: return 7;
+      6: return 12;
+      7: return 13;
+      8: return 18;
+      9: return 19;
+      10, 11, 12, 13: return 24;
+      default: return 25;
+    endcase
   endfunction
 
-  // Return the bit length of a magnitude.
-  function automatic logic [3:0] bit_length(input logic [14:0] magnitude);
-    logic [3:0] length;
+  // Return the block ports of the block unit at issue step s.
+  function automatic logic [3:0][4:0] block_ports(input int s);
+    logic [3:0][4:0] result;
+    int kx;
+    int ky;
+    int row;
+    result = {4{NONE}};
+    if (s < 10) begin
+      case (s)
+        0: begin kx = 0; ky = 0; end
+        1: begin kx = 0; ky = 2; end
+        2: begin kx = 0; ky = 1; end
+        3: begin kx = 2; ky = 0; end
+        4: begin kx = 2; ky = 2; end
+        5: begin kx = 2; ky = 1; end
+        6: begin kx = 0; ky = 2; end
+        7: begin kx = 0; ky = 3; end
+        8: begin kx = 2; ky = 2; end
+        default: begin kx = 2; ky = 3; end
+      endcase
+      result[0] = position(kx, ky);
+      result[1] = position(kx + 1, ky);
+      if (s != 2 && s != 5 && s != 7 && s != 9) begin
+        result[2] = position(kx, ky + 1);
+        result[3] = position(kx + 1, ky + 1);
+      end
+    end else begin
+      row = (s < 14) ? s - 10 : s - 12;
+      for (int p = 0; p < 4; p++) begin
+        result[p] = position(p, row);
+      end
+    end
+    return result;
+  endfunction
+
+  // Return whether issue step s starts a class of the block unit.
+  function automatic logic block_first(input int s);
+    return s != 1 && s != 4 && s != 11 && s != 12 && s != 13 && s != 15;
+  endfunction
+
+  // Return the class of the small unit at issue step s.
+  function automatic int small_class(input int s);
+    return 6 * (s / 4) + 2 + s % 4;
+  endfunction
+
+  // Return the block ports of the small unit at issue step s.
+  function automatic logic [1:0][4:0] small_ports(input int s);
+    logic [1:0][4:0] result;
+    int x;
+    int y;
+    x = 2 * ((s / 4) % 2) + (s % 2);
+    y = 2 * ((s / 4) / 2) + (s % 4) / 2;
+    result[0] = position(x, y);
+    result[1] = (s % 4 < 2) ? position(x, y + 1) : NONE;
+    return result;
+  endfunction
+
+  // Return the median of three signed values.
+  function automatic logic [1:0] median_of(input logic ab, input logic bc, input logic ac);
+    if (ab) begin
+      return bc ? 2'd1 : (ac ? 2'd2 : 2'd0);
+    end
+    return ac ? 2'd0 : (bc ? 2'd2 : 2'd1);
+  endfunction
+
+  // Return the bit length of |d| from one difference d.
+  // A negative d gives ~d = |d| - 1, which is one bit shorter than |d| only when it is a run of low ones.
+  function automatic logic [3:0] signed_length(input logic [14:0] d);
+    logic [14:0] complement;
+    logic        low_ones;
+    logic [3:0]  length;
+    complement = d ^ {15{d[14]}};
+    low_ones = 1'b1;
     length = '0;
-    for (int i = 0; i < 15; i++) begin
-      if (magnitude[i]) begin
+    for (int i = 0; i < 14; i++) begin
+      if (complement[i + 1] && !complement[i]) begin
+        low_ones = 1'b0;
+      end
+      if (complement[i]) begin
         length = 4'(i + 1);
       end
     end
-    return length;
+    return length + 4'(d[14] && low_ones);
   endfunction
 
   // Return the cheapest available candidate, the earlier one on a tie.
   function automatic logic [1:0] cheapest(input logic [3:0][17:0] costs, input logic [3:0] avail);
-    logic [1:0]  first;
-    logic [1:0]  second;
-    logic [17:0] first_cost;
-    logic [17:0] second_cost;
-    logic        first_avail;
-    logic        second_avail;
+    logic [1:0] first;
+    logic [1:0] second;
     first = (avail[1] && (!avail[0] || costs[1] < costs[0])) ? 2'd1 : 2'd0;
     second = (avail[3] && (!avail[2] || costs[3] < costs[2])) ? 2'd3 : 2'd2;
-    first_cost = costs[first];
-    second_cost = costs[second];
-    first_avail = avail[first];
-    second_avail = avail[second];
-    return (second_avail && (!first_avail || second_cost < first_cost)) ? second : first;
+    return (avail[second] && (!avail[first] || costs[second] < costs[first])) ? second : first;
   endfunction
 
-  // Return a + b saturated to the cost range.
-  function automatic logic [17:0] saturate(input logic [19:0] a, input logic [19:0] b);
-    logic [20:0] sum;
-    sum = 21'(a) + 21'(b);
-    return (sum > 21'(COST_MAX)) ? COST_MAX : sum[17:0];
+  // Return a value saturated to the cost range.
+  function automatic logic [17:0] saturate(input logic [19:0] value);
+    return (value > 20'(COST_MAX)) ? COST_MAX : value[17:0];
   endfunction
+
+  // Return the vector that a one-hot select picks, or zero.
+  function automatic motion_t pick_vector(input logic [POSITIONS-1:0] one_hot, input motion_t [POSITIONS-1:0] vectors);
+    motion_t result;
+    result = '0;
+    for (int i = 0; i < POSITIONS; i++) begin
+      result = result | (one_hot[i] ? vectors[i] : '0);
+    end
+    return result;
+  endfunction
+
+  // count the slot locally, registered
+  logic [4:0] cycle;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cycle <= '0;
+    end else begin
+      cycle <= slot_cycle + 5'd1;
+    end
+  end
 
   // inputs of the macroblock in S2
-  logic [15:0][1:0][13:0] block_x;
-  logic [15:0][1:0][12:0] block_y;
-  logic [3:0][1:0]        block_use;
-  logic [3:0][1:0][3:0]   block_source;
+  motion_t [15:0][1:0]  block_vector;
+  logic [3:0][1:0]      block_use;
+  logic [3:0][1:0][3:0] block_source;
+  logic [7:0]           rate_lambda;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -215,8 +258,6 @@ module xct_mode_eval
       eval_target_ref <= '0;
       eval_intra <= 1'b0;
     end else if (load) begin
-      block_x <= mapped_x;
-      block_y <= mapped_y;
       block_use <= use_lists;
       block_source <= source_ref;
       eval_target_ref <= target_ref;
@@ -224,521 +265,472 @@ module xct_mode_eval
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (load) begin
+      for (int b = 0; b < 16; b++) begin
+        for (int l = 0; l < 2; l++) begin
+          block_vector[b][l] <= {mapped_x[b][l], mapped_y[b][l]};
+        end
+      end
+    end
+  end
+
+  // The lane moves lambda at the same edge as load, so it is taken one cycle later.
+  always_ff @(posedge clk) begin
+    if (cycle == 5'd0) begin
+      rate_lambda <= lambda;
+    end
+  end
+
   assign eval_use = block_use;
 
-  // stage 1: candidates, predictor and block ports of each unit
-  // The issue step is kept one-hot, a cycle ahead, so the position selects decode from a register.
-  logic [ISSUES-1:0] issue;
+  // vectors and availability of all positions
+  motion_t [1:0][POSITIONS-1:0] position_vector;
+  logic [1:0][POSITIONS-1:0]    position_avail;
+
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      for (int b = 0; b < 16; b++) begin
+        position_vector[l][b] = block_vector[b][l];
+        position_avail[l][b] = block_use[{b[3], b[1]}][l];
+      end
+      for (int y = 0; y < 4; y++) begin
+        position_vector[l][16 + y] = {left_x[y][l], left_y[y][l]};
+        position_avail[l][16 + y] = left_avail[y][l];
+      end
+      for (int x = 0; x < 6; x++) begin
+        position_vector[l][20 + x] = {top_x[x][l], top_y[x][l]};
+        position_avail[l][20 + x] = top_avail[x][l];
+      end
+    end
+  end
+
+  // stage tags: the issue step that each stage holds
+  // Step s is issued in cycle s + 1; stage i works on it in cycle s + 1 + i.
+  localparam int TAGS = 8;
+  logic [STEPS-1:0]      issue;
+  logic [TAGS-1:0]       tag_valid;
+  logic [TAGS-1:0][3:0]  tag_step;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       issue <= '0;
+      tag_valid <= '0;
     end else begin
-      for (int s = 0; s < ISSUES; s++) begin
-        issue[s] <= cycle == 5'(FIRST_ISSUE + s - 1);
+      for (int s = 0; s < STEPS; s++) begin
+        issue[s] <= cycle == 5'(s);
       end
+      tag_valid <= {tag_valid[TAGS-2:0], cycle < 5'(STEPS)};
     end
+    tag_step <= {tag_step[TAGS-2:0], cycle[3:0]};
   end
 
-  vector_t [1:0][25:0]     position_vector;
-  vector_t [1:0][1:0][3:0] candidate_next;
-  vector_t [1:0][1:0]      predictor_next;
-  vector_t [1:0][1:0][3:0] port_next;
-
-  // vectors of all positions, inside, left column and top row
-  always_comb begin
-    for (int l = 0; l < 2; l++) begin
-      for (int b = 0; b < 16; b++) begin
-        position_vector[l][b].avail = block_use[{b[3], b[1]}][l];
-        position_vector[l][b].x = block_x[b][l];
-        position_vector[l][b].y = block_y[b][l];
-      end
-      for (int y = 0; y < 4; y++) begin
-        position_vector[l][16 + y].avail = left_avail[y][l];
-        position_vector[l][16 + y].x = left_x[y][l];
-        position_vector[l][16 + y].y = left_y[y][l];
-      end
-      for (int x = 0; x < 6; x++) begin
-        position_vector[l][20 + x].avail = top_avail[x][l];
-        position_vector[l][20 + x].x = top_x[x][l];
-        position_vector[l][20 + x].y = top_y[x][l];
-      end
-    end
-  end
-
-  // one-hot position selects of every role of each unit at this issue step
-  // Roles 0 to 4 are own, left, above, right and corner; roles 5 to 8 are the block ports.
-  logic [1:0][8:0][25:0] select;
+  // stage 0: one-hot selects of each unit's roles, gated by availability
+  // Roles 0 to 3 are the block ports, 4 to 6 the left, above and diagonal candidates. A block port or
+  // candidate that the list does not use reads as zero, which is what the predictor takes for it.
+  logic [1:0][1:0][6:0][POSITIONS-1:0] select;
+  logic                                first_step;
 
   always_comb begin
     select = '0;
-    for (int u = 0; u < 2; u++) begin
-      for (int s = 0; s < ISSUES; s++) begin
-        unit_config_t setup;
-        logic [8:0][4:0] code;
-        setup = unit_config(s, u);
-        code = {setup.port[3], setup.port[2], setup.port[1], setup.port[0],
-                setup.corner, setup.right, setup.above, setup.left, setup.own};
-        for (int role = 0; role < 9; role++) begin
-          if (code[role] != NONE && issue[s]) begin
-            select[u][role][code[role]] = 1'b1;
+    first_step = 1'b0;
+    for (int s = 0; s < STEPS; s++) begin
+      for (int u = 0; u < 2; u++) begin
+        class_t          setup;
+        logic [3:0][4:0] ports;
+        setup = class_of((u == 0) ? block_class(s) : small_class(s));
+        ports = (u == 0) ? block_ports(s) : {{2{NONE}}, small_ports(s)};
+        for (int l = 0; l < 2; l++) begin
+          for (int p = 0; p < 4; p++) begin
+            if (ports[p] != NONE) begin
+              select[u][l][p][ports[p]] = select[u][l][p][ports[p]] | (issue[s] && position_avail[l][ports[p]]);
+            end
+          end
+          select[u][l][4][setup.left] = select[u][l][4][setup.left] | (issue[s] && position_avail[l][setup.left]);
+          select[u][l][5][setup.above] = select[u][l][5][setup.above] |
+                                         (issue[s] && position_avail[l][setup.above]);
+          if (setup.right != NONE) begin
+            select[u][l][6][setup.right] = select[u][l][6][setup.right] |
+                                           (issue[s] && position_avail[l][setup.right]);
+            select[u][l][6][setup.corner] = select[u][l][6][setup.corner] |
+                                            (issue[s] && !position_avail[l][setup.right] &&
+                                             position_avail[l][setup.corner]);
+          end else begin
+            select[u][l][6][setup.corner] = select[u][l][6][setup.corner] |
+                                            (issue[s] && position_avail[l][setup.corner]);
           end
         end
+      end
+      if (block_first(s)) begin
+        first_step = first_step | issue[s];
       end
     end
   end
 
-  // Return the vector that a one-hot select picks, or zero.
-  function automatic vector_t pick_vector(input logic [25:0] one_hot, input vector_t [25:0] vectors);
-    vector_t result;
-    result = '0;
-    for (int i = 0; i < 26; i++) begin
-      result = result | (one_hot[i] ? vectors[i] : '0);
+  // Candidate 0 is the class's own mapped vector, which is always block port 0 at the class's first step.
+  // The block unit keeps it for the later steps of its class.
+  motion_t [1:0][1:0][3:0] port;
+  motion_t [1:0][1:0][3:1] neighbor;
+  logic [1:0][1:0][3:0]    candidate_avail;
+  motion_t [1:0]           block_own;
+
+  always_ff @(posedge clk) begin
+    for (int u = 0; u < 2; u++) begin
+      for (int l = 0; l < 2; l++) begin
+        for (int p = 0; p < 4; p++) begin
+          port[u][l][p] <= pick_vector(select[u][l][p], position_vector[l]);
+        end
+        for (int c = 1; c < 4; c++) begin
+          neighbor[u][l][c] <= pick_vector(select[u][l][3 + c], position_vector[l]);
+          candidate_avail[u][l][c] <= select[u][l][3 + c] != '0;
+        end
+      end
     end
+    for (int l = 0; l < 2; l++) begin
+      candidate_avail[1][l][0] <= select[1][l][0] != '0;
+      if (first_step) begin
+        block_own[l] <= pick_vector(select[0][l][0], position_vector[l]);
+        candidate_avail[0][l][0] <= select[0][l][0] != '0;
+      end
+    end
+  end
+
+  // stage 1: block distances and code lengths to the predictor
+  // Distances take the one's complement of a negative difference and add its sign in the sums.
+  // The code lengths of the left, above and diagonal candidates come from the predictor's pairwise
+  // differences; the own candidate's from its differences to those three.
+  logic [1:0][3:0][15:0] block_near;
+  logic [1:0][3:0][15:0] block_far;
+  logic [1:0][3:0][14:0] small_near;
+  logic [1:0][3:0][14:0] small_far;
+  logic [1:0][1:0][3:0][4:0] rate_count;
+  logic [1:0][1:0][3:0]      priced_avail;
+
+  typedef struct packed {
+    logic [13:0] x;
+    logic [12:0] y;
+    logic        x_sign;
+    logic        y_sign;
+  } spread_t;
+
+  function automatic spread_t spread(input motion_t a, input motion_t b);
+    spread_t     result;
+    logic [14:0] dx;
+    logic [13:0] dy;
+    dx = {a.x[13], a.x} - {b.x[13], b.x};
+    dy = {a.y[12], a.y} - {b.y[12], b.y};
+    result.x = dx[13:0] ^ {14{dx[14]}};
+    result.y = dy[12:0] ^ {13{dy[13]}};
+    result.x_sign = dx[14];
+    result.y_sign = dy[13];
     return result;
   endfunction
 
-  always_comb begin
-    for (int u = 0; u < 2; u++) begin
-      for (int l = 0; l < 2; l++) begin
-        vector_t own;
-        vector_t left;
-        vector_t above;
-        vector_t right;
-        vector_t corner;
-        vector_t diagonal;
-        own = pick_vector(select[u][0], position_vector[l]);
-        left = pick_vector(select[u][1], position_vector[l]);
-        above = pick_vector(select[u][2], position_vector[l]);
-        right = pick_vector(select[u][3], position_vector[l]);
-        corner = pick_vector(select[u][4], position_vector[l]);
-        diagonal = right.avail ? right : corner;
-        candidate_next[l][u][0] = own;
-        candidate_next[l][u][1] = left;
-        candidate_next[l][u][2] = above;
-        candidate_next[l][u][3] = diagonal;
-        if (!left.avail) begin
-          left = '0;
+  // Return the code lengths plus one of the four candidates of one component.
+  function automatic logic [3:0][3:0] code_lengths(input logic [14:0] own, input logic [14:0] left,
+                                                   input logic [14:0] above, input logic [14:0] diagonal);
+    logic [3:0][3:0] result;
+    logic [14:0]     left_above;
+    logic [14:0]     above_diagonal;
+    logic [14:0]     left_diagonal;
+    logic [3:0]      length_la;
+    logic [3:0]      length_ad;
+    logic [3:0]      length_ld;
+    logic [3:0]      length_ol;
+    logic [3:0]      length_oa;
+    logic [3:0]      length_od;
+    logic [1:0]      middle;
+    left_above = left - above;
+    above_diagonal = above - diagonal;
+    left_diagonal = left - diagonal;
+    length_la = signed_length(left_above);
+    length_ad = signed_length(above_diagonal);
+    length_ld = signed_length(left_diagonal);
+    length_ol = signed_length(own - left);
+    length_oa = signed_length(own - above);
+    length_od = signed_length(own - diagonal);
+    middle = median_of(left_above[14], above_diagonal[14], left_diagonal[14]);
+    case (middle)
+      2'd0: result = {length_ld, length_la, 4'd0, length_ol};
+      2'd1: result = {length_ad, 4'd0, length_la, length_oa};
+      default: result = {4'd0, length_ad, length_ld, length_od};
+    endcase
+    return result;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 2; l++) begin
+      for (int u = 0; u < 2; u++) begin
+        motion_t [3:0]   candidate;
+        logic [3:0][3:0] length_x;
+        logic [3:0][3:0] length_y;
+        candidate[0] = (u == 0) ? block_own[l] : port[1][l][0];
+        for (int c = 1; c < 4; c++) begin
+          candidate[c] = neighbor[u][l][c];
         end
-        if (!above.avail) begin
-          above = '0;
+        length_x = code_lengths({candidate[0].x[13], candidate[0].x}, {candidate[1].x[13], candidate[1].x},
+                                {candidate[2].x[13], candidate[2].x}, {candidate[3].x[13], candidate[3].x});
+        length_y = code_lengths({{2{candidate[0].y[12]}}, candidate[0].y}, {{2{candidate[1].y[12]}}, candidate[1].y},
+                                {{2{candidate[2].y[12]}}, candidate[2].y}, {{2{candidate[3].y[12]}}, candidate[3].y});
+        for (int c = 0; c < 4; c++) begin
+          rate_count[l][u][c] <= 5'(length_x[c]) + 5'(length_y[c]) + 5'd1;
         end
-        if (!diagonal.avail) begin
-          diagonal = '0;
-        end
-        predictor_next[l][u].avail = 1'b1;
-        predictor_next[l][u].x = median(left.x, above.x, diagonal.x);
-        predictor_next[l][u].y = 13'(median(14'($signed(left.y)), 14'($signed(above.y)), 14'($signed(diagonal.y))));
+        priced_avail[l][u] <= candidate_avail[u][l];
+      end
+      for (int c = 0; c < 4; c++) begin
+        motion_t     candidate;
+        spread_t [3:0] term;
+        candidate = (c == 0) ? block_own[l] : neighbor[0][l][c];
         for (int p = 0; p < 4; p++) begin
-          port_next[l][u][p] = pick_vector(select[u][5 + p], position_vector[l]);
-          port_next[l][u][p].avail = select[u][5 + p] != '0;
+          term[p] = spread(candidate, port[0][l][p]);
         end
+        block_near[l][c] <= 16'(term[0].x) + 16'(term[0].y) + 16'(term[1].x) + 16'(term[1].y) +
+                            16'(term[0].x_sign) + 16'(term[0].y_sign) + 16'(term[1].x_sign) + 16'(term[1].y_sign);
+        block_far[l][c] <= 16'(term[2].x) + 16'(term[2].y) + 16'(term[3].x) + 16'(term[3].y) +
+                           16'(term[2].x_sign) + 16'(term[2].y_sign) + 16'(term[3].x_sign) + 16'(term[3].y_sign);
       end
-    end
-  end
-
-  vector_t [1:0][1:0][3:0] candidate;
-  vector_t [1:0][1:0]      predictor;
-  vector_t [1:0][1:0][3:0] port;
-
-  always_ff @(posedge clk) begin
-    candidate <= candidate_next;
-    predictor <= predictor_next;
-    port <= port_next;
-  end
-
-  // stage 2: distances to the available block ports and code length to the predictor
-  typedef struct packed {
-    logic             avail;
-    logic [13:0]      x;
-    logic [12:0]      y;
-    logic [3:0][13:0] port_x;
-    logic [3:0][12:0] port_y;
-    logic [3:0]       length_x;
-    logic [3:0]       length_y;
-  } distance_t;
-
-  // Return the magnitude of a - b, from both differences taken side by side.
-  function automatic logic [14:0] distance(input logic [14:0] a, input logic [14:0] b);
-    logic [14:0] forward;
-    logic [14:0] backward;
-    forward = a - b;
-    backward = b - a;
-    return forward[14] ? backward : forward;
-  endfunction
-
-  // Return the bit length of |d| from one difference d.
-  // A negative d gives ~d = |d| - 1, which is one bit shorter than |d| only when it is a run of low ones.
-  function automatic logic [3:0] signed_length(input logic [14:0] d);
-    logic [14:0] complement;
-    logic        low_ones;
-    complement = d ^ {15{d[14]}};
-    low_ones = 1'b1;
-    for (int i = 0; i < 14; i++) begin
-      if (complement[i + 1] && !complement[i]) begin
-        low_ones = 1'b0;
-      end
-    end
-    return bit_length(complement) + 4'(d[14] && low_ones);
-  endfunction
-
-  distance_t [1:0][1:0][3:0] distance_next;
-  distance_t [1:0][1:0][3:0] spread;
-
-  always_comb begin
-    for (int l = 0; l < 2; l++) begin
-      for (int u = 0; u < 2; u++) begin
-        for (int c = 0; c < 4; c++) begin
-          logic [14:0] cx;
-          logic [14:0] cy;
-          cx = {candidate[l][u][c].x[13], candidate[l][u][c].x};
-          cy = {{2{candidate[l][u][c].y[12]}}, candidate[l][u][c].y};
-          for (int p = 0; p < 4; p++) begin
-            distance_next[l][u][c].port_x[p] = '0;
-            distance_next[l][u][c].port_y[p] = '0;
-            if (port[l][u][p].avail) begin
-              distance_next[l][u][c].port_x[p] = 14'(distance(cx, {port[l][u][p].x[13], port[l][u][p].x}));
-              distance_next[l][u][c].port_y[p] = 13'(distance(cy, {{2{port[l][u][p].y[12]}}, port[l][u][p].y}));
-            end
-          end
-          distance_next[l][u][c].avail = candidate[l][u][c].avail;
-          distance_next[l][u][c].x = candidate[l][u][c].x;
-          distance_next[l][u][c].y = candidate[l][u][c].y;
-          distance_next[l][u][c].length_x = signed_length(cx - {predictor[l][u].x[13], predictor[l][u].x});
-          distance_next[l][u][c].length_y = signed_length(cy - {{2{predictor[l][u].y[12]}}, predictor[l][u].y});
+      // the own candidate is small port 0, so its near distance is zero
+      small_near[l][0] <= '0;
+      for (int c = 0; c < 4; c++) begin
+        motion_t     candidate;
+        spread_t [1:0] term;
+        candidate = (c == 0) ? port[1][l][0] : neighbor[1][l][c];
+        for (int p = 0; p < 2; p++) begin
+          term[p] = spread(candidate, port[1][l][p]);
         end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    spread <= distance_next;
-  end
-
-  // stage 3: deviation sums and the rate of the code length
-  typedef struct packed {
-    logic        avail;
-    logic [13:0] x;
-    logic [12:0] y;
-    logic [15:0] upper;
-    logic [16:0] whole;
-    logic [13:0] bits;
-  } measure_t;
-
-  measure_t [1:0][1:0][3:0] measure_next;
-  measure_t [1:0][1:0][3:0] measure;
-
-  always_comb begin
-    for (int l = 0; l < 2; l++) begin
-      for (int u = 0; u < 2; u++) begin
-        for (int c = 0; c < 4; c++) begin
-          logic [7:0][13:0] term;
-          logic [4:0]       length;
-          for (int p = 0; p < 4; p++) begin
-            term[2 * p] = spread[l][u][c].port_x[p];
-            term[2 * p + 1] = 14'(spread[l][u][c].port_y[p]);
-          end
-          measure_next[l][u][c].avail = spread[l][u][c].avail;
-          measure_next[l][u][c].x = spread[l][u][c].x;
-          measure_next[l][u][c].y = spread[l][u][c].y;
-          length = 5'(spread[l][u][c].length_x) + 5'(spread[l][u][c].length_y);
-          measure_next[l][u][c].upper = 16'(term[0]) + 16'(term[1]) + 16'(term[2]) + 16'(term[3]);
-          measure_next[l][u][c].whole = 17'(term[0]) + 17'(term[1]) + 17'(term[2]) + 17'(term[3]) +
-                                        17'(term[4]) + 17'(term[5]) + 17'(term[6]) + 17'(term[7]);
-          measure_next[l][u][c].bits = 14'(lambda) * 14'({length, 1'b0} + 6'd2);
+        if (c != 0) begin
+          small_near[l][c] <= 15'(term[0].x) + 15'(term[0].y) + 15'(term[0].x_sign) + 15'(term[0].y_sign);
         end
+        small_far[l][c] <= 15'(term[1].x) + 15'(term[1].y) + 15'(term[1].x_sign) + 15'(term[1].y_sign);
       end
     end
   end
 
+  // stage 2: candidate costs, rate added and saturated
+  // The block unit sums a class over its steps: the upper 16-wide class over four rows, the lower over two,
+  // and the 8x8 classes of blocks 0 and 1 over the 8x16 half below them.
+  logic [1:0][3:0][18:0]     block_sum;
+  logic [1:0][3:0][17:0]     near_cost;
+  logic [1:0][3:0][17:0]     whole_cost;
+  logic [1:0][3:0][17:0]     one_cost;
+  logic [1:0][3:0][17:0]     pair_cost;
+  logic [1:0][1:0][3:0]      choice_avail;
+  logic                      sum_first;
+
+  // decode the first step of a class a cycle ahead
   always_ff @(posedge clk) begin
-    measure <= measure_next;
+    sum_first <= block_first(int'(tag_step[1]));
   end
 
-  // stage 4: costs of every candidate for the unit's partitions and for both units together
-  // The 16x16 partition takes two passes; the first pass's deviations are kept per candidate.
-  typedef struct packed {
-    logic        avail;
-    logic [13:0] x;
-    logic [12:0] y;
-    logic [17:0] upper;
-    logic [17:0] whole;
-  } priced_t;
-
-  priced_t [1:0][1:0][3:0] priced_next;
-  priced_t [1:0][1:0][3:0] priced;
-  logic    [1:0][3:0][17:0] joint_next;
-  logic    [1:0][3:0][17:0] joint;
-  logic    [1:0][3:0][17:0] first_pass;
-  logic                     keep_pass;
-  logic                     second_pass;
-
-  // decode the passes a cycle ahead
   always_ff @(posedge clk) begin
-    if (rst) begin
-      keep_pass <= 1'b0;
-      second_pass <= 1'b0;
-    end else begin
-      keep_pass <= cycle == 5'(PRICE_CYCLE + 14 - 1);
-      second_pass <= cycle == 5'(PRICE_CYCLE + 16 - 1);
-    end
-  end
-
-  always_comb begin
     for (int l = 0; l < 2; l++) begin
       for (int c = 0; c < 4; c++) begin
-        logic [19:0] deviation;
-        for (int u = 0; u < 2; u++) begin
-          priced_next[l][u][c].avail = measure[l][u][c].avail;
-          priced_next[l][u][c].x = measure[l][u][c].x;
-          priced_next[l][u][c].y = measure[l][u][c].y;
-          priced_next[l][u][c].upper = saturate(20'(measure[l][u][c].bits), 20'(measure[l][u][c].upper));
-          priced_next[l][u][c].whole = saturate(20'(measure[l][u][c].bits), 20'(measure[l][u][c].whole));
-        end
-        deviation = 20'(measure[l][0][c].whole) + 20'(measure[l][1][c].whole);
-        if (second_pass) begin
-          deviation = deviation + 20'(first_pass[l][c]);
-        end
-        joint_next[l][c] = saturate(20'(measure[l][0][c].bits), deviation);
+        logic [19:0] block_rate;
+        logic [19:0] small_rate;
+        logic [18:0] total;
+        block_rate = 20'(rate_lambda) * 20'({rate_count[l][0][c], 1'b0});
+        small_rate = 20'(rate_lambda) * 20'({rate_count[l][1][c], 1'b0});
+        total = (sum_first ? 19'd0 : block_sum[l][c]) + 19'(block_near[l][c]) + 19'(block_far[l][c]);
+        block_sum[l][c] <= total;
+        near_cost[l][c] <= saturate(block_rate + 20'(block_near[l][c]));
+        whole_cost[l][c] <= saturate(block_rate + 20'(total));
+        one_cost[l][c] <= saturate(small_rate + 20'(small_near[l][c]));
+        pair_cost[l][c] <= saturate(small_rate + 20'(small_near[l][c]) + 20'(small_far[l][c]));
       end
+      choice_avail[l] <= priced_avail[l];
     end
   end
+
+  // stage 3: cheapest candidate of each partition and list
+  // Partitions 0 and 1 are the block unit's two upper ports and all its ports, 2 and 3 the small unit's
+  // port 0 and both ports.
+  choice_t [1:0][3:0] choice;
 
   always_ff @(posedge clk) begin
-    priced <= priced_next;
-    joint <= joint_next;
-    if (keep_pass) begin
-      for (int l = 0; l < 2; l++) begin
-        for (int c = 0; c < 4; c++) begin
-          first_pass[l][c] <= 18'(measure[l][0][c].whole) + 18'(measure[l][1][c].whole);
-        end
-      end
-    end
-  end
-
-  // stage 5: choose per partition
-  result_t [1:0][1:0] upper_next;
-  result_t [1:0][1:0] whole_next;
-  result_t [1:0]      joint_next_result;
-  result_t [1:0][1:0] upper_best;
-  result_t [1:0][1:0] whole_best;
-  result_t [1:0]      joint_best;
-
-  always_comb begin
     for (int l = 0; l < 2; l++) begin
-      for (int u = 0; u < 2; u++) begin
-        logic [3:0][17:0] costs;
-        logic [3:0]       avail;
-        logic [1:0]       pick;
-        for (int c = 0; c < 4; c++) begin
-          costs[c] = priced[l][u][c].upper;
-          avail[c] = priced[l][u][c].avail;
-        end
-        pick = cheapest(costs, avail);
-        upper_next[l][u] = {priced[l][u][pick].upper, priced[l][u][pick].x, priced[l][u][pick].y};
-        for (int c = 0; c < 4; c++) begin
-          costs[c] = priced[l][u][c].whole;
-        end
-        pick = cheapest(costs, avail);
-        whole_next[l][u] = {priced[l][u][pick].whole, priced[l][u][pick].x, priced[l][u][pick].y};
-      end
-      begin
-        logic [3:0]  avail;
-        logic [1:0]  pick;
-        for (int c = 0; c < 4; c++) begin
-          avail[c] = priced[l][0][c].avail;
-        end
-        pick = cheapest(joint[l], avail);
-        joint_next_result[l] = {joint[l][pick], priced[l][0][pick].x, priced[l][0][pick].y};
-      end
+      logic [1:0] pick;
+      pick = cheapest(near_cost[l], choice_avail[l][0]);
+      choice[l][0] <= {near_cost[l][pick], pick};
+      pick = cheapest(whole_cost[l], choice_avail[l][0]);
+      choice[l][1] <= {whole_cost[l][pick], pick};
+      pick = cheapest(one_cost[l], choice_avail[l][1]);
+      choice[l][2] <= {one_cost[l][pick], pick};
+      pick = cheapest(pair_cost[l], choice_avail[l][1]);
+      choice[l][3] <= {pair_cost[l][pick], pick};
     end
+  end
+
+  // stage 4: partition costs over the lists their 8x8 block uses
+  logic [3:0][17:0]      partition_cost;
+  logic [3:0][1:0][1:0]  partition_pick;
+  logic [1:0]            block_lists;
+  logic [1:0]            small_lists;
+
+  // look up the lists of each unit's 8x8 block a cycle ahead
+  always_ff @(posedge clk) begin
+    logic [1:0] block;
+    case (tag_step[3])
+      4'd0, 4'd1, 4'd2, 4'd10, 4'd11, 4'd12, 4'd13: block = 2'd0;
+      4'd3, 4'd4, 4'd5: block = 2'd1;
+      4'd8, 4'd9: block = 2'd3;
+      default: block = 2'd2;
+    endcase
+    block_lists <= block_use[block];
+    small_lists <= block_use[tag_step[3][3:2]];
   end
 
   always_ff @(posedge clk) begin
-    upper_best <= upper_next;
-    whole_best <= whole_next;
-    joint_best <= joint_next_result;
+    for (int i = 0; i < 4; i++) begin
+      logic [1:0] lists;
+      lists = (i < 2) ? block_lists : small_lists;
+      partition_cost[i] <= saturate((lists[0] ? 20'(choice[0][i].cost) : 20'd0) +
+                                    (lists[1] ? 20'(choice[1][i].cost) : 20'd0));
+      partition_pick[i] <= {choice[1][i].pick, choice[0][i].pick};
+    end
   end
 
-  // Return a partition's cost over the lists its 8x8 block uses.
-  function automatic logic [17:0] partition_cost(input logic [1:0] lists, input logic [17:0] list0, input logic [17:0] list1);
-    return saturate(lists[0] ? 20'(list0) : 20'd0, lists[1] ? 20'(list1) : 20'd0);
-  endfunction
+  // stage 5: sub-partition sums
+  // The block unit's results of 8x8 block k wait in set k mod 2 for the small unit, which finishes
+  // block k last, at step 4k + 3.
+  logic [1:0][17:0]     eight_cost;
+  logic [1:0][17:0]     upright_cost;
+  logic [1:0][1:0][1:0] eight_pick;
+  logic [1:0][1:0][1:0] upper_pick;
+  logic [1:0][1:0][1:0] lower_pick;
+  logic [17:0]          column_cost;
+  logic [17:0]          square_cost;
+  logic [1:0][1:0]      left_one_pick;
+  logic [1:0][1:0]      left_pair_pick;
+  logic [1:0][1:0]      right_one_pick;
+  logic [1:0][1:0]      right_pair_pick;
+  logic [1:0][1:0]      lower_left_pick;
+  logic [1:0][1:0]      lower_right_pick;
+  logic [17:0]          cost_16x16;
+  logic [17:0]          cost_16x8;
+  logic [17:0]          cost_8x16;
+  logic [1:0][1:0]      pick_16x16;
+  logic [1:0][1:0][1:0] pick_16x8;
+  logic [1:0][1:0][1:0] pick_8x16;
+  logic                 summing;
+  logic [3:0]           sum_step;
 
-  // stage 6: list sums of the partitions of the next decision, two cycles ahead
-  // A decision step compares a fresh cost with one that the step before kept, so the sums are taken here
-  // and in stage 7, and the decision stage only compares and writes.
-  logic [4:0]         decide_early;
-  logic [1:0]         k_early;
-  logic [4:0]         decide_sum;
-  logic               deciding_sum;
-  logic [1:0]         k_sum;
-  logic [1:0]         cost_lists;
-  logic               cost_whole;
-  logic               cost_joint;
-  logic               add_quarter_sum;
-  logic               add_big_sum;
+  assign summing = tag_valid[5];
+  assign sum_step = tag_step[5];
 
-  assign decide_early = cycle - 5'(COST_CYCLE - 2);
-  assign k_early = decide_early[3:0] < 4'd12 ? 2'(decide_early[3:0] / 4'd3) : 2'd0;
-
-  // decode the decision step and its operands a cycle ahead
   always_ff @(posedge clk) begin
-    if (rst) begin
-      decide_sum <= '0;
-      deciding_sum <= 1'b0;
-      k_sum <= '0;
-      cost_lists <= '0;
-      cost_whole <= 1'b0;
-      cost_joint <= 1'b0;
-      add_quarter_sum <= 1'b0;
-      add_big_sum <= 1'b0;
-    end else begin
-      decide_sum <= decide_early;
-      deciding_sum <= cycle >= 5'(COST_CYCLE - 2) && cycle < 5'(COST_CYCLE - 2 + ISSUES);
-      k_sum <= k_early;
-      if (decide_early < 5'd12) begin
-        cost_lists <= block_use[k_early];
-        cost_whole <= decide_early % 5'd3 == 5'd1;
-        cost_joint <= 1'b0;
-        add_quarter_sum <= decide_early % 5'd3 == 5'd2;
-        add_big_sum <= 1'b0;
-      end else begin
-        cost_lists <= (decide_early == 5'd13) ? block_use[1] : ((decide_early == 5'd15) ? block_use[2] : block_use[0]);
-        cost_whole <= 1'b0;
-        cost_joint <= 1'b1;
-        add_quarter_sum <= 1'b0;
-        add_big_sum <= decide_early == 5'd13 || decide_early == 5'd15;
-      end
+    if (summing) begin
+      case (sum_step)
+        4'd0, 4'd3, 4'd6, 4'd8: begin
+          logic set;
+          set = sum_step == 4'd3 || sum_step == 4'd8;
+          eight_cost[set] <= partition_cost[1];
+          upright_cost[set] <= partition_cost[0];
+          eight_pick[set] <= partition_pick[1];
+          upper_pick[set] <= partition_pick[0];
+        end
+        4'd2, 4'd5, 4'd7, 4'd9: begin
+          logic set;
+          set = sum_step == 4'd5 || sum_step == 4'd9;
+          upright_cost[set] <= saturate(20'(upright_cost[set]) + 20'(partition_cost[0]));
+          lower_pick[set] <= partition_pick[0];
+        end
+        4'd1: begin
+          cost_8x16 <= partition_cost[1];
+          pick_8x16[0] <= partition_pick[1];
+        end
+        4'd4: begin
+          cost_8x16 <= saturate(20'(cost_8x16) + 20'(partition_cost[1]));
+          pick_8x16[1] <= partition_pick[1];
+        end
+        4'd11: begin
+          cost_16x8 <= partition_cost[1];
+          pick_16x8[0] <= partition_pick[1];
+        end
+        4'd13: begin
+          cost_16x16 <= partition_cost[1];
+          pick_16x16 <= partition_pick[1];
+        end
+        4'd15: begin
+          cost_16x8 <= saturate(20'(cost_16x8) + 20'(partition_cost[1]));
+          pick_16x8[1] <= partition_pick[1];
+        end
+        default: begin
+        end
+      endcase
+      case (sum_step[1:0])
+        2'd0: begin
+          column_cost <= partition_cost[3];
+          square_cost <= partition_cost[2];
+          left_one_pick <= partition_pick[2];
+          left_pair_pick <= partition_pick[3];
+        end
+        2'd1: begin
+          column_cost <= saturate(20'(column_cost) + 20'(partition_cost[3]));
+          square_cost <= saturate(20'(square_cost) + 20'(partition_cost[2]));
+          right_one_pick <= partition_pick[2];
+          right_pair_pick <= partition_pick[3];
+        end
+        2'd2: begin
+          square_cost <= saturate(20'(square_cost) + 20'(partition_cost[2]));
+          lower_left_pick <= partition_pick[2];
+        end
+        default: begin
+          square_cost <= saturate(20'(square_cost) + 20'(partition_cost[2]));
+          lower_right_pick <= partition_pick[2];
+        end
+      endcase
     end
   end
 
-  // add the used lists of each partition
-  logic [1:0][18:0] column_next;
-  logic [18:0]      eight_next;
-  logic [19:0]      quarter_next;
+  // stage 6: sub-partition choice of 8x8 block k, in cycle 10 + 4k
+  logic [3:0][17:0]     sub_cost;
+  logic [3:0][1:0][1:0] plan_pick;
+  logic                 deciding;
+  logic [1:0]           decide_block;
 
-  always_comb begin
-    for (int p = 0; p < 2; p++) begin
-      logic [1:0][17:0] costs;
-      for (int l = 0; l < 2; l++) begin
-        costs[l] = cost_whole ? whole_best[l][p].cost : upper_best[l][p].cost;
-        if (cost_joint) begin
-          costs[l] = (p == 0) ? joint_best[l].cost : 18'd0;
-        end
-        if (!cost_lists[l]) begin
-          costs[l] = '0;
-        end
-      end
-      column_next[p] = 19'(costs[0]) + 19'(costs[1]);
-    end
-    eight_next = (cost_lists[0] ? 19'(whole_best[0][0].cost) : 19'd0) + (cost_lists[1] ? 19'(whole_best[1][0].cost) : 19'd0);
-    quarter_next = '0;
-    for (int l = 0; l < 2; l++) begin
-      if (cost_lists[l]) begin
-        quarter_next = quarter_next + 20'(upper_best[l][0].cost) + 20'(upper_best[l][1].cost);
-      end
-    end
-  end
-
-  typedef struct packed {
-    logic [13:0] x;
-    logic [12:0] y;
-  } motion_t;
-
-  logic [4:0]         decide_ahead;
-  logic               deciding_ahead;
-  logic [1:0]         k_ahead;
-  logic               add_quarter;
-  logic               add_big;
-  logic [1:0][18:0]   column_sum;
-  logic [18:0]        eight_sum;
-  logic [19:0]        quarter_sum;
-  motion_t [1:0][1:0] upper_ready;
-  motion_t [1:0][1:0] whole_ready;
-  motion_t [1:0]      joint_ready;
+  assign deciding = tag_valid[6] && tag_step[6][1:0] == 2'd3;
+  assign decide_block = tag_step[6][3:2];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      decide_ahead <= '0;
-      deciding_ahead <= 1'b0;
-      k_ahead <= '0;
-      add_quarter <= 1'b0;
-      add_big <= 1'b0;
-    end else begin
-      decide_ahead <= decide_sum;
-      deciding_ahead <= deciding_sum;
-      k_ahead <= k_sum;
-      add_quarter <= add_quarter_sum;
-      add_big <= add_big_sum;
-    end
-    column_sum <= column_next;
-    eight_sum <= eight_next;
-    quarter_sum <= quarter_next;
-    for (int l = 0; l < 2; l++) begin
-      for (int p = 0; p < 2; p++) begin
-        upper_ready[l][p] <= {upper_best[l][p].x, upper_best[l][p].y};
-        whole_ready[l][p] <= {whole_best[l][p].x, whole_best[l][p].y};
-      end
-      joint_ready[l] <= {joint_best[l].x, joint_best[l].y};
+      sub_type <= '0;
+    end else if (deciding) begin
+      logic [3:0][17:0] costs;
+      logic [1:0]       kind;
+      costs = {square_cost, column_cost, upright_cost[decide_block[0]], eight_cost[decide_block[0]]};
+      kind = cheapest(costs, 4'hF);
+      sub_type[decide_block] <= kind;
     end
   end
-
-  // stage 7: saturated step cost, with the cost kept by the step before
-  // Every term is at most COST_MAX, so one saturation at the end equals one after each addition.
-  logic [20:0] step_sum;
-  logic [17:0] step_cost_next;
-  logic [17:0] quarter_ahead;
-  logic [17:0] big_ahead;
-
-  always_comb begin
-    logic [17:0] kept;
-    kept = add_quarter ? quarter_ahead : (add_big ? big_ahead : 18'd0);
-    step_sum = 21'(kept) + 21'(column_sum[0]) + 21'(column_sum[1]);
-    step_cost_next = (step_sum > 21'(COST_MAX)) ? COST_MAX : step_sum[17:0];
-  end
-
-  logic [4:0]         decide;
-  logic               deciding;
-  logic [1:0]         k_step;
-  logic [17:0]        step_cost;
-  logic [17:0]        eight_cost;
-  motion_t [1:0][1:0] upper_result;
-  motion_t [1:0][1:0] whole_result;
-  motion_t [1:0]      joint_result;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      decide <= '0;
-      deciding <= 1'b0;
-      k_step <= '0;
-      step_cost <= '0;
-      eight_cost <= '0;
-      quarter_ahead <= '0;
-      big_ahead <= '0;
-    end else begin
-      decide <= decide_ahead;
-      deciding <= deciding_ahead;
-      k_step <= k_ahead;
-      step_cost <= step_cost_next;
-      eight_cost <= (eight_sum > 19'(COST_MAX)) ? COST_MAX : eight_sum[17:0];
-      if (deciding_ahead && decide_ahead < 5'd12 && decide_ahead % 5'd3 == 5'd1) begin
-        quarter_ahead <= (quarter_sum > 20'(COST_MAX)) ? COST_MAX : quarter_sum[17:0];
-      end
-      if (deciding_ahead && (decide_ahead == 5'd12 || decide_ahead == 5'd14)) begin
-        big_ahead <= step_cost_next;
-      end
+    if (deciding) begin
+      logic [3:0][17:0] costs;
+      logic [1:0]       kind;
+      logic             set;
+      set = decide_block[0];
+      costs = {square_cost, column_cost, upright_cost[set], eight_cost[set]};
+      kind = cheapest(costs, 4'hF);
+      sub_cost[decide_block] <= costs[kind];
+      case (kind)
+        2'd0: plan_pick <= {4{eight_pick[set]}};
+        2'd1: plan_pick <= {lower_pick[set], lower_pick[set], upper_pick[set], upper_pick[set]};
+        2'd2: plan_pick <= {right_pair_pick, left_pair_pick, right_pair_pick, left_pair_pick};
+        default: plan_pick <= {lower_right_pick, lower_left_pick, right_one_pick, left_one_pick};
+      endcase
     end
-    upper_result <= upper_ready;
-    whole_result <= whole_ready;
-    joint_result <= joint_ready;
   end
 
-  // stage 8: keep the macroblock's best
-  logic [3:0][17:0]   sub_cost;
-  motion_t [1:0][1:0] quarter_result;
-  motion_t [1:0]      big_result;
+  // 8x8 total, one sub-partition a cycle after its decision
+  logic [17:0] eight_total;
 
+  always_ff @(posedge clk) begin
+    if (tag_valid[7] && tag_step[7][1:0] == 2'd3) begin
+      eight_total <= saturate(20'(tag_step[7][3:2] == 2'd0 ? 18'd0 : eight_total) + 20'(sub_cost[tag_step[7][3:2]]));
+    end
+  end
+
+  // macroblock choice, in order 16x16, 16x8, 8x16 and 8x8, the earlier on a tie
   logic [1:0] same_half;
   logic [1:0] same_column;
   logic       same_all;
@@ -751,173 +743,137 @@ module xct_mode_eval
     same_all = same_half[0] && same_half[1] && same_column[0];
   end
 
-  // add the sub-partition costs, saturated once
-  logic [20:0] sub_sum;
-  logic [17:0] sub_total;
-
-  assign sub_sum = 21'(sub_cost[0]) + 21'(sub_cost[1]) + 21'(sub_cost[2]) + 21'(sub_cost[3]);
-  assign sub_total = (sub_sum > 21'(COST_MAX)) ? COST_MAX : sub_sum[17:0];
-
-  // final vector writes: per 4x4 block a source result and an enable
-  logic [15:0]          write;
-  motion_t [15:0][1:0]  write_result;
-
-  always_comb begin
-    logic [1:0]  k;
-    logic [1:0]  kx;
-    logic [1:0]  ky;
-    write = '0;
-    write_result = '0;
-    k = k_step;
-    kx = {k[0], 1'b0};
-    ky = {k[1], 1'b0};
-    if (deciding && decide < 5'd12) begin
-      case (decide % 5'd3)
-        5'd0: begin
-          logic wide;
-          wide = step_cost < eight_cost;
-          for (int dy = 0; dy < 2; dy++) begin
-            for (int dx = 0; dx < 2; dx++) begin
-              int b;
-              b = 4 * (int'(ky) + dy) + int'(kx) + dx;
-              write[b] = 1'b1;
-              for (int l = 0; l < 2; l++) begin
-                write_result[b][l] = wide ? upper_result[l][dy] : whole_result[l][0];
-              end
-            end
-          end
-        end
-        5'd1: begin
-          if (step_cost < sub_cost[k]) begin
-            for (int dy = 0; dy < 2; dy++) begin
-              for (int dx = 0; dx < 2; dx++) begin
-                int b;
-                b = 4 * (int'(ky) + dy) + int'(kx) + dx;
-                write[b] = 1'b1;
-                for (int l = 0; l < 2; l++) begin
-                  write_result[b][l] = whole_result[l][dx];
-                end
-              end
-            end
-          end
-        end
-        default: begin
-          if (step_cost < sub_cost[k]) begin
-            for (int dy = 0; dy < 2; dy++) begin
-              for (int dx = 0; dx < 2; dx++) begin
-                int b;
-                b = 4 * (int'(ky) + dy) + int'(kx) + dx;
-                write[b] = 1'b1;
-                for (int l = 0; l < 2; l++) begin
-                  write_result[b][l] = (dy == 0) ? quarter_result[l][dx] : upper_result[l][dx];
-                end
-              end
-            end
-          end
-        end
-      endcase
-    end else if (deciding && decide == 5'd13) begin
-      if (same_column[0] && same_column[1] && step_cost <= cost) begin
-        for (int b = 0; b < 16; b++) begin
-          write[b] = 1'b1;
-          for (int l = 0; l < 2; l++) begin
-            write_result[b][l] = (b % 4 < 2) ? big_result[l] : joint_result[l];
-          end
-        end
-      end
-    end else if (deciding && decide == 5'd15) begin
-      if (same_half[0] && same_half[1] && step_cost <= cost) begin
-        for (int b = 0; b < 16; b++) begin
-          write[b] = 1'b1;
-          for (int l = 0; l < 2; l++) begin
-            write_result[b][l] = (b < 8) ? big_result[l] : joint_result[l];
-          end
-        end
-      end
-    end else if (deciding && decide == 5'd16) begin
-      if (same_all && step_cost <= cost) begin
-        for (int b = 0; b < 16; b++) begin
-          write[b] = 1'b1;
-          for (int l = 0; l < 2; l++) begin
-            write_result[b][l] = joint_result[l];
-          end
-        end
-      end
-    end
-  end
-
-  // sub-partition and macroblock choices
   always_ff @(posedge clk) begin
     if (rst) begin
-      sub_cost <= '0;
-      sub_type <= '0;
       cost <= '0;
       mb_type <= '0;
-    end else if (deciding) begin
-      logic [1:0] k;
-      k = k_step;
-      if (decide < 5'd12) begin
-        case (decide % 5'd3)
-          5'd0: begin
-            logic wide;
-            wide = step_cost < eight_cost;
-            sub_cost[k] <= wide ? step_cost : eight_cost;
-            sub_type[k] <= wide ? 2'd1 : 2'd0;
-          end
-          5'd1: begin
-            if (write[{k[1], 1'b0, k[0], 1'b0}]) begin
-              sub_cost[k] <= step_cost;
-              sub_type[k] <= 2'd2;
-            end
-            for (int l = 0; l < 2; l++) begin
-              quarter_result[l][0] <= upper_result[l][0];
-              quarter_result[l][1] <= upper_result[l][1];
-            end
-          end
-          default: begin
-            if (write[{k[1], 1'b0, k[0], 1'b0}]) begin
-              sub_cost[k] <= step_cost;
-              sub_type[k] <= 2'd3;
-            end
-          end
-        endcase
-      end else if (decide == 5'd12 || decide == 5'd14) begin
-        big_result <= joint_result;
-        if (decide == 5'd12) begin
-          cost <= sub_total;
-          mb_type <= 2'd3;
-        end
-      end else if (write[0]) begin
-        cost <= step_cost;
-        if (decide == 5'd13) begin
-          mb_type <= 2'd2;
-        end else if (decide == 5'd15) begin
-          mb_type <= 2'd1;
-        end else begin
-          mb_type <= 2'd0;
-        end
-      end
+    end else if (cycle == 5'(WIDE_DECISION)) begin
+      logic [3:0][17:0] costs;
+      logic [3:0]       valid;
+      logic [1:0]       kind;
+      costs = {eight_total, cost_8x16, cost_16x8, cost_16x16};
+      valid = {1'b1, same_column[0] && same_column[1], same_half[0] && same_half[1], same_all};
+      kind = cheapest(costs, valid);
+      cost <= costs[kind];
+      mb_type <= kind;
     end
   end
 
-  // final vectors, zero for a list the 8x8 block does not use
+  // final vector writes: one class, pick and block set a cycle, through one bus per list
+  logic [4:0]           write_class;
+  logic [1:0][1:0]      write_pick;
+  logic [15:0]          write_enable;
+  logic [1:0]           write_lists;
+
   always_ff @(posedge clk) begin
-    if (rst) begin
-      final_x <= '0;
-      final_y <= '0;
-    end else begin
-      for (int b = 0; b < 16; b++) begin
-        if (write[b]) begin
-          for (int l = 0; l < 2; l++) begin
-            final_x[b][l] <= block_use[{b[3], b[1]}][l] ? write_result[b][l].x : 14'd0;
-            final_y[b][l] <= block_use[{b[3], b[1]}][l] ? write_result[b][l].y : 13'd0;
-          end
+    logic [4:0] offset;
+    logic [1:0] block;
+    logic [1:0] quarter;
+    logic [1:0] kind;
+    offset = cycle - 5'(FIRST_WRITE - 1);
+    block = offset[3:2];
+    quarter = offset[1:0];
+    write_enable <= '0;
+    write_class <= '0;
+    write_pick <= '0;
+    write_lists <= '0;
+    if (offset < 5'd16) begin
+      kind = sub_type[block];
+      write_enable[4 * (2 * block[1] + quarter[1]) + 2 * block[0] + quarter[0]] <= 1'b1;
+      write_pick <= plan_pick[quarter];
+      write_lists <= block_use[block];
+      case (kind)
+        2'd0: write_class <= 5'(6 * block);
+        2'd1: write_class <= 5'(6 * block + (quarter[1] ? 1 : 0));
+        2'd2: write_class <= 5'(6 * block + (quarter[0] ? 3 : 2));
+        default: write_class <= 5'(6 * block + 2 + quarter);
+      endcase
+    end else if (cycle == 5'(WIDE_WRITE - 1)) begin
+      case (mb_type)
+        2'd0: begin
+          write_enable <= 16'hFFFF;
+          write_class <= 5'd24;
+          write_pick <= pick_16x16;
+          write_lists <= block_use[0];
+        end
+        2'd1: begin
+          write_enable <= 16'h00FF;
+          write_class <= 5'd24;
+          write_pick <= pick_16x8[0];
+          write_lists <= block_use[0];
+        end
+        2'd2: begin
+          write_enable <= 16'h3333;
+          write_class <= 5'd0;
+          write_pick <= pick_8x16[0];
+          write_lists <= block_use[0];
+        end
+        default: begin
+        end
+      endcase
+    end else if (cycle == 5'(WIDE_WRITE)) begin
+      case (mb_type)
+        2'd1: begin
+          write_enable <= 16'hFF00;
+          write_class <= 5'd25;
+          write_pick <= pick_16x8[1];
+          write_lists <= block_use[2];
+        end
+        2'd2: begin
+          write_enable <= 16'hCCCC;
+          write_class <= 5'd6;
+          write_pick <= pick_8x16[1];
+          write_lists <= block_use[1];
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // fetch the written candidate; a list the blocks do not use reads as zero
+  logic [1:0][POSITIONS-1:0] fetch;
+  motion_t [1:0]             write_vector;
+
+  always_comb begin
+    fetch = '0;
+    for (int c = 0; c < 26; c++) begin
+      class_t setup;
+      setup = class_of(c);
+      for (int l = 0; l < 2; l++) begin
+        if (write_class == 5'(c) && write_lists[l]) begin
+          case (write_pick[l])
+            2'd0: fetch[l][setup.own] = 1'b1;
+            2'd1: fetch[l][setup.left] = 1'b1;
+            2'd2: fetch[l][setup.above] = 1'b1;
+            default: begin
+              if (setup.right != NONE && position_avail[l][setup.right]) begin
+                fetch[l][setup.right] = 1'b1;
+              end else begin
+                fetch[l][setup.corner] = 1'b1;
+              end
+            end
+          endcase
+        end
+      end
+    end
+    for (int l = 0; l < 2; l++) begin
+      write_vector[l] = pick_vector(fetch[l], position_vector[l]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 16; b++) begin
+      if (write_enable[b]) begin
+        for (int l = 0; l < 2; l++) begin
+          final_x[b][l] <= write_vector[l].x;
+          final_y[b][l] <= write_vector[l].y;
         end
       end
     end
   end
 
-  // Check that the evaluation ends inside the slot
-  a_inside_slot : assert property (@(posedge clk) disable iff (rst) deciding |-> cycle < 5'd31);
+  // Check that the last write lands inside the slot
+  a_inside_slot : assert property (@(posedge clk) disable iff (rst) write_enable != '0 |-> cycle < 5'd31);
 
 endmodule
