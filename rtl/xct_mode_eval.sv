@@ -190,38 +190,30 @@ module xct_mode_eval
     return ac ? 2'd0 : (bc ? 2'd2 : 2'd1);
   endfunction
 
-  // Return the bit length of |d| from one difference d.
-  // A negative d gives ~d = |d| - 1, which is one bit shorter than |d| only when it is a run of low ones.
-  function automatic logic [3:0] signed_length(input logic [14:0] d);
-    logic [14:0] complement;
-    logic        low_ones;
-    logic [3:0]  length;
-    complement = d ^ {15{d[14]}};
-    low_ones = 1'b1;
-    length = '0;
-    for (int i = 0; i < 14; i++) begin
-      if (complement[i + 1] && !complement[i]) begin
-        low_ones = 1'b0;
-      end
-      if (complement[i]) begin
-        length = 4'(i + 1);
+  // Return the cheapest available candidate, the earlier one on a tie.
+  // All six comparisons run side by side, so the choice is one comparison deep.
+  function automatic logic [1:0] cheapest(input logic [3:0][17:0] costs, input logic [3:0] avail);
+    logic [3:0][3:0] below;
+    logic            first;
+    logic            second;
+    for (int i = 0; i < 4; i++) begin
+      for (int j = 0; j < 4; j++) begin
+        below[i][j] = avail[i] && (!avail[j] || costs[i] < costs[j]);
       end
     end
-    return length + 4'(d[14] && low_ones);
-  endfunction
-
-  // Return the cheapest available candidate, the earlier one on a tie.
-  function automatic logic [1:0] cheapest(input logic [3:0][17:0] costs, input logic [3:0] avail);
-    logic [1:0] first;
-    logic [1:0] second;
-    first = (avail[1] && (!avail[0] || costs[1] < costs[0])) ? 2'd1 : 2'd0;
-    second = (avail[3] && (!avail[2] || costs[3] < costs[2])) ? 2'd3 : 2'd2;
-    return (avail[second] && (!avail[first] || costs[second] < costs[first])) ? second : first;
+    first = below[1][0];
+    second = below[3][2];
+    case ({second, first})
+      2'b00: return below[2][0] ? 2'd2 : 2'd0;
+      2'b01: return below[2][1] ? 2'd2 : 2'd1;
+      2'b10: return below[3][0] ? 2'd3 : 2'd0;
+      default: return below[3][1] ? 2'd3 : 2'd1;
+    endcase
   endfunction
 
   // Return a value saturated to the cost range.
   function automatic logic [17:0] saturate(input logic [19:0] value);
-    return (value > 20'(COST_MAX)) ? COST_MAX : value[17:0];
+    return (value[19:18] != 2'd0) ? COST_MAX : value[17:0];
   endfunction
 
   // Return the vector that a one-hot select picks, or zero.
@@ -396,16 +388,10 @@ module xct_mode_eval
   end
 
   // stage 1: block distances and code lengths to the predictor
-  // Distances take the one's complement of a negative difference and add its sign in the sums.
+  // A distance keeps the one's complement of a negative difference and its sign, which the sum adds back.
   // The code lengths of the left, above and diagonal candidates come from the predictor's pairwise
-  // differences; the own candidate's from its differences to those three.
-  logic [1:0][3:0][15:0] block_near;
-  logic [1:0][3:0][15:0] block_far;
-  logic [1:0][3:0][14:0] small_near;
-  logic [1:0][3:0][14:0] small_far;
-  logic [1:0][1:0][3:0][4:0] rate_count;
-  logic [1:0][1:0][3:0]      priced_avail;
-
+  // differences. The own candidate is block port 0 at a class's first step, so its differences to the
+  // three neighbors are the distances of port 0.
   typedef struct packed {
     logic [13:0] x;
     logic [12:0] y;
@@ -426,9 +412,33 @@ module xct_mode_eval
     return result;
   endfunction
 
-  // Return the code lengths plus one of the four candidates of one component.
-  function automatic logic [3:0][3:0] code_lengths(input logic [14:0] own, input logic [14:0] left,
-                                                   input logic [14:0] above, input logic [14:0] diagonal);
+  // Return |dx| + |dy| of a distance.
+  function automatic logic [14:0] port_distance(input spread_t term);
+    return 15'(term.x) + 15'(term.y) + 15'(term.x_sign) + 15'(term.y_sign);
+  endfunction
+
+  // Return the bit length of |d| from its one's complement form.
+  // A negative d gives ~d = |d| - 1, which is one bit shorter than |d| only when it is a run of low ones.
+  function automatic logic [3:0] magnitude_length(input logic [13:0] complement, input logic negative);
+    logic       low_ones;
+    logic [3:0] length;
+    low_ones = 1'b1;
+    length = '0;
+    for (int i = 0; i < 14; i++) begin
+      if (i < 13 && complement[i + 1] && !complement[i]) begin
+        low_ones = 1'b0;
+      end
+      if (complement[i]) begin
+        length = 4'(i + 1);
+      end
+    end
+    return length + 4'(negative && low_ones);
+  endfunction
+
+  // Return the code lengths of the four candidates of one component, from the three neighbors' values
+  // and the own candidate's lengths to each of them.
+  function automatic logic [3:0][3:0] code_lengths(input logic [14:0] left, input logic [14:0] above,
+                                                   input logic [14:0] diagonal, input logic [2:0][3:0] own);
     logic [3:0][3:0] result;
     logic [14:0]     left_above;
     logic [14:0]     above_diagonal;
@@ -436,72 +446,71 @@ module xct_mode_eval
     logic [3:0]      length_la;
     logic [3:0]      length_ad;
     logic [3:0]      length_ld;
-    logic [3:0]      length_ol;
-    logic [3:0]      length_oa;
-    logic [3:0]      length_od;
-    logic [1:0]      middle;
     left_above = left - above;
     above_diagonal = above - diagonal;
     left_diagonal = left - diagonal;
-    length_la = signed_length(left_above);
-    length_ad = signed_length(above_diagonal);
-    length_ld = signed_length(left_diagonal);
-    length_ol = signed_length(own - left);
-    length_oa = signed_length(own - above);
-    length_od = signed_length(own - diagonal);
-    middle = median_of(left_above[14], above_diagonal[14], left_diagonal[14]);
-    case (middle)
-      2'd0: result = {length_ld, length_la, 4'd0, length_ol};
-      2'd1: result = {length_ad, 4'd0, length_la, length_oa};
-      default: result = {4'd0, length_ad, length_ld, length_od};
+    length_la = magnitude_length(left_above[13:0] ^ {14{left_above[14]}}, left_above[14]);
+    length_ad = magnitude_length(above_diagonal[13:0] ^ {14{above_diagonal[14]}}, above_diagonal[14]);
+    length_ld = magnitude_length(left_diagonal[13:0] ^ {14{left_diagonal[14]}}, left_diagonal[14]);
+    case (median_of(left_above[14], above_diagonal[14], left_diagonal[14]))
+      2'd0: result = {length_ld, length_la, 4'd0, own[0]};
+      2'd1: result = {length_ad, 4'd0, length_la, own[1]};
+      default: result = {4'd0, length_ad, length_ld, own[2]};
     endcase
     return result;
   endfunction
+
+  logic [1:0][3:0][3:0][14:0] block_distance;
+  logic [1:0][3:0][1:0][14:0] small_distance;
+  logic [1:0][1:0][3:0][4:0]  rate_count;
+  logic [1:0][1:0][3:0]       priced_avail;
+  logic                       rate_first;
+
+  always_ff @(posedge clk) begin
+    rate_first <= first_step;
+  end
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < 2; l++) begin
       for (int u = 0; u < 2; u++) begin
         motion_t [3:0]   candidate;
+        spread_t [3:1]   own_term;
+        logic [2:0][3:0] own_x;
+        logic [2:0][3:0] own_y;
         logic [3:0][3:0] length_x;
         logic [3:0][3:0] length_y;
         candidate[0] = (u == 0) ? block_own[l] : port[1][l][0];
         for (int c = 1; c < 4; c++) begin
           candidate[c] = neighbor[u][l][c];
+          own_term[c] = spread(candidate[c], port[u][l][0]);
+          own_x[c - 1] = magnitude_length(own_term[c].x, own_term[c].x_sign);
+          own_y[c - 1] = magnitude_length({1'b0, own_term[c].y}, own_term[c].y_sign);
         end
-        length_x = code_lengths({candidate[0].x[13], candidate[0].x}, {candidate[1].x[13], candidate[1].x},
-                                {candidate[2].x[13], candidate[2].x}, {candidate[3].x[13], candidate[3].x});
-        length_y = code_lengths({{2{candidate[0].y[12]}}, candidate[0].y}, {{2{candidate[1].y[12]}}, candidate[1].y},
-                                {{2{candidate[2].y[12]}}, candidate[2].y}, {{2{candidate[3].y[12]}}, candidate[3].y});
-        for (int c = 0; c < 4; c++) begin
-          rate_count[l][u][c] <= 5'(length_x[c]) + 5'(length_y[c]) + 5'd1;
+        length_x = code_lengths({candidate[1].x[13], candidate[1].x}, {candidate[2].x[13], candidate[2].x},
+                                {candidate[3].x[13], candidate[3].x}, own_x);
+        length_y = code_lengths({{2{candidate[1].y[12]}}, candidate[1].y}, {{2{candidate[2].y[12]}}, candidate[2].y},
+                                {{2{candidate[3].y[12]}}, candidate[3].y}, own_y);
+        // the block unit prices a class once, at its first step, while port 0 is the own candidate
+        if (u == 1 || rate_first) begin
+          for (int c = 0; c < 4; c++) begin
+            rate_count[l][u][c] <= 5'(length_x[c]) + 5'(length_y[c]) + 5'd1;
+          end
         end
         priced_avail[l][u] <= candidate_avail[u][l];
       end
       for (int c = 0; c < 4; c++) begin
-        motion_t     candidate;
-        spread_t [3:0] term;
+        motion_t candidate;
         candidate = (c == 0) ? block_own[l] : neighbor[0][l][c];
         for (int p = 0; p < 4; p++) begin
-          term[p] = spread(candidate, port[0][l][p]);
+          block_distance[l][c][p] <= port_distance(spread(candidate, port[0][l][p]));
         end
-        block_near[l][c] <= 16'(term[0].x) + 16'(term[0].y) + 16'(term[1].x) + 16'(term[1].y) +
-                            16'(term[0].x_sign) + 16'(term[0].y_sign) + 16'(term[1].x_sign) + 16'(term[1].y_sign);
-        block_far[l][c] <= 16'(term[2].x) + 16'(term[2].y) + 16'(term[3].x) + 16'(term[3].y) +
-                           16'(term[2].x_sign) + 16'(term[2].y_sign) + 16'(term[3].x_sign) + 16'(term[3].y_sign);
       end
-      // the own candidate is small port 0, so its near distance is zero
-      small_near[l][0] <= '0;
+      // the own candidate is small port 0, so its distance there is zero
       for (int c = 0; c < 4; c++) begin
-        motion_t     candidate;
-        spread_t [1:0] term;
+        motion_t candidate;
         candidate = (c == 0) ? port[1][l][0] : neighbor[1][l][c];
-        for (int p = 0; p < 2; p++) begin
-          term[p] = spread(candidate, port[1][l][p]);
-        end
-        if (c != 0) begin
-          small_near[l][c] <= 15'(term[0].x) + 15'(term[0].y) + 15'(term[0].x_sign) + 15'(term[0].y_sign);
-        end
-        small_far[l][c] <= 15'(term[1].x) + 15'(term[1].y) + 15'(term[1].x_sign) + 15'(term[1].y_sign);
+        small_distance[l][c][0] <= (c == 0) ? 15'd0 : port_distance(spread(candidate, port[1][l][0]));
+        small_distance[l][c][1] <= port_distance(spread(candidate, port[1][l][1]));
       end
     end
   end
@@ -515,27 +524,33 @@ module xct_mode_eval
   logic [1:0][3:0][17:0]     one_cost;
   logic [1:0][3:0][17:0]     pair_cost;
   logic [1:0][1:0][3:0]      choice_avail;
-  logic                      sum_first;
+  logic                      sum_clear;
 
-  // decode the first step of a class a cycle ahead
+  // Clear the sums after the last step of a class, decoded a cycle ahead, so that the clear stays off
+  // the adders' inputs.
   always_ff @(posedge clk) begin
-    sum_first <= block_first(int'(tag_step[1]));
+    sum_clear <= tag_step[1] == 4'd15 || block_first(int'(tag_step[1]) + 1);
   end
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < 2; l++) begin
       for (int c = 0; c < 4; c++) begin
-        logic [19:0] block_rate;
-        logic [19:0] small_rate;
-        logic [18:0] total;
+        logic [19:0]      block_rate;
+        logic [19:0]      small_rate;
+        logic [18:0]      total;
+        logic [3:0][14:0] block_term;
+        logic [1:0][14:0] small_term;
+        block_term = block_distance[l][c];
+        small_term = small_distance[l][c];
         block_rate = 20'(rate_lambda) * 20'({rate_count[l][0][c], 1'b0});
         small_rate = 20'(rate_lambda) * 20'({rate_count[l][1][c], 1'b0});
-        total = (sum_first ? 19'd0 : block_sum[l][c]) + 19'(block_near[l][c]) + 19'(block_far[l][c]);
-        block_sum[l][c] <= total;
-        near_cost[l][c] <= saturate(block_rate + 20'(block_near[l][c]));
+        total = block_sum[l][c] + 19'(block_term[0]) + 19'(block_term[1]) + 19'(block_term[2]) +
+                19'(block_term[3]);
+        block_sum[l][c] <= sum_clear ? 19'd0 : total;
+        near_cost[l][c] <= saturate(block_rate + 20'(block_term[0]) + 20'(block_term[1]));
         whole_cost[l][c] <= saturate(block_rate + 20'(total));
-        one_cost[l][c] <= saturate(small_rate + 20'(small_near[l][c]));
-        pair_cost[l][c] <= saturate(small_rate + 20'(small_near[l][c]) + 20'(small_far[l][c]));
+        one_cost[l][c] <= saturate(small_rate + 20'(small_term[0]));
+        pair_cost[l][c] <= saturate(small_rate + 20'(small_term[0]) + 20'(small_term[1]));
       end
       choice_avail[l] <= priced_avail[l];
     end
@@ -611,74 +626,81 @@ module xct_mode_eval
   logic [1:0][1:0]      pick_16x16;
   logic [1:0][1:0][1:0] pick_16x8;
   logic [1:0][1:0][1:0] pick_8x16;
-  logic                 summing;
-  logic [3:0]           sum_step;
+  logic [1:0]           sum_eight;
+  logic [1:0]           sum_lower;
+  logic [4:0]           sum_wide;
+  logic [3:0]           sum_small;
 
-  assign summing = tag_valid[5];
-  assign sum_step = tag_step[5];
+  // decode the sums of each step a cycle ahead
+  always_ff @(posedge clk) begin
+    logic [3:0] step;
+    step = tag_step[4];
+    sum_eight <= '0;
+    sum_lower <= '0;
+    sum_wide <= '0;
+    sum_small <= '0;
+    if (tag_valid[4]) begin
+      sum_eight[0] <= step == 4'd0 || step == 4'd6;
+      sum_eight[1] <= step == 4'd3 || step == 4'd8;
+      sum_lower[0] <= step == 4'd2 || step == 4'd7;
+      sum_lower[1] <= step == 4'd5 || step == 4'd9;
+      sum_wide <= {step == 4'd15, step == 4'd13, step == 4'd11, step == 4'd4, step == 4'd1};
+      sum_small[step[1:0]] <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (summing) begin
-      case (sum_step)
-        4'd0, 4'd3, 4'd6, 4'd8: begin
-          logic set;
-          set = sum_step == 4'd3 || sum_step == 4'd8;
-          eight_cost[set] <= partition_cost[1];
-          upright_cost[set] <= partition_cost[0];
-          eight_pick[set] <= partition_pick[1];
-          upper_pick[set] <= partition_pick[0];
-        end
-        4'd2, 4'd5, 4'd7, 4'd9: begin
-          logic set;
-          set = sum_step == 4'd5 || sum_step == 4'd9;
-          upright_cost[set] <= saturate(20'(upright_cost[set]) + 20'(partition_cost[0]));
-          lower_pick[set] <= partition_pick[0];
-        end
-        4'd1: begin
-          cost_8x16 <= partition_cost[1];
-          pick_8x16[0] <= partition_pick[1];
-        end
-        4'd4: begin
-          cost_8x16 <= saturate(20'(cost_8x16) + 20'(partition_cost[1]));
-          pick_8x16[1] <= partition_pick[1];
-        end
-        4'd11: begin
-          cost_16x8 <= partition_cost[1];
-          pick_16x8[0] <= partition_pick[1];
-        end
-        4'd13: begin
-          cost_16x16 <= partition_cost[1];
-          pick_16x16 <= partition_pick[1];
-        end
-        4'd15: begin
-          cost_16x8 <= saturate(20'(cost_16x8) + 20'(partition_cost[1]));
-          pick_16x8[1] <= partition_pick[1];
-        end
-        default: begin
-        end
-      endcase
-      case (sum_step[1:0])
-        2'd0: begin
-          column_cost <= partition_cost[3];
-          square_cost <= partition_cost[2];
-          left_one_pick <= partition_pick[2];
-          left_pair_pick <= partition_pick[3];
-        end
-        2'd1: begin
-          column_cost <= saturate(20'(column_cost) + 20'(partition_cost[3]));
-          square_cost <= saturate(20'(square_cost) + 20'(partition_cost[2]));
-          right_one_pick <= partition_pick[2];
-          right_pair_pick <= partition_pick[3];
-        end
-        2'd2: begin
-          square_cost <= saturate(20'(square_cost) + 20'(partition_cost[2]));
-          lower_left_pick <= partition_pick[2];
-        end
-        default: begin
-          square_cost <= saturate(20'(square_cost) + 20'(partition_cost[2]));
-          lower_right_pick <= partition_pick[2];
-        end
-      endcase
+    for (int set = 0; set < 2; set++) begin
+      if (sum_eight[set]) begin
+        eight_cost[set] <= partition_cost[1];
+        upright_cost[set] <= partition_cost[0];
+        eight_pick[set] <= partition_pick[1];
+        upper_pick[set] <= partition_pick[0];
+      end
+      if (sum_lower[set]) begin
+        upright_cost[set] <= saturate(20'(upright_cost[set]) + 20'(partition_cost[0]));
+        lower_pick[set] <= partition_pick[0];
+      end
+    end
+    if (sum_wide[0]) begin
+      cost_8x16 <= partition_cost[1];
+      pick_8x16[0] <= partition_pick[1];
+    end
+    if (sum_wide[1]) begin
+      cost_8x16 <= saturate(20'(cost_8x16) + 20'(partition_cost[1]));
+      pick_8x16[1] <= partition_pick[1];
+    end
+    if (sum_wide[2]) begin
+      cost_16x8 <= partition_cost[1];
+      pick_16x8[0] <= partition_pick[1];
+    end
+    if (sum_wide[3]) begin
+      cost_16x16 <= partition_cost[1];
+      pick_16x16 <= partition_pick[1];
+    end
+    if (sum_wide[4]) begin
+      cost_16x8 <= saturate(20'(cost_16x8) + 20'(partition_cost[1]));
+      pick_16x8[1] <= partition_pick[1];
+    end
+    if (sum_small[0]) begin
+      column_cost <= partition_cost[3];
+      square_cost <= partition_cost[2];
+      left_one_pick <= partition_pick[2];
+      left_pair_pick <= partition_pick[3];
+    end
+    if (sum_small[1]) begin
+      column_cost <= saturate(20'(column_cost) + 20'(partition_cost[3]));
+      square_cost <= saturate(20'(square_cost) + 20'(partition_cost[2]));
+      right_one_pick <= partition_pick[2];
+      right_pair_pick <= partition_pick[3];
+    end
+    if (sum_small[2]) begin
+      square_cost <= saturate(20'(square_cost) + 20'(partition_cost[2]));
+      lower_left_pick <= partition_pick[2];
+    end
+    if (sum_small[3]) begin
+      square_cost <= saturate(20'(square_cost) + 20'(partition_cost[2]));
+      lower_right_pick <= partition_pick[2];
     end
   end
 
@@ -735,12 +757,14 @@ module xct_mode_eval
   logic [1:0] same_column;
   logic       same_all;
 
-  always_comb begin
-    same_half[0] = block_use[0] == block_use[1] && block_source[0] == block_source[1];
-    same_half[1] = block_use[2] == block_use[3] && block_source[2] == block_source[3];
-    same_column[0] = block_use[0] == block_use[2] && block_source[0] == block_source[2];
-    same_column[1] = block_use[1] == block_use[3] && block_source[1] == block_source[3];
-    same_all = same_half[0] && same_half[1] && same_column[0];
+  always_ff @(posedge clk) begin
+    same_half[0] <= block_use[0] == block_use[1] && block_source[0] == block_source[1];
+    same_half[1] <= block_use[2] == block_use[3] && block_source[2] == block_source[3];
+    same_column[0] <= block_use[0] == block_use[2] && block_source[0] == block_source[2];
+    same_column[1] <= block_use[1] == block_use[3] && block_source[1] == block_source[3];
+    same_all <= block_use[0] == block_use[1] && block_source[0] == block_source[1] &&
+                block_use[2] == block_use[3] && block_source[2] == block_source[3] &&
+                block_use[0] == block_use[2] && block_source[0] == block_source[2];
   end
 
   always_ff @(posedge clk) begin
