@@ -32,16 +32,14 @@ module xct_mode_eval
   output logic                        eval_intra
 );
 
-  localparam int STEPS = 16;
   localparam int POSITIONS = 26;
   localparam logic [4:0] NONE = 5'd31;
   localparam logic [17:0] COST_MAX = 18'h3FFFF;
 
-  // Write cycles: the decision of 8x8 block k writes its four blocks in cycles 12 + 4k to 15 + 4k,
-  // and a macroblock-level choice rewrites them in cycles 28 and 29.
-  localparam int FIRST_WRITE = 12;
-  localparam int WIDE_WRITE = 28;
-  localparam int WIDE_DECISION = 24;
+  // Steps are issued in slot cycles 0 to 23, and the 16x16 class comes last, so the macroblock choice
+  // in cycle 28 reads its cost from stage 4. Its writes land in cycles 29 and 30.
+  localparam int STEPS = 24;
+  localparam int WIDE_DECISION = 28;
 
   typedef struct packed {
     logic [13:0] x;
@@ -109,50 +107,66 @@ module xct_mode_eval
     return result;
   endfunction
 
-  // Return the class of the block unit at issue step s.
+  // Return the class of the block unit at issue step s. Each 8x8 block takes its 8x8 class (twice for
+  // blocks 0 and 1, whose second step covers the 8x16 half below), its lower 8x4 class and its left and
+  // right 4x8 classes; the lower and upper 16-wide classes follow.
   function automatic int block_class(input int s);
     case (s)
       0, 1: return 0;
       2: return 1;
-      3, 4: return 6;
-      5: return 7;
-      6: return 12;
-      7: return 13;
-      8: return 18;
-      9: return 19;
-      10, 11, 12, 13: return 24;
-      default: return 25;
+      3: return 2;
+      4: return 3;
+      5, 6: return 6;
+      7: return 7;
+      8: return 8;
+      9: return 9;
+      10: return 12;
+      11: return 13;
+      12: return 14;
+      13: return 15;
+      14: return 18;
+      15: return 19;
+      16: return 20;
+      17: return 21;
+      18, 19: return 25;
+      default: return 24;
     endcase
   endfunction
 
   // Return the block ports of the block unit at issue step s.
   function automatic logic [3:0][4:0] block_ports(input int s);
     logic [3:0][4:0] result;
+    int c;
     int kx;
     int ky;
     int row;
     result = {4{NONE}};
-    if (s < 10) begin
-      case (s)
-        0: begin kx = 0; ky = 0; end
-        1: begin kx = 0; ky = 2; end
-        2: begin kx = 0; ky = 1; end
-        3: begin kx = 2; ky = 0; end
-        4: begin kx = 2; ky = 2; end
-        5: begin kx = 2; ky = 1; end
-        6: begin kx = 0; ky = 2; end
-        7: begin kx = 0; ky = 3; end
-        8: begin kx = 2; ky = 2; end
-        default: begin kx = 2; ky = 3; end
+    c = block_class(s);
+    kx = 2 * ((c / 6) % 2);
+    ky = 2 * ((c / 6) / 2) + ((s == 1 || s == 6) ? 2 : 0);
+    if (s < 18) begin
+      case (c % 6)
+        0: begin
+          result[0] = position(kx, ky);
+          result[1] = position(kx + 1, ky);
+          result[2] = position(kx, ky + 1);
+          result[3] = position(kx + 1, ky + 1);
+        end
+        1: begin
+          result[0] = position(kx, ky + 1);
+          result[1] = position(kx + 1, ky + 1);
+        end
+        2: begin
+          result[0] = position(kx, ky);
+          result[1] = position(kx, ky + 1);
+        end
+        default: begin
+          result[0] = position(kx + 1, ky);
+          result[1] = position(kx + 1, ky + 1);
+        end
       endcase
-      result[0] = position(kx, ky);
-      result[1] = position(kx + 1, ky);
-      if (s != 2 && s != 5 && s != 7 && s != 9) begin
-        result[2] = position(kx, ky + 1);
-        result[3] = position(kx + 1, ky + 1);
-      end
     end else begin
-      row = (s < 14) ? s - 10 : s - 12;
+      row = (s < 20) ? s - 16 : s - 20;
       for (int p = 0; p < 4; p++) begin
         result[p] = position(p, row);
       end
@@ -162,24 +176,55 @@ module xct_mode_eval
 
   // Return whether issue step s starts a class of the block unit.
   function automatic logic block_first(input int s);
-    return s != 1 && s != 4 && s != 11 && s != 12 && s != 13 && s != 15;
+    return s != 1 && s != 6 && s != 19 && s != 21 && s != 22 && s != 23;
+  endfunction
+
+  // Return the 4x4 partition that the small unit takes at issue step s, 4k + j for quarter j of
+  // 8x8 block k, or -1. It finishes each 8x8 block at the same step as the block unit.
+  function automatic int small_slot(input int s);
+    if (s >= 1 && s <= 4) begin
+      return s - 1;
+    end
+    if (s >= 6 && s <= 17) begin
+      return s - 2;
+    end
+    return -1;
   endfunction
 
   // Return the class of the small unit at issue step s.
   function automatic int small_class(input int s);
-    return 6 * (s / 4) + 2 + s % 4;
+    return 6 * (small_slot(s) / 4) + 2 + small_slot(s) % 4;
   endfunction
 
-  // Return the block ports of the small unit at issue step s.
-  function automatic logic [1:0][4:0] small_ports(input int s);
-    logic [1:0][4:0] result;
-    int x;
-    int y;
-    x = 2 * ((s / 4) % 2) + (s % 2);
-    y = 2 * ((s / 4) / 2) + (s % 4) / 2;
-    result[0] = position(x, y);
-    result[1] = (s % 4 < 2) ? position(x, y + 1) : NONE;
-    return result;
+  // Return the block port of the small unit at issue step s.
+  function automatic logic [4:0] small_port(input int s);
+    int k;
+    int j;
+    if (small_slot(s) < 0) begin
+      return NONE;
+    end
+    k = small_slot(s) / 4;
+    j = small_slot(s) % 4;
+    return position(2 * (k % 2) + j % 2, 2 * (k / 2) + j / 2);
+  endfunction
+
+  // Return the 8x8 block of the small unit's partition at issue step s.
+  function automatic logic [1:0] small_block(input int s);
+    if (s <= 5) begin
+      return 2'd0;
+    end
+    if (s <= 9) begin
+      return 2'd1;
+    end
+    return (s <= 13) ? 2'd2 : 2'd3;
+  endfunction
+
+  // Return the 8x8 block whose lists the block unit's partitions at issue step s use.
+  function automatic logic [1:0] block_lists_of(input int s);
+    if (s >= 18) begin
+      return (s < 20) ? 2'd2 : 2'd0;
+    end
+    return 2'(block_class(s) / 6);
   endfunction
 
   // Return the median of three signed values.
@@ -298,11 +343,14 @@ module xct_mode_eval
   end
 
   // stage tags: the issue step that each stage holds
-  // Step s is issued in cycle s + 1; stage i works on it in cycle s + 1 + i.
+  // Step s is issued in cycle s; stage i works on it in cycle s + i.
   localparam int TAGS = 8;
   logic [STEPS-1:0]      issue;
   logic [TAGS-1:0]       tag_valid;
-  logic [TAGS-1:0][3:0]  tag_step;
+  logic [TAGS-1:0][4:0]  tag_step;
+  logic [4:0]            next_cycle;
+
+  assign next_cycle = cycle + 5'd1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -310,11 +358,11 @@ module xct_mode_eval
       tag_valid <= '0;
     end else begin
       for (int s = 0; s < STEPS; s++) begin
-        issue[s] <= cycle == 5'(s);
+        issue[s] <= next_cycle == 5'(s);
       end
-      tag_valid <= {tag_valid[TAGS-2:0], cycle < 5'(STEPS)};
+      tag_valid <= {tag_valid[TAGS-2:0], next_cycle < 5'(STEPS)};
     end
-    tag_step <= {tag_step[TAGS-2:0], cycle[3:0]};
+    tag_step <= {tag_step[TAGS-2:0], next_cycle};
   end
 
   // stage 0: one-hot selects of each unit's roles, gated by availability
@@ -330,26 +378,28 @@ module xct_mode_eval
       for (int u = 0; u < 2; u++) begin
         class_t          setup;
         logic [3:0][4:0] ports;
+        logic            taken;
+        taken = issue[s] && (u == 0 || small_slot(s) >= 0);
         setup = class_of((u == 0) ? block_class(s) : small_class(s));
-        ports = (u == 0) ? block_ports(s) : {{2{NONE}}, small_ports(s)};
+        ports = (u == 0) ? block_ports(s) : {{3{NONE}}, small_port(s)};
         for (int l = 0; l < 2; l++) begin
           for (int p = 0; p < 4; p++) begin
             if (ports[p] != NONE) begin
-              select[u][l][p][ports[p]] = select[u][l][p][ports[p]] | (issue[s] && position_avail[l][ports[p]]);
+              select[u][l][p][ports[p]] = select[u][l][p][ports[p]] | (taken && position_avail[l][ports[p]]);
             end
           end
-          select[u][l][4][setup.left] = select[u][l][4][setup.left] | (issue[s] && position_avail[l][setup.left]);
+          select[u][l][4][setup.left] = select[u][l][4][setup.left] | (taken && position_avail[l][setup.left]);
           select[u][l][5][setup.above] = select[u][l][5][setup.above] |
-                                         (issue[s] && position_avail[l][setup.above]);
+                                         (taken && position_avail[l][setup.above]);
           if (setup.right != NONE) begin
             select[u][l][6][setup.right] = select[u][l][6][setup.right] |
-                                           (issue[s] && position_avail[l][setup.right]);
+                                           (taken && position_avail[l][setup.right]);
             select[u][l][6][setup.corner] = select[u][l][6][setup.corner] |
-                                            (issue[s] && !position_avail[l][setup.right] &&
+                                            (taken && !position_avail[l][setup.right] &&
                                              position_avail[l][setup.corner]);
           end else begin
             select[u][l][6][setup.corner] = select[u][l][6][setup.corner] |
-                                            (issue[s] && position_avail[l][setup.corner]);
+                                            (taken && position_avail[l][setup.corner]);
           end
         end
       end
@@ -461,7 +511,7 @@ module xct_mode_eval
   endfunction
 
   logic [1:0][3:0][3:0][14:0] block_distance;
-  logic [1:0][3:0][1:0][14:0] small_distance;
+  logic [1:0][3:1][14:0]      small_distance;
   logic [1:0][1:0][3:0][4:0]  rate_count;
   logic [1:0][1:0][3:0]       priced_avail;
   logic                       rate_first;
@@ -505,12 +555,9 @@ module xct_mode_eval
           block_distance[l][c][p] <= port_distance(spread(candidate, port[0][l][p]));
         end
       end
-      // the own candidate is small port 0, so its distance there is zero
-      for (int c = 0; c < 4; c++) begin
-        motion_t candidate;
-        candidate = (c == 0) ? port[1][l][0] : neighbor[1][l][c];
-        small_distance[l][c][0] <= (c == 0) ? 15'd0 : port_distance(spread(candidate, port[1][l][0]));
-        small_distance[l][c][1] <= port_distance(spread(candidate, port[1][l][1]));
+      // the own candidate is the small unit's port, so its distance is zero
+      for (int c = 1; c < 4; c++) begin
+        small_distance[l][c] <= port_distance(spread(neighbor[1][l][c], port[1][l][0]));
       end
     end
   end
@@ -522,14 +569,13 @@ module xct_mode_eval
   logic [1:0][3:0][17:0]     near_cost;
   logic [1:0][3:0][17:0]     whole_cost;
   logic [1:0][3:0][17:0]     one_cost;
-  logic [1:0][3:0][17:0]     pair_cost;
   logic [1:0][1:0][3:0]      choice_avail;
   logic                      sum_clear;
 
   // Clear the sums after the last step of a class, decoded a cycle ahead, so that the clear stays off
   // the adders' inputs.
   always_ff @(posedge clk) begin
-    sum_clear <= tag_step[1] == 4'd15 || block_first(int'(tag_step[1]) + 1);
+    sum_clear <= tag_step[1] == 5'(STEPS - 1) || block_first(int'(tag_step[1]) + 1);
   end
 
   always_ff @(posedge clk) begin
@@ -539,9 +585,7 @@ module xct_mode_eval
         logic [19:0]      small_rate;
         logic [18:0]      total;
         logic [3:0][14:0] block_term;
-        logic [1:0][14:0] small_term;
         block_term = block_distance[l][c];
-        small_term = small_distance[l][c];
         block_rate = 20'(rate_lambda) * 20'({rate_count[l][0][c], 1'b0});
         small_rate = 20'(rate_lambda) * 20'({rate_count[l][1][c], 1'b0});
         total = block_sum[l][c] + 19'(block_term[0]) + 19'(block_term[1]) + 19'(block_term[2]) +
@@ -549,17 +593,15 @@ module xct_mode_eval
         block_sum[l][c] <= sum_clear ? 19'd0 : total;
         near_cost[l][c] <= saturate(block_rate + 20'(block_term[0]) + 20'(block_term[1]));
         whole_cost[l][c] <= saturate(block_rate + 20'(total));
-        one_cost[l][c] <= saturate(small_rate + 20'(small_term[0]));
-        pair_cost[l][c] <= saturate(small_rate + 20'(small_term[0]) + 20'(small_term[1]));
+        one_cost[l][c] <= saturate(small_rate + ((c == 0) ? 20'd0 : 20'(small_distance[l][c])));
       end
       choice_avail[l] <= priced_avail[l];
     end
   end
 
   // stage 3: cheapest candidate of each partition and list
-  // Partitions 0 and 1 are the block unit's two upper ports and all its ports, 2 and 3 the small unit's
-  // port 0 and both ports.
-  choice_t [1:0][3:0] choice;
+  // Partitions 0 and 1 are the block unit's upper two ports and all its ports, 2 the small unit's port.
+  choice_t [1:0][2:0] choice;
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < 2; l++) begin
@@ -570,32 +612,23 @@ module xct_mode_eval
       choice[l][1] <= {whole_cost[l][pick], pick};
       pick = cheapest(one_cost[l], choice_avail[l][1]);
       choice[l][2] <= {one_cost[l][pick], pick};
-      pick = cheapest(pair_cost[l], choice_avail[l][1]);
-      choice[l][3] <= {pair_cost[l][pick], pick};
     end
   end
 
   // stage 4: partition costs over the lists their 8x8 block uses
-  logic [3:0][17:0]      partition_cost;
-  logic [3:0][1:0][1:0]  partition_pick;
+  logic [2:0][17:0]      partition_cost;
+  logic [2:0][1:0][1:0]  partition_pick;
   logic [1:0]            block_lists;
   logic [1:0]            small_lists;
 
   // look up the lists of each unit's 8x8 block a cycle ahead
   always_ff @(posedge clk) begin
-    logic [1:0] block;
-    case (tag_step[3])
-      4'd0, 4'd1, 4'd2, 4'd10, 4'd11, 4'd12, 4'd13: block = 2'd0;
-      4'd3, 4'd4, 4'd5: block = 2'd1;
-      4'd8, 4'd9: block = 2'd3;
-      default: block = 2'd2;
-    endcase
-    block_lists <= block_use[block];
-    small_lists <= block_use[tag_step[3][3:2]];
+    block_lists <= block_use[block_lists_of(int'(tag_step[3]))];
+    small_lists <= block_use[small_block(int'(tag_step[3]))];
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < 3; i++) begin
       logic [1:0] lists;
       lists = (i < 2) ? block_lists : small_lists;
       partition_cost[i] <= saturate((lists[0] ? 20'(choice[0][i].cost) : 20'd0) +
@@ -605,62 +638,61 @@ module xct_mode_eval
   end
 
   // stage 5: sub-partition sums
-  // The block unit's results of 8x8 block k wait in set k mod 2 for the small unit, which finishes
-  // block k last, at step 4k + 3.
-  logic [1:0][17:0]     eight_cost;
-  logic [1:0][17:0]     upright_cost;
-  logic [1:0][1:0][1:0] eight_pick;
-  logic [1:0][1:0][1:0] upper_pick;
-  logic [1:0][1:0][1:0] lower_pick;
+  // Both units finish 8x8 block k at the same step, so one set of sums serves every block.
+  logic [17:0]          eight_cost;
+  logic [17:0]          wide_cost;
   logic [17:0]          column_cost;
   logic [17:0]          square_cost;
-  logic [1:0][1:0]      left_one_pick;
+  logic [1:0][1:0]      eight_pick;
+  logic [1:0][1:0]      upper_pick;
+  logic [1:0][1:0]      lower_pick;
   logic [1:0][1:0]      left_pair_pick;
-  logic [1:0][1:0]      right_one_pick;
   logic [1:0][1:0]      right_pair_pick;
-  logic [1:0][1:0]      lower_left_pick;
-  logic [1:0][1:0]      lower_right_pick;
-  logic [17:0]          cost_16x16;
+  logic [3:0][1:0][1:0] square_pick;
   logic [17:0]          cost_16x8;
   logic [17:0]          cost_8x16;
-  logic [1:0][1:0]      pick_16x16;
   logic [1:0][1:0][1:0] pick_16x8;
   logic [1:0][1:0][1:0] pick_8x16;
-  logic [1:0]           sum_eight;
-  logic [1:0]           sum_lower;
-  logic [4:0]           sum_wide;
+  logic [3:0]           sum_block;
+  logic [3:0]           sum_wide;
   logic [3:0]           sum_small;
 
   // decode the sums of each step a cycle ahead
   always_ff @(posedge clk) begin
-    logic [3:0] step;
-    step = tag_step[4];
-    sum_eight <= '0;
-    sum_lower <= '0;
+    int step;
+    step = int'(tag_step[4]);
+    sum_block <= '0;
     sum_wide <= '0;
     sum_small <= '0;
     if (tag_valid[4]) begin
-      sum_eight[0] <= step == 4'd0 || step == 4'd6;
-      sum_eight[1] <= step == 4'd3 || step == 4'd8;
-      sum_lower[0] <= step == 4'd2 || step == 4'd7;
-      sum_lower[1] <= step == 4'd5 || step == 4'd9;
-      sum_wide <= {step == 4'd15, step == 4'd13, step == 4'd11, step == 4'd4, step == 4'd1};
-      sum_small[step[1:0]] <= 1'b1;
+      if (step < 18 && step != 1 && step != 6) begin
+        sum_block[block_class(step) % 6] <= 1'b1;
+      end
+      sum_wide <= {step == 21, step == 19, step == 6, step == 1};
+      if (small_slot(step) >= 0) begin
+        sum_small[small_slot(step) % 4] <= 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int set = 0; set < 2; set++) begin
-      if (sum_eight[set]) begin
-        eight_cost[set] <= partition_cost[1];
-        upright_cost[set] <= partition_cost[0];
-        eight_pick[set] <= partition_pick[1];
-        upper_pick[set] <= partition_pick[0];
-      end
-      if (sum_lower[set]) begin
-        upright_cost[set] <= saturate(20'(upright_cost[set]) + 20'(partition_cost[0]));
-        lower_pick[set] <= partition_pick[0];
-      end
+    if (sum_block[0]) begin
+      eight_cost <= partition_cost[1];
+      wide_cost <= partition_cost[0];
+      eight_pick <= partition_pick[1];
+      upper_pick <= partition_pick[0];
+    end
+    if (sum_block[1]) begin
+      wide_cost <= saturate(20'(wide_cost) + 20'(partition_cost[0]));
+      lower_pick <= partition_pick[0];
+    end
+    if (sum_block[2]) begin
+      column_cost <= partition_cost[0];
+      left_pair_pick <= partition_pick[0];
+    end
+    if (sum_block[3]) begin
+      column_cost <= saturate(20'(column_cost) + 20'(partition_cost[0]));
+      right_pair_pick <= partition_pick[0];
     end
     if (sum_wide[0]) begin
       cost_8x16 <= partition_cost[1];
@@ -672,87 +704,70 @@ module xct_mode_eval
     end
     if (sum_wide[2]) begin
       cost_16x8 <= partition_cost[1];
-      pick_16x8[0] <= partition_pick[1];
-    end
-    if (sum_wide[3]) begin
-      cost_16x16 <= partition_cost[1];
-      pick_16x16 <= partition_pick[1];
-    end
-    if (sum_wide[4]) begin
-      cost_16x8 <= saturate(20'(cost_16x8) + 20'(partition_cost[1]));
       pick_16x8[1] <= partition_pick[1];
     end
-    if (sum_small[0]) begin
-      column_cost <= partition_cost[3];
-      square_cost <= partition_cost[2];
-      left_one_pick <= partition_pick[2];
-      left_pair_pick <= partition_pick[3];
+    if (sum_wide[3]) begin
+      cost_16x8 <= saturate(20'(cost_16x8) + 20'(partition_cost[1]));
+      pick_16x8[0] <= partition_pick[1];
     end
-    if (sum_small[1]) begin
-      column_cost <= saturate(20'(column_cost) + 20'(partition_cost[3]));
-      square_cost <= saturate(20'(square_cost) + 20'(partition_cost[2]));
-      right_one_pick <= partition_pick[2];
-      right_pair_pick <= partition_pick[3];
-    end
-    if (sum_small[2]) begin
-      square_cost <= saturate(20'(square_cost) + 20'(partition_cost[2]));
-      lower_left_pick <= partition_pick[2];
-    end
-    if (sum_small[3]) begin
-      square_cost <= saturate(20'(square_cost) + 20'(partition_cost[2]));
-      lower_right_pick <= partition_pick[2];
+    for (int j = 0; j < 4; j++) begin
+      if (sum_small[j]) begin
+        square_cost <= (j == 0) ? partition_cost[2] : saturate(20'(square_cost) + 20'(partition_cost[2]));
+        square_pick[j] <= partition_pick[2];
+      end
     end
   end
 
-  // stage 6: sub-partition choice of 8x8 block k, in cycle 10 + 4k
+  // stage 6: sub-partition choice of 8x8 block k, in cycles 10, 15, 19 and 23
   logic [3:0][17:0]     sub_cost;
   logic [3:0][1:0][1:0] plan_pick;
   logic                 deciding;
   logic [1:0]           decide_block;
+  logic [1:0]           decide_kind;
+  logic [3:0][17:0]     decide_costs;
 
-  assign deciding = tag_valid[6] && tag_step[6][1:0] == 2'd3;
-  assign decide_block = tag_step[6][3:2];
+  always_comb begin
+    deciding = tag_valid[6] && small_slot(int'(tag_step[6])) % 4 == 3;
+    decide_block = 2'(small_slot(int'(tag_step[6])) / 4);
+    decide_costs = {square_cost, column_cost, wide_cost, eight_cost};
+    decide_kind = cheapest(decide_costs, 4'hF);
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       sub_type <= '0;
     end else if (deciding) begin
-      logic [3:0][17:0] costs;
-      logic [1:0]       kind;
-      costs = {square_cost, column_cost, upright_cost[decide_block[0]], eight_cost[decide_block[0]]};
-      kind = cheapest(costs, 4'hF);
-      sub_type[decide_block] <= kind;
+      sub_type[decide_block] <= decide_kind;
     end
   end
 
   always_ff @(posedge clk) begin
     if (deciding) begin
-      logic [3:0][17:0] costs;
-      logic [1:0]       kind;
-      logic             set;
-      set = decide_block[0];
-      costs = {square_cost, column_cost, upright_cost[set], eight_cost[set]};
-      kind = cheapest(costs, 4'hF);
-      sub_cost[decide_block] <= costs[kind];
-      case (kind)
-        2'd0: plan_pick <= {4{eight_pick[set]}};
-        2'd1: plan_pick <= {lower_pick[set], lower_pick[set], upper_pick[set], upper_pick[set]};
+      sub_cost[decide_block] <= decide_costs[decide_kind];
+      case (decide_kind)
+        2'd0: plan_pick <= {4{eight_pick}};
+        2'd1: plan_pick <= {lower_pick, lower_pick, upper_pick, upper_pick};
         2'd2: plan_pick <= {right_pair_pick, left_pair_pick, right_pair_pick, left_pair_pick};
-        default: plan_pick <= {lower_right_pick, lower_left_pick, right_one_pick, left_one_pick};
+        default: plan_pick <= square_pick;
       endcase
     end
   end
 
   // 8x8 total, one sub-partition a cycle after its decision
   logic [17:0] eight_total;
+  logic        totalling;
+  logic [1:0]  total_block;
 
   always_ff @(posedge clk) begin
-    if (tag_valid[7] && tag_step[7][1:0] == 2'd3) begin
-      eight_total <= saturate(20'(tag_step[7][3:2] == 2'd0 ? 18'd0 : eight_total) + 20'(sub_cost[tag_step[7][3:2]]));
+    totalling <= deciding;
+    total_block <= decide_block;
+    if (totalling) begin
+      eight_total <= saturate(20'(total_block == 2'd0 ? 18'd0 : eight_total) + 20'(sub_cost[total_block]));
     end
   end
 
   // macroblock choice, in order 16x16, 16x8, 8x16 and 8x8, the earlier on a tie
+  // The 16x16 cost is stage 4's result of the last step.
   logic [1:0] same_half;
   logic [1:0] same_column;
   logic       same_all;
@@ -767,57 +782,73 @@ module xct_mode_eval
                 block_use[0] == block_use[2] && block_source[0] == block_source[2];
   end
 
+  logic [3:0][17:0] wide_costs;
+  logic [3:0]       wide_valid;
+  logic [1:0]       wide_kind;
+
+  always_comb begin
+    wide_costs = {eight_total, cost_8x16, cost_16x8, partition_cost[1]};
+    wide_valid = {1'b1, same_column[0] && same_column[1], same_half[0] && same_half[1], same_all};
+    wide_kind = cheapest(wide_costs, wide_valid);
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       cost <= '0;
       mb_type <= '0;
     end else if (cycle == 5'(WIDE_DECISION)) begin
-      logic [3:0][17:0] costs;
-      logic [3:0]       valid;
-      logic [1:0]       kind;
-      costs = {eight_total, cost_8x16, cost_16x8, cost_16x16};
-      valid = {1'b1, same_column[0] && same_column[1], same_half[0] && same_half[1], same_all};
-      kind = cheapest(costs, valid);
-      cost <= costs[kind];
-      mb_type <= kind;
+      cost <= wide_costs[wide_kind];
+      mb_type <= wide_kind;
     end
   end
 
   // final vector writes: one class, pick and block set a cycle, through one bus per list
+  // Block k's four blocks are written from two cycles after its decision, one a cycle; a macroblock-level
+  // choice rewrites them in the two cycles after its own.
   logic [4:0]           write_class;
   logic [1:0][1:0]      write_pick;
   logic [15:0]          write_enable;
   logic [1:0]           write_lists;
 
+  // Return the 8x8 block and quarter written in cycle w as {valid, block, quarter}, from the decisions
+  // in cycles 10, 15, 19 and 23.
+  function automatic logic [4:0] write_slot(input logic [4:0] w);
+    if (w >= 5'd12 && w <= 5'd15) begin
+      return {1'b1, 2'd0, 2'(w - 5'd12)};
+    end
+    if (w >= 5'd17 && w <= 5'd28) begin
+      return {1'b1, 2'((w - 5'd13) >> 2), 2'(w - 5'd13)};
+    end
+    return '0;
+  endfunction
+
   always_ff @(posedge clk) begin
-    logic [4:0] offset;
+    logic [4:0] slot;
     logic [1:0] block;
     logic [1:0] quarter;
-    logic [1:0] kind;
-    offset = cycle - 5'(FIRST_WRITE - 1);
-    block = offset[3:2];
-    quarter = offset[1:0];
+    slot = write_slot(next_cycle);
+    block = slot[3:2];
+    quarter = slot[1:0];
     write_enable <= '0;
     write_class <= '0;
     write_pick <= '0;
     write_lists <= '0;
-    if (offset < 5'd16) begin
-      kind = sub_type[block];
+    if (slot[4]) begin
       write_enable[4 * (2 * block[1] + quarter[1]) + 2 * block[0] + quarter[0]] <= 1'b1;
       write_pick <= plan_pick[quarter];
       write_lists <= block_use[block];
-      case (kind)
+      case (sub_type[block])
         2'd0: write_class <= 5'(6 * block);
         2'd1: write_class <= 5'(6 * block + (quarter[1] ? 1 : 0));
         2'd2: write_class <= 5'(6 * block + (quarter[0] ? 3 : 2));
         default: write_class <= 5'(6 * block + 2 + quarter);
       endcase
-    end else if (cycle == 5'(WIDE_WRITE - 1)) begin
-      case (mb_type)
+    end else if (cycle == 5'(WIDE_DECISION)) begin
+      case (wide_kind)
         2'd0: begin
           write_enable <= 16'hFFFF;
           write_class <= 5'd24;
-          write_pick <= pick_16x16;
+          write_pick <= partition_pick[1];
           write_lists <= block_use[0];
         end
         2'd1: begin
@@ -835,7 +866,7 @@ module xct_mode_eval
         default: begin
         end
       endcase
-    end else if (cycle == 5'(WIDE_WRITE)) begin
+    end else if (cycle == 5'(WIDE_DECISION + 1)) begin
       case (mb_type)
         2'd1: begin
           write_enable <= 16'hFF00;
