@@ -486,9 +486,9 @@ module xct_mode_eval
   endfunction
 
   // Return the code lengths of the four candidates of one component, from the three neighbors' values
-  // and the own candidate's lengths to each of them.
+  // and the own candidate's differences to each of them, as sign and one's complement.
   function automatic logic [3:0][3:0] code_lengths(input logic [14:0] left, input logic [14:0] above,
-                                                   input logic [14:0] diagonal, input logic [2:0][3:0] own);
+                                                   input logic [14:0] diagonal, input logic [2:0][14:0] own);
     logic [3:0][3:0] result;
     logic [14:0]     left_above;
     logic [14:0]     above_diagonal;
@@ -496,17 +496,22 @@ module xct_mode_eval
     logic [3:0]      length_la;
     logic [3:0]      length_ad;
     logic [3:0]      length_ld;
+    logic [1:0]      middle;
+    logic [14:0]     own_difference;
     left_above = left - above;
     above_diagonal = above - diagonal;
     left_diagonal = left - diagonal;
     length_la = magnitude_length(left_above[13:0] ^ {14{left_above[14]}}, left_above[14]);
     length_ad = magnitude_length(above_diagonal[13:0] ^ {14{above_diagonal[14]}}, above_diagonal[14]);
     length_ld = magnitude_length(left_diagonal[13:0] ^ {14{left_diagonal[14]}}, left_diagonal[14]);
-    case (median_of(left_above[14], above_diagonal[14], left_diagonal[14]))
-      2'd0: result = {length_ld, length_la, 4'd0, own[0]};
-      2'd1: result = {length_ad, 4'd0, length_la, own[1]};
-      default: result = {4'd0, length_ad, length_ld, own[2]};
+    middle = median_of(left_above[14], above_diagonal[14], left_diagonal[14]);
+    own_difference = own[middle];
+    case (middle)
+      2'd0: result = {length_ld, length_la, 4'd0, 4'd0};
+      2'd1: result = {length_ad, 4'd0, length_la, 4'd0};
+      default: result = {4'd0, length_ad, length_ld, 4'd0};
     endcase
+    result[0] = magnitude_length(own_difference[13:0], own_difference[14]);
     return result;
   endfunction
 
@@ -525,16 +530,16 @@ module xct_mode_eval
       for (int u = 0; u < 2; u++) begin
         motion_t [3:0]   candidate;
         spread_t [3:1]   own_term;
-        logic [2:0][3:0] own_x;
-        logic [2:0][3:0] own_y;
+        logic [2:0][14:0] own_x;
+        logic [2:0][14:0] own_y;
         logic [3:0][3:0] length_x;
         logic [3:0][3:0] length_y;
         candidate[0] = (u == 0) ? block_own[l] : port[1][l][0];
         for (int c = 1; c < 4; c++) begin
           candidate[c] = neighbor[u][l][c];
           own_term[c] = spread(candidate[c], port[u][l][0]);
-          own_x[c - 1] = magnitude_length(own_term[c].x, own_term[c].x_sign);
-          own_y[c - 1] = magnitude_length({1'b0, own_term[c].y}, own_term[c].y_sign);
+          own_x[c - 1] = {own_term[c].x_sign, own_term[c].x};
+          own_y[c - 1] = {own_term[c].y_sign, 1'b0, own_term[c].y};
         end
         length_x = code_lengths({candidate[1].x[13], candidate[1].x}, {candidate[2].x[13], candidate[2].x},
                                 {candidate[3].x[13], candidate[3].x}, own_x);
