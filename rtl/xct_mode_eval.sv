@@ -486,9 +486,9 @@ module xct_mode_eval
   endfunction
 
   // Return the code lengths of the four candidates of one component, from the three neighbors' values
-  // and the own candidate's differences to each of them, as sign and one's complement.
+  // and the own candidate's lengths to each of them.
   function automatic logic [3:0][3:0] code_lengths(input logic [14:0] left, input logic [14:0] above,
-                                                   input logic [14:0] diagonal, input logic [2:0][14:0] own);
+                                                   input logic [14:0] diagonal, input logic [2:0][3:0] own);
     logic [3:0][3:0] result;
     logic [14:0]     left_above;
     logic [14:0]     above_diagonal;
@@ -496,22 +496,17 @@ module xct_mode_eval
     logic [3:0]      length_la;
     logic [3:0]      length_ad;
     logic [3:0]      length_ld;
-    logic [1:0]      middle;
-    logic [14:0]     own_difference;
     left_above = left - above;
     above_diagonal = above - diagonal;
     left_diagonal = left - diagonal;
     length_la = magnitude_length(left_above[13:0] ^ {14{left_above[14]}}, left_above[14]);
     length_ad = magnitude_length(above_diagonal[13:0] ^ {14{above_diagonal[14]}}, above_diagonal[14]);
     length_ld = magnitude_length(left_diagonal[13:0] ^ {14{left_diagonal[14]}}, left_diagonal[14]);
-    middle = median_of(left_above[14], above_diagonal[14], left_diagonal[14]);
-    own_difference = own[middle];
-    case (middle)
-      2'd0: result = {length_ld, length_la, 4'd0, 4'd0};
-      2'd1: result = {length_ad, 4'd0, length_la, 4'd0};
-      default: result = {4'd0, length_ad, length_ld, 4'd0};
+    case (median_of(left_above[14], above_diagonal[14], left_diagonal[14]))
+      2'd0: result = {length_ld, length_la, 4'd0, own[0]};
+      2'd1: result = {length_ad, 4'd0, length_la, own[1]};
+      default: result = {4'd0, length_ad, length_ld, own[2]};
     endcase
-    result[0] = magnitude_length(own_difference[13:0], own_difference[14]);
     return result;
   endfunction
 
@@ -530,26 +525,25 @@ module xct_mode_eval
       for (int u = 0; u < 2; u++) begin
         motion_t [3:0]   candidate;
         spread_t [3:1]   own_term;
-        logic [2:0][14:0] own_x;
-        logic [2:0][14:0] own_y;
+        logic [2:0][3:0] own_x;
+        logic [2:0][3:0] own_y;
         logic [3:0][3:0] length_x;
         logic [3:0][3:0] length_y;
         candidate[0] = (u == 0) ? block_own[l] : port[1][l][0];
         for (int c = 1; c < 4; c++) begin
           candidate[c] = neighbor[u][l][c];
           own_term[c] = spread(candidate[c], port[u][l][0]);
-          own_x[c - 1] = {own_term[c].x_sign, own_term[c].x};
-          own_y[c - 1] = {own_term[c].y_sign, 1'b0, own_term[c].y};
+          own_x[c - 1] = magnitude_length(own_term[c].x, own_term[c].x_sign);
+          own_y[c - 1] = magnitude_length({1'b0, own_term[c].y}, own_term[c].y_sign);
         end
         length_x = code_lengths({candidate[1].x[13], candidate[1].x}, {candidate[2].x[13], candidate[2].x},
                                 {candidate[3].x[13], candidate[3].x}, own_x);
         length_y = code_lengths({{2{candidate[1].y[12]}}, candidate[1].y}, {{2{candidate[2].y[12]}}, candidate[2].y},
                                 {{2{candidate[3].y[12]}}, candidate[3].y}, own_y);
-        // the block unit prices a class once, at its first step, while port 0 is the own candidate
-        if (u == 1 || rate_first) begin
-          for (int c = 0; c < 4; c++) begin
-            rate_count[l][u][c] <= 5'(length_x[c]) + 5'(length_y[c]) + 5'd1;
-          end
+        // The block unit prices a class once, at its first step, while port 0 is the own candidate; its
+        // class sum takes the rate then, so later steps add none.
+        for (int c = 0; c < 4; c++) begin
+          rate_count[l][u][c] <= (u == 1 || rate_first) ? 5'(length_x[c]) + 5'(length_y[c]) + 5'd1 : 5'd0;
         end
         priced_avail[l][u] <= candidate_avail[u][l];
       end
@@ -568,9 +562,9 @@ module xct_mode_eval
   end
 
   // stage 2: candidate costs, rate added and saturated
-  // The block unit sums a class over its steps: the upper 16-wide class over four rows, the lower over two,
-  // and the 8x8 classes of blocks 0 and 1 over the 8x16 half below them.
-  logic [1:0][3:0][18:0]     block_sum;
+  // The block unit sums a class over its steps, rate included: the upper 16-wide class over four rows,
+  // the lower over two, and the 8x8 classes of blocks 0 and 1 over the 8x16 half below them.
+  logic [1:0][3:0][19:0]     block_sum;
   logic [1:0][3:0][17:0]     near_cost;
   logic [1:0][3:0][17:0]     whole_cost;
   logic [1:0][3:0][17:0]     one_cost;
@@ -588,16 +582,16 @@ module xct_mode_eval
       for (int c = 0; c < 4; c++) begin
         logic [19:0]      block_rate;
         logic [19:0]      small_rate;
-        logic [18:0]      total;
+        logic [19:0]      total;
         logic [3:0][14:0] block_term;
         block_term = block_distance[l][c];
         block_rate = 20'(rate_lambda) * 20'({rate_count[l][0][c], 1'b0});
         small_rate = 20'(rate_lambda) * 20'({rate_count[l][1][c], 1'b0});
-        total = block_sum[l][c] + 19'(block_term[0]) + 19'(block_term[1]) + 19'(block_term[2]) +
-                19'(block_term[3]);
-        block_sum[l][c] <= sum_clear ? 19'd0 : total;
+        total = block_rate + block_sum[l][c] + 20'(block_term[0]) + 20'(block_term[1]) + 20'(block_term[2]) +
+                20'(block_term[3]);
+        block_sum[l][c] <= sum_clear ? 20'd0 : total;
         near_cost[l][c] <= saturate(block_rate + 20'(block_term[0]) + 20'(block_term[1]));
-        whole_cost[l][c] <= saturate(block_rate + 20'(total));
+        whole_cost[l][c] <= saturate(total);
         one_cost[l][c] <= saturate(small_rate + ((c == 0) ? 20'd0 : 20'(small_distance[l][c])));
       end
       choice_avail[l] <= priced_avail[l];
