@@ -176,8 +176,8 @@ S0     Turn requests in the lane's turns. Data arrives three cycles after the re
        slot arrives in the first cycles of the next slot and the reduce finishes there.
 S1     List use, reference, means by a pipelined divider (64 quotients), scaling and clipping. Neighbor-line
        reads for the macroblock in the lane's own six cycles.
-S2     Mode evaluation in 17 issue steps and a pipeline of about eight cycles (see Mode evaluator below).
-       Every final vector is written by slot cycle 24 and then holds until the next macroblock's first write.
+S2     Mode evaluation in 24 issue steps and a pipeline of seven cycles (see Mode evaluator below). Every
+       final vector is written by slot cycle 30 and then holds until the next macroblock's first write.
 S3     Record to staging (four beats), bottom-row final vectors to the neighbor line, right-column final vectors
        kept as the next macroblock's left neighbors.
 =====  =====================================================================================================
@@ -186,33 +186,76 @@ Mode evaluator
 ~~~~~~~~~~~~~~
 
 The evaluator loads the S2 macroblock's mapped vectors, list use and references at the slot boundary. Partitions with
-the same top-left corner and width share their four candidates and their predictor, so it works on these classes.
-In each of 17 issue steps (slot cycles 1 to 17) two units per list take one class each. A unit selects its candidates
-and up to four block ports from the 26 positions (16 inside, 4 left, 6 above), measures every candidate against every
-port, adds the rate and keeps the cheapest candidate of each partition in the class. The 16x16 partition takes two
-steps. The sub-partition and macroblock decisions follow in issue order, from slot cycle 7 on, and write the final
-vectors, so the record beats of slot cycles 0 to 3 read the previous macroblock's vectors unchanged.
+the same top-left corner and width share their four candidates and their predictor, so it works on these classes,
+26 for each list. Each list has two units, and each unit takes one class an issue step:
 
-The code length of a difference d is taken from d alone: for a negative d, ``~d`` is ``|d| - 1`` and is one bit
-shorter than ``|d|`` only when it is a run of low ones, which a small detector adds back. The block distances keep
-both subtractions, which synthesis builds smaller here than one subtraction with the sign added back in the sums.
+- The block unit has four candidates and four block ports. It takes the 8x8 class of every 8x8 block (the 8x8 and
+  the upper 8x4), the lower 8x4 class, the left and right 4x8 classes and the two 16-wide classes. A class that
+  covers more than four blocks takes one step for each four and keeps a sum for each candidate, so the 8x8 classes
+  of blocks 0 and 1 go on over the 8x16 half below them and the 16-wide classes over their rows.
+- The small unit has four candidates and one port, and takes the sixteen 4x4 partitions.
 
-The evaluator is far over the lane budget. The table gives a quick unit synthesis at the slow corner, and what each
-part saves when it is taken out of the baseline alone, so the rows overlap slightly. Of the flip-flops, 1,728 hold the
-mapped and final vectors.
+Steps are issued in slot cycles 0 to 23 in this order.
 
-===============================================================  ===========
-Part                                                             Cells
-===============================================================  ===========
-whole evaluator, before the code-length change                   51,714
-whole evaluator, now, with 9,022 flip-flops                      49,851
-block distances, their sums and registers, block-port selects    about 29,300
-code lengths, lambda products and predictors                     about 10,600
-stage-1 selects and registers, with the mapped vectors           about 9,000
-===============================================================  ===========
+=========  ==================================================================  ===========================
+Steps      Block unit                                                          Small unit
+=========  ==================================================================  ===========================
+0 to 4     8x8 class of block 0 and its 8x16 half, lower 8x4, left and right   4x4 of block 0 in 1 to 4
+           4x8 of block 0
+5 to 9     the same for block 1                                                4x4 of block 1 in 6 to 9
+10 to 13   8x8, lower 8x4, left and right 4x8 of block 2                       4x4 of block 2
+14 to 17   the same for block 3                                                4x4 of block 3
+18, 19     lower 16x8, rows 2 and 3                                            idle
+20 to 23   16x16, rows 0 to 3 (the upper 16x8 after row 1)                     idle
+=========  ==================================================================  ===========================
 
-The 64 block distances of every step (two units, two lists, four candidates, four ports) are the part to narrow.
-About a third of them idle over the 17 steps.
+Both units finish 8x8 block k at the same step, so one set of sub-partition sums serves every block. A step passes
+through these stages, stage i in slot cycle s + i for step s.
+
+=====  ===============================================================================================
+Stage  Work
+=====  ===============================================================================================
+0      one-hot selects of the block ports and of the left, above and diagonal candidates
+1      ``|dx| + |dy|`` of every candidate and port, and the code lengths
+2      rate and saturated costs, and the class sums
+3      cheapest candidate of each partition, kept as a 2-bit pick
+4      partition cost over the lists that its 8x8 block uses
+5      sub-partition sums
+6      sub-partition choice of 8x8 block k, in slot cycles 10, 15, 19 and 23
+=====  ===============================================================================================
+
+The selects are gated by list use, so a position that a list does not use reads as zero, which is what the
+predictor takes for it. The diagonal candidate is one select, the top-right position when it is available and the
+top-left one otherwise. The own candidate is block port 0 at a class's first step, so the distances of port 0 are
+also the own candidate's differences to the three neighbors, and its code length needs no subtraction of its own.
+The code lengths of the left, above and diagonal candidates come from the predictor's three pairwise differences.
+For a negative difference d, ``~d`` is ``|d| - 1`` and is one bit shorter than ``|d|`` only when it is a run of low
+ones, which a small detector adds back. The block unit's class sum takes the rate at the class's first step, so the
+whole cost is a single adder tree.
+
+Partitions carry their pick, not their vector. Each sub-partition choice writes its four blocks one a cycle, two
+cycles after the choice, through one write bus per list that fetches the chosen candidate from the 26 positions.
+A list that the 8x8 block does not use reads as zero on the bus, so the final vectors need neither a reset nor a mask.
+The 16x16 class comes last, so the macroblock choice in slot cycle 28 reads its cost from stage 4, and a 16x16,
+16x8 or 8x16 choice rewrites the blocks in slot cycles 29 and 30. The record beats of slot cycles 0 to 3 therefore
+read the previous macroblock's vectors unchanged. Note that the last write lands one cycle before the step, so you
+cannot add a stage or move the first issue without moving the decision cycles.
+
+The evaluator is still over its share of the lane budget. The table gives a quick unit synthesis at the slow corner
+(effort low, 714 ps, the lane constraints), and what each part saves when it is taken out alone.
+
+=============================================================  ===========  ===========  =============
+Version or part                                                Cells        Flip-flops   Worst slack
+=============================================================  ===========  ===========  =============
+previous evaluator, two identical units per list, 17 steps     49,851       9,022        -135.0 ps
+this evaluator                                                 34,363       4,314        -17.9 ps
+code lengths and lambda products                               about 8,200
+candidate and port distances                                   about 7,400
+stage-0 selects                                                about 4,000
+=============================================================  ===========  ===========  =============
+
+Of the flip-flops, 1,728 hold the mapped and final vectors. Quick synthesis of this unit moves by several hundred
+cells and tens of picoseconds between small edits, so compare versions by cells and slack together.
 
 Neighbor lines
 ~~~~~~~~~~~~~~
