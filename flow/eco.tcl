@@ -33,7 +33,9 @@ foreach {corner tag d1 d2 d3} {slow SS 211120 220122 220123 fast FF 211120 22012
 
 # layout, constraints and sign-off's parasitics
 read_db $::env(XCT_IN)
-read_lef $pdir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+if {[[ord::get_db] findMaster INVx1_ASAP7_75t_SL] eq "NULL"} {
+    read_lef $pdir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+}
 set ::clock_tree_built 1
 read_sdc $::env(XCT_SDC)
 set_propagated_clock [all_clocks]
@@ -106,7 +108,7 @@ say "added $added cells, resized $resized"
 global_route -end_incremental
 detailed_route -output_drc ${out}_drc.rpt -droute_end_iter 64
 set fill {}
-foreach vt {L R} {
+foreach vt {L R SL} {
     foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { lappend fill ${cell}_ASAP7_75t_$vt }
 }
 filler_placement $fill
