@@ -39,7 +39,7 @@ ci-function:
 # the flow at full size through detailed routing and the ECO stage; the layout checks below judge the
 # signed layout against the pending list
 ci-flow:
-	$(MAKE) --no-print-directory synth outline NUM_CORES=$(NUM_CORES)
+	$(MAKE) --no-print-directory synth NUM_CORES=$(NUM_CORES)
 	$(MAKE) --no-print-directory place cts route NUM_CORES=$(NUM_CORES)
 	$(MAKE) --no-print-directory final NUM_CORES=$(NUM_CORES)
 	$(MAKE) --no-print-directory eco NUM_CORES=$(NUM_CORES)
@@ -54,7 +54,7 @@ ci-layout:
 
 # whole sign-off from a clean build
 signoff:
-	$(MAKE) --no-print-directory synth outline NUM_CORES=$(NUM_CORES)
+	$(MAKE) --no-print-directory synth NUM_CORES=$(NUM_CORES)
 	$(MAKE) --no-print-directory place cts route NUM_CORES=$(NUM_CORES)
 	$(MAKE) --no-print-directory final eco views NUM_CORES=$(NUM_CORES)
 	python3 scripts/bump_sources.py --def $(BUILD)/$(DESIGN)/eco.def --check $(SIGNOFF_CONFIG)

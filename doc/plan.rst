@@ -378,22 +378,32 @@ synchronizer flip-flops of each reset are the only non-scan flip-flops. In shift
 Size
 ~~~~
 
-LANES sets the size. The plan's estimate was 83,000 cells at four lanes, with 13,000 cells a lane. The lane as
-built takes about 92,000 to 99,000 cells, most of them in the evaluator (41 partitions, four candidates each, both
-lists) and in the map and scale stages' wide registers, so four lanes came to 514,282 cells and two to about 220,000.
-The sign-off machine takes about 110,000 cells in one level on ASAP7, so LANES is 1, below its accepted range, which
-the requirements allow in that case. One lane still sustains 32 cycles per macroblock, the lane rate that the
-specification sets, but the block as a whole then finishes a macroblock every 32 cycles instead of every 8, and the
-four-rung ladder of a 4K picture (14,720 macroblocks) takes about 471,000 cycles, 0.34 ms at 1.4 GHz.
+LANES sets the size. The plan's estimate was 83,000 cells at four lanes, with 13,000 cells a lane. The first lane
+took about 92,000 to 99,000 cells, so four lanes came to 514,282 cells and two to about 220,000. The lane was then
+made smaller (the evaluator's block and small units, the scaler's shared datapath, the register file's clock-gated
+tables): at the RTL freeze it takes 72,054 cells and the block 98,020 at LANES = 1 (run 10), and two lanes would
+come to about 170,000. The sign-off machine takes about 110,000 cells in one level on ASAP7, so LANES stays 1, below
+its accepted range, which the requirements allow in that case. One lane still sustains 32 cycles per macroblock, the
+lane rate that the specification sets, but the block as a whole then finishes a macroblock every 32 cycles instead
+of every 8, and the four-rung ladder of a 4K picture (14,720 macroblocks) takes about 471,000 cycles, 0.34 ms at
+1.4 GHz.
 
-At LANES = 1 synthesis gives 134,173 cells (run 04).
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at the commit that declares this section (see the README for its hash). After the freeze an RTL
+change needs a reason from a report, a review or a failing test, written in its commit.
 
 Floorplan
 ~~~~~~~~~
 
-The core is a 3:2 rectangle with its long edges north and south, sized from synthesis at 63% utilization (standard
-cells with scan flops and the macros over the core): 49,414 um2 of cells, 1,930 um2 of scan, and 31,202 um2 of macros
-give 361.3 x 240.8 um at LANES = 1 (run 02).
+The core is a 3:2 rectangle with its long edges north and south. At the RTL freeze, 63% utilization (standard
+cells with scan flops, 4% for taps, and the macros over the core) asks for 78,364 um2: 46,717 um2 of cells,
+1,954 um2 of scan and 31,202 um2 of macros (run 10). That is 343.4 x 229.0 um, but the floorplan below needs at
+least 360 um of width for the window rows, the lane column and the staging banks, so the outline keeps its floor
+of 361.26 x 240.84 um (core) and 367.26 x 244.84 um (die, with margins of 3 um east and west and 2 um north and
+south). Utilization at synthesis is then 56.8%. ``flow/config.mk`` holds these sizes, and ``make outline`` only
+reports what 63% would ask for.
 
 ===============================  ==========================================================================
 Region (um from the core's       Contents

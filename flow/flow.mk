@@ -1,6 +1,6 @@
 # flow/flow.mk: UPWIND-XCT layout targets, included by the top Makefile.
 #   make synth floorplan place cts route final     (each restarts from the stage whose inputs changed)
-#   make outline     sets the core from synthesis at XCT_UTIL (63 %) utilisation
+#   make outline     reports the core that synthesis asks for at XCT_UTIL (63 %) utilisation
 #   XCT_KEEP_NETLIST=1 keeps build/upwind_xct/synth.v while the RTL is being edited
 #   make flow-check  floorplan/scan check of the placed design; make clock-report after cts or route
 # Content, not dates: flow/stage.sh hashes each stage's input files and settings.
@@ -19,10 +19,9 @@ XCT_SDC_SRC = $(XCT_ROOT)/constraints/upwind_xct.sdc
 XCT_STAGE   = $(XCT_ROOT)/flow/stage.sh $(XCT_STAMPS)
 XCT_CFG     = $(XCT_ROOT)/flow/config.mk $(XCT_ROOT)/flow/xct_geom.tcl $(XCT_ROOT)/tools/tools.mk
 
-# core outline: from 'make outline' if it ran, else the start of 360 x 240 um
--include $(XCT_BUILD)/outline.mk
-XCT_CORE_W ?= 360
-XCT_CORE_H ?= 240
+# core outline: fixed at the RTL freeze in flow/config.mk
+XCT_CORE_W ?= 361.26
+XCT_CORE_H ?= 240.84
 export XCT_CORE_W XCT_CORE_H
 
 XCT_RTL = $(shell python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); print(" ".join(d["files"]))' $(XCT_DESIGN) 2>/dev/null)
