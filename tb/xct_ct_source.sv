@@ -58,8 +58,8 @@ module xct_ct_source
   always @(posedge clk) begin
     cycle++;
 
-    // count the beat taken at this edge
-    if (ct_tvalid && ct_tready) begin
+    // count the beat taken at this edge; ct_tready means nothing while the reset input is low
+    if (rst_n && ct_tvalid && ct_tready) begin
       taken++;
       last_take_cycle = cycle;
       if (first_take_cycle < 0)

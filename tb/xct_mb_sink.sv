@@ -64,12 +64,18 @@ module xct_mb_sink
     cycle++;
     record_valid <= 1'b0;
 
-    if (mb_tvalid && mb_tready) begin
+    // Take nothing while the reset input is low, because the outputs only settle once the
+    // synchronized reset has acted. A record that the reset cut is counted and dropped.
+    if (!rst_n) begin
+      if (beat_index != 0) begin
+        cut_records++;
+        beat_index = 0;
+      end
+    end else if (mb_tvalid && mb_tready) begin
       beats++;
 
-      // a first beat in the middle of a record means the record was cut by a core reset
       if (mb_tuser[2] && beat_index != 0) begin
-        cut_records++;
+        error($sformatf("record beat with mb_tuser[2] high on beat %0d of a record", beat_index));
         beat_index = 0;
       end
 
