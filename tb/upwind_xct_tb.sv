@@ -669,7 +669,7 @@ module upwind_xct_tb;
     if (name == "workload")
       watchdog_us = 800.0;
     else if (name == "resets" || name == "commit_resets")
-      watchdog_us = 500.0;
+      watchdog_us = 100.0;
     void'($value$plusargs("timeout_us=%f", watchdog_us));
     #(watchdog_us * 1000.0);
     fail($sformatf("watchdog: run not finished after %0.0f us", watchdog_us));
@@ -885,12 +885,51 @@ module upwind_xct_tb;
     $display("[%0t] replay of %s checked, %0d records matched so far", $realtime, name, u_scoreboard.matched);
   endtask
 
-  // wait until traffic is in mid-picture and no commit is in flight
-  task automatic wait_mid_picture(input int beats_target);
-    while (u_source.taken < beats_target)
+  // position in the case being played
+  longint play_first_beat = 0;
+  longint play_first_record = 0;
+  int play_records = 0;
+
+  task automatic start_traffic_count();
+    play_first_beat = u_source.taken;
+    play_first_record = u_sink.records;
+    play_records = u_scoreboard.outstanding;
+  endtask
+
+  function automatic int mid_traffic_target();
+    return int'(play_first_record) + play_records * rng.range(15, 40) / 100;
+  endfunction
+
+  // wait until the given number of records has left and no commit is in flight
+  task automatic wait_mid_picture(input int records_target);
+    while (u_sink.records < records_target)
       @(posedge core_clk);
     while (commits_written > pictures_started)
       @(posedge core_clk);
+  endtask
+
+  // wait until the sink has just taken a record's first beat
+  task automatic wait_record_started();
+    do
+      @(negedge core_clk);
+    while (u_sink.beat_index != 1);
+  endtask
+
+  function automatic string traffic_position();
+    return $sformatf("%0d beats and %0d of %0d records into the case, %0d beats waiting", u_source.taken - play_first_beat,
+                     u_sink.records - play_first_record, play_records, u_source.beats.size());
+  endfunction
+
+  // A core reset that falls inside a record must cut it, and the sink must count the cut.
+  task automatic core_reset_in_record(input bit apb);
+    int cut;
+    cut = u_sink.cut_records;
+    wait_record_started();
+    #(0.001 * rng.range(0, 700));
+    $display("[%0t] %s after %s", $realtime, apb ? "core and APB resets" : "core reset", traffic_position());
+    pulse_reset(1'b1, apb, RESET_MIN_NS);
+    if (u_sink.cut_records != cut + 1)
+      fail($sformatf("a core reset inside a record cut %0d records, expected 1", u_sink.cut_records - cut));
   endtask
 
   task automatic scenario_core_reset_mid_traffic(input string name);
@@ -898,14 +937,13 @@ module upwind_xct_tb;
     int target;
     $display("[%0t] scenario: core reset in mid-traffic, %0.0f ns", $realtime, RESET_MIN_NS);
     load_case(name);
-    target = u_source.taken + first_picture_beats() * rng.range(30, 70) / 100;
+    start_traffic_count();
+    target = mid_traffic_target();
     fork
       play(0, 1'b0, -1, next);
       begin
         wait_mid_picture(target);
-        #(0.001 * rng.range(0, 700));
-        $display("[%0t] core reset after %0d beats and %0d records", $realtime, u_source.taken, u_sink.records);
-        pulse_reset(1'b1, 1'b0, RESET_MIN_NS);
+        core_reset_in_record(1'b0);
       end
     join
     replay_after_core_reset(name, 1'b1);
@@ -919,13 +957,14 @@ module upwind_xct_tb;
     bit slverr;
     $display("[%0t] scenario: APB reset in mid-traffic, %0.0f ns", $realtime, RESET_MIN_NS);
     load_case(name);
-    target = u_source.taken + first_picture_beats() * rng.range(30, 70) / 100;
+    start_traffic_count();
+    target = mid_traffic_target();
     fork
       play(0, 1'b0, -1, next);
       begin
         wait_mid_picture(target);
         u_apb.lock();
-        $display("[%0t] APB reset after %0d beats and %0d records", $realtime, u_source.taken, u_sink.records);
+        $display("[%0t] APB reset after %s", $realtime, traffic_position());
         pulse_reset(1'b0, 1'b1, RESET_MIN_NS);
 
         // first access in the first cycle after the reset; CTRL is back to 0
@@ -958,13 +997,14 @@ module upwind_xct_tb;
     int target;
     $display("[%0t] scenario: core and APB resets together in mid-traffic", $realtime);
     load_case(name);
-    target = u_source.taken + first_picture_beats() * rng.range(30, 70) / 100;
+    start_traffic_count();
+    target = mid_traffic_target();
     fork
       play(0, 1'b0, -1, next);
       begin
         wait_mid_picture(target);
         u_apb.lock();
-        pulse_reset(1'b1, 1'b1, RESET_MIN_NS);
+        core_reset_in_record(1'b1);
         u_apb.unlock();
       end
     join
@@ -1075,13 +1115,12 @@ module upwind_xct_tb;
   task automatic test_resets();
     string name;
     longint start_cycle;
-    name = pick_case("small");
+    name = pick_case("short");
     u_source.gap_percent = 10;
     u_sink.ready_mode = 1;
     u_sink.ready_percent = 80;
     reg_write(CTRL, 32'h1);
     start_cycle = core_cycles;
-    run_case(name);
     scenario_core_reset_mid_traffic(name);
     scenario_apb_reset_mid_traffic(name);
     scenario_both_resets(name);
@@ -1173,7 +1212,7 @@ module upwind_xct_tb;
   task automatic test_commit_resets();
     string name;
     longint start_cycle;
-    name = pick_case("small");
+    name = pick_case("short");
     reg_write(CTRL, 32'h1);
     start_cycle = core_cycles;
     for (int phase = 0; phase < 3; phase++) begin
@@ -1346,7 +1385,7 @@ module upwind_xct_tb;
     int commit_at;
     int next;
     int taken;
-    name = pick_case("small");
+    name = pick_case("short");
     start_cycle = core_cycles;
 
     // reset values

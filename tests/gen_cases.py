@@ -276,6 +276,16 @@ def case_small(rng):
     return pictures, []
 
 
+def case_short(rng):
+    # One small picture for the runs that replay their case after every reset. It has all four rungs and
+    # three CTU rows, so the input still waits on the window while the first records leave.
+    width, height = 320, 192
+    motion = MotionField(rng, width, height, amplitude=24)
+    maker = TreeMaker(rng, motion, split=(0.7, 0.5, 0.4), intra=0.06, noise=3)
+    tables = varied_tables(rng, width, height, 0)
+    return [Picture(tables, picture_beats(maker, width, height, poc=200))], []
+
+
 def case_edge(rng):
     pictures = []
 
@@ -384,6 +394,7 @@ def case_refuse(rng):
 CASES = {
     "workload": case_workload,
     "small": case_small,
+    "short": case_short,
     "edge": case_edge,
     "tables": case_tables,
     "refuse": case_refuse,
