@@ -841,6 +841,22 @@ module upwind_xct_tb;
     finish_case_checks(start_cycle);
   endtask
 
+  // Stop the sink near the end of the first picture, long enough for the staging to fill and the lanes
+  // to hold while its bottom rows are in them.
+  task automatic hold_sink_near_bottom(input int cycles);
+    int target;
+    while (u_scoreboard.pictures == 0)
+      @(posedge core_clk);
+    target = u_scoreboard.picture_records[0] * 9 / 10;
+    while (u_sink.records < target)
+      @(posedge core_clk);
+    u_sink.pause = 1'b1;
+    core_wait(cycles);
+    u_sink.pause = 1'b0;
+    $display("[%0t] sink held for %0d cycles from record %0d, %0d beats waiting on ct_", $realtime, cycles, target,
+             u_source.beats.size());
+  endtask
+
   // bottom rows: full-height pictures
   task automatic test_bottom();
     string name;
@@ -851,6 +867,9 @@ module upwind_xct_tb;
     u_sink.ready_percent = 90;
     reg_write(CTRL, 32'h1);
     start_cycle = core_cycles;
+    fork
+      hold_sink_near_bottom(2000);
+    join_none
     run_case(name);
     if (u_scoreboard.pictures < 2)
       fail($sformatf("case %s has %0d pictures, two are needed", name, u_scoreboard.pictures));
@@ -1024,7 +1043,7 @@ module upwind_xct_tb;
     // let the block drain and gate its clocks
     quiet = 0;
     records = u_sink.records;
-    while (quiet < 3000) begin
+    while (quiet < 1000) begin
       @(posedge core_clk);
       quiet = (u_sink.records == records) ? quiet + 1 : 0;
       records = u_sink.records;
@@ -1344,6 +1363,9 @@ module upwind_xct_tb;
       fail("refuse case gives no refused commit");
     reg_write(IRQ_STATUS, 32'h8);
     wait_commit_taken();
+
+    // one narrow rung a picture, whose rows wait for each other at the wavefront
+    run_case("narrow");
 
     reg_write(CTRL, 32'h1);
     reg_write(IRQ_ENABLE, 32'h8);

@@ -54,6 +54,12 @@ def standard_tables(width, height, lams=(6, 5, 4, 3), refs0=None, refs1=None, en
     return tables
 
 
+def spread_refs(rng):
+    # All 16 entries, their targets a permutation of 0 to 15, so that every target bit is set in half of them.
+    targets = rng.sample(range(16), 16)
+    return [(rng.choice((64, 32, 48, 96, 128, 21, -64)), target) for target in targets]
+
+
 def random_refs(rng, count, negative=False):
     entries = []
     for _ in range(count):
@@ -281,9 +287,29 @@ def case_short(rng):
     # three CTU rows, so the input still waits on the window while the first records leave.
     width, height = 320, 192
     motion = MotionField(rng, width, height, amplitude=24)
-    maker = TreeMaker(rng, motion, split=(0.7, 0.5, 0.4), intra=0.06, noise=3)
-    tables = varied_tables(rng, width, height, 0)
+    maker = TreeMaker(rng, motion, split=(0.7, 0.5, 0.4), intra=0.06, noise=3, refs0=(1,) * 16, refs1=(1,) * 16)
+    tables = xm.Tables(width=width, height=height)
+    for rung, ratio in enumerate(STANDARD_RATIOS):
+        tables.rungs[rung] = make_rung(width, height, ratio, ratio, rng.choice((1, 4, 8)), STANDARD_LIMITS[rung],
+                                       spread_refs(rng), spread_refs(rng))
     return [Picture(tables, picture_beats(maker, width, height, poc=200))], []
+
+
+def case_narrow(rng):
+    # One rung a picture, two or three macroblocks wide and three rows high. Each row follows the row
+    # above directly in the lane, so it waits for it at the wavefront. Source references take all 16
+    # indices and the rung's targets all 16 values.
+    pictures = []
+    for rung, cols in ((0, 2), (1, 3), (2, 2), (3, 3)):
+        ratio = STANDARD_RATIOS[rung]
+        width, height = cols * ratio, 3 * ratio
+        motion = MotionField(rng, width, height, amplitude=16)
+        maker = TreeMaker(rng, motion, intra=0.04, noise=3, refs0=(1,) * 16, refs1=(1,) * 16)
+        tables = xm.Tables(width=width, height=height)
+        tables.rungs[rung] = make_rung(width, height, ratio, ratio, rng.choice((1, 4, 8)), STANDARD_LIMITS[rung],
+                                       spread_refs(rng), spread_refs(rng))
+        pictures.append(Picture(tables, picture_beats(maker, width, height, poc=300 + rung), overlap=True))
+    return pictures, []
 
 
 def case_edge(rng):
@@ -395,6 +421,7 @@ CASES = {
     "workload": case_workload,
     "small": case_small,
     "short": case_short,
+    "narrow": case_narrow,
     "edge": case_edge,
     "tables": case_tables,
     "refuse": case_refuse,
