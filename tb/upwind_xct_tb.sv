@@ -841,20 +841,22 @@ module upwind_xct_tb;
     finish_case_checks(start_cycle);
   endtask
 
-  // Stop the sink near the end of the first picture, long enough for the staging to fill and the lanes
-  // to hold while its bottom rows are in them.
-  task automatic hold_sink_near_bottom(input int cycles);
+  // Stop the sink at every tenth of the first picture's records, each time long enough for the staging to
+  // fill and the lanes to hold for a few slots, so that holds meet every rung and the bottom rows.
+  task automatic hold_sink_in_picture(input int cycles);
     int target;
     while (u_scoreboard.pictures == 0)
       @(posedge core_clk);
-    target = u_scoreboard.picture_records[0] * 9 / 10;
-    while (u_sink.records < target)
-      @(posedge core_clk);
-    u_sink.pause = 1'b1;
-    core_wait(cycles);
-    u_sink.pause = 1'b0;
-    $display("[%0t] sink held for %0d cycles from record %0d, %0d beats waiting on ct_", $realtime, cycles, target,
-             u_source.beats.size());
+    for (int tenth = 1; tenth < 10; tenth++) begin
+      target = u_scoreboard.picture_records[0] * tenth / 10;
+      while (u_sink.records < target)
+        @(posedge core_clk);
+      u_sink.pause = 1'b1;
+      core_wait(cycles);
+      u_sink.pause = 1'b0;
+      $display("[%0t] sink held for %0d cycles from record %0d, %0d beats waiting on ct_", $realtime, cycles, target,
+               u_source.beats.size());
+    end
   endtask
 
   // bottom rows: full-height pictures
@@ -868,7 +870,7 @@ module upwind_xct_tb;
     reg_write(CTRL, 32'h1);
     start_cycle = core_cycles;
     fork
-      hold_sink_near_bottom(2000);
+      hold_sink_in_picture(1400);
     join_none
     run_case(name);
     if (u_scoreboard.pictures < 2)
