@@ -124,5 +124,16 @@ read_spef -corner fast ${out}.spef
 slack_line "after (the platform's extraction)"
 write_db ${out}.odb
 write_def ${out}.def
-write_verilog -remove_cells $fill ${out}.v
+# the netlist without physical-only cells (fill, decap, taps)
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        set signal 0
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] ni {POWER GROUND}} { set signal 1 }
+        }
+        if {!$signal} { lappend physical [$master getName] }
+    }
+}
+write_verilog -remove_cells $physical ${out}.v
 close $report

@@ -159,7 +159,7 @@ flow-check-bad:
 	bash $(XCT_ROOT)/tests/cases/bad_floorplan/run.sh
 
 clock-report:
-	XCT_IN=$(firstword $(wildcard $(XCT_BUILD)/route.odb $(XCT_BUILD)/cts.odb)) XCT_OUT=$(XCT_BUILD)/clock_report.txt \
+	XCT_IN=$(firstword $(wildcard $(XCT_BUILD)/eco.odb $(XCT_BUILD)/route.odb $(XCT_BUILD)/cts.odb)) XCT_OUT=$(XCT_BUILD)/clock_report.txt \
 	  XCT_FLOW_DIR=$(XCT_ROOT)/flow XCT_SDC=$(XCT_SDC_SRC) XCT_PLATFORM_DIR=$(XCT_PLATFORM_DIR) \
 	  $(call xct_pnr_script,$(XCT_ROOT)/scripts/clock_report.tcl)
 

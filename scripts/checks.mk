@@ -3,13 +3,13 @@
 CHECK_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 -include $(CHECK_ROOT)/tools/checks_tools.mk
 
-# Inputs from the layout
+# Inputs from the signed layout (after the ECO stage)
 CHECK_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 CHECK_BUILD    ?= $(CHECK_ROOT)/build/upwind_xct
 CHECK_RESULTS  ?= $(CHECK_BUILD)/orfs/results/asap7/upwind_xct/base
-CHECK_DEF      ?= $(CHECK_BUILD)/final.def
-CHECK_NETLIST  ?= $(CHECK_RESULTS)/6_final.v
-CHECK_SPEF     ?= $(CHECK_RESULTS)/6_final.spef
+CHECK_DEF      ?= $(CHECK_BUILD)/eco.def
+CHECK_NETLIST  ?= $(CHECK_BUILD)/eco.v
+CHECK_SPEF     ?= $(CHECK_BUILD)/eco.spef
 CHECK_CHAINS   ?= $(CHECK_RESULTS)/scan_chains.txt
 CHECK_OUT      ?= $(CHECK_ROOT)/build/checks
 CHECK_STA      ?= sta -no_init -no_splash -exit -threads 4
