@@ -5,11 +5,11 @@
 #   XCT_IN          final.odb of the routed layout
 #   XCT_SPEF_DIR    sign-off's parasitics of that layout (SS.spef, FF.spef)
 #   XCT_OUT         output stem: STEM.odb, STEM.def, STEM.v, STEM.spef and STEM_report.txt
-#   XCT_SDC, XCT_PLATFORM_DIR, XCT_HOLD_MARGIN_PS (default 1), XCT_SETUP_MARGIN_PS (default 0)
+#   XCT_SDC, XCT_PLATFORM_DIR, XCT_HOLD_MARGIN_PS (default 1), XCT_SETUP_MARGIN_PS (default 5)
 set pdir $::env(XCT_PLATFORM_DIR)
 set out $::env(XCT_OUT)
 set hold_margin [expr {[info exists ::env(XCT_HOLD_MARGIN_PS)] ? $::env(XCT_HOLD_MARGIN_PS) : 1.0}]
-set setup_margin [expr {[info exists ::env(XCT_SETUP_MARGIN_PS)] ? $::env(XCT_SETUP_MARGIN_PS) : 0.0}]
+set setup_margin [expr {[info exists ::env(XCT_SETUP_MARGIN_PS)] ? $::env(XCT_SETUP_MARGIN_PS) : 5.0}]
 set report [open ${out}_report.txt w]
 proc say {text} {
     global report
@@ -68,6 +68,30 @@ global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5 -verbose
 repair_timing -setup -setup_margin $setup_margin -sequence {vt_swap size buffer} -skip_last_gasp -max_passes 20
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+
+# slew and load limits with some margin, since the new cells' wires are only estimated until routed
+repair_design -slew_margin 10 -cap_margin 10
+
+# Every functional input port reaches a buffer, an inverter or a register first. The flow's timing repair can take out the buffer that
+# buffer_ports put there (run 11: ct_tvalid).
+set index 0
+foreach port [get_ports -quiet *] {
+    # the scan ports feed the kept reset selects and the scan chains as they were built
+    if {[get_property $port direction] ne "input" || [string match scan_* [get_full_name $port]]} continue
+    set net [$block findNet [get_full_name $port]]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set bare 0
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {![regexp {^(BUF|INV)} [$master getName]] && ![$master isSequential]} { set bare 1 }
+    }
+    if {$bare && [llength [$net getITerms]]} {
+        insert_buffer -net [get_full_name $port] -buffer_cell BUFx4_ASAP7_75t_R \
+            -buffer_name eco_port_buf_$index -net_name eco_port_net_$index
+        say "input [get_full_name $port] had no buffer: added one"
+        incr index
+    }
+}
 
 # legalize what changed, holding the rest where it was
 set held {}
