@@ -92,8 +92,9 @@ set_input_delay  {*}$core_edge -max 360.0 $mb_in
 set_input_delay  {*}$core_edge -min 0.0   $mb_in
 set_output_delay {*}$core_edge -max 360.0 $mb_out
 set_output_delay {*}$core_edge -min 0.0   $mb_out
-# south: scan ports; a share of the period (scan_out is driven by the last flop of each chain)
-set scan_budget [expr {0.3 * $core_period}]
+# south: scan ports; a quarter of the period outside the block (scan_out is driven by the last flop of each
+# chain). The root clock gates' test enables take the rest: their clock arrives well ahead of the port registers.
+set scan_budget [expr {0.25 * $core_period}]
 set scan_in_ports [get_ports {scan_en scan_mode scan_in[*]}]
 set_input_delay  {*}$core_edge -max $scan_budget $scan_in_ports
 set_input_delay  {*}$core_edge -min 0.0 $scan_in_ports

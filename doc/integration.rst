@@ -41,7 +41,10 @@ Port timing
 
 The port budgets assume the neighbors of the plan: the mode-decision stage on the west edge uses 285 ps of the
 core period outside the block, the NoC port on the east edge 360 ps, and the APB master 4.5 ns of the APB period.
-The block's own share counts from the mean clock arrival at its port registers.
+The block's own share counts from the mean clock arrival at its port registers. The scan ports may use a quarter
+of the core period (178 ps) outside the block in the functional mode, because ``scan_en`` also enables the root
+clock gates, whose clock arrives well ahead of the port registers, so the test controller must drive it from
+near the south edge. In scan shift every scan port has 3 ns.
 
 Power
 -----
