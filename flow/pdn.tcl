@@ -12,7 +12,8 @@ add_pdn_stripe -grid {top} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} 
 add_pdn_stripe -grid {top} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
 add_pdn_stripe -grid {top} -layer {M5} -width {0.12} -spacing {0.072} -pitch {5.4} -offset {0.300}
 add_pdn_stripe -grid {top} -layer {M6} -width {0.288} -spacing {0.096} -pitch {5.4} -offset {0.513}
-add_pdn_stripe -grid {top} -layer {M7} -width {0.544} -spacing {0.192} -pitch {21.6} -offset {2.0}
+# M7 pairs every 10.8 um: at 21.6 um the neighbor-line banks in the west corners read 3.04% of drop on VDD (run 11)
+add_pdn_stripe -grid {top} -layer {M7} -width {0.544} -spacing {0.192} -pitch {10.8} -offset {2.0}
 # M8 horizontal and M9 vertical: 2 um pairs (the layers' widest) every 16 um, so that a 16 um bump pad always lies over a strap of
 # its own rail and the SRAMs at the corners sit within 8 um of an M8 strap of each rail
 add_pdn_stripe -grid {top} -layer {M8} -width {2.0} -spacing {1.6} -pitch {16.0} -offset {8.0}
