@@ -298,13 +298,14 @@ def case_short(rng):
 def case_narrow(rng):
     # One rung a picture, two or three macroblocks wide and four rows high. The vertical ratio of 2 keeps
     # two rows in each CTU row, so a row can follow the row above directly in the lane and wait for it at
-    # the wavefront. Source references take all 16 indices and the rung's targets all 16 values.
+    # the wavefront. Small PUs with references over all 16 indices make each rung choose most of its
+    # 16 entries, whose targets are a permutation of 0 to 15.
     pictures = []
     for rung, cols in ((0, 2), (1, 3), (2, 2), (3, 3)):
         ratio = STANDARD_RATIOS[rung]
         width, height = cols * ratio, 4 * 32
         motion = MotionField(rng, width, height, amplitude=16)
-        maker = TreeMaker(rng, motion, intra=0.04, noise=3, refs0=(1,) * 16, refs1=(1,) * 16)
+        maker = TreeMaker(rng, motion, split=(0.9, 0.7, 0.5), intra=0.04, noise=3, refs0=(1,) * 16, refs1=(1,) * 16)
         tables = xm.Tables(width=width, height=height)
         tables.rungs[rung] = make_rung(width, height, ratio, 32, rng.choice((1, 4, 8)), STANDARD_LIMITS[rung],
                                        spread_refs(rng), spread_refs(rng))
