@@ -12,7 +12,18 @@ Run    Commit      Stage reached    WNS (ps)  TNS (ns)    Hold WNS  Overflow   D
 04     0ed0dc3     GDS              -114.5    -88         -6.6      376        0     134,173     57,130 std cells
 05     a2e4915     GDS              -173.4    -189        -3.8      326        0     133,867     57,491 std cells
 06     97b6bda     GDS              -63.6 s   -58.8 s     -12.2 s   525        0     133,867     57,738 std cells
+07     889b5bd     ECO              -84.3 s   .           -9.9 s    .          0     114,781     .
+08     bb3e51a     GDS              -82.9     .           .         .          0     114,215     .
+08s    bb3e51a     GDS (SLVT)       -38.6     -4.4        .         .          0     114,215     .
+09     be38399     ECO              +5.7 s    .           -4.3 s    1,399      0     114,215     56,144 std cells
+10     66bf8aa     GDS              -2.3      -0.003      .         851        0     98,020      52,954 std cells
+11     91e029b     sign-off         -3.3 s    -0.009 s    met s     851        0     98,020      52,954 std cells
+12     1fa03df     sign-off         +11.5 s   0 s         +7.6 s    1,024      0     98,020      52,797 std cells
 =====  ==========  ===============  ========  ==========  ========  =========  ====  ==========  ====================
 
-(p) at placement; s from sign-off's extraction and timing, the other rows from the flow's own report. Cells are counted after synthesis; layout adds scan, clock, repair and hold cells (run 03: 167,326
+(p) at placement; s from sign-off's extraction and timing, the other rows from the flow's own report. Runs 07 and 09
+give sign-off's figures before the ECO stage, runs 11 and 12 after it. Run 11 is the whole sign-off of the RTL
+freeze and run 12 its layout groups after the fixes that run 11 called for (record "Sign-off of the frozen RTL");
+runs 07 to 10 are in the record "Runs 07 to 10", and the ECO stage and the bump model in "ECO stage and the bump
+feed model". Cells are counted after synthesis; layout adds scan, clock, repair and hold cells (run 03: 167,326
 placed cells, 18,410 of them hold buffers).

@@ -8,36 +8,47 @@ one flat ASAP7 block with a 714 ps core clock and an APB register port on its ow
 
 ![layout, cells coloured by unit](runs/layout.png)
 
-The picture is the routed layout of run 06 (blue lane, orange input unit, green crossbar, purple scheduler, red
+The picture is the signed layout of run 12 (blue lane, orange input unit, green crossbar, purple scheduler, red
 registers, cyan output, grey repair and hold buffers; macros as grey boxes).
 
 ## Status
 
-The block is **not signed off**. The RTL is complete and bit-exact with the reference model on every bench run, and
-the full-size design goes from RTL to GDS with no router fault, but it misses the core clock, and the lane is far
-larger than planned, so LANES is 1, below its range. Every open item is listed with its figure in
-`signoff/pending`, and `runs/` records each run that decided something. The RTL is not frozen yet: the lane's size
-and its remaining setup misses (about 64 ps) are the next work, and the outline (361.3 x 240.8 um core) is taken
-from the current synthesis at 63% utilization.
+The block is **not signed off**. The RTL is frozen at commit 91e029b, and the outline with it (core 361.26 x
+240.84 um, die 367.26 x 244.84 um). One `make signoff` ran end to end on the frozen RTL (run 11) and failed; the
+fixes it called for are in, and on the rebuilt layout (run 12, commit 1fa03df) sign-off's placement, grid, macros,
+electrical, slack, routing and IR checks pass, and so does every item of its clock check (which failed only on a
+pending row that run 11 had already shown to be stale). What keeps the block from sign-off:
 
-The 12 bench runs pass in the sign-off's simulator and the four-state simulator, coverage passes (90% of lines and
-branches), the layout's netlist is proved equal to the synthesized one and, by the equivalence target, to the RTL, and placement, grid, macros,
-routing, LVS, electrical rules, constraints and power pass in sign-off. The mutant check catches 25 of 30 mutants
-where 26 are needed.
+- LANES is 1, below its accepted range of 2 to 5. The lane takes 72,054 cells after a rework that took the block
+  from 133,867 to 98,020 cells, and two lanes (about 170,000) exceed what the sign-off machine takes in one level.
+  The goal `bench_lanes` therefore fails.
+- The mutant check catches 24 of 30 mutants where 26 are needed (control logic 18 of 20 passes).
+- No sign-off run has passed, so `runs/signoff.csv` has no row.
+- Of the project's own targets, the clock insertion (406 ps), the SRAM clock lead, the idle power ratio (16.0%)
+  and the scan chains' balance are missed.
+
+Every open item is listed with its figure in `signoff/pending`, and `runs/` records each run that decided
+something. Run 11 passed lock, size, placement, structure, design, grid, equiv, LVS, crossings, parasitics, corners,
+coverage, macros, power, exceptions, constrained, SDC, bench, RTL, routing, the netlist simulations and DRC.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, func | 0 ps | -63.6 ps, 2,654 of 96,076 endpoints | sign-off on run 06, 97b6bda |
-| Hold at SS and FF | 0 ps | -12.2 ps at FF and -5.3 ps at TT on 7 scan paths, SS met | sign-off on run 06, 97b6bda |
-| Core clock insertion delay | at most 380 ps | 335 to 461 ps at SS | run 06, 97b6bda (project script) |
-| Flop skew | at most 60 ps | 126 ps at SS | run 06, 97b6bda (project script) |
-| Hold buffers | under 7% of cell area | 6.07% | run 06, 97b6bda (project script) |
-| SLVT cells | at most 28% | 0% (50% LVT, 50% RVT) | run 06, 97b6bda (project script) |
-| Static IR drop per rail | at most 3% (estimate: SRAM power is from abstract models) | 1.97% on VDD, 1.93% on VSS at TT, fed over the block's 16 M9 supply pins; the plan's bump model is not yet configured | sign-off on run 05, a2e4915 |
-| Idle over full-load standard-cell power | at most 15% | 20.7% (15.2 of 73.3 mW, TT) | run 06, 97b6bda (project script) |
-| Lane cycles per macroblock | at most 32 | 32.0 (1 lane, 32.000 cycles per macroblock, workload run) | bench, b610d99 and later |
+| Setup at SS, both modes | 0 ps | +11.5 ps | sign-off on run 12, 1fa03df |
+| Hold at SS and FF, both modes | 0 ps | +7.6 ps (FF) | sign-off on run 12, 1fa03df |
+| Core clock insertion delay | at most 380 ps | 300.3 to 406.1 ps at SS | run 12, 1fa03df (project script) |
+| Flop skew (spread of late arrivals) | at most 60 ps | 51.3 ps at SS | run 12, 1fa03df (project script) |
+| Port-register skew | at most 35.7 ps | 24.0 ps | sign-off on run 12, 1fa03df |
+| Hold buffers | under 7% of cell area | 6.62% | run 12, 1fa03df (project script) |
+| SLVT cells | at most 28% | 18.04% | run 12, 1fa03df (project script) |
+| Static IR drop per rail | at most 3% (estimate: SRAM power is from abstract models) | 2.55% at TT, fed from the bumps | sign-off on run 12, 1fa03df |
+| Idle over full-load standard-cell power | at most 15% | 16.0% (7.60 of 47.49 mW, TT) | run 12, 1fa03df (project script) |
+| Scan chains | 16, within 10% of each other | 16, all shift; 46.8% apart | run 12, 1fa03df (project script) |
+| Lane cycles per macroblock | at most 32 | 32.0 (1 lane, workload run) | bench, 91e029b |
 | Lanes | 2 to 5 | 1 | see doc/plan.rst |
-| Cells | planned 83,000 | 133,867 after synthesis at LANES = 1 | run 05, a2e4915 |
+| Cells | planned 83,000 | 98,020 after synthesis at LANES = 1 | run 10, 66bf8aa (the frozen RTL) |
+
+The flop skew is the spread of the late arrivals at SS; the spread from the earliest early to the latest late
+arrival is 105.8 ps, which holds the 5% OCV derates that sign-off's setup and hold already apply.
 
 ## Use
 
@@ -46,10 +57,12 @@ The test command, which CI runs:
     make ci
 
 It runs the model's unit tests, the project's checks on their bad inputs, the sign-off groups lock, design, bench
-and mutants, the flow at full size through detailed routing, `signoff run --early` on the placed DEF, and the
-sign-off layout checks on the routed DEF. `make signoff` rebuilds everything from the RTL and runs the whole
-sign-off and the project's own checks (clock insertion and skew, scan shift through every chain, reset X check,
-hold-buffer and Vt shares, idle power).
+and mutants, the flow at full size through detailed routing and the ECO stage, `signoff run --early` on the placed
+DEF, the equivalence of the layout's netlist with the RTL, and the sign-off layout checks on the signed layout.
+`make signoff` rebuilds everything from the RTL and runs the whole sign-off and the project's own checks (clock
+insertion and skew, scan shift through every chain, reset X check, hold-buffer and Vt shares, idle power,
+floorplan). `make handoff` collects the GDS, DEF, netlist, SPEF, SDC, LEF abstract and the Liberty views at SS and
+FF.
 
 The project needs the machine's `signoff` command, which is its sign-off, and the synthesis, layout, simulation and
 equivalence tools named in `tools/README.rst`, where their versions and the step each runs are listed.
