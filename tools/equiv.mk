@@ -3,15 +3,15 @@
 # eqcheck proves the layout's last netlist equal to the RTL; exits non-zero unless eqcheck exits 0.
 # Included by tools/tools.mk; XCT_BUILD, XCT_RES, XCT_DESIGN, XCT_SRC, XCT_SDC_SRC come from flow/flow.mk.
 
-XCT_EQ_NETLIST ?= $(XCT_RES)/6_final.v
+XCT_EQ_NETLIST ?= $(XCT_BUILD)/eco.v
 XCT_EQ_DIR     ?= $(XCT_BUILD)/equiv
 XCT_EQ_THREADS ?= 4
 XCT_EQ_WALL    ?= 1800
 XCT_EQ_CLOCKS  ?= core_clk,apb_clk
 XCT_EQ_TOP     ?= upwind_xct
 
-# liberty: SS cells of the two Vts, macros last
-XCT_EQ_VTS  = L R
+# liberty: SS cells of the three Vts (the layout repair uses SLVT), macros last
+XCT_EQ_VTS  = L R SL
 XCT_EQ_LIBS = $(foreach vt,$(XCT_EQ_VTS),$(addprefix $(XCT_PLATFORM_DIR)/lib/NLDM/,\
 	asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
 	asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
@@ -20,7 +20,7 @@ XCT_EQ_LIBS = $(foreach vt,$(XCT_EQ_VTS),$(addprefix $(XCT_PLATFORM_DIR)/lib/NLD
 
 .PHONY: equiv
 equiv:
-	@test -f $(XCT_EQ_NETLIST) || { echo "[equiv] no netlist $(XCT_EQ_NETLIST): run make final first"; exit 1; }
+	@test -f $(XCT_EQ_NETLIST) || { echo "[equiv] no netlist $(XCT_EQ_NETLIST): run make eco first"; exit 1; }
 	@mkdir -p $(XCT_EQ_DIR)/in/lib
 	@set -euo pipefail; work=$$(realpath $(XCT_EQ_DIR)); start=$$(date +%s); \
 	echo "[equiv] work folder $$work, netlist $(XCT_EQ_NETLIST)"; \
