@@ -160,8 +160,9 @@ and rows R19 and later from work on the design.
        or two (about 220,000) exceed what the sign-off machine takes in one level.
      - serious
      - LANES is 1, below its range. The lane rate stays 32 cycles per macroblock, but the block's rate drops to one
-       macroblock every 32 cycles. A smaller evaluator is the open work.
-     - runs 01 and 02, ``signoff/pending``
+       macroblock every 32 cycles. The reworked lane takes 72,054 cells at the RTL freeze, so two lanes (about
+       170,000) still exceed the machine; a lane near the plan's 13,000 cells is the open work.
+     - runs 01, 02 and 10, ``signoff/pending``
    * - R25
      - A window read address of ``60 * (y div 4) + (W div 4)`` needs a multiply and an add between the gather's turn
        state and the bank address inside the one-cycle read path, which missed setup by about 90 ps in run 07.
