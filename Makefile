@@ -34,7 +34,7 @@ ci-checks:
 	$(MAKE) --no-print-directory checks-bad-inputs
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff/ci-function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci-function
 
 # the flow at full size through detailed routing and the ECO stage; the layout checks below judge the
 # signed layout against the pending list

@@ -56,8 +56,8 @@ The test command, which CI runs:
 
     make ci
 
-It runs the model's unit tests, the project's checks on their bad inputs, the sign-off groups lock, design, bench
-and mutants, the flow at full size through detailed routing and the ECO stage, `signoff run --early` on the placed
+It runs the model's unit tests, the project's checks on their bad inputs, the sign-off groups lock, design, bench,
+coverage and mutants, the flow at full size through detailed routing and the ECO stage, `signoff run --early` on the placed
 DEF, the equivalence of the layout's netlist with the RTL, and the sign-off layout checks on the signed layout.
 `make signoff` rebuilds everything from the RTL and runs the whole sign-off and the project's own checks (clock
 insertion and skew, scan shift through every chain, reset X check, hold-buffer and Vt shares, idle power,
