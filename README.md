@@ -22,7 +22,7 @@ pending row that run 11 had already shown to be stale). What keeps the block fro
 - LANES is 1, below its accepted range of 2 to 5. The lane takes 72,054 cells after a rework that took the block
   from 133,867 to 98,020 cells, and two lanes (about 170,000) exceed what the sign-off machine takes in one level.
   The goal `bench_lanes` therefore fails.
-- The mutant check catches 24 of 30 mutants where 26 are needed (control logic 18 of 20 passes).
+- The mutant check catches 25 of 30 mutants where 26 are needed (control logic 18 of 20 passes).
 - No sign-off run has passed, so `runs/signoff.csv` has no row.
 - Of the project's own targets, the clock insertion (406 ps), the SRAM clock lead, the idle power ratio (16.0%)
   and the scan chains' balance are missed.
