@@ -7,7 +7,7 @@ hand-off contains, how to connect and constrain the block, and which figures res
 Hand-off views
 --------------
 
-``make handoff`` copies the views of the routed layout into ``build/upwind_xct/handoff``.
+``make handoff`` copies the views of the signed layout (after the ECO stage) into ``build/upwind_xct/handoff``.
 
 ==========================  ===============================================================
 View                        Use
@@ -15,14 +15,18 @@ View                        Use
 ``upwind_xct.gds``          layout, merged with the standard cells and the SRAM macros' views
 ``upwind_xct.def``          placed and routed design
 ``upwind_xct.v``            final netlist, with scan flops and the stitched chains
-``upwind_xct.spef``         extracted parasitics
+``upwind_xct.spef``         parasitics from the platform's extraction rules
 ``upwind_xct.sdc``          the block's constraints, both modes (``SIGNOFF_MODE`` selects one)
+``upwind_xct.lef``          abstract, with the block's pin order (west ``ct_``, east ``mb_``, north APB, south
+                            clocks, resets and scan)
+``upwind_xct_ss.lib``       timing view at SS (0.63 V, 100 C)
+``upwind_xct_ff.lib``       timing view at FF
 ==========================  ===============================================================
 
-The LEF abstract with the block's pin order (west ``ct_``, east ``mb_``, north APB, south clocks, resets and scan)
-and the Liberty views at SS and FF are not built yet. When they are, write each corner's view in its own session from
-an SDC without driving cells, because a view written with several corners loaded takes the slow clock-to-output at
-the fast corner and would hide hold misses at your level.
+Each timing view is written in a session of its own, with only its corner's libraries loaded, from the SDC without
+its driving cells (``XCT_VIEW=1``), because a view written with several corners loaded takes the slow
+clock-to-output at the fast corner and would hide hold misses at your level. Paths through the SRAM macros use
+their typical views at both corners.
 
 Clocks and resets
 -----------------
