@@ -75,3 +75,7 @@ Not run on run 12: the function and logic groups (the RTL and netlists are those
 cells), power as a check of its own (ir ran it), DRC and LVS. The scan chains cannot come within 10%: 1,897 apb_clk
 flops and 24,906 core_clk flops give 12.5% at best with one apb_clk chain, and the stitch, which shortens the
 longest chain, uses two.
+
+A fresh clone at commit 768708c, built with eight threads in place of six, reached the same routed layout (the ECO
+stage's inputs hashed alike) and passed the CI layout checks (placement, grid, macros, slack, routing), the
+floorplan check and the bump feed check.
