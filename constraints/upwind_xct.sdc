@@ -92,9 +92,14 @@ set_input_delay  {*}$core_edge -max 360.0 $mb_in
 set_input_delay  {*}$core_edge -min 0.0   $mb_in
 set_output_delay {*}$core_edge -max 360.0 $mb_out
 set_output_delay {*}$core_edge -min 0.0   $mb_out
-# south: scan ports; a quarter of the period outside the block (scan_out is driven by the last flop of each
-# chain). The root clock gates' test enables take the rest: their clock arrives well ahead of the port registers.
-set scan_budget [expr {0.25 * $core_period}]
+# south: scan ports (scan_out is driven by the last flop of each chain). In the functional mode a quarter of the
+# period outside the block: the root clock gates' test enables take the rest, since their clock arrives well ahead
+# of the port registers. In scan shift 3 ns of the 10 ns shift period, as the integration notes give it.
+if {$xct_mode eq "func"} {
+    set scan_budget [expr {0.25 * $core_period}]
+} else {
+    set scan_budget 3000.0
+}
 set scan_in_ports [get_ports {scan_en scan_mode scan_in[*]}]
 set_input_delay  {*}$core_edge -max $scan_budget $scan_in_ports
 set_input_delay  {*}$core_edge -min 0.0 $scan_in_ports
