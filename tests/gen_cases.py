@@ -418,6 +418,38 @@ def case_refuse(rng):
     return [Picture(tables, picture_beats(maker, width, height, poc=7))], prologue
 
 
+def case_stall(rng):
+    # The first picture runs with the sink stopped. Its rows are 17 macroblocks wide, so rows 0 and 1 (CTU row 0)
+    # hold 34 macroblocks. The staging takes 32 records and the lane's S0 to S2 hold three more, which puts the
+    # first macroblock of row 2 into S0 and frees CTU row 0 of the window. The input must then take every beat
+    # up to CTU row 3, whose footprint rows have not started.
+    width, height = 17 * 32, 256
+    motion = MotionField(rng, width, height, amplitude=20)
+    maker = TreeMaker(rng, motion, split=(0.6, 0.45, 0.35), intra=0.04, noise=3)
+    first = xm.Tables(width=width, height=height)
+    first.rungs[0] = make_rung(width, height, 32, 32, 4, STANDARD_LIMITS[0], identity_refs(), identity_refs())
+    first_beats = picture_beats(maker, width, height, poc=500)
+    stall_beats = first_beats.index(xm.ctu_beat(0, 3))
+
+    # A tall narrow picture of 127 macroblock rows, so bit 6 of the row count is set. Strong downward motion
+    # reaches the bottom clip of every row from about row 33 down, and the sink is stopped three times so that
+    # the lane holds about eight rows below each stop. Large coding units keep the input ahead of the lane and
+    # rows of four macroblocks keep the wavefront from waiting, so S1 holds a macroblock whenever the lane holds.
+    width, height = 128, 127 * 32
+    motion = MotionField(rng, width, height, amplitude=20)
+    motion.pan, motion.zoom = (rng.uniform(-200, 200), rng.uniform(3400, 3800)), 0.0
+    motion.objects = [(rng.uniform(0, 128), rng.uniform(800, 3200), 300, 100, 3900) for _ in range(2)]
+    maker = TreeMaker(rng, motion, split=(0.3, 0.2, 0.0), intra=0.02, bi=0.0, backward=0.0, noise=60, refs0=(1,))
+    second = xm.Tables(width=width, height=height)
+    second.rungs[0] = make_rung(width, height, 32, 32, 2, STANDARD_LIMITS[0], identity_refs(), identity_refs())
+    pictures = [Picture(first, first_beats, overlap=True),
+                Picture(second, picture_beats(maker, width, height, poc=501), overlap=True)]
+    extra = {"stall_beats": stall_beats, "stall_records": first.rungs[0].cols * first.rungs[0].rows}
+    for number, row in enumerate((28, 44, 100)):
+        extra[f"hold_{number + 1}"] = row * second.rungs[0].cols
+    return pictures, [], extra
+
+
 CASES = {
     "workload": case_workload,
     "small": case_small,
@@ -426,6 +458,7 @@ CASES = {
     "edge": case_edge,
     "tables": case_tables,
     "refuse": case_refuse,
+    "stall": case_stall,
 }
 
 
@@ -434,7 +467,8 @@ CASES = {
 def write_case(directory, name, seed):
     start = time.time()
     rng = random.Random(f"{seed}:{name}")
-    pictures, prologue = CASES[name](rng)
+    pictures, prologue, *more = CASES[name](rng)
+    extra = more[0] if more else {}
     commands = schedule(pictures, prologue)
 
     core = xm.Core()
@@ -467,7 +501,7 @@ def write_case(directory, name, seed):
         ("saturated", core.input.saturated),
         ("malformed", core.input.malformed),
         ("refused_commits", core.refused_commits),
-    ]
+    ] + list(extra.items())
     with open(info_path, "w") as handle:
         handle.write("".join(f"{key} = {value}\n" for key, value in info))
 
