@@ -785,7 +785,7 @@ module upwind_xct_tb;
     finish_case_checks(start_cycle);
   endtask
 
-  // backpressure: gaps on ct_, long stalls on mb_
+  // backpressure: gaps on ct_, long stalls on mb_, then the stall case
   task automatic test_backpressure();
     string name;
     longint start_cycle;
@@ -803,7 +803,74 @@ module upwind_xct_tb;
         fail($sformatf("case %s gives rung %0d fewer than two macroblock rows", name, r));
     end
     $display("[%0t] sink stalls: %0d beats over %0d cycles", $realtime, u_sink.beats, core_cycles - start_cycle);
+    run_stall_case();
     finish_case_checks(start_cycle);
+  endtask
+
+  // wait until the input has taken no beat for the given number of cycles
+  task automatic wait_input_stopped(input int quiet, output longint taken);
+    int idle;
+    idle = 0;
+    taken = u_source.taken;
+    while (idle < quiet) begin
+      @(posedge core_clk);
+      idle = (u_source.taken == taken) ? idle + 1 : 0;
+      taken = u_source.taken;
+    end
+  endtask
+
+  // Stop the sink before the stall case and wait for the input to stop. The staging then holds 32 records
+  // and the lane three more macroblocks, which frees CTU row 0, so the input must have taken every beat up
+  // to CTU row 3 of the first picture. Later stops last until the input stops again, so the lane holds on
+  // the second picture's upper rows and again near its bottom.
+  task automatic stall_sink(input longint first_beat, input longint first_record);
+    longint taken;
+    longint target;
+    int stall_beats;
+    stall_beats = info_value("stall_beats");
+    wait_input_stopped(3000, taken);
+    if (stall_beats <= 0)
+      fail("stall case gives no stall_beats");
+    else if (taken - first_beat < stall_beats)
+      fail($sformatf("with mb_ stopped the input took %0d beats of the stall case, at least %0d expected",
+                     taken - first_beat, stall_beats));
+    else
+      $display("[%0t] with mb_ stopped the input took %0d beats of the stall case, at least %0d expected", $realtime,
+               taken - first_beat, stall_beats);
+    if (u_sink.records != first_record)
+      fail($sformatf("%0d records taken while the sink was stopped", u_sink.records - first_record));
+    u_sink.pause = 1'b0;
+
+    // hold the lane in the second picture
+    for (int stop = 1; info.exists($sformatf("hold_%0d", stop)); stop++) begin
+      target = first_record + info_value("stall_records") + info_value($sformatf("hold_%0d", stop));
+      while (u_sink.records < target)
+        @(posedge core_clk);
+      u_sink.pause = 1'b1;
+      wait_input_stopped(1500, taken);
+      u_sink.pause = 1'b0;
+      $display("[%0t] sink stopped after record %0d of the stall case until the input stopped", $realtime,
+               target - first_record);
+    end
+  endtask
+
+  // the stall case, with the sink stopped from its start
+  task automatic run_stall_case();
+    int next;
+    longint first_beat;
+    longint first_record;
+    load_case("stall");
+    first_beat = u_source.taken;
+    first_record = u_sink.records;
+    u_sink.pause = 1'b1;
+    fork
+      stall_sink(first_beat, first_record);
+      begin
+        play(0, 1'b0, -1, next);
+        join_held_commit();
+      end
+    join
+    wait_records();
   endtask
 
   // tables: the case twice, a held commit, a commit while both table sets are busy
