@@ -29,7 +29,7 @@ equiv:
 	  case $$l in *.gz) gzip -dc $$l > $$work/in/lib/$$b ;; *) cp $$l $$work/in/lib/$$b ;; esac; libs="$$libs $$work/in/lib/$$b"; done; \
 	echo "[equiv] synthesis with stages and hints (gatesyn)"; \
 	$(GATESYN) $(XCT_ROOT)/tools/synth.tcl design=$(XCT_DESIGN) root=$(XCT_SRC) out=$$work/in/syn sdc=$(XCT_SDC_SRC) \
-	  platform=$(XCT_PLATFORM_DIR) threads=$(XCT_EQ_THREADS) effort=$(XCT_SYNTH_EFFORT) hints=$$work/in/syn/hints \
+	  platform=$(XCT_PLATFORM_DIR) threads=$(XCT_EQ_THREADS) effort=$(XCT_SYNTH_EFFORT) gate_bits=$(XCT_GATE_BITS) hints=$$work/in/syn/hints \
 	  > $$work/synth.log 2>&1 || { echo "[equiv] synthesis failed: $$work/synth.log"; exit 1; }; \
 	if cmp -s $$work/in/syn/synth.v $(XCT_BUILD)/synth.v; then echo "[equiv] hints match the layout's synthesis netlist"; \
 	else echo "[equiv] WARNING: the layout's $(XCT_BUILD)/synth.v differs from this synthesis: hints may not fit"; fi; \

@@ -3,10 +3,12 @@
 #   design=design.json  root=.  out=build/upwind_xct  sdc=constraints/upwind_xct.sdc
 #   platform=$FLOW_HOME/platforms/asap7  threads=8  vts="LVT RVT"  effort=medium
 #   hints=DIR (optional): also the inner stages and hints for the equivalence check (netlist unchanged)
+#   gate_bits=N (optional): at most N register bits behind one inferred clock gate
 # Writes OUT/synth.v, OUT/synth_cells.txt (cell count and usage), OUT/synth_units.txt (cells per top-level unit).
 
 array set opt {design design.json root . out build/upwind_xct sdc constraints/upwind_xct.sdc
-               platform /opt/orfs/flow/platforms/asap7 threads 8 vts {LVT RVT} effort medium mode func hints {}}
+               platform /opt/orfs/flow/platforms/asap7 threads 8 vts {LVT RVT} effort medium mode func hints {}
+               gate_bits 0}
 foreach word $argv {
     if {[regexp {^([A-Za-z_]+)=(.*)$} $word -> key value]} { set opt($key) $value }
 }
@@ -85,7 +87,11 @@ if {[llength $reset_selects]} {
 }
 
 # --- clock gating inference with the library's ICG (test enable tied low) ---
-set_clock_gating -cells ICGx1_ASAP7_75t_L
+if {$opt(gate_bits) > 0} {
+    set_clock_gating -cells ICGx1_ASAP7_75t_L -max_bits $opt(gate_bits)
+} else {
+    set_clock_gating -cells ICGx1_ASAP7_75t_L
+}
 
 # --- synthesis; stages and hints for eqcheck on request ---
 if {$opt(hints) ne ""} {

@@ -14,8 +14,11 @@ NUM_CORES ?= 8
 # ---- synthesis: gatesyn runs tools/synth.tcl ------------------------------------------------
 # $(call xct_synth_cmd,DESIGN_JSON,ROOT,OUT_DIR,SDC)
 xct_synth_cmd = $(GATESYN) $(XCT_ROOT)/tools/synth.tcl design=$(1) root=$(2) out=$(3) sdc=$(4) \
-	platform=$(XCT_PLATFORM_DIR) threads=$(NUM_CORES) effort=$(XCT_SYNTH_EFFORT)
+	platform=$(XCT_PLATFORM_DIR) threads=$(NUM_CORES) effort=$(XCT_SYNTH_EFFORT) gate_bits=$(XCT_GATE_BITS)
 XCT_SYNTH_EFFORT ?= medium
+# At most this many register bits behind one inferred clock gate (0: as synthesis chooses, which gave gates of
+# 6 or 7 bits and a clock pin per gate on every branch). 32 keeps the always-on branches' sinks down.
+XCT_GATE_BITS ?= 32
 
 # ---- place and route: ORFS with laypnr as OpenROAD ------------------------------------------
 # ORFS overwrites DONT_USE_CELLS from the platform, so the design's list goes on make's command line.
