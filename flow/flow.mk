@@ -41,7 +41,7 @@ synth:
 	@mkdir -p $(XCT_BUILD) $(XCT_RES)
 	@if [ "$(XCT_KEEP_NETLIST)" = 1 ] && [ -f $(XCT_BUILD)/synth.v ]; then echo "[synth] XCT_KEEP_NETLIST=1: $(XCT_BUILD)/synth.v kept as it is"; else \
 	$(XCT_STAGE) synth "$(XCT_BUILD)/synth.v" -- $(XCT_DESIGN) $(addprefix $(XCT_SRC)/,$(XCT_RTL)) \
-	  $(XCT_ROOT)/tools/synth.tcl $(XCT_SDC_SRC) $(XCT_ROOT)/tools/tools.mk -- effort=$(XCT_SYNTH_EFFORT) -- $(XCT_SELF) xct-run-synth; fi
+	  $(XCT_ROOT)/tools/synth.tcl $(XCT_SDC_SRC) $(XCT_ROOT)/tools/tools.mk -- effort=$(XCT_SYNTH_EFFORT) gate_bits=$(XCT_GATE_BITS) -- $(XCT_SELF) xct-run-synth; fi
 	@$(XCT_STAGE) synth_odb "$(XCT_RES)/1_synth.odb" -- $(XCT_BUILD)/synth.v $(XCT_SDC_SRC) $(XCT_CFG) -- $(XCT_VARS) -- \
 	  $(XCT_SELF) xct-run-synth_odb
 	@cat $(XCT_BUILD)/synth_units.txt

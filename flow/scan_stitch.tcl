@@ -2,7 +2,8 @@
 # - no chain mixes clocks: each flop's clock is traced back through buffers and clock gates to its port,
 #   and each clock gets chains in proportion to its flops (at least one);
 # - within a clock, flops are cut by x into slices of equal count (balanced within one flop), each slice
-#   runs up its west half and down its east half, so both ends lie near the south scan pins;
+#   runs up its west half and down its east half, so both ends lie near the south scan pins, with the flops
+#   of one clock net and band kept together;
 # - no chain ends on a synchronizer's first stage (a flop whose D comes from another clock's flop);
 # - SDFH has only QN, so each chain inverts at every stage, which shifting does not mind.
 # Writes RESULTS_DIR/scan_chains.txt.
@@ -67,6 +68,32 @@ proc ::xct::center {inst} {
     return [list [expr {([$b xMin] + [$b xMax]) / 2}] [expr {([$b yMin] + [$b yMax]) / 2}]]
 }
 
+# Order {x y inst} entries along y, keeping the flops of one clock net and one 10 um band together. Neighbours
+# on a chain then share a gate or leaf and see almost no skew, so their shift path needs no hold buffer.
+proc ::xct::order_by_clock_net {flops direction} {
+    set band [::xct::dbu 10.0]
+    set sum [dict create]
+    set count [dict create]
+    set keyed {}
+    foreach f $flops {
+        lassign $f x y inst
+        set key "[[[$inst findITerm CLK] getNet] getName]/[expr {$y / $band}]"
+        dict incr count $key
+        if {[dict exists $sum $key]} { dict set sum $key [expr {[dict get $sum $key] + $y}] } else { dict set sum $key $y }
+        lappend keyed [list $key $y $f]
+    }
+    set ranked {}
+    foreach entry $keyed {
+        lassign $entry key y f
+        lappend ranked [list [expr {double([dict get $sum $key]) / [dict get $count $key]}] $key $y $f]
+    }
+    # lsort is stable: by y, then by group, then by the group's mean y
+    set ranked [lsort $direction -integer -index 2 $ranked]
+    set ranked [lsort -ascii -index 1 $ranked]
+    set ranked [lsort $direction -real -index 0 $ranked]
+    return [lmap entry $ranked {lindex $entry 3}]
+}
+
 proc ::xct::stitch {} {
     set block [ord::get_db_block]
     set nchains $::env(XCT_SCAN_CHAINS)
@@ -127,8 +154,8 @@ proc ::xct::stitch {} {
             set lo [expr {$c * $count / $n}]; set hi [expr {($c + 1) * $count / $n - 1}]
             set slice [lrange $flops $lo $hi]
             set half [expr {[llength $slice] / 2}]
-            set up [lsort -integer -index 1 [lrange $slice 0 [expr {$half - 1}]]]
-            set down [lsort -integer -decreasing -index 1 [lrange $slice $half end]]
+            set up [::xct::order_by_clock_net [lrange $slice 0 [expr {$half - 1}]] -increasing]
+            set down [::xct::order_by_clock_net [lrange $slice $half end] -decreasing]
             set chain [lmap f [concat $up $down] {lindex $f 2}]
             # never end on a synchronizer's first stage
             set k [expr {[llength $chain] - 1}]
