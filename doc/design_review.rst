@@ -170,3 +170,18 @@ and rows R19 and later from work on the design.
      - Each row quarter takes 64 words, so the address is the row quarter and the word index side by side. Four
        quarters fill the 256 words of a bank exactly, and the 60 words of a 3840-wide source still fit.
      - every bench run (window reads and writes), run 08
+   * - R26
+     - With both streams and APB quiet the always-on branches still clocked 671 of synthesis's bank clock gates of 6
+       or 7 bits (571 on the scheduler branch, most of them for the core side of the table sets), so idle
+       standard-cell power was 16.0% of full load in run 12, above the 15% target.
+     - minor
+     - Synthesis puts at most 32 bits behind one bank gate, which leaves 693 gates instead of 2,949. Gating the
+       crossbar, scheduler and neighbor-line branches would save more but changes the frozen RTL.
+     - the project's idle-power check, runs 13 to 15
+   * - R27
+     - Chains ordered by y alone put neighbours on different bank gates or leaves, so three quarters of the hold
+       buffers (13,541 of 17,896 in run 12) sat on scan inputs, and larger bank gates raised hold buffers to 9.4% of
+       standard-cell area.
+     - minor
+     - The stitcher keeps the flops of one clock net and 10 um band together along a chain.
+     - the project's hold-buffer check, runs 14 and 15

@@ -340,7 +340,7 @@ The counters and their snapshot load only on an event, a SNAPSHOT request or a r
 through a register, so they clear from the second cycle of the reset to the first cycle after it, when the event inputs
 are still cleared. No enable of a wide register in the register file carries the synchronized reset, because the
 reset's scan bypass lies on a constrained path and synthesis then keeps a multiplexer on every bit. Flat synthesis gives
-the register file about 8,600 cells, of which 5,830 are flip-flops and 870 are clock gates.
+the register file about 7,900 cells, of which 5,830 are flip-flops and 202 are clock gates.
 
 Clocks and gating
 ~~~~~~~~~~~~~~~~~
@@ -350,9 +350,11 @@ Each first-level branch of core_clk passes through one ``xct_clock_gate`` (the s
 ``scan_en``) placed near the root: the input unit, the window, the staging and output unit and each lane have real
 enables, and the crossbar, scheduler (with the core side of the registers) and neighbor lines have the enable held
 high, so every first-level branch has the same cell and similar load. The synchronized core reset is ORed into every
-enable, so a gated unit still sees its reset. Synthesis adds register-bank gates below these. With both streams and
-APB quiet, only the scheduler branch, the always-on branches' flops that the bank gates leave running, the APB side
-and the clock trunk switch.
+enable, so a gated unit still sees its reset. Synthesis adds register-bank gates below these, each for at most 32
+bits. Left to itself it made gates of 6 or 7 bits, 2,949 in all, and every gate's clock pin switches even while its
+bank is idle, which on the always-on scheduler branch (it also clocks the core side of the registers) came to 571
+gates. With both streams and APB quiet, only the always-on branches, the flops that their bank gates leave running,
+the APB side and the clock trunk switch.
 
 Resets
 ~~~~~~
@@ -371,7 +373,9 @@ margin.
 Scan
 ~~~~
 
-Scan is full: 16 chains, none of which mixes clocks, stitched by location and balanced within 10%. The two
+Scan is full: 16 chains, none of which mixes clocks, stitched by location and balanced within 10%. Along a chain,
+flops that share a clock net and lie within 10 um of each other in y follow one another, because a shift path
+between two gates or leaves sees their skew and needs hold buffers. The two
 synchronizer flip-flops of each reset are the only non-scan flip-flops. In shift mode the SDC sets ``scan_en`` = 1 and
 ``scan_mode`` = 1 and clocks both clocks at 10 ns.
 
@@ -382,7 +386,8 @@ LANES sets the size. The plan's estimate was 83,000 cells at four lanes, with 13
 took about 92,000 to 99,000 cells, so four lanes came to 514,282 cells and two to about 220,000. The lane was then
 made smaller (the evaluator's block and small units, the scaler's shared datapath, the register file's clock-gated
 tables): at the RTL freeze it takes 72,054 cells and the block 98,020 at LANES = 1 (run 10), and two lanes would
-come to about 170,000. The sign-off machine takes about 110,000 cells in one level on ASAP7, so LANES stays 1, below
+come to about 170,000. Larger clock gates (at most 32 bits each) then took the block to 94,719 cells with the same
+RTL (run 14). The sign-off machine takes about 110,000 cells in one level on ASAP7, so LANES stays 1, below
 its accepted range, which the requirements allow in that case. One lane still sustains 32 cycles per macroblock, the
 lane rate that the specification sets, but the block as a whole then finishes a macroblock every 32 cycles instead
 of every 8, and the four-rung ladder of a 4K picture (14,720 macroblocks) takes about 471,000 cycles, 0.34 ms at
