@@ -8,47 +8,49 @@ one flat ASAP7 block with a 714 ps core clock and an APB register port on its ow
 
 ![layout, cells coloured by unit](runs/layout.png)
 
-The picture is the signed layout of run 12 (blue lane, orange input unit, green crossbar, purple scheduler, red
+The picture is the signed layout of run 15 (blue lane, orange input unit, green crossbar, purple scheduler, red
 registers, cyan output, grey repair and hold buffers; macros as grey boxes).
 
 ## Status
 
 The block is **not signed off**. The RTL is frozen at commit 91e029b, and the outline with it (core 361.26 x
-240.84 um, die 367.26 x 244.84 um). One `make signoff` ran end to end on the frozen RTL (run 11) and failed; the
-fixes it called for are in, and on the rebuilt layout (run 12, commit 1fa03df) sign-off's placement, grid, macros,
-electrical, slack, routing and IR checks pass, and so does every item of its clock check (which failed only on a
-pending row that run 11 had already shown to be stale). What keeps the block from sign-off:
+240.84 um, die 367.26 x 244.84 um). The last whole `make signoff` (run 15, commit e2afb14) rebuilt the block from
+the RTL and ended **SIGNOFF OPEN**: 27 checks passed, among them slack, electrical, IR, DRC, LVS, equivalence,
+the netlist simulations (24 of 24), coverage and mutants, and the two open items are on the pending list:
 
-- LANES is 1, below its accepted range of 2 to 5. The lane takes 72,054 cells after a rework that took the block
-  from 133,867 to 98,020 cells, and two lanes (about 170,000) exceed what the sign-off machine takes in one level.
-  The goal `bench_lanes` therefore fails.
-- The mutant check catches 25 of 30 mutants where 26 are needed (control logic 18 of 20 passes).
-- No sign-off run has passed, so `runs/signoff.csv` has no row.
-- Of the project's own targets, the clock insertion (406 ps), the SRAM clock lead, the idle power ratio (16.0%)
-  and the scan chains' balance are missed.
+- LANES is 1, below its accepted range of 2 to 5, so the goal `bench_lanes` fails. The lane takes 72,054 cells
+  after a rework that took the block from 133,867 to 98,020 cells at the freeze, and two lanes (about 170,000)
+  exceed what the sign-off machine takes in one level.
+- `runs/signoff.csv` had no row. The figures of run 15 are recorded by a second sign-off of the same build with
+  `--record` (see `runs/runs.rst`).
 
-Every open item is listed with its figure in `signoff/pending`, and `runs/` records each run that decided
-something. Run 11 passed lock, size, placement, structure, design, grid, equiv, LVS, crossings, parasitics, corners,
-coverage, macros, power, exceptions, constrained, SDC, bench, RTL, routing, the netlist simulations and DRC.
+Of the project's own targets, the clock insertion (406.9 ps), the SRAM clock lead and the scan chains' balance are
+missed. Since run 12, synthesis puts at most 32 bits behind each bank clock gate and the scan chains keep the flops
+of one clock net together, which brought the idle power ratio from 16.0% to 14.65% and the hold buffers from 6.62%
+to 4.87% of cell area (record "Bank clock gates and scan order"). Every open item is listed with its figure in
+`signoff/pending`, and `runs/` records each run that decided something.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, both modes | 0 ps | +11.5 ps | sign-off on run 12, 1fa03df |
-| Hold at SS and FF, both modes | 0 ps | +7.6 ps (FF) | sign-off on run 12, 1fa03df |
-| Core clock insertion delay | at most 380 ps | 300.3 to 406.1 ps at SS | run 12, 1fa03df (project script) |
-| Flop skew (spread of late arrivals) | at most 60 ps | 51.3 ps at SS | run 12, 1fa03df (project script) |
-| Port-register skew | at most 35.7 ps | 24.0 ps | sign-off on run 12, 1fa03df |
-| Hold buffers | under 7% of cell area | 6.62% | run 12, 1fa03df (project script) |
-| SLVT cells | at most 28% | 18.04% | run 12, 1fa03df (project script) |
-| Static IR drop per rail | at most 3% (estimate: SRAM power is from abstract models) | 2.55% at TT, fed from the bumps | sign-off on run 12, 1fa03df |
-| Idle over full-load standard-cell power | at most 15% | 16.0% (7.60 of 47.49 mW, TT) | run 12, 1fa03df (project script) |
-| Scan chains | 16, within 10% of each other | 16, all shift; 46.8% apart | run 12, 1fa03df (project script) |
-| Lane cycles per macroblock | at most 32 | 32.0 (1 lane, workload run) | bench, 91e029b |
+| Setup at SS, both modes | 0 ps | +6.0 ps | sign-off, run 15, e2afb14 |
+| Hold at SS and FF, both modes | 0 ps | +9.0 ps (FF) | sign-off, run 15, e2afb14 |
+| Core clock insertion delay | at most 380 ps | 300.5 to 406.9 ps at SS | run 15, e2afb14 (project script) |
+| Flop skew (spread of late arrivals) | at most 60 ps | 55.3 ps at SS | run 15, e2afb14 (project script) |
+| SRAM clock pins ahead of the flops around them | 40 to 60 ps | -5.6 to 38.4 ps at SS | run 15, e2afb14 (project script) |
+| Port-register skew | at most 35.7 ps | 18.8 ps | sign-off, run 15, e2afb14 |
+| Hold buffers | under 7% of cell area | 4.87% | run 15, e2afb14 (project script) |
+| SLVT cells | at most 28% | 17.28% | run 15, e2afb14 (project script) |
+| Static IR drop per rail | at most 3% (estimate: SRAM power is from abstract models) | 2.54% VDD, 2.00% VSS at TT, fed from the bumps | sign-off, run 15, e2afb14 |
+| Idle over full-load standard-cell power | at most 15% | 14.65% (5.62 of 38.35 mW, TT) | run 15, e2afb14 (project script) |
+| Scan chains | 16, within 10% of each other | 16, all shift; 46.8% apart | run 15, e2afb14 (project script) |
+| Mutants caught | at least 85% (control logic 70%) | 90% (95%) | sign-off, run 15, e2afb14 |
+| Line and branch coverage | at least 90% | 99.90% and 99.33% | sign-off, run 15, e2afb14 |
+| Lane cycles per macroblock | at most 32 | 32.0 (1 lane, workload run) | sign-off, run 15, e2afb14 |
 | Lanes | 2 to 5 | 1 | see doc/plan.rst |
-| Cells | planned 83,000 | 98,020 after synthesis at LANES = 1 | run 10, 66bf8aa (the frozen RTL) |
+| Cells | planned 83,000 | 94,719 after synthesis at LANES = 1 | run 15, e2afb14 (98,020 at the freeze) |
 
 The flop skew is the spread of the late arrivals at SS; the spread from the earliest early to the latest late
-arrival is 105.8 ps, which holds the 5% OCV derates that sign-off's setup and hold already apply.
+arrival is 106.4 ps, which holds the 5% OCV derates that sign-off's setup and hold already apply.
 
 ## Use
 
