@@ -32,7 +32,10 @@ Clocks and resets
 -----------------
 
 Drive ``core_clk`` at 714 ps and ``apb_clk`` at 10 ns from independent sources. Both enter at the south edge near the
-middle. The core clock tree starts at that pin, so your clock arrival at the pin is the block's latency origin.
+middle. The core clock tree starts at that pin, so your clock arrival at the pin is the block's latency origin. Inside
+the block core_clk reaches its flops 300 to 407 ps after the pin at SS (332 ps on average, 206 ps at FF), and apb_clk
+241 to 307 ps (run 15). The Liberty views carry these latencies, so balance your tree against the views, not against
+an ideal clock.
 
 Assert each reset for at least 80 ns. Either reset can be asserted alone at any time, and the block synchronizes it
 on assertion and release, so its handshake outputs change only on their clock's edges.
