@@ -27,8 +27,19 @@ modes. The mutants check passes for the first time in a whole run (27 of 30, 90%
 does the drop on both rails (VDD 2.54% at the north-west neighbor-line bank, VSS 2.00%).
 
 The goal ``bench_lanes`` stays open because LANES is 1 (see the specification's Size section). ``record`` was open
-because no row had been written; the record of this run is taken by a second run of the same sign-off with
-``--record`` on the same build (see the run table).
+because no row had been written.
+
+Run 15r is the same sign-off again on the same build, with ``--record``. It passed the same 27 checks with the same
+figures and wrote ``runs/signoff.csv`` (18 figures, committed as sign-off wrote it). Its verdict was FAIL only on
+the pending row that still named ``record``:
+
+::
+
+    FAIL  record       pending/*: nothing fails under the pending row upwind_xct:record: remove the row
+            note: 18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL upwind_xct (not signed off): 27 passed; failed: record; open: goals
+
+The row is removed, so a whole run of this commit is expected to end OPEN on the goal alone. That run was not made.
 
 The project's own checks
 ------------------------

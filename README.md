@@ -16,13 +16,14 @@ registers, cyan output, grey repair and hold buffers; macros as grey boxes).
 The block is **not signed off**. The RTL is frozen at commit 91e029b, and the outline with it (core 361.26 x
 240.84 um, die 367.26 x 244.84 um). The last whole `make signoff` (run 15, commit e2afb14) rebuilt the block from
 the RTL and ended **SIGNOFF OPEN**: 27 checks passed, among them slack, electrical, IR, DRC, LVS, equivalence,
-the netlist simulations (24 of 24), coverage and mutants, and the two open items are on the pending list:
+the netlist simulations (24 of 24), coverage and mutants, and the two open items were on the pending list:
 
 - LANES is 1, below its accepted range of 2 to 5, so the goal `bench_lanes` fails. The lane takes 72,054 cells
   after a rework that took the block from 133,867 to 98,020 cells at the freeze, and two lanes (about 170,000)
   exceed what the sign-off machine takes in one level.
-- `runs/signoff.csv` had no row. The figures of run 15 are recorded by a second sign-off of the same build with
-  `--record` (see `runs/runs.rst`).
+- `runs/signoff.csv` had no row, so the check `record` was open. A second whole sign-off of the same build with
+  `--record` (run 15r) passed the same 27 checks and wrote the row, so `record` now has a baseline to compare with.
+  That run reported FAIL only because the pending list still held its row, which is now removed.
 
 Of the project's own targets, the clock insertion (406.9 ps), the SRAM clock lead and the scan chains' balance are
 missed. Since run 12, synthesis puts at most 32 bits behind each bank clock gate and the scan chains keep the flops
