@@ -39,7 +39,9 @@ the pending row that still named ``record``:
             note: 18 figures were written to runs/signoff.csv, not compared
     SIGNOFF FAIL upwind_xct (not signed off): 27 passed; failed: record; open: goals
 
-The row is removed, so a whole run of this commit is expected to end OPEN on the goal alone. That run was not made.
+The row is removed. A partial run of sign-off (lock, bench, goals and record) on the commit that removes it passed
+``record`` against the new row, 6 of 6 items, and left only the goal open. A whole run of that commit, expected to end
+OPEN on the goal alone, was not made.
 
 The project's own checks
 ------------------------
