@@ -64,10 +64,11 @@ def body(check):
         command = fill_template(options.simulator, top="reset_x_tb", files=files, args=f"+order={order}")
         log_path = out / f"reset_x_{order}.log"
         try:
-            log = run_logged(check, command, log_path, options.timeout, show_tail=False)
+            log = run_logged(check, command, log_path, options.timeout)
         except CheckFailed as failure:
             log = log_path.read_text(errors="replace") if log_path.exists() else ""
-            if "RESETX order" not in log or "unknown" not in log:
+            # only the bench's own finding may end the run with an error; an assertion or a crash fails the check
+            if not any(line.strip().startswith("RESETX unknown") for line in log.splitlines()):
                 raise
             check.say(f"order {order}: simulator reported errors ({failure.reason})")
         reports = [line.strip() for line in log.splitlines() if line.strip().startswith("RESETX unknown")]

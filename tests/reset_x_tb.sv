@@ -70,8 +70,8 @@ module reset_x_tb;
     repeat (RESET_CYCLES) @(negedge apb_clk);
     if (core) check_core({"at the end of the ", name, " reset"});
     if (apb) check_apb({"at the end of the ", name, " reset"});
-    core_rst_n = 1'b1;
-    apb_rst_n = 1'b1;
+    if (core) core_rst_n = 1'b1;
+    if (apb) apb_rst_n = 1'b1;
     if (apb) apb_defined = 1'b1;
     repeat (SETTLE_CYCLES) begin
       @(negedge apb_clk);
@@ -80,9 +80,11 @@ module reset_x_tb;
     end
   endtask
 
+  // Both resets are held from power-on until their domain's first reset of the order ends. A domain that was
+  // never reset holds unknown state, and the RTL assertions on its handshakes would fire.
   initial begin
-    core_rst_n = 1'b1;
-    apb_rst_n = 1'b1;
+    core_rst_n = 1'b0;
+    apb_rst_n = 1'b0;
     if (!$value$plusargs("order=%s", order)) order = "both";
     $display("RESETX order %s", order);
 
