@@ -10,8 +10,9 @@ source $::env(XCT_FLOW_DIR)/clock_util.tcl
 proc ::xct::pin_arrival {iterm} {
     set pin [get_pins -quiet [::xct::pin_name $iterm]]
     if {$pin eq ""} { return "" }
-    set a [get_property $pin arrival_max]
-    set b [get_property $pin arrival_min]
+    # rising edge only: arrival_max alone is the latest over both edges, the falling one half a period later
+    set a [get_property $pin arrival_max_rise]
+    set b [get_property $pin arrival_min_rise]
     if {$a eq "" || $b eq "" || abs($a) > 1e9} { return "" }
     expr {($a + $b) / 2.0}
 }
