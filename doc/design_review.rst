@@ -185,3 +185,17 @@ and rows R19 and later from work on the design.
      - minor
      - The stitcher keeps the flops of one clock net and 10 um band together along a chain.
      - the project's hold-buffer check, runs 14 and 15
+   * - R28
+     - The four-state reset bench released both resets at time 0, so a domain ran unreset until its first reset of
+       the order and the output unit's handshake assertions fired. The reset X check ignored the simulator's exit
+       status and passed.
+     - minor
+     - Both resets are held from power-on until their domain's first reset ends, and the check fails on any
+       simulator error that is not its own finding of unknown outputs.
+     - the project's reset X check on the design and on the previous bench, run 16
+   * - R29
+     - SRAM clock pins hung on the tree after it was built were placed by an arrival that took the later of both
+       edges, half a period late, so that trial was judged on wrong figures.
+     - minor
+     - The hanging reads the rising edge. It still misses the 40-60 ps lead and stays off; the lead is open.
+     - run record "Clock tree trials and the reset X bench"

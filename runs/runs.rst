@@ -23,6 +23,7 @@ Run    Commit      Stage reached    WNS (ps)  TNS (ns)    Hold WNS  Overflow   D
 14     e2afb14     ECO              +6.0 s    0 s         +9.0 s    1,139      0     94,719      51,534 std cells
 15     e2afb14     sign-off         +6.0 s    0 s         +9.0 s    1,139      0     94,719      51,534 std cells
 15r    e2afb14     sign-off         +6.0 s    0 s         +9.0 s    1,139      0     94,719      51,534 std cells
+16     9d9c622     sign-off         +6.0 s    0 s         +9.0 s    1,139      0     94,719      51,534 std cells
 =====  ==========  ===============  ========  ==========  ========  =========  ====  ==========  ====================
 
 (p) at placement; s from sign-off's extraction and timing, the other rows from the flow's own report. Runs 07 and 09
@@ -32,5 +33,6 @@ runs 07 to 10 are in the record "Runs 07 to 10", and the ECO stage and the bump 
 feed model". Runs 13 and 14 (32-bit bank clock gates, then the clock-aware scan order) are in "Bank clock gates and
 scan order"; their timing is from sign-off's slack check alone. Run 15 is the whole sign-off of run 14's layout
 (record "Whole sign-off of the hand-off candidate"), which ended SIGNOFF OPEN, and run 15r the same sign-off with
-``--record``, which wrote ``runs/signoff.csv``. Cells are counted after synthesis;
+``--record``, which wrote ``runs/signoff.csv``. Run 16 is the whole sign-off of commit 9d9c622 on the same layout, which ended
+SIGNOFF OPEN on the goal alone (record "Clock tree trials and the reset X bench"). Cells are counted after synthesis;
 layout adds scan, clock, repair and hold cells (run 03: 167,326 placed cells, 18,410 of them hold buffers).

@@ -8,47 +8,43 @@ one flat ASAP7 block with a 714 ps core clock and an APB register port on its ow
 
 ![layout, cells coloured by unit](runs/layout.png)
 
-The picture is the signed layout of run 15 (blue lane, orange input unit, green crossbar, purple scheduler, red
-registers, cyan output, grey repair and hold buffers; macros as grey boxes).
+The picture is the signed layout of run 14, which sign-off judged in runs 15 and 16 (blue lane, orange input unit,
+green crossbar, purple scheduler, red registers, cyan output, grey repair and hold buffers; macros as grey boxes).
 
 ## Status
 
 The block is **not signed off**. The RTL is frozen at commit 91e029b, and the outline with it (core 361.26 x
-240.84 um, die 367.26 x 244.84 um). The last whole `make signoff` (run 15, commit e2afb14) rebuilt the block from
-the RTL and ended **SIGNOFF OPEN**: 27 checks passed, among them slack, electrical, IR, DRC, LVS, equivalence,
-the netlist simulations (24 of 24), coverage and mutants, and the two open items were on the pending list:
-
-- LANES is 1, below its accepted range of 2 to 5, so the goal `bench_lanes` fails. The lane takes 72,054 cells
-  after a rework that took the block from 133,867 to 98,020 cells at the freeze, and two lanes (about 170,000)
-  exceed what the sign-off machine takes in one level.
-- `runs/signoff.csv` had no row, so the check `record` was open. A second whole sign-off of the same build with
-  `--record` (run 15r) passed the same 27 checks and wrote the row, so `record` now has a baseline to compare with.
-  That run reported FAIL only because the pending list still held its row, which is now removed.
+240.84 um, die 367.26 x 244.84 um). The last whole `make signoff` (run 16, commit 9d9c622) ended **SIGNOFF OPEN**:
+28 checks passed, among them slack, electrical, IR, DRC, LVS, equivalence, the netlist simulations (24 of 24),
+coverage, mutants and the run record, and the one open item is on the pending list. LANES is 1, below its accepted
+range of 2 to 5, so the goal `bench_lanes` fails. The lane takes 72,054 cells after a rework that took the block from
+133,867 to 98,020 cells at the freeze, and two lanes (about 170,000) exceed what the sign-off machine takes in one
+level. Run 16 rebuilt the tree stage and came out equal to run 14's layout byte for byte, so its figures are those
+of run 15.
 
 Of the project's own targets, the clock insertion (406.9 ps), the SRAM clock lead and the scan chains' balance are
-missed. Since run 12, synthesis puts at most 32 bits behind each bank clock gate and the scan chains keep the flops
-of one clock net together, which brought the idle power ratio from 16.0% to 14.65% and the hold buffers from 6.62%
-to 4.87% of cell area (record "Bank clock gates and scan order"). Every open item is listed with its figure in
+missed. Trials of the tree builder's settings, copies of the lane's root gate and early SRAM pins brought no
+insertion below the flow's tree (record "Clock tree trials and the reset X bench"). Every open item is listed with its figure in
 `signoff/pending`, and `runs/` records each run that decided something.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, both modes | 0 ps | +6.0 ps | sign-off, run 15, e2afb14 |
-| Hold at SS and FF, both modes | 0 ps | +9.0 ps (FF) | sign-off, run 15, e2afb14 |
-| Core clock insertion delay | at most 380 ps | 300.5 to 406.9 ps at SS | run 15, e2afb14 (project script) |
-| Flop skew (spread of late arrivals) | at most 60 ps | 55.3 ps at SS | run 15, e2afb14 (project script) |
-| SRAM clock pins ahead of the flops around them | 40 to 60 ps | -5.6 to 38.4 ps at SS | run 15, e2afb14 (project script) |
-| Port-register skew | at most 35.7 ps | 18.8 ps | sign-off, run 15, e2afb14 |
-| Hold buffers | under 7% of cell area | 4.87% | run 15, e2afb14 (project script) |
-| SLVT cells | at most 28% | 17.28% | run 15, e2afb14 (project script) |
-| Static IR drop per rail | at most 3% (estimate: SRAM power is from abstract models) | 2.54% VDD, 2.00% VSS at TT, fed from the bumps | sign-off, run 15, e2afb14 |
-| Idle over full-load standard-cell power | at most 15% | 14.65% (5.62 of 38.35 mW, TT) | run 15, e2afb14 (project script) |
-| Scan chains | 16, within 10% of each other | 16, all shift; 46.8% apart | run 15, e2afb14 (project script) |
-| Mutants caught | at least 85% (control logic 70%) | 90% (95%) | sign-off, run 15, e2afb14 |
-| Line and branch coverage | at least 90% | 99.90% and 99.33% | sign-off, run 15, e2afb14 |
-| Lane cycles per macroblock | at most 32 | 32.0 (1 lane, workload run) | sign-off, run 15, e2afb14 |
+| Setup at SS, both modes | 0 ps | +6.0 ps | sign-off, run 16, 9d9c622 |
+| Hold at SS and FF, both modes | 0 ps | +9.0 ps (FF) | sign-off, run 16, 9d9c622 |
+| Core clock insertion delay | at most 380 ps | 300.5 to 406.9 ps at SS | run 16, 9d9c622 (project script) |
+| Flop skew (spread of late arrivals) | at most 60 ps | 55.3 ps at SS | run 16, 9d9c622 (project script) |
+| SRAM clock pins ahead of the flops around them | 40 to 60 ps | -5.6 to 38.4 ps at SS | run 16, 9d9c622 (project script) |
+| Port-register skew | at most 35.7 ps | 18.8 ps | sign-off, run 16, 9d9c622 |
+| Hold buffers | under 7% of cell area | 4.87% | run 16, 9d9c622 (project script) |
+| SLVT cells | at most 28% | 17.28% | run 16, 9d9c622 (project script) |
+| Static IR drop per rail | at most 3% (estimate: SRAM power is from abstract models) | 2.54% VDD, 2.00% VSS at TT, fed from the bumps | sign-off, run 16, 9d9c622 |
+| Idle over full-load standard-cell power | at most 15% | 14.65% (5.62 of 38.35 mW, TT) | run 16, 9d9c622 (project script) |
+| Scan chains | 16, within 10% of each other | 16, all shift; 46.8% apart | run 16, 9d9c622 (project script) |
+| Mutants caught | at least 85% (control logic 70%) | 90% (95%) | sign-off, run 16, 9d9c622 |
+| Line and branch coverage | at least 90% | 99.90% and 99.33% | sign-off, run 16, 9d9c622 |
+| Lane cycles per macroblock | at most 32 | 32.0 (1 lane, workload run) | sign-off, run 16, 9d9c622 |
 | Lanes | 2 to 5 | 1 | see doc/plan.rst |
-| Cells | planned 83,000 | 94,719 after synthesis at LANES = 1 | run 15, e2afb14 (98,020 at the freeze) |
+| Cells | planned 83,000 | 94,719 after synthesis at LANES = 1 | run 16, 9d9c622 (98,020 at the freeze) |
 
 The flop skew is the spread of the late arrivals at SS; the spread from the earliest early to the latest late
 arrival is 106.4 ps, which holds the 5% OCV derates that sign-off's setup and hold already apply.
