@@ -450,6 +450,25 @@ def case_stall(rng):
     return pictures, [], extra
 
 
+def case_cost(rng):
+    # One 1080p rung of 127 x 127 macroblocks over a source one CTU row high, so that every row repeats the
+    # bottom record row. Whole macroblock columns hold vectors at opposite corners of the clip window, and the
+    # POC factor of -128 takes them there unscaled. In the rows near the middle a 16x16 candidate from the
+    # neighbor then lies more than 262,143 from the sixteen mapped vectors, and lambda 255 makes the cheaper
+    # own candidate pay for its code length, so a cost that wrapped instead of saturating would win.
+    width, height = 512, 64
+    columns = (0, 1, 0, 0, 1, 1, 0, 1, 0, 0, 0, 1, 0, 1, 1, 0)
+    tables = xm.Tables(width=width, height=height)
+    tables.rungs[0] = make_rung(width, height, 32, 32, 255, 4095, [(-128, 0)], [(-128, 0)], cols=127, rows=127)
+    beats = [xm.picture_beat(600)]
+    for col in range(width // 64):
+        beats.append(xm.ctu_beat(col, 0))
+        for half in range(2):
+            vector = (0, 8191, 4095) if columns[2 * col + half] else (0, -8192, -4096)
+            beats.append(xm.pu_beat(32 * half, 0, 32, 64, vector))
+    return [Picture(tables, beats)], []
+
+
 CASES = {
     "workload": case_workload,
     "small": case_small,
@@ -459,6 +478,7 @@ CASES = {
     "tables": case_tables,
     "refuse": case_refuse,
     "stall": case_stall,
+    "cost": case_cost,
 }
 
 
