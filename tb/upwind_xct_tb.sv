@@ -666,7 +666,7 @@ module upwind_xct_tb;
     string name;
     name = "workload";
     void'($value$plusargs("test=%s", name));
-    if (name == "workload")
+    if (name == "workload" || name == "edge")
       watchdog_us = 800.0;
     else if (name == "resets" || name == "commit_resets")
       watchdog_us = 100.0;
@@ -1355,7 +1355,7 @@ module upwind_xct_tb;
       fail($sformatf("case %s gives no saturated or malformed count", name));
     if (saturated == 0 || malformed == 0)
       fail($sformatf("case %s has %0d saturated and %0d malformed, both must occur", name, saturated, malformed));
-    finish_case_checks(start_cycle);
+    check_counters(u_sink.records, u_scoreboard.pictures, saturated, malformed);
 
     // status bits, then clear them one by one
     reg_read(IRQ_STATUS, data);
@@ -1367,6 +1367,13 @@ module upwind_xct_tb;
     reg_write(IRQ_STATUS, 32'h5);
     reg_expect(IRQ_STATUS, 32'h0, 32'hF, "after clearing all: ");
     check_irq(1'b0, "after clearing every status bit");
+
+    // run the cost case, whose 16x16 candidates reach the cost limit
+    run_case("cost");
+    if (info_value("saturated") != 0 || info_value("malformed") != 0)
+      fail("cost case must add no saturated or malformed count");
+    print_cycles(start_cycle);
+    check_counters(u_sink.records, u_scoreboard.pictures, saturated, malformed);
   endtask
 
   // one rung's tables: geometry, scale, cost and identity reference lists
