@@ -1,5 +1,5 @@
-Clock tree trials and the reset X bench: run 16
-===============================================
+Clock tree trials and the reset X bench: runs 16 and 17
+=======================================================
 
 Run 15 left two clock targets open: insertion at most 380 ps to every flop (300.5 to 406.9 ps at SS) and SRAM clock
 pins 40 to 60 ps ahead of the flops around them (-5.6 to 38.4 ps). The trials below started from run 14's placed
@@ -106,3 +106,46 @@ The project's checks gave the figures of run 15, with the reset X check now pass
     CHECK scan_shift FAIL 16/16_chains chain lengths 46.8% apart, over 10%
       MISS: insertion 406.935 ps over 380.0
     CHECK idle_power PASS 14.65%
+
+Mutants after run 16
+--------------------
+
+Run 16's mutants check caught 27 of 30 mutants and 19 of 20 in control logic. Each survivor was taken to an input
+that could show it at the block's outputs. Run 17 is sign-off's function group (lock, design, bench, coverage and
+mutants) on commit b79dcf0. Sign-off's netlist simulations of the synthesized and run 14's final netlist, with the
+longer edge run, then passed on the merge that follows it (commit b449094): 24 of 24, in 2,300 s alone.
+
+The bench's edge run now plays a cost case after its own checks: one 1080p rung of 127 x 127 macroblocks (ratio 32,
+lambda 255, POC factor -128) over a 512 x 64 source, whose macroblock columns carry vectors at opposite corners of
+the clip window. Near the middle rows a neighbor's 16x16 candidate lies more than 262,143 from the mapped vectors,
+so its cost saturates, and a wrapped cost would beat the own candidate. A copy of the model that wraps differs on
+1,180 of 16,129 records, and an RTL copy with survivor 22 fails the edge run at rung 0, row 47, column 4. The edge
+run grew from 99,314 to 617,831 cycles (watchdog 800 us), and the twelve runs take 15.5 s in sign-off's bench
+check (13.1 s before).
+
+===============================  ==============  ==============
+Figure                           run 16          run 17
+===============================  ==============  ==============
+mutants caught, all              27 of 30        28 of 30
+mutants caught, control logic    19 of 20        19 of 20
+line coverage                    99.90%          99.90%
+branch coverage                  99.33%          99.46%
+===============================  ==============  ==============
+
+The three survivors are judged unable to change an output in legal use. This comes from reading the RTL and the
+mutated netlist, not from a proof.
+
+- Survivor 29 inverts bit 889 of a table set while the set is not valid, which is bit 2 of rung 1's MB-row count.
+  The scheduler reads that count together with the rung's enable, which an invalid set holds at 0, and a lane reads
+  it only for a macroblock dispatched after the copy that makes the set valid. A core reset clears the lanes and the
+  valid bits together.
+- Survivor 32 inverts bit 1 of rung 3's last column in the scheduler. In the mutated netlist the inverted output
+  also feeds the register's hold path, so the bit toggles every cycle while held, and every load and read falls on a
+  slot boundary, 32 cycles apart, so each read sees the loaded value. A hand-made copy that flips the bit where it is
+  read is caught by the geometry run.
+- Survivor 90 only adds a reload of the top neighbor entries at a step with S1 empty. The slot after such a step has
+  no S2 macroblock, and a later macroblock takes its left entries from entries 4 and 5 or from the row-start read.
+  Coverage agrees: the other arm of ``left_of`` in the pack unit is never taken.
+
+Weaknesses: the cost case's expected records (4.15 MB) are larger than all other cases together, the edge run is
+six times longer in every netlist simulation and mutant run, and the case does not depend on the seed.

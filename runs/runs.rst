@@ -24,6 +24,7 @@ Run    Commit      Stage reached    WNS (ps)  TNS (ns)    Hold WNS  Overflow   D
 15     e2afb14     sign-off         +6.0 s    0 s         +9.0 s    1,139      0     94,719      51,534 std cells
 15r    e2afb14     sign-off         +6.0 s    0 s         +9.0 s    1,139      0     94,719      51,534 std cells
 16     9d9c622     sign-off         +6.0 s    0 s         +9.0 s    1,139      0     94,719      51,534 std cells
+17     b79dcf0     function group   .         .           .         .          .     94,719      .
 =====  ==========  ===============  ========  ==========  ========  =========  ====  ==========  ====================
 
 (p) at placement; s from sign-off's extraction and timing, the other rows from the flow's own report. Runs 07 and 09
@@ -34,5 +35,6 @@ feed model". Runs 13 and 14 (32-bit bank clock gates, then the clock-aware scan 
 scan order"; their timing is from sign-off's slack check alone. Run 15 is the whole sign-off of run 14's layout
 (record "Whole sign-off of the hand-off candidate"), which ended SIGNOFF OPEN, and run 15r the same sign-off with
 ``--record``, which wrote ``runs/signoff.csv``. Run 16 is the whole sign-off of commit 9d9c622 on the same layout, which ended
-SIGNOFF OPEN on the goal alone (record "Clock tree trials and the reset X bench"). Cells are counted after synthesis;
+SIGNOFF OPEN on the goal alone (record "Clock tree trials and the reset X bench"), and run 17 sign-off's function
+group after the bench gained the cost case (same record). Cells are counted after synthesis;
 layout adds scan, clock, repair and hold cells (run 03: 167,326 placed cells, 18,410 of them hold buffers).

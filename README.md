@@ -25,7 +25,9 @@ of run 15.
 Of the project's own targets, the clock insertion (406.9 ps), the SRAM clock lead and the scan chains' balance are
 missed. Trials of the tree builder's settings, copies of the lane's root gate and early SRAM pins brought no
 insertion below the flow's tree (record "Clock tree trials and the reset X bench"). Every open item is listed with its figure in
-`signoff/pending`, and `runs/` records each run that decided something.
+`signoff/pending`, and `runs/` records each run that decided something. After run 16 the bench gained a case that
+saturates partition costs, which catches one more mutant (28 of 30 in run 17, sign-off's function group). The
+three survivors are judged unable to change an output in legal use, by reading the RTL, without a proof.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -40,8 +42,8 @@ insertion below the flow's tree (record "Clock tree trials and the reset X bench
 | Static IR drop per rail | at most 3% (estimate: SRAM power is from abstract models) | 2.54% VDD, 2.00% VSS at TT, fed from the bumps | sign-off, run 16, 9d9c622 |
 | Idle over full-load standard-cell power | at most 15% | 14.65% (5.62 of 38.35 mW, TT) | run 16, 9d9c622 (project script) |
 | Scan chains | 16, within 10% of each other | 16, all shift; 46.8% apart | run 16, 9d9c622 (project script) |
-| Mutants caught | at least 85% (control logic 70%) | 90% (95%) | sign-off, run 16, 9d9c622 |
-| Line and branch coverage | at least 90% | 99.90% and 99.33% | sign-off, run 16, 9d9c622 |
+| Mutants caught | at least 85% (control logic 70%) | 93.3% (95%) | sign-off function group, run 17, b79dcf0 |
+| Line and branch coverage | at least 90% | 99.90% and 99.46% | sign-off function group, run 17, b79dcf0 |
 | Lane cycles per macroblock | at most 32 | 32.0 (1 lane, workload run) | sign-off, run 16, 9d9c622 |
 | Lanes | 2 to 5 | 1 | see doc/plan.rst |
 | Cells | planned 83,000 | 94,719 after synthesis at LANES = 1 | run 16, 9d9c622 (98,020 at the freeze) |
