@@ -2,7 +2,7 @@
 package xct_pkg;
 
   // sizing
-  localparam int LANES = 1;
+  localparam int LANES = 2;
   localparam int GROUPS = (LANES > 4) ? 5 : 4;
   localparam int RUNGS = 4;
   localparam int SLOT_CYCLES = 32;
