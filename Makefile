@@ -6,6 +6,10 @@ BUILD ?= build
 DESIGN := upwind_xct
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 NUM_CORES ?= 8
+# Whole sign-off: cores for its checks, and extra flags (--record after a change that moves the main figures).
+# At LANES = 2 (about 170,000 cells) the checks run two at a time, to keep the run within the machine's 48 GB.
+SIGNOFF_JOBS ?= 2
+SIGNOFF_FLAGS ?=
 
 -include flow/flow.mk
 -include scripts/checks.mk
@@ -58,7 +62,7 @@ signoff:
 	$(MAKE) --no-print-directory place cts route NUM_CORES=$(NUM_CORES)
 	$(MAKE) --no-print-directory final eco views NUM_CORES=$(NUM_CORES)
 	python3 scripts/bump_sources.py --def $(BUILD)/$(DESIGN)/eco.def --check $(SIGNOFF_CONFIG)
-	rc=0; signoff run $(SIGNOFF_CONFIG) -j 4 --out $(BUILD)/signoff/$(DESIGN) || rc=$$?; \
+	rc=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN) || rc=$$?; \
 	$(MAKE) --no-print-directory signoff-own || rc=1; exit $$rc
 
 # the project's own checks of what sign-off does not measure

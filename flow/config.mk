@@ -38,8 +38,8 @@ export XCT_DONT_USE    = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*
 # ---- floorplan: die and core 3:2, long edges north/south -----------------------------------
 # Core size in um, fixed at the RTL freeze (doc/plan.rst, Floorplan): 63 % utilisation asks for less, and the
 # floorplan's macro rows need at least 360 um of width.
-XCT_CORE_W   ?= 361.26
-XCT_CORE_H   ?= 240.84
+XCT_CORE_W   ?= 392.04
+XCT_CORE_H   ?= 261.36
 XCT_MARGIN_X ?= 3
 XCT_MARGIN_Y ?= 2
 export XCT_CORE_W XCT_CORE_H XCT_MARGIN_X XCT_MARGIN_Y

@@ -20,8 +20,8 @@ XCT_STAGE   = $(XCT_ROOT)/flow/stage.sh $(XCT_STAMPS)
 XCT_CFG     = $(XCT_ROOT)/flow/config.mk $(XCT_ROOT)/flow/xct_geom.tcl $(XCT_ROOT)/tools/tools.mk
 
 # core outline: fixed at the RTL freeze in flow/config.mk
-XCT_CORE_W ?= 361.26
-XCT_CORE_H ?= 240.84
+XCT_CORE_W ?= 392.04
+XCT_CORE_H ?= 261.36
 export XCT_CORE_W XCT_CORE_H
 
 XCT_RTL = $(shell python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); print(" ".join(d["files"]))' $(XCT_DESIGN) 2>/dev/null)
