@@ -159,10 +159,11 @@ and rows R19 and later from work on the design.
      - The lane as built takes about 92,000 to 99,000 cells, against 13,000 planned, so four lanes (514,282 cells)
        or two (about 220,000) exceed what the sign-off machine takes in one level.
      - serious
-     - LANES is 1, below its range. The lane rate stays 32 cycles per macroblock, but the block's rate drops to one
-       macroblock every 32 cycles. The reworked lane takes 72,054 cells at the RTL freeze, so two lanes (about
-       170,000) still exceed the machine; a lane near the plan's 13,000 cells is the open work.
-     - runs 01, 02 and 10, ``signoff/pending``
+     - The lane was reworked to 72,054 cells by the RTL freeze, and LANES stayed 1 until run 16. LANES is 2 from run
+       18: the block synthesizes to 169,847 cells, and sign-off runs its checks two at a time to stay within the
+       machine's memory. The block takes a macroblock every 16 cycles, half the plan's rate, so a lane near the
+       plan's 13,000 cells is still the open work.
+     - runs 01, 02, 10 and 18
    * - R25
      - A window read address of ``60 * (y div 4) + (W div 4)`` needs a multiply and an add between the gather's turn
        state and the bank address inside the one-cycle read path, which missed setup by about 90 ps in run 07.

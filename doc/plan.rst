@@ -382,16 +382,18 @@ synchronizer flip-flops of each reset are the only non-scan flip-flops. In shift
 Size
 ~~~~
 
-LANES sets the size. The plan's estimate was 83,000 cells at four lanes, with 13,000 cells a lane. The first lane
-took about 92,000 to 99,000 cells, so four lanes came to 514,282 cells and two to about 220,000. The lane was then
-made smaller (the evaluator's block and small units, the scaler's shared datapath, the register file's clock-gated
-tables): at the RTL freeze it takes 72,054 cells and the block 98,020 at LANES = 1 (run 10), and two lanes would
-come to about 170,000. Larger clock gates (at most 32 bits each) then took the block to 94,719 cells with the same
-RTL (run 14). The sign-off machine takes about 110,000 cells in one level on ASAP7, so LANES stays 1, below
-its accepted range, which the requirements allow in that case. One lane still sustains 32 cycles per macroblock, the
-lane rate that the specification sets, but the block as a whole then finishes a macroblock every 32 cycles instead
-of every 8, and the four-rung ladder of a 4K picture (14,720 macroblocks) takes about 471,000 cycles, 0.34 ms at
-1.4 GHz.
+LANES sets the size, and is 2. The plan's estimate was 83,000 cells at four lanes, with 13,000 cells a lane. The first
+lane took about 92,000 to 99,000 cells, so four lanes came to 514,282 cells and two to about 220,000. The lane was
+then made smaller (the evaluator's block and small units, the scaler's shared datapath, the register file's
+clock-gated tables): at the RTL freeze it took 72,054 cells and the block 98,020 at LANES = 1 (run 10). LANES stayed
+1, below its accepted range, while the sign-off machine was expected to take only about 110,000 cells in one level.
+The whole sign-off of run 16 failed on that range alone, so LANES became 2, the count within 2 to 5 that comes nearest
+83,000. Synthesis gives 169,847 cells at LANES = 2 (run 18), against 94,719 at LANES = 1, and sign-off runs its
+checks two at a time to stay within the machine's memory.
+
+Two lanes finish a macroblock every 16 cycles, 32 cycles a lane, so the four-rung ladder of a 4K picture (14,720
+macroblocks) takes about 236,000 cycles, 0.17 ms at 1.4 GHz. Four lanes, the plan's rate, need a lane near its
+13,000 cells.
 
 RTL freeze
 ~~~~~~~~~~
@@ -402,28 +404,29 @@ change needs a reason from a report, a review or a failing test, written in its 
 Floorplan
 ~~~~~~~~~
 
-The core is a 3:2 rectangle with its long edges north and south. At the RTL freeze, 63% utilization (standard
-cells with scan flops, 4% for taps, and the macros over the core) asks for 78,364 um2: 46,717 um2 of cells,
-1,954 um2 of scan and 31,202 um2 of macros (run 10). That is 343.4 x 229.0 um, but the floorplan below needs at
-least 360 um of width for the window rows, the lane column and the staging banks, so the outline keeps its floor
-of 361.26 x 240.84 um (core) and 367.26 x 244.84 um (die, with margins of 3 um east and west and 2 um north and
-south). Utilization at synthesis is then 56.8%. ``flow/config.mk`` holds these sizes, and ``make outline`` only
-reports what 63% would ask for.
+The core is a 3:2 rectangle with its long edges north and south. At LANES = 2, 63% utilization (standard cells with
+scan flops, 4% for taps, and the macros over the core) asks for 102,098 um2: 25,838 um2 of cells after synthesis,
+3,015 um2 of scan and 34,314 um2 of macros (run 18). The core is 392.04 x 261.36 um and the die 398.04 x 265.36 um,
+with margins of 3 um east and west and 2 um north and south. ``make outline`` reports what 63% asks for, and
+``flow/config.mk`` holds the sizes. At the RTL freeze (LANES = 1) the core was 361.26 x 240.84 um, the floor that
+the window rows, the lane column and the staging banks need. Those keep the sizes drawn for that floor, the corridor
+takes the extra height and the lane column the extra width.
 
 ===============================  ==========================================================================
 Region (um from the core's       Contents
 lower-left corner)
 ===============================  ==========================================================================
-x 0 to 46, y 84 to 156           input unit, at the ``ct_`` pins on the west edge
+x 0 to 46, y 84 to 177           input unit, at the ``ct_`` pins on the west edge
 x 0 to 46, corners               neighbor lines, four banks in each of the north-west and south-west corners
 x 46 to 236, south and north     window, eight banks in each row, as four facing pairs with a 13 um pin
                                  channel. Group g takes south pair g and north pair g, and both rows face
                                  their read-data pins toward the corridor
-y 84 to 156, x 46 to 236         crossbar and gather registers, between the window rows
+y 84 to 177, x 46 to 236         crossbar and gather registers, between the window rows
 x 236 to 244                     spine: clock, resets and scan pins on the south edge, APB pins on the north
-x 244 to 280 and the corridor    lanes, lane 0 in the north
-x 282 to 358                     staging banks in the north-east and south-east, output unit between them at
-                                 the ``mb_`` pins
+x 244 to 312 and the corridor    lanes, lane 0 in the north
+x 314 to 390                     staging banks in the north-east (lanes 0 and 1) and south-east (lanes 2 and
+                                 3), output unit between them at the ``mb_`` pins. At LANES = 2 standard
+                                 cells take the south-east
 ===============================  ==========================================================================
 
 Stacked macros keep a gap of 0.48 um, because the neighbor-line bank's first read-data pin lies 0.048 um from its
