@@ -14,10 +14,10 @@ add_pdn_stripe -grid {top} -layer {M5} -width {0.12} -spacing {0.072} -pitch {5.
 add_pdn_stripe -grid {top} -layer {M6} -width {0.288} -spacing {0.096} -pitch {5.4} -offset {0.513}
 # M7 pairs every 10.8 um: at 21.6 um the neighbor-line banks in the west corners read 3.04% of drop on VDD (run 11)
 add_pdn_stripe -grid {top} -layer {M7} -width {0.544} -spacing {0.192} -pitch {10.8} -offset {2.0}
-# M8 horizontal and M9 vertical: 2 um pairs (the layers' widest) every 16 um, so that a 16 um bump pad always lies over a strap of
-# its own rail and the SRAMs at the corners sit within 8 um of an M8 strap of each rail
-add_pdn_stripe -grid {top} -layer {M8} -width {2.0} -spacing {1.6} -pitch {16.0} -offset {8.0}
-add_pdn_stripe -grid {top} -layer {M9} -width {2.0} -spacing {1.6} -pitch {16.0} -offset {8.0}
+# M8 horizontal and M9 vertical: 2 um pairs (the layers' widest) every 8 um, so that a 16 um bump pad always lies over straps of
+# its own rail. At 16 um the neighbor-line bank in the south-west corner of the 398 x 265 um die read 3.13% of drop on VDD (run 18)
+add_pdn_stripe -grid {top} -layer {M8} -width {2.0} -spacing {1.6} -pitch {8.0} -offset {8.0}
+add_pdn_stripe -grid {top} -layer {M9} -width {2.0} -spacing {1.6} -pitch {8.0} -offset {8.0}
 add_pdn_connect -grid {top} -layers {M1 M2}
 add_pdn_connect -grid {top} -layers {M2 M5}
 add_pdn_connect -grid {top} -layers {M5 M6}
