@@ -819,18 +819,18 @@ module upwind_xct_tb;
     end
   endtask
 
-  // Stop the sink before the stall case and wait for the input to stop. The staging then holds 32 records
-  // and the lane three more macroblocks, which frees CTU row 0, so the input must have taken every beat up
-  // to CTU row 3 of the first picture. Later stops last until the input stops again, so the lane holds on
-  // the second picture's upper rows and again near its bottom.
+  // Stop the sink before the stall case and wait for the input to stop. The stagings and lanes then hold
+  // enough macroblocks that the input must have taken at least the case's figure for this number of lanes.
+  // Later stops last until the input stops again, so the lanes hold on the second picture's upper rows and
+  // again near its bottom.
   task automatic stall_sink(input longint first_beat, input longint first_record);
     longint taken;
     longint target;
     int stall_beats;
-    stall_beats = info_value("stall_beats");
+    stall_beats = info_value($sformatf("stall_beats_lanes_%0d", LANES));
     wait_input_stopped(3000, taken);
     if (stall_beats <= 0)
-      fail("stall case gives no stall_beats");
+      fail($sformatf("stall case gives no stall_beats_lanes_%0d", LANES));
     else if (taken - first_beat < stall_beats)
       fail($sformatf("with mb_ stopped the input took %0d beats of the stall case, at least %0d expected",
                      taken - first_beat, stall_beats));

@@ -419,32 +419,33 @@ def case_refuse(rng):
 
 
 def case_stall(rng):
-    # The first picture runs with the sink stopped. Its rows are 17 macroblocks wide, so rows 0 and 1 (CTU row 0)
-    # hold 34 macroblocks. The staging takes 32 records and the lane's S0 to S2 hold three more, which puts the
-    # first macroblock of row 2 into S0 and frees CTU row 0 of the window. The input must then take every beat
-    # up to CTU row 3, whose footprint rows have not started.
-    width, height = 17 * 32, 256
+    # The first picture runs with the sink stopped. Its rows are 15 macroblocks wide and alternate between two
+    # lanes. Lane 0 holds both lanes once its staging has 32 records (rows 0 and 2 and two of row 4), and in that
+    # slot lane 1 moves the last macroblock of row 3 out of S0. That frees CTU row 1 of the window, so the input
+    # must take every beat of the picture. A staging that holds one record fewer stops the lanes a slot earlier,
+    # and the input then stops in CTU row 3. Only the two-lane figure is given.
+    width, height = 15 * 32, 256
     motion = MotionField(rng, width, height, amplitude=20)
     maker = TreeMaker(rng, motion, split=(0.6, 0.45, 0.35), intra=0.04, noise=3)
     first = xm.Tables(width=width, height=height)
     first.rungs[0] = make_rung(width, height, 32, 32, 4, STANDARD_LIMITS[0], identity_refs(), identity_refs())
     first_beats = picture_beats(maker, width, height, poc=500)
-    stall_beats = first_beats.index(xm.ctu_beat(0, 3))
 
-    # A tall narrow picture of 127 macroblock rows, so bit 6 of the row count is set. Strong downward motion
-    # reaches the bottom clip of every row from about row 33 down, and the sink is stopped three times so that
-    # the lane holds about eight rows below each stop. Large coding units keep the input ahead of the lane and
-    # rows of four macroblocks keep the wavefront from waiting, so S1 holds a macroblock whenever the lane holds.
-    width, height = 128, 127 * 32
+    # A tall picture of 127 macroblock rows, so bit 6 of the row count is set. Strong downward motion reaches
+    # the bottom clip of every row from about row 33 down, and the sink is stopped three times so that the lanes
+    # hold about eight rows below each stop. Large coding units keep the input ahead of the lanes. Rows of eight
+    # macroblocks let each lane run its row while the other lane's row above is two columns ahead, so both
+    # lanes hold a macroblock in S1 in most held slots.
+    width, height = 8 * 32, 127 * 32
     motion = MotionField(rng, width, height, amplitude=20)
     motion.pan, motion.zoom = (rng.uniform(-200, 200), rng.uniform(3400, 3800)), 0.0
-    motion.objects = [(rng.uniform(0, 128), rng.uniform(800, 3200), 300, 100, 3900) for _ in range(2)]
+    motion.objects = [(rng.uniform(0, width), rng.uniform(800, 3200), 300, 100, 3900) for _ in range(2)]
     maker = TreeMaker(rng, motion, split=(0.3, 0.2, 0.0), intra=0.02, bi=0.0, backward=0.0, noise=60, refs0=(1,))
     second = xm.Tables(width=width, height=height)
     second.rungs[0] = make_rung(width, height, 32, 32, 2, STANDARD_LIMITS[0], identity_refs(), identity_refs())
     pictures = [Picture(first, first_beats, overlap=True),
                 Picture(second, picture_beats(maker, width, height, poc=501), overlap=True)]
-    extra = {"stall_beats": stall_beats, "stall_records": first.rungs[0].cols * first.rungs[0].rows}
+    extra = {"stall_beats_lanes_2": len(first_beats), "stall_records": first.rungs[0].cols * first.rungs[0].rows}
     for number, row in enumerate((28, 44, 100)):
         extra[f"hold_{number + 1}"] = row * second.rungs[0].cols
     return pictures, [], extra
