@@ -59,7 +59,7 @@ Power
 The supply is fed from the chip's bumps, 50 um apart for each rail. The IR analysis places the VSS bumps at
 (x0 + 50i, y0 + 50j) um and the VDD bumps at (x0 + 25 + 50i, y0 + 25 + 50j) um in the block's die coordinates, each
 under a 16 um square pad, with the grid centred on the die (x0 = 11.52 um and y0 = 20.18 um for the 398.04 x 265.36 um
-die). The M8 and M9 straps run every 16 um for each rail, 2 um wide, so every pad lies over at least one strap of
+die). The M8 and M9 straps run every 8 um for each rail, 2 um wide, so every pad lies over at least two straps of
 its own rail, and each bump feeds those straps at three points along them. ``scripts/bump_sources.py`` writes these
 points into the sign-off configuration from the layout's straps, and ``make signoff`` checks that they still agree. If the
 chip's bump grid lands elsewhere over the block, regenerate the points for it.

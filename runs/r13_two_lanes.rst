@@ -1,0 +1,85 @@
+Two lanes: runs 18 and 19
+=========================
+
+Run 16 ended SIGNOFF OPEN on the goal ``bench_lanes`` alone, because LANES was 1 and the accepted range is 2 to 5.
+LANES is now 2 (commit e74de22), the count in that range nearest the planned 83,000 cells. This is an RTL change
+after the freeze, and the failing goal is its reason. Nothing else in the RTL changed.
+
+Size and outline
+----------------
+
+=============================  ================  ================
+Figure                         LANES = 1         LANES = 2
+=============================  ================  ================
+cells after synthesis          94,719            169,847
+cell area after synthesis      15,492 um2        25,838 um2
+macros                         26                28
+core                           361.26 x 240.84   392.04 x 261.36
+bench, cycles per macroblock   32.0              15.994
+=============================  ================  ================
+
+Each lane adds 75,128 cells with its staging unit. The core is computed as at the freeze, from 63% utilization
+(``make outline``). The floorplan keeps its regions and widens the corridor and the lane column. Both lanes' staging
+banks sit in the north-east, and standard cells take the south-east, where lanes 2 and 3 would keep theirs. The
+bench passes at LANES = 2 (16 of 16 items, 22.0 s of RTL simulation), with coverage of 99.90% of lines and 99.60%
+of branches and 27 of 30 mutants caught (18 of 20 in control logic).
+
+Run 18
+------
+
+Run 18 is the flow at LANES = 2 (eight threads) and one ``make signoff`` on it, on commit 8014bf0, with
+``--record`` and two checks at a time (``SIGNOFF_JOBS``). The flow took about 35 minutes, 20 of them in the ECO
+stage, whose extraction alone takes 18 minutes at this size. Placement read -275 ps of setup before the tree, as
+at LANES = 1; the tree stage's repair met setup and inserted 10,371 hold buffers, and detailed routing ended with
+no violation. Sign-off's own figures:
+
+::
+
+    PASS  lock size design structure placement equiv crossings lvs grid electrical parasitics slack corners
+          macros power coverage bench rtl routing exceptions constrained clocks sdc gatesim
+    FAIL  ir           1 of 2 items passed, 5280 s
+            fail drop/VDD: 3.1327 % (at most 3), 21.9 mV at u_nbr.g_bank[0].u_sram.u_macro (11.384, 23.016)
+
+Setup is met by 18.0 ps at SS and hold by 9.0 ps at FF (both modes). The machine's memory peaked at 32 GB with two
+checks at a time. When this record was written, three hours after the start, the DRC, mutants and record checks
+were still running, and the project's own checks follow them, so the run's verdict and those checks are not in
+this record. The verdict cannot be better than FAIL, because the drop is not on the pending list.
+
+The drop fails only at the neighbor-line bank in the south-west corner. On the larger die the bump grid, centred on
+the die, moved its nearest VDD bump about 33 um from that bank, and the rest of the die stays under 2.6%. The
+M8 and M9 straps, which carry no signals, now run every 8 um instead of 16 (commit 3c177fc).
+
+Run 19
+------
+
+Run 19 is the flow with the denser M8 and M9 straps (the rest as run 18) and sign-off's ``ir`` check alone, with
+the bump feed points generated again (240 a rail):
+
+=========================  ==============  ==============
+Sign-off ``ir``, TT        run 18          run 19
+=========================  ==============  ==============
+drop on VDD                3.13%           1.55%
+drop on VSS                below 3%        1.96%
+=========================  ==============  ==============
+
+The layout moved a little with the grid. Before the ECO, sign-off's extraction read setup +5.5 ps and hold -1.5 ps
+(run 18: +21.4 ps and -0.9 ps), and the ECO's closing line, on the platform's extraction that reads a few
+picoseconds worse, gives setup -0.4 ps and hold +8.8 ps. Sign-off's slack and every other check have not been run
+on run 19's layout, so its setup slack at sign-off is not known.
+
+Scan chains
+-----------
+
+At LANES = 2 the scan stitch gives one chain of 1,895 apb_clk flops and fifteen of 2,630 or 2,631 core_clk flops
+(run 18), 28.0% apart against the 10% target, down from 46.8%. No split of sixteen single-clock chains comes closer.
+
+Not done
+--------
+
+- The whole sign-off of run 19's layout, and with it the run record (``runs/signoff.csv`` still holds run 15's
+  figures at LANES = 1, so the next whole run must use ``--record``).
+- The project's clock report, scan shift, reset X and idle power checks at LANES = 2. Hold buffers (3.48% of cell
+  area) and SLVT (19.28% of cells) were measured on run 18's layout.
+- The mutants that survived at LANES = 2 were taken up in the bench: the stall case now catches survivors 9 and 12
+  (29 of 30, control logic 18 of 20, by the mutants check on that branch). That was judged before the merge, not
+  in a whole run.

@@ -8,45 +8,44 @@ one flat ASAP7 block with a 714 ps core clock and an APB register port on its ow
 
 ![layout, cells coloured by unit](runs/layout.png)
 
-The picture is the signed layout of run 14, which sign-off judged in runs 15 and 16 (blue lane, orange input unit,
-green crossbar, purple scheduler, red registers, cyan output, grey repair and hold buffers; macros as grey boxes).
+The picture is the routed layout of run 18, at LANES = 2 (blue lanes, orange input unit, green crossbar, purple
+scheduler, red registers, cyan output, grey repair and hold buffers; macros as grey boxes).
 
 ## Status
 
-The block is **not signed off**. The RTL is frozen at commit 91e029b, and the outline with it (core 361.26 x
-240.84 um, die 367.26 x 244.84 um). The last whole `make signoff` (run 16, commit 9d9c622) ended **SIGNOFF OPEN**:
-28 checks passed, among them slack, electrical, IR, DRC, LVS, equivalence, the netlist simulations (24 of 24),
-coverage, mutants and the run record, and the one open item is on the pending list. LANES is 1, below its accepted
-range of 2 to 5, so the goal `bench_lanes` fails. The lane takes 72,054 cells after a rework that took the block from
-133,867 to 98,020 cells at the freeze, and two lanes (about 170,000) exceed what the sign-off machine takes in one
-level. Run 16 rebuilt the tree stage and came out equal to run 14's layout byte for byte, so its figures are those
-of run 15.
+The block is **not signed off**. The RTL is frozen at commit 91e029b, with one change after the freeze: LANES is 2
+(commit e74de22), because the whole sign-off of run 16 failed on the lane range alone at LANES = 1. Two lanes
+synthesize to 169,847 cells, and the core grew to 392.04 x 261.36 um (die 398.04 x 265.36 um) at the same 63%
+utilization.
 
-Of the project's own targets, the clock insertion (406.9 ps), the SRAM clock lead and the scan chains' balance are
-missed. Trials of the tree builder's settings, copies of the lane's root gate and early SRAM pins brought no
-insertion below the flow's tree (record "Clock tree trials and the reset X bench"). Every open item is listed with its figure in
-`signoff/pending`, and `runs/` records each run that decided something. After run 16 the bench gained a case that
-saturates partition costs, which catches one more mutant (28 of 30 in run 17, sign-off's function group). The
-three survivors are judged unable to change an output in legal use, by reading the RTL, without a proof.
+The whole `make signoff` of the two-lane layout (run 18, commit 8014bf0) had passed 24 checks when this status
+was written, among them slack, electrical, LVS, equivalence, the RTL check, the netlist simulations (24 of 24),
+bench, coverage and power. It failed the static drop: 3.13% on VDD at the neighbor-line bank in the south-west
+corner, over the 3% limit. Its DRC, mutants and record checks and the project's own checks had not finished, so its
+verdict is not known yet, and it cannot be better than FAIL. The power grid now runs its M8 and M9 straps every 8 um,
+and sign-off's drop check on that layout (run 19) reads 1.55% on VDD and 1.96% on VSS. Run 19's layout has had no
+other sign-off check: the layout's own repair ends at -0.4 ps of setup on the platform's extraction, which reads a
+few picoseconds worse than sign-off's. The record "Two lanes" in `runs/` gives the detail, and `signoff/pending`
+lists every open item of the project's own. The clock figures below are from LANES = 1 and were not measured again.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, both modes | 0 ps | +6.0 ps | sign-off, run 16, 9d9c622 |
-| Hold at SS and FF, both modes | 0 ps | +9.0 ps (FF) | sign-off, run 16, 9d9c622 |
-| Core clock insertion delay | at most 380 ps | 300.5 to 406.9 ps at SS | run 16, 9d9c622 (project script) |
-| Flop skew (spread of late arrivals) | at most 60 ps | 55.3 ps at SS | run 16, 9d9c622 (project script) |
-| SRAM clock pins ahead of the flops around them | 40 to 60 ps | -5.6 to 38.4 ps at SS | run 16, 9d9c622 (project script) |
-| Port-register skew | at most 35.7 ps | 18.8 ps | sign-off, run 16, 9d9c622 |
-| Hold buffers | under 7% of cell area | 4.87% | run 16, 9d9c622 (project script) |
-| SLVT cells | at most 28% | 17.28% | run 16, 9d9c622 (project script) |
-| Static IR drop per rail | at most 3% (estimate: SRAM power is from abstract models) | 2.54% VDD, 2.00% VSS at TT, fed from the bumps | sign-off, run 16, 9d9c622 |
-| Idle over full-load standard-cell power | at most 15% | 14.65% (5.62 of 38.35 mW, TT) | run 16, 9d9c622 (project script) |
-| Scan chains | 16, within 10% of each other | 16, all shift; 46.8% apart | run 16, 9d9c622 (project script) |
-| Mutants caught | at least 85% (control logic 70%) | 93.3% (95%) | sign-off function group, run 17, b79dcf0 |
-| Line and branch coverage | at least 90% | 99.90% and 99.46% | sign-off function group, run 17, b79dcf0 |
-| Lane cycles per macroblock | at most 32 | 32.0 (1 lane, workload run) | sign-off, run 16, 9d9c622 |
-| Lanes | 2 to 5 | 1 | see doc/plan.rst |
-| Cells | planned 83,000 | 94,719 after synthesis at LANES = 1 | run 16, 9d9c622 (98,020 at the freeze) |
+| Setup at SS, both modes | 0 ps | +18.0 ps | sign-off, run 18, 8014bf0 |
+| Hold at SS and FF, both modes | 0 ps | +9.0 ps (FF) | sign-off, run 18, 8014bf0 |
+| Core clock insertion delay | at most 380 ps | 300.5 to 406.9 ps at SS | run 16, 9d9c622 (project script, LANES = 1) |
+| Flop skew (spread of late arrivals) | at most 60 ps | 55.3 ps at SS | run 16, 9d9c622 (project script, LANES = 1) |
+| SRAM clock pins ahead of the flops around them | 40 to 60 ps | -5.6 to 38.4 ps at SS | run 16, 9d9c622 (project script, LANES = 1) |
+| Port-register skew | at most 35.7 ps | 18.8 ps | sign-off, run 16, 9d9c622 (LANES = 1; run 18's clocks check passed) |
+| Hold buffers | under 7% of cell area | 3.48% | run 18, 8014bf0 (project script) |
+| SLVT cells | at most 28% | 19.28% | run 18, 8014bf0 (project script) |
+| Static IR drop per rail | at most 3% (estimate: SRAM power is from abstract models) | 1.55% VDD, 1.96% VSS at TT, fed from the bumps (3.13% VDD in run 18) | sign-off ir, run 19, 52e78e8 |
+| Idle over full-load standard-cell power | at most 15% | 14.65% (5.62 of 38.35 mW, TT) | run 16, 9d9c622 (project script, LANES = 1) |
+| Scan chains | 16, within 10% of each other | 16; 28.0% apart (chain lengths, shift not yet simulated) | run 18, 8014bf0 (layout's chain list) |
+| Mutants caught | at least 85% (control logic 70%) | 29 of 30 (18 of 20) | sign-off mutants on the merged stall case, LANES = 2, accc5d9 |
+| Line and branch coverage | at least 90% | 99.90% and 99.60% | sign-off coverage at LANES = 2, e74de22 |
+| Lane cycles per macroblock | at most 32 | 31.99 (2 lanes, 15.994 a macroblock) | sign-off bench at LANES = 2, e74de22 |
+| Lanes | 2 to 5 | 2 | sign-off bench at LANES = 2, e74de22 |
+| Cells | planned 83,000 | 169,847 after synthesis at LANES = 2 | run 18, 8014bf0 (94,719 at LANES = 1) |
 
 The flop skew is the spread of the late arrivals at SS; the spread from the earliest early to the latest late
 arrival is 106.4 ps, which holds the 5% OCV derates that sign-off's setup and hold already apply.
@@ -60,7 +59,7 @@ The test command, which CI runs:
 It runs the model's unit tests, the project's checks on their bad inputs, the sign-off groups lock, design, bench,
 coverage and mutants, the flow at full size through detailed routing and the ECO stage, `signoff run --early` on the placed
 DEF, the equivalence of the layout's netlist with the RTL, and the sign-off layout checks on the signed layout.
-`make signoff` rebuilds everything from the RTL and runs the whole sign-off and the project's own checks (clock
+`make signoff` rebuilds everything from the RTL and runs the whole sign-off (two checks at a time, `SIGNOFF_JOBS`) and the project's own checks (clock
 insertion and skew, scan shift through every chain, reset X check, hold-buffer and Vt shares, idle power,
 floorplan). `make handoff` collects the GDS, DEF, netlist, SPEF, SDC, LEF abstract and the Liberty views at SS and
 FF.
