@@ -83,3 +83,7 @@ Not done
 - The mutants that survived at LANES = 2 were taken up in the bench: the stall case now catches survivors 9 and 12
   (29 of 30, control logic 18 of 20, by the mutants check on that branch). That was judged before the merge, not
   in a whole run.
+- The stall case gives its held-input figure for two lanes only, so a build at another LANES fails the backpressure
+  runs until its figure is worked out. Survivor 12's catch depends on which rows lane 0 holds on, which the bench
+  does not check, so a change in when the lanes hold would lose it without a failure. Survivors 32, 90 and 91 are
+  judged unable to change an output in legal use, by reading the RTL, without a proof.
