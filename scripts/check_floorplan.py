@@ -197,7 +197,8 @@ def main():
             north = lane < 2
             want = ('MY' if bank == 0 else 'R0') if north else ('R180' if bank == 0 else 'MX')
             if o != want: miss(f"{plain} is {o}, staging bank {bank} of lane {lane} wants {want}")
-            if not inside(b, stage_x0, H - 93.6 if north else 0, W - 2.0, H if north else 93.6): miss(f"{plain} lies outside the {'north' if north else 'south'}-east staging block")
+            # two stacked 46.8 um banks and the 0.48 um gap between them
+            if not inside(b, stage_x0, H - 94.08 if north else 0, W - 2.0, H if north else 94.08): miss(f"{plain} lies outside the {'north' if north else 'south'}-east staging block")
             continue
         miss(f"{plain} is a macro that the plan does not know")
 
