@@ -67,6 +67,10 @@ The layout moved a little with the grid. Before the ECO, sign-off's extraction r
 picoseconds worse, gives setup -0.4 ps and hold +8.8 ps. Sign-off's slack and every other check have not been run
 on run 19's layout, so its setup slack at sign-off is not known.
 
+On run 19's layout the equivalence of the ECO netlist with the RTL passed (113 s), and the project's floorplan
+check passed once it counted the 0.48 um gap between lane 1's staging banks and lane 0's (commit 01af2e9). The old
+check failed both layouts on those two banks, so run 18's own checks, which run the old check, fail it too.
+
 Scan chains
 -----------
 
