@@ -85,7 +85,7 @@ Not done
 - The project's clock report, scan shift, reset X and idle power checks at LANES = 2. Hold buffers (3.48% of cell
   area) and SLVT (19.28% of cells) were measured on run 18's layout.
 - The mutants that survived at LANES = 2 were taken up in the bench: the stall case now catches survivors 9 and 12
-  (29 of 30, control logic 18 of 20, by the mutants check on that branch). That was judged before the merge, not
+  (29 of 30, control logic 18 of 20, in sign-off's mutants check on commit accc5d9). That was judged before the merge, not
   in a whole run.
 - The stall case gives its held-input figure for two lanes only, so a build at another LANES fails the backpressure
   runs until its figure is worked out. Survivor 12's catch depends on which rows lane 0 holds on, which the bench
