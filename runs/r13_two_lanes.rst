@@ -41,9 +41,21 @@ no violation. Sign-off's own figures:
             fail drop/VDD: 3.1327 % (at most 3), 21.9 mV at u_nbr.g_bank[0].u_sram.u_macro (11.384, 23.016)
 
 Setup is met by 18.0 ps at SS and hold by 9.0 ps at FF (both modes). The machine's memory peaked at 32 GB with two
-checks at a time. When this record was written, three hours after the start, the DRC, mutants and record checks
-were still running, and the project's own checks follow them, so the run's verdict and those checks are not in
-this record. The verdict cannot be better than FAIL, because the drop is not on the pending list.
+checks at a time, and the whole run took 4.5 hours. It ended:
+
+::
+
+    PASS  drc          3 of 3 items passed, 15972 s
+    PASS  mutants      2 of 2 items passed, 16151 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL upwind_xct (not signed off): 27 passed; failed: ir
+
+The goal ``bench_lanes`` passes. The mutants check caught 27 of 30 (18 of 20 in control logic) with the bench of
+that commit. ``runs/signoff.csv`` holds this run's figures. The project's checks that followed gave hold buffers
+3.48%, SLVT 19.28%, reset X 0 unknown, and the scan shift through all 16 chains with lengths 28.0% apart (a miss),
+and failed the floorplan check on the staging gap described below. The clock report and idle power had not
+finished when this record was written.
 
 The drop fails only at the neighbor-line bank in the south-west corner. On the larger die the bump grid, centred on
 the die, moved its nearest VDD bump about 33 um from that bank, and the rest of the die stays under 2.6%. The
@@ -64,8 +76,8 @@ drop on VSS                below 3%        1.96%
 
 The layout moved a little with the grid. Before the ECO, sign-off's extraction read setup +5.5 ps and hold -1.5 ps
 (run 18: +21.4 ps and -0.9 ps), and the ECO's closing line, on the platform's extraction that reads a few
-picoseconds worse, gives setup -0.4 ps and hold +8.8 ps. Sign-off's slack and every other check have not been run
-on run 19's layout, so its setup slack at sign-off is not known.
+picoseconds worse, gives setup -0.4 ps and hold +8.8 ps. Sign-off's placement, grid, slack and macros checks then passed on run 19's layout
+(setup +1.8 ps at SS, hold +8.1 ps at FF); routing, DRC and the rest were not run on it.
 
 On run 19's layout the equivalence of the ECO netlist with the RTL passed (113 s), and the project's floorplan
 check passed once it counted the 0.48 um gap between lane 1's staging banks and lane 0's (commit 01af2e9). The old
@@ -80,10 +92,9 @@ At LANES = 2 the scan stitch gives one chain of 1,895 apb_clk flops and fifteen 
 Not done
 --------
 
-- The whole sign-off of run 19's layout, and with it the run record (``runs/signoff.csv`` still holds run 15's
-  figures at LANES = 1, so the next whole run must use ``--record``).
-- The project's clock report, scan shift, reset X and idle power checks at LANES = 2. Hold buffers (3.48% of cell
-  area) and SLVT (19.28% of cells) were measured on run 18's layout.
+- The whole sign-off of run 19's layout. ``runs/signoff.csv`` holds run 18's figures, and run 19's setup slack lies
+  16 ps from them, over the record's 2% of the period, so that run must use ``--record``.
+- The project's clock report and idle power at LANES = 2.
 - The mutants that survived at LANES = 2 were taken up in the bench: the stall case now catches survivors 9 and 12
   (29 of 30, control logic 18 of 20, in sign-off's mutants check on commit accc5d9). That was judged before the merge, not
   in a whole run.

@@ -18,20 +18,18 @@ The block is **not signed off**. The RTL is frozen at commit 91e029b, with one c
 synthesize to 169,847 cells, and the core grew to 392.04 x 261.36 um (die 398.04 x 265.36 um) at the same 63%
 utilization.
 
-The whole `make signoff` of the two-lane layout (run 18, commit 8014bf0) had passed 24 checks when this status
-was written, among them slack, electrical, LVS, equivalence, the RTL check, the netlist simulations (24 of 24),
-bench, coverage and power. It failed the static drop: 3.13% on VDD at the neighbor-line bank in the south-west
-corner, over the 3% limit. Its DRC, mutants and record checks and the project's own checks had not finished, so its
-verdict is not known yet, and it cannot be better than FAIL. The power grid now runs its M8 and M9 straps every 8 um,
-and sign-off's drop check on that layout (run 19) reads 1.55% on VDD and 1.96% on VSS. Run 19's layout has had no
-other sign-off check: the layout's own repair ends at -0.4 ps of setup on the platform's extraction, which reads a
-few picoseconds worse than sign-off's. The record "Two lanes" in `runs/` gives the detail, and `signoff/pending`
-lists every open item of the project's own. The clock figures below are from LANES = 1 and were not measured again.
+The whole `make signoff` of the two-lane layout (run 18, commit 8014bf0) ended **SIGNOFF FAIL** on one check: the
+static drop read 3.13% on VDD at the neighbor-line bank in the south-west corner, over the 3% limit. The other 27
+checks passed, among them slack, electrical, DRC, LVS, equivalence, the netlist simulations (24 of 24), bench,
+coverage, mutants and the lane goal. The power grid now runs its M8 and M9 straps every 8 um (run 19): sign-off's
+drop check reads 1.55% on VDD and 1.96% on VSS there, and its placement, grid, slack and macros checks pass (setup
++1.8 ps, hold +8.1 ps), but no whole sign-off of that layout has been run. The record "Two lanes" in `runs/` gives
+the detail, and `signoff/pending` lists the project's own open items. The clock figures below are from LANES = 1.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, both modes | 0 ps | +18.0 ps | sign-off, run 18, 8014bf0 |
-| Hold at SS and FF, both modes | 0 ps | +9.0 ps (FF) | sign-off, run 18, 8014bf0 |
+| Setup at SS, both modes | 0 ps | +1.8 ps (run 18: +18.0 ps) | sign-off slack, run 19, 52e78e8 |
+| Hold at SS and FF, both modes | 0 ps | +8.1 ps (FF; run 18: +9.0 ps) | sign-off slack, run 19, 52e78e8 |
 | Core clock insertion delay | at most 380 ps | 300.5 to 406.9 ps at SS | run 16, 9d9c622 (project script, LANES = 1) |
 | Flop skew (spread of late arrivals) | at most 60 ps | 55.3 ps at SS | run 16, 9d9c622 (project script, LANES = 1) |
 | SRAM clock pins ahead of the flops around them | 40 to 60 ps | -5.6 to 38.4 ps at SS | run 16, 9d9c622 (project script, LANES = 1) |
@@ -40,7 +38,7 @@ lists every open item of the project's own. The clock figures below are from LAN
 | SLVT cells | at most 28% | 19.28% | run 18, 8014bf0 (project script) |
 | Static IR drop per rail | at most 3% (estimate: SRAM power is from abstract models) | 1.55% VDD, 1.96% VSS at TT, fed from the bumps (3.13% VDD in run 18) | sign-off ir, run 19, 52e78e8 |
 | Idle over full-load standard-cell power | at most 15% | 14.65% (5.62 of 38.35 mW, TT) | run 16, 9d9c622 (project script, LANES = 1) |
-| Scan chains | 16, within 10% of each other | 16; 28.0% apart (chain lengths, shift not yet simulated) | run 18, 8014bf0 (layout's chain list) |
+| Scan chains | 16, within 10% of each other | 16, all shift; 28.0% apart | run 18, 8014bf0 (project script) |
 | Mutants caught | at least 85% (control logic 70%) | 29 of 30 (18 of 20) | sign-off mutants on the merged stall case, LANES = 2, accc5d9 |
 | Line and branch coverage | at least 90% | 99.90% and 99.60% | sign-off coverage at LANES = 2, e74de22 |
 | Lane cycles per macroblock | at most 32 | 31.99 (2 lanes, 15.994 a macroblock) | sign-off bench at LANES = 2, e74de22 |
