@@ -8,7 +8,7 @@ one flat ASAP7 block with a 714 ps core clock and an APB register port on its ow
 
 ![layout, cells coloured by unit](runs/layout.png)
 
-The picture is the routed layout of run 18, at LANES = 2 (blue lanes, orange input unit, green crossbar, purple
+The picture is the routed layout of run 20, at LANES = 2 (blue lanes, orange input unit, green crossbar, purple
 scheduler, red registers, cyan output, grey repair and hold buffers; macros as grey boxes).
 
 ## Status
@@ -18,35 +18,35 @@ The block is **not signed off**. The RTL is frozen at commit 91e029b, with one c
 synthesize to 169,847 cells, and the core grew to 392.04 x 261.36 um (die 398.04 x 265.36 um) at the same 63%
 utilization.
 
-The whole `make signoff` of the two-lane layout (run 18, commit 8014bf0) ended **SIGNOFF FAIL** on one check: the
-static drop read 3.13% on VDD at the neighbor-line bank in the south-west corner, over the 3% limit. The other 27
-checks passed, among them slack, electrical, DRC, LVS, equivalence, the netlist simulations (24 of 24), bench,
-coverage, mutants and the lane goal. The power grid now runs its M8 and M9 straps every 8 um (run 19): sign-off's
-drop check reads 1.55% on VDD and 1.96% on VSS there, and its placement, grid, slack and macros checks pass (setup
-+1.8 ps, hold +8.1 ps), but no whole sign-off of that layout has been run. The record "Two lanes" in `runs/` gives
-the detail, and `signoff/pending` lists the project's own open items. The clock figures below are from LANES = 1.
+The whole `make signoff` of the two-lane layout in run 18 (commit 8014bf0) ended **SIGNOFF FAIL** on the static
+drop alone (3.13% on VDD at one neighbor-line bank). The M8 and M9 straps now run every 8 um, and run 20 is the
+whole `make signoff` of that layout (commit a00862c), rebuilt from the RTL. Every check of it that had ended when this was written passed (25 of 28,
+among them slack, LVS, equivalence, the drop, bench, coverage and the netlist simulations), and DRC and mutants
+were still running. Sign-off's DRC check alone, run separately on the same layout, passed. The project's own checks on
+run 20's layout pass, except three that `signoff/pending` lists: the clock insertion delay, the SRAM clock lead and
+the scan chain balance. The records "Two lanes" and "Whole sign-off at two lanes" in `runs/` give the detail.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, both modes | 0 ps | +1.8 ps (run 18: +18.0 ps) | sign-off slack, run 19, 52e78e8 |
-| Hold at SS and FF, both modes | 0 ps | +8.1 ps (FF; run 18: +9.0 ps) | sign-off slack, run 19, 52e78e8 |
-| Core clock insertion delay | at most 380 ps | 300.5 to 406.9 ps at SS | run 16, 9d9c622 (project script, LANES = 1) |
-| Flop skew (spread of late arrivals) | at most 60 ps | 55.3 ps at SS | run 16, 9d9c622 (project script, LANES = 1) |
-| SRAM clock pins ahead of the flops around them | 40 to 60 ps | -5.6 to 38.4 ps at SS | run 16, 9d9c622 (project script, LANES = 1) |
-| Port-register skew | at most 35.7 ps | 18.8 ps | sign-off, run 16, 9d9c622 (LANES = 1; run 18's clocks check passed) |
-| Hold buffers | under 7% of cell area | 3.48% | run 18, 8014bf0 (project script) |
-| SLVT cells | at most 28% | 19.28% | run 18, 8014bf0 (project script) |
-| Static IR drop per rail | at most 3% (estimate: SRAM power is from abstract models) | 1.55% VDD, 1.96% VSS at TT, fed from the bumps (3.13% VDD in run 18) | sign-off ir, run 19, 52e78e8 |
-| Idle over full-load standard-cell power | at most 15% | 14.65% (5.62 of 38.35 mW, TT) | run 16, 9d9c622 (project script, LANES = 1) |
-| Scan chains | 16, within 10% of each other | 16, all shift; 28.0% apart | run 18, 8014bf0 (project script) |
+| Setup at SS, both modes | 0 ps | +1.8 ps | sign-off slack, run 20, a00862c |
+| Hold at SS and FF, both modes | 0 ps | +8.1 ps (FF) | sign-off slack, run 20, a00862c |
+| Core clock insertion delay | at most 380 ps | 371.3 to 478.9 ps at SS | run 20, a00862c (project script) |
+| Flop skew (spread of late arrivals) | at most 60 ps | 49.8 ps at SS | run 20, a00862c (project script) |
+| SRAM clock pins ahead of the flops around them | 40 to 60 ps | -17.4 to 37.0 ps at SS | run 20, a00862c (project script) |
+| Port-register skew | at most 35.7 ps | 18.8 ps | sign-off, run 16, 9d9c622 (LANES = 1; run 20's clocks check passed) |
+| Hold buffers | under 7% of cell area | 3.20% | run 20, a00862c (project script) |
+| SLVT cells | at most 28% | 15.35% | run 20, a00862c (project script) |
+| Static IR drop per rail | at most 3% (estimate: SRAM power is from abstract models) | 1.55% VDD, 1.96% VSS at TT, fed from the bumps | sign-off ir, run 20, a00862c |
+| Idle over full-load standard-cell power | at most 15% | 9.98% (6.81 of 68.24 mW, TT) | run 20, a00862c (project script) |
+| Scan chains | 16, within 10% of each other | 16, all shift; 28.0% apart | run 20, a00862c (project script) |
 | Mutants caught | at least 85% (control logic 70%) | 29 of 30 (18 of 20) | sign-off mutants on the merged stall case, LANES = 2, accc5d9 |
 | Line and branch coverage | at least 90% | 99.90% and 99.60% | sign-off coverage at LANES = 2, e74de22 |
-| Lane cycles per macroblock | at most 32 | 31.99 (2 lanes, 15.994 a macroblock) | sign-off bench at LANES = 2, e74de22 |
-| Lanes | 2 to 5 | 2 | sign-off bench at LANES = 2, e74de22 |
+| Lane cycles per macroblock | at most 32 | 31.99 (2 lanes, 15.994 a macroblock) | sign-off bench, run 20, a00862c |
+| Lanes | 2 to 5 | 2 | sign-off bench, run 20, a00862c |
 | Cells | planned 83,000 | 169,847 after synthesis at LANES = 2 | run 18, 8014bf0 (94,719 at LANES = 1) |
 
 The flop skew is the spread of the late arrivals at SS; the spread from the earliest early to the latest late
-arrival is 106.4 ps, which holds the 5% OCV derates that sign-off's setup and hold already apply.
+arrival is 107.7 ps, which holds the 5% OCV derates that sign-off's setup and hold already apply.
 
 ## Use
 
