@@ -83,7 +83,8 @@ and rows R19 and later from work on the design.
      - An RVT tree with the root gate came to over 420 ps of insertion.
      - serious
      - LVT flops and clock buffers, the gate stage counted, SRAM clock pins 40 to 60 ps early.
-     - clock insertion and skew script after the tree
+     - clock insertion and skew script after the tree. Still open at two lanes: insertion up to 478.9 ps and SRAM
+       pins 17.4 ps late to 37.0 ps early (run 20, in ``signoff/pending``).
    * - R13
      - Root gates on some first-level branches only left 32 to 60 ps of gate delay to balance by hand.
      - serious
