@@ -17,7 +17,7 @@ with no violation.
 Sign-off
 --------
 
-Its checks so far, in the order in which they ended (seconds from the start of sign-off):
+Its checks, in the order in which they ended (seconds from the start of sign-off):
 
 ::
 
@@ -26,16 +26,39 @@ Its checks so far, in the order in which they ended (seconds from the start of s
           exceptions constrained clocks sdc routing (8402 s)
     N/A   frozen rebuilt antenna
 
-Then the netlist simulations passed (24 of 24, 12,504 s). The DRC and mutants checks were still running when this
-record was written. The DRC check works through 216 windows of the die, one or two at a time beside the other
-checks, and had finished 106 of them after three and a half hours. Sign-off's DRC check alone, run separately on the
-same layout with eight jobs (``--only drc``), passed:
+The run ended **SIGNOFF PASS** after 4.5 hours of sign-off:
 
 ::
 
-    PASS  drc          3 of 3 items passed, 1587 s
+    PASS  gatesim      24 of 24 items passed, 12504 s
+    PASS  mutants      2 of 2 items passed, 16352 s
+            note: survivor 32 (all): rtl/xct_mode_eval.sv:677: g_lane[1].u_lane.u_mode_eval.square_pick[9] inverted
+            note: survivor 90 (control): rtl/upwind_xct.sv:372: '|stage_not_empty' stuck at 1, in the logic of output_busy
+            note: survivor 91 (control): rtl/xct_pack.sv:333: g_lane[0].u_lane.u_pack.desc1[17] stuck at 1
+    PASS  drc          3 of 3 items passed, 16369 s
             note: the deck ran on 216 of the die's 1080 windows; --seed draws others
             note: 233784 markers lie in 15 rules that stock blocks break too, and are not judged
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS upwind_xct: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The mutants check caught 29 of 30 (18 of 20 in control logic), so the stall case holds survivors 9 and 12 in a whole
+run too. Coverage is 99.90% of lines and 99.60% of branches, and the port-register skew 15.4 ps. The DRC check
+takes most of the run: it checks 216 windows of the die, one or two at a time beside the other checks. Sign-off's
+DRC check alone, run separately on the same layout with eight jobs (``--only drc``) while the whole run went on,
+passed in 1,587 s.
+
+``runs/signoff.csv`` now holds run 20's figures, written by sign-off's ``--record``:
+
+=========================  ==============  ==============
+Figure                     run 18          run 20
+=========================  ==============  ==============
+setup slack                +18.0 ps        +1.8 ps
+hold slack                 +9.0 ps         +8.1 ps
+cell area                  33,561 um2      33,454 um2
+power, SRAMs included      251.5 mW        251.0 mW
+wire length                1.813 m         1.812 m
+=========================  ==============  ==============
 
 Sign-off's timing on the ECO layout, worst slack of each mode and corner:
 
@@ -55,7 +78,7 @@ Project checks
 --------------
 
 The project's checks ran on run 20's ECO layout while sign-off was running, from the same files that
-``make signoff-own`` reads.
+``make signoff-own`` reads, which runs them again once sign-off has ended.
 
 =====================================  ===============================  ==========================
 Check                                  Run 20                           Result
@@ -109,5 +132,4 @@ Not done
 
 - The clock insertion limit and the SRAM clock lead, as above.
 - Scan chains stay 28.0% apart, because the 1,895 apb_clk flops fill one chain of their own.
-- The whole run's DRC and mutants checks and its verdict, which had not ended when this record was written.
 - Survivors 32, 90 and 91 of the mutants check are judged unable to change an output, by reading, without a proof.

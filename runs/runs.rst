@@ -27,7 +27,7 @@ Run    Commit      Stage reached    WNS (ps)  TNS (ns)    Hold WNS  Overflow   D
 17     b79dcf0     function group   .         .           .         .          .     94,719      .
 18     8014bf0     sign-off         +18.0 s   0 s         +9.0 s    1,399      0     169,847     33,561 std cells
 19     52e78e8     IR and slack     +1.8 s    0 s         +8.1 s    .          0     169,847     .
-20     a00862c     sign-off         +1.8 s    0 s         +8.1 s    316        0     169,847     .
+20     a00862c     sign-off         +1.8 s    0 s         +8.1 s    316        0     169,847     33,454 std cells
 20t    a00862c     tree trials      .         .           .         .          .     169,847     .
 =====  ==========  ===============  ========  ==========  ========  =========  ====  ==========  ====================
 
@@ -42,6 +42,6 @@ scan order"; their timing is from sign-off's slack check alone. Run 15 is the wh
 SIGNOFF OPEN on the goal alone (record "Clock tree trials and the reset X bench"), and run 17 sign-off's function
 group after the bench gained the cost case (same record). Runs 18 and 19 are LANES = 2 (record "Two lanes"): run 18 the whole sign-off,
 which failed the drop at one SRAM alone, and run 19 the denser M8 and M9 straps with sign-off's ``ir`` (VDD
-1.55%) and layout checks. Run 20 is the whole sign-off of that layout, rebuilt from the RTL, and run 20t the
+1.55%) and layout checks. Run 20 is the whole sign-off of that layout, rebuilt from the RTL, which ended SIGNOFF PASS, and run 20t the
 tree builder's settings tried on its placement (record "Whole sign-off at two lanes"). Cells are counted after synthesis;
 layout adds scan, clock, repair and hold cells (run 03: 167,326 placed cells, 18,410 of them hold buffers).

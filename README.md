@@ -13,18 +13,18 @@ scheduler, red registers, cyan output, grey repair and hold buffers; macros as g
 
 ## Status
 
-The block is **not signed off**. The RTL is frozen at commit 91e029b, with one change after the freeze: LANES is 2
-(commit e74de22), because the whole sign-off of run 16 failed on the lane range alone at LANES = 1. Two lanes
-synthesize to 169,847 cells, and the core grew to 392.04 x 261.36 um (die 398.04 x 265.36 um) at the same 63%
-utilization.
+The block is **signed off**: the whole `make signoff` of run 20 (commit a00862c), rebuilt from the RTL, ended
+**SIGNOFF PASS**: 28 checks passed, among them slack, DRC, LVS, equivalence, the drop, the netlist simulations,
+bench, coverage, mutants and the lane goal, and six had nothing to judge (no antenna rules in the kit, no frozen or
+rebuilt views, no hardened blocks, no listed faults, and the record that wrote `runs/signoff.csv`). The RTL is frozen at commit 91e029b, with one change
+after the freeze: LANES is 2 (commit e74de22), because the whole sign-off of run 16 failed on the lane range alone
+at LANES = 1. Two lanes synthesize to 169,847 cells, and the core grew to 392.04 x 261.36 um (die 398.04 x 265.36
+um) at the same 63% utilization. Run 18, the first two-lane sign-off, failed on the drop alone (3.13% on VDD), and
+the M8 and M9 straps now run every 8 um.
 
-The whole `make signoff` of the two-lane layout in run 18 (commit 8014bf0) ended **SIGNOFF FAIL** on the static
-drop alone (3.13% on VDD at one neighbor-line bank). The M8 and M9 straps now run every 8 um, and run 20 is the
-whole `make signoff` of that layout (commit a00862c), rebuilt from the RTL. Every check of it that had ended when this was written passed (25 of 28,
-among them slack, LVS, equivalence, the drop, bench, coverage and the netlist simulations), and DRC and mutants
-were still running. Sign-off's DRC check alone, run separately on the same layout, passed. The project's own checks on
-run 20's layout pass, except three that `signoff/pending` lists: the clock insertion delay, the SRAM clock lead and
-the scan chain balance. The records "Two lanes" and "Whole sign-off at two lanes" in `runs/` give the detail.
+Three of the project's own targets, which sign-off does not judge, are not met and stay open in `signoff/pending`:
+the clock insertion delay, the SRAM clock lead and the balance of the scan chains. The project's other checks on
+run 20's layout pass. The records "Two lanes" and "Whole sign-off at two lanes" in `runs/` give the detail.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -33,14 +33,14 @@ the scan chain balance. The records "Two lanes" and "Whole sign-off at two lanes
 | Core clock insertion delay | at most 380 ps | 371.3 to 478.9 ps at SS | run 20, a00862c (project script) |
 | Flop skew (spread of late arrivals) | at most 60 ps | 49.8 ps at SS | run 20, a00862c (project script) |
 | SRAM clock pins ahead of the flops around them | 40 to 60 ps | -17.4 to 37.0 ps at SS | run 20, a00862c (project script) |
-| Port-register skew | at most 35.7 ps | 18.8 ps | sign-off, run 16, 9d9c622 (LANES = 1; run 20's clocks check passed) |
+| Port-register skew | at most 35.7 ps | 15.4 ps | sign-off clocks, run 20, a00862c |
 | Hold buffers | under 7% of cell area | 3.20% | run 20, a00862c (project script) |
 | SLVT cells | at most 28% | 15.35% | run 20, a00862c (project script) |
 | Static IR drop per rail | at most 3% (estimate: SRAM power is from abstract models) | 1.55% VDD, 1.96% VSS at TT, fed from the bumps | sign-off ir, run 20, a00862c |
 | Idle over full-load standard-cell power | at most 15% | 9.98% (6.81 of 68.24 mW, TT) | run 20, a00862c (project script) |
 | Scan chains | 16, within 10% of each other | 16, all shift; 28.0% apart | run 20, a00862c (project script) |
-| Mutants caught | at least 85% (control logic 70%) | 29 of 30 (18 of 20) | sign-off mutants on the merged stall case, LANES = 2, accc5d9 |
-| Line and branch coverage | at least 90% | 99.90% and 99.60% | sign-off coverage at LANES = 2, e74de22 |
+| Mutants caught | at least 85% (control logic 70%) | 29 of 30 (18 of 20) | sign-off mutants, run 20, a00862c |
+| Line and branch coverage | at least 90% | 99.90% and 99.60% | sign-off coverage, run 20, a00862c |
 | Lane cycles per macroblock | at most 32 | 31.99 (2 lanes, 15.994 a macroblock) | sign-off bench, run 20, a00862c |
 | Lanes | 2 to 5 | 2 | sign-off bench, run 20, a00862c |
 | Cells | planned 83,000 | 169,847 after synthesis at LANES = 2 | run 18, 8014bf0 (94,719 at LANES = 1) |
