@@ -59,7 +59,8 @@ coverage and mutants, the flow at full size through detailed routing and the ECO
 DEF, the equivalence of the layout's netlist with the RTL, and the sign-off layout checks on the signed layout.
 `make signoff` rebuilds everything from the RTL and runs the whole sign-off (two checks at a time, `SIGNOFF_JOBS`) and the project's own checks (clock
 insertion and skew, scan shift through every chain, reset X check, hold-buffer and Vt shares, idle power,
-floorplan). `make handoff` collects the GDS, DEF, netlist, SPEF, SDC, LEF abstract and the Liberty views at SS and
+floorplan). In run 20 the flow took about 30 minutes and sign-off 4.5 hours, most of it in the DRC check, with
+memory for two checks at a time on a 48 GB machine. `make handoff` collects the GDS, DEF, netlist, SPEF, SDC, LEF abstract and the Liberty views at SS and
 FF.
 
 The project needs the machine's `signoff` command, which is its sign-off, and the synthesis, layout, simulation and
