@@ -22,7 +22,7 @@ proc ::xct::trunk_nets {} {
     set block [ord::get_db_block]
     set trunk [dict create]
     foreach inst [::xct::insts_of_master ICG*] {
-        if {![regexp {^(u_gate_|g_lane\[[0-9]+\]\.u_gate_lane)} [::xct::plain [$inst getName]]]} continue
+        if {![regexp {^(u_gate_|xct_gate_|g_lane\[[0-9]+\]\.u_gate_lane)} [::xct::plain [$inst getName]]]} continue
         set net [[$inst findITerm CLK] getNet]
         for {set d 0} {$d < 32 && $net ne "NULL"} {incr d} {
             dict set trunk [$net getName] $net

@@ -71,9 +71,134 @@ proc ::xct::size_root_gates {} {
     puts "cts_pre.tcl: $n root clock gates are $cell"
 }
 
+# XCT_LEAF_GATES=1 (a trial, off by default): each bank gate that synthesis inserts drives its flops without a
+# tree of its own. It is sized for its load, moved to its flops' centre, and its net is left to the router.
+proc ::xct::drive_leaf_gates {} {
+    set block [ord::get_db_block]
+    set max_sinks [expr {[info exists ::env(XCT_LEAF_GATE_SINKS)] ? $::env(XCT_LEAF_GATE_SINKS) : 40}]
+    set max_span [expr {[info exists ::env(XCT_LEAF_GATE_SPAN)] ? $::env(XCT_LEAF_GATE_SPAN) : 80.0}]
+    set nets {}
+    set sized [dict create]
+    foreach inst [::xct::insts_of_master ICG*] {
+        if {[regexp {^(u_gate_[a-z0-9_]+|g_lane\[[0-9]+\]\.u_gate_lane)\.} [::xct::plain [$inst getName]]]} continue
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net eq "NULL"} continue
+        set sinks {}
+        foreach it [$net getITerms] {
+            if {![$it isInputSignal]} continue
+            if {![regexp {^(SDFH|DFF)} [[[$it getInst] getMaster] getName]]} { set sinks {}; break }
+            lappend sinks [$it getInst]
+        }
+        set k [llength $sinks]
+        if {$k == 0 || $k > $max_sinks} continue
+        set x0 1e12; set x1 -1e12; set y0 1e12; set y1 -1e12; set sx 0.0; set sy 0.0
+        foreach f $sinks {
+            lassign [$f getLocation] x y
+            set x0 [expr {min($x0, $x)}]; set x1 [expr {max($x1, $x)}]
+            set y0 [expr {min($y0, $y)}]; set y1 [expr {max($y1, $y)}]
+            set sx [expr {$sx + $x}]; set sy [expr {$sy + $y}]
+        }
+        if {[::xct::um [expr {$x1 - $x0 + $y1 - $y0}]] > $max_span} continue
+        lassign [expr {[info exists ::env(XCT_LEAF_GATE_CELLS)] ? $::env(XCT_LEAF_GATE_CELLS) : "ICGx2 ICGx3 ICGx4"}] small mid big
+        set cell [expr {$k <= 8 ? $small : $k <= 20 ? $mid : $big}]_ASAP7_75t_L
+        $inst swapMaster [[ord::get_db] findMaster $cell]
+        $inst setLocation [expr {int($sx / $k)}] [expr {int($sy / $k)}]
+        $inst setPlacementStatus PLACED
+        dict incr sized $cell
+        lappend nets [$net getName]
+    }
+    detailed_placement
+    set_cts_config -skip_nets $nets
+    puts "cts_pre.tcl: [llength $nets] bank gates drive their flops directly ($sized)"
+}
+
+# XCT_GATE_TILES="NX NY" (a trial, off by default): each unit's root gate is copied into every tile of an NX by NY
+# grid that holds its loads, and each copy drives the loads of its tile alone, so that gated trees stay within a
+# tile. Every register still sits behind exactly one root gate of the same cell. Tiles with fewer than
+# XCT_GATE_TILE_MIN loads join the nearest larger tile.
+proc ::xct::tile_root_gates {} {
+    set block [ord::get_db_block]
+    lassign [::xct::core] cx cy W H
+    lassign [expr {[info exists ::env(XCT_GATE_TILES)] ? $::env(XCT_GATE_TILES) : "4 4"}] nx ny
+    set min_sinks [expr {[info exists ::env(XCT_GATE_TILE_MIN)] ? $::env(XCT_GATE_TILE_MIN) : 8}]
+    set x_origin [::xct::dbu $cx]; set y_origin [::xct::dbu $cy]
+    set tile_w [expr {[::xct::dbu $W] / double($nx)}]; set tile_h [expr {[::xct::dbu $H] / double($ny)}]
+    set copies 0
+    foreach gate [::xct::insts_of_master ICG*] {
+        set name [::xct::plain [$gate getName]]
+        if {![regexp {^(u_gate_([a-z0-9_]+)|g_lane\[([0-9]+)\]\.u_gate_lane)\.} $name - - unit lane]} continue
+        set unit [expr {$unit ne "" ? $unit : "lane$lane"}]
+        set out [[$gate findITerm GCLK] getNet]
+
+        # group the gate's loads by tile
+        set groups [dict create]
+        foreach it [$out getITerms] {
+            if {![$it isInputSignal]} continue
+            lassign [$it getAvgXY] ok x y
+            set i [expr {min($nx - 1, max(0, int(($x - $x_origin) / $tile_w)))}]
+            set j [expr {min($ny - 1, max(0, int(($y - $y_origin) / $tile_h)))}]
+            dict lappend groups "$i $j" [list $it $x $y]
+        }
+
+        # fold small groups into the nearest large one
+        set big [dict create]; set small {}
+        dict for {key loads} $groups {
+            if {[llength $loads] >= $min_sinks} { dict set big $key $loads } else { lappend small $key }
+        }
+        if {[dict size $big] == 0} continue
+        foreach key $small {
+            lassign $key i j
+            set best ""; set best_d 1e9
+            foreach other [dict keys $big] {
+                lassign $other a b
+                set d [expr {abs($a - $i) + abs($b - $j)}]
+                if {$d < $best_d} { set best_d $d; set best $other }
+            }
+            dict set big $best [concat [dict get $big $best] [dict get $groups $key]]
+        }
+
+        # copy the gate for every group but the first, which keeps the gate itself
+        set clk [[$gate findITerm CLK] getNet]
+        set ena [[$gate findITerm ENA] getNet]
+        set se [[$gate findITerm SE] getNet]
+        set n 0
+        dict for {key loads} $big {
+            set sx 0.0; set sy 0.0
+            foreach load $loads { set sx [expr {$sx + [lindex $load 1]}]; set sy [expr {$sy + [lindex $load 2]}] }
+            set k [llength $loads]
+            if {$n == 0} {
+                set copy $gate
+            } else {
+                set copy [odb::dbInst_create $block [$gate getMaster] "xct_gate_${unit}_$n"]
+                [$copy findITerm CLK] connect $clk
+                [$copy findITerm ENA] connect $ena
+                [$copy findITerm SE] connect $se
+                set net [odb::dbNet_create $block "xct_gclk_${unit}_$n"]
+                $net setSigType CLOCK
+                [$copy findITerm GCLK] connect $net
+                foreach load $loads {
+                    set it [lindex $load 0]
+                    $it disconnect
+                    $it connect $net
+                }
+                incr copies
+            }
+            $copy setLocation [expr {int($sx / $k)}] [expr {int($sy / $k)}]
+            $copy setPlacementStatus PLACED
+            incr n
+        }
+        puts "cts_pre.tcl: root gate of $unit in $n tile(s)"
+    }
+    global_connect
+    detailed_placement
+    puts "cts_pre.tcl: $copies root gate copies added"
+}
+
 ::xct::size_root_gates
 ::xct::place_clock_gates
 detailed_placement
+if {[info exists ::env(XCT_GATE_TILES)] && $::env(XCT_GATE_TILES) ne ""} { ::xct::tile_root_gates }
+if {[info exists ::env(XCT_LEAF_GATES)] && $::env(XCT_LEAF_GATES)} { ::xct::drive_leaf_gates }
 # XCT_SRAM_HANG=1: SRAM clock pins come off now and cts_post.tcl hangs them on the register tree;
 # 0: the tree builder clocks them with the rest
 if {![info exists ::env(XCT_SRAM_HANG)] || $::env(XCT_SRAM_HANG)} { ::xct::unhook_srams }

@@ -29,6 +29,11 @@ XCT_VARS = W=$(XCT_CORE_W) H=$(XCT_CORE_H) FENCES='$(XCT_FENCES)' DENSITY=$(PLAC
 XCT_FENCES ?= 0
 XCT_SRAM_HANG ?= 0
 export XCT_SRAM_HANG
+# tree trials of run 21, off by default: root gates copied into a grid of tiles ("3 3"),
+# and bank gates that drive their flops without a buffer (1)
+XCT_GATE_TILES ?=
+XCT_LEAF_GATES ?= 0
+export XCT_GATE_TILES XCT_LEAF_GATES
 PLACE_DENSITY ?= 0.70
 export XCT_FENCES PLACE_DENSITY
 
@@ -61,7 +66,7 @@ place: floorplan
 
 cts: place
 	@$(XCT_STAGE) cts "$(XCT_BUILD)/cts.odb $(XCT_BUILD)/cts.def" -- $(XCT_BUILD)/place.odb $(XCT_CFG) $(XCT_SDC_SRC) \
-	  $(addprefix $(XCT_ROOT)/flow/,cts_pre.tcl cts_post.tcl) -- $(XCT_VARS) HANG=$(XCT_SRAM_HANG) -- $(XCT_SELF) xct-run-cts
+	  $(addprefix $(XCT_ROOT)/flow/,cts_pre.tcl cts_post.tcl) -- $(XCT_VARS) HANG=$(XCT_SRAM_HANG) TILES='$(XCT_GATE_TILES)' LEAF=$(XCT_LEAF_GATES) -- $(XCT_SELF) xct-run-cts
 
 route: cts
 	@$(XCT_STAGE) route "$(XCT_BUILD)/route.odb" -- $(XCT_BUILD)/cts.odb $(XCT_CFG) $(XCT_ROOT)/flow/grt_pre.tcl -- $(XCT_VARS) -- \

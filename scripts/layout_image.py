@@ -27,7 +27,7 @@ print(f"layout_image: {len(sizes)} cell sizes", flush=True)
 # colour by unit, in drawing order
 units = [("lane", r"g_lane"), ("input", r"u_input"), ("crossbar", r"u_xbar"), ("scheduler", r"u_sched"),
          ("registers", r"u_regs"), ("output", r"u_output|u_stage"), ("neighbor", r"u_nbr"),
-         ("window", r"u_window"), ("clock", r"clk|cts|u_gate"), ("repair and hold buffers", r".")]
+         ("window", r"u_window"), ("clock", r"clk|cts|u_gate|xct_gate"), ("repair and hold buffers", r".")]
 colours = [0x3b7dd8, 0xe0a020, 0x30a050, 0xa040c0, 0xd04040, 0x20b0b0, 0x909030, 0x707070, 0xffffff, 0xb0b0b0]
 
 layout = db.Layout()
