@@ -84,7 +84,9 @@ and rows R19 and later from work on the design.
      - serious
      - LVT flops and clock buffers, the gate stage counted, SRAM clock pins 40 to 60 ps early.
      - clock insertion and skew script after the tree. Still open at two lanes: insertion up to 478.9 ps and SRAM
-       pins 17.4 ps late to 37.0 ps early (run 20, in ``signoff/pending``).
+       pins 17.4 ps late to 37.0 ps early (run 20, in ``signoff/pending``). Root gates copied into tiles gave
+       443.5 ps routed but 69.0 ps of skew (run 21). Each flop sits behind a root gate and a bank gate, and the
+       limit needs one gate level or lanes in regions of their own, which are architecture changes.
    * - R13
      - Root gates on some first-level branches only left 32 to 60 ps of gate delay to balance by hand.
      - serious

@@ -29,6 +29,8 @@ Run    Commit      Stage reached    WNS (ps)  TNS (ns)    Hold WNS  Overflow   D
 19     52e78e8     IR and slack     +1.8 s    0 s         +8.1 s    .          0     169,847     .
 20     a00862c     sign-off         +1.8 s    0 s         +8.1 s    316        0     169,847     33,454 std cells
 20t    a00862c     tree trials      .         .           .         .          .     169,847     .
+21     a0802d2     GDS (trial)      -4.06     -0.005      .         340        0     169,847     .
+21t    a0802d2     tree trials      .         .           .         .          .     169,847     .
 =====  ==========  ===============  ========  ==========  ========  =========  ====  ==========  ====================
 
 (p) at placement; s from sign-off's extraction and timing, the other rows from the flow's own report. Runs 07 and 09
@@ -43,5 +45,7 @@ SIGNOFF OPEN on the goal alone (record "Clock tree trials and the reset X bench"
 group after the bench gained the cost case (same record). Runs 18 and 19 are LANES = 2 (record "Two lanes"): run 18 the whole sign-off,
 which failed the drop at one SRAM alone, and run 19 the denser M8 and M9 straps with sign-off's ``ir`` (VDD
 1.55%) and layout checks. Run 20 is the whole sign-off of that layout, rebuilt from the RTL, which ended SIGNOFF PASS, and run 20t the
-tree builder's settings tried on its placement (record "Whole sign-off at two lanes"). Cells are counted after synthesis;
+tree builder's settings tried on its placement (record "Whole sign-off at two lanes"). Run 21 is run 20's placement
+with the root gates copied into 3 x 3 tiles, taken to GDS, and run 21t the clock structure trials on that placement
+(record "Clock structure trials"); its WNS and TNS are the flow's own. Cells are counted after synthesis;
 layout adds scan, clock, repair and hold cells (run 03: 167,326 placed cells, 18,410 of them hold buffers).
