@@ -115,6 +115,37 @@ proc ::xct::hang_srams {} {
     }
 }
 
+# XCT_SRAM_HANG=2: the SRAM clock pins come off the finished tree, so that the flops' tree stays as built, and
+# hang_srams gives each a buffer on the branch that puts it ahead of the flops around it.
+proc ::xct::unhook_srams_after_tree {} {
+    global xct_sram_clk
+    set xct_sram_clk [dict create]
+    foreach inst [::xct::insts_of_master fakeram*] {
+        set pin [$inst findITerm clk]
+        set net [$pin getNet]
+        if {$net eq "NULL"} continue
+
+        # walk up through the tree's buffers to the gate or port
+        for {set depth 0} {$depth < 32} {incr depth} {
+            set drv ""
+            foreach it [$net getITerms] { if {[$it isOutputSignal]} { set drv $it } }
+            if {$drv eq "" || ![regexp {^BUF} [[[$drv getInst] getMaster] getName]]} break
+            set net [[[$drv getInst] findITerm A] getNet]
+        }
+        set flops 0
+        foreach tree_net [::xct::tree_nets $net] {
+            foreach it [$tree_net getITerms] {
+                if {[regexp {^(SDFH|DFF)} [[[$it getInst] getMaster] getName]]} { incr flops; break }
+            }
+        }
+        if {$flops == 0} continue
+        dict set xct_sram_clk [$inst getName] [$net getName]
+        $pin disconnect
+    }
+    puts "cts_post.tcl: [dict size $xct_sram_clk] SRAM clock pins taken off the tree"
+}
+
+if {[info exists ::env(XCT_SRAM_HANG)] && $::env(XCT_SRAM_HANG) == 2} { ::xct::unhook_srams_after_tree }
 ::xct::hang_srams
 ::xct::trunk_rules
 set ::clock_tree_built 1

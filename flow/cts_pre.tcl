@@ -200,5 +200,6 @@ detailed_placement
 if {[info exists ::env(XCT_GATE_TILES)] && $::env(XCT_GATE_TILES) ne ""} { ::xct::tile_root_gates }
 if {[info exists ::env(XCT_LEAF_GATES)] && $::env(XCT_LEAF_GATES)} { ::xct::drive_leaf_gates }
 # XCT_SRAM_HANG=1: SRAM clock pins come off now and cts_post.tcl hangs them on the register tree;
+# 2: the tree builder clocks them, and cts_post.tcl moves them to the tree's buffers afterwards;
 # 0: the tree builder clocks them with the rest
-if {![info exists ::env(XCT_SRAM_HANG)] || $::env(XCT_SRAM_HANG)} { ::xct::unhook_srams }
+if {![info exists ::env(XCT_SRAM_HANG)] || $::env(XCT_SRAM_HANG) == 1} { ::xct::unhook_srams }

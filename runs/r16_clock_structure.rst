@@ -3,8 +3,8 @@ Clock structure trials: run 21
 
 Run 20 meets every sign-off check but misses the clock insertion limit. Its latest core_clk flop is clocked
 478.9 ps after the port at SS, and even the earliest late arrival (371.3 ps late, 420.6 ps on average) is close to
-the 380 ps limit. Run 21 looked for the cause on run 20's layout and tried two changes to the clock structure on
-run 20's placement. Neither reaches the limit, and the flow's default is unchanged.
+the 380 ps limit. Run 21 looked for the cause on run 20's layout and tried changes to the clock structure and to the
+SRAM clock pins on run 20's placement. None reaches its limit, and the flow's default is unchanged.
 
 Where the time goes
 -------------------
@@ -79,6 +79,15 @@ flow's setup WNS at SS           -0.37 ps         -4.06 ps
 
 Insertion falls by 35 ps, but flop skew rises over its 60 ps limit and setup gets worse, so the tiles stay a trial.
 The default flow was run through the tree stage again after the change, and its tree equals run 20's, byte for byte.
+
+SRAM clock lead
+---------------
+
+A third trial (``XCT_SRAM_HANG=2``, with the flow's tree stage on run 20's placement) took the SRAM clock pins off
+the finished tree and gave each a buffer on the branch that the hook's search picked, so that the flops' tree
+stays as built. Only 12 of the 28 SRAMs qualify, because the window's gate clocks its 16 banks alone, and the
+search missed its aim by up to 114 ps: the 12 pins came 64.0 ps late to 43.6 ps early against the flops around
+them, against -17.4 to 37.0 ps in run 20. The option stays off.
 
 Not done
 --------
