@@ -25,6 +25,9 @@ the M8 and M9 straps now run every 8 um.
 Three of the project's own targets, which sign-off does not judge, are not met and stay open in `signoff/pending`:
 the clock insertion delay, the SRAM clock lead and the balance of the scan chains. The project's other checks on
 run 20's layout pass. The records "Two lanes" and "Whole sign-off at two lanes" in `runs/` give the detail.
+Run 21 tried other clock structures on run 20's placement (record "Clock structure trials"). The best, root gates
+copied into 3 x 3 tiles, came to 443.5 ps routed with 69.0 ps of flop skew, so the flow keeps run 20's tree. The
+insertion limit needs one clock gate level on each path or lanes in regions of their own, both architecture changes.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
