@@ -79,3 +79,8 @@ max = 5
 figure = "lane_cycles_per_mb"
 value = "bench_cycles_per_mb * bench_lanes"
 max = 32.0
+
+# outline fixed at RTL freeze: 398.04 x 265.36 um die from 63% utilization at two lanes
+[[goal]]
+figure = "die_area_um2"
+max = 105625.0
