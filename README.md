@@ -13,8 +13,10 @@ scheduler, red registers, cyan output, grey repair and hold buffers; macros as g
 
 ## Status
 
-The block is **signed off**: the whole `make signoff` of run 20 (commit a00862c), rebuilt from the RTL, ended
-**SIGNOFF PASS**: 28 checks passed, among them slack, DRC, LVS, equivalence, the drop, the netlist simulations,
+The block has **SIGNOFF PASS from the sign-off command, and is not signed off**, because three of the project's own
+targets miss (the clock insertion delay, the SRAM clock lead and the balance of the scan chains, below). The block
+counts as signed off only when the command passes and every project script passes. The whole `make signoff` of
+run 20 (commit a00862c), rebuilt from the RTL, ended **SIGNOFF PASS** from the command: 28 checks passed, among them slack, DRC, LVS, equivalence, the drop, the netlist simulations,
 bench, coverage, mutants and the lane goal, and six had nothing to judge (no antenna rules in the kit, no frozen or
 rebuilt views, no hardened blocks, no listed faults, and the record that wrote `runs/signoff.csv`). The RTL is frozen at commit 91e029b, with one change
 after the freeze: LANES is 2 (commit e74de22), because the whole sign-off of run 16 failed on the lane range alone
@@ -22,9 +24,8 @@ at LANES = 1. Two lanes synthesize to 169,847 cells, and the core grew to 392.04
 um) at the same 63% utilization. Run 18, the first two-lane sign-off, failed on the drop alone (3.13% on VDD), and
 the M8 and M9 straps now run every 8 um.
 
-Three of the project's own targets, which sign-off does not judge, are not met and stay open in `signoff/pending`:
-the clock insertion delay, the SRAM clock lead and the balance of the scan chains. The project's other checks on
-run 20's layout pass. The records "Two lanes" and "Whole sign-off at two lanes" in `runs/` give the detail.
+The three project targets that miss, which the sign-off command does not judge, stay open in `signoff/pending`.
+The project's other checks on run 20's layout pass. The records "Two lanes" and "Whole sign-off at two lanes" in `runs/` give the detail.
 Run 21 tried other clock structures on run 20's placement (record "Clock structure trials"). The best, root gates
 copied into 3 x 3 tiles, came to 443.5 ps routed with 69.0 ps of flop skew, so the flow keeps run 20's tree. The
 insertion limit needs one clock gate level on each path or lanes in regions of their own, both architecture changes.
