@@ -82,10 +82,11 @@ eco: final
 	  $(XCT_BUILD)/final.odb $(XCT_BUILD)/final.def $(XCT_CFG) $(XCT_SDC_SRC) $(XCT_ROOT)/flow/eco.tcl -- \
 	  $(XCT_VARS) HOLD=$(XCT_HOLD_MARGIN_PS) -- $(XCT_SELF) xct-run-eco
 
-# hand-off views of the signed layout, one corner per session
+# hand-off views of the signed layout: timing views one corner per session, constraints one mode per session
+XCT_VIEWS = $(addprefix $(XCT_BUILD)/views/upwind_xct,.lef _ss.lib _ff.lib _func.sdc _shift.sdc)
 views: eco
-	@$(XCT_STAGE) views "$(XCT_BUILD)/views/upwind_xct.lef $(XCT_BUILD)/views/upwind_xct_ss.lib $(XCT_BUILD)/views/upwind_xct_ff.lib" -- \
-	  $(XCT_BUILD)/eco.odb $(XCT_SDC_SRC) $(XCT_ROOT)/flow/views.tcl -- $(XCT_VARS) -- $(XCT_SELF) xct-run-views
+	@$(XCT_STAGE) views "$(XCT_VIEWS)" -- $(XCT_BUILD)/eco.odb $(XCT_BUILD)/eco.spef $(XCT_SDC_SRC) \
+	  $(addprefix $(XCT_ROOT)/flow/,views.tcl views_sdc.tcl) -- $(XCT_VARS) -- $(XCT_SELF) xct-run-views
 
 # ---- the stages' own commands (run by flow/stage.sh when their inputs changed) --------------
 .PHONY: xct-run-synth xct-run-synth_odb xct-run-floorplan xct-run-place xct-run-cts xct-run-route xct-run-final
@@ -153,6 +154,11 @@ xct-run-views:
 	    XCT_LEF=$$([ $$c = SS ] && echo 1 || echo 0) XCT_SDC=$(XCT_SDC_SRC) SIGNOFF_MODE=func \
 	    XCT_PLATFORM_DIR=$(XCT_PLATFORM_DIR) $(call xct_pnr_script,$(XCT_ROOT)/flow/views.tcl) \
 	    > $(XCT_BUILD)/views/$$c.log 2>&1 || { tail -20 $(XCT_BUILD)/views/$$c.log; exit 1; }; \
+	done
+	for m in func shift; do \
+	  XCT_IN=$(XCT_BUILD)/eco.odb XCT_SPEF=$(XCT_BUILD)/eco.spef XCT_OUT=$(XCT_BUILD)/views XCT_SDC=$(XCT_SDC_SRC) SIGNOFF_MODE=$$m \
+	    XCT_PLATFORM_DIR=$(XCT_PLATFORM_DIR) $(call xct_pnr_script,$(XCT_ROOT)/flow/views_sdc.tcl) \
+	    > $(XCT_BUILD)/views/$$m.log 2>&1 || { tail -20 $(XCT_BUILD)/views/$$m.log; exit 1; }; \
 	done
 
 flow-check:
