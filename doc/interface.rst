@@ -226,3 +226,94 @@ During an APB reset the registers and the interrupt clear, the shadow tables kee
 with the tables it already has. The counters and their snapshot belong to the core and are cleared only by a core
 reset. Either reset drops a commit that is pending and not yet copied, so write COMMIT again after it. A commit that the
 core copied before the APB reset ended stays copied.
+
+Pin placement
+-------------
+
+The block is 398.04 x 265.36 um, and every signal pin lies on its edge near the unit that it serves. ``ct_`` is on
+the west edge at the input corridor and ``mb_`` on the east edge at the output unit. APB and ``irq`` are on the north
+edge and the clocks, resets and scan ports on the south edge, both near the middle. The supply pins VDD and VSS are
+the M9 straps over the whole block and are not listed here.
+
+=====  ==========  =====  ==================  ====
+Side   Edge        Layer  Span (um)           Pins
+=====  ==========  =====  ==================  ====
+west   x = 0       M4     88.236 to 140.940   131
+east   x = 398.04  M4     143.532 to 168.588  262
+north  y = 265.36  M5     219.084 to 266.508  82
+south  y = 0       M5     231.084 to 254.988  38
+=====  ==========  =====  ==================  ====
+
+The span runs from the centre of the first pin to the centre of the last, measured along the edge from the block's
+lower left corner. The pin placer of the layout flow chose each position from the placed logic, so the bits of a bus
+are not in bit order. The lists below give the order exactly, from the south end of the west and east edges and from
+the west end of the north and south edges. A range such as ``ct_tdata[99:96]`` stands for those bits in the order
+written. ``make handoff`` checks the abstract against this section, so a layout that moves a pin fails the hand-off
+until the section is updated.
+
+West side, ``ct_``::
+
+    ct_tdata[99:96] ct_tdata[7:6] ct_tdata[31:14] ct_tdata[12:13] ct_tdata[11:8] ct_tdata[5:3] ct_tdata[1:2]
+    ct_tdata[0] ct_tlast ct_tdata[127:126] ct_tready ct_tvalid ct_tdata[105] ct_tdata[95] ct_tdata[93:94]
+    ct_tdata[86] ct_tdata[89] ct_tdata[85] ct_tdata[92] ct_tdata[90:91] ct_tdata[87:88] ct_tdata[83]
+    ct_tdata[80] ct_tdata[84] ct_tdata[82:81] ct_tdata[120] ct_tdata[113] ct_tdata[121] ct_tdata[119]
+    ct_tdata[112] ct_tdata[106] ct_tdata[110] ct_tdata[118] ct_tdata[111] ct_tdata[108:107] ct_tdata[117]
+    ct_tdata[115] ct_tdata[101] ct_tdata[122] ct_tdata[114] ct_tdata[116] ct_tdata[123] ct_tdata[125:124]
+    ct_tdata[100] ct_tdata[103:102] ct_tdata[71] ct_tdata[109] ct_tdata[70] ct_tdata[104] ct_tdata[65]
+    ct_tdata[75:73] ct_tdata[69] ct_tdata[72] ct_tdata[66] ct_tdata[68] ct_tdata[79] ct_tdata[64] ct_tdata[67]
+    ct_tdata[78] ct_tdata[76:77] ct_tdata[59:60] ct_tdata[63] ct_tdata[50] ct_tdata[61:62] ct_tdata[57:56]
+    ct_tdata[58] ct_tdata[54:55] ct_tdata[52:53] ct_tdata[48] ct_tdata[51] ct_tdata[49] ct_tdata[43]
+    ct_tdata[36] ct_tdata[33:34] ct_tdata[47] ct_tdata[38] ct_tdata[42] ct_tdata[44] ct_tdata[41] ct_tdata[35]
+    ct_tdata[37] ct_tdata[39] ct_tdata[32] ct_tdata[40] ct_tdata[46:45]
+
+East side, ``mb_``::
+
+    mb_tvalid mb_tuser[2:0] mb_tready mb_tlast mb_tdata[9] mb_tdata[99:90] mb_tdata[8] mb_tdata[89:83]
+    mb_tdata[81:80] mb_tdata[7] mb_tdata[79:78] mb_tdata[72] mb_tdata[6:5] mb_tdata[53:52] mb_tdata[50]
+    mb_tdata[30:29] mb_tdata[20] mb_tdata[14:12] mb_tdata[33] mb_tdata[4] mb_tdata[41] mb_tdata[37] mb_tdata[43]
+    mb_tdata[34] mb_tdata[21] mb_tdata[23:24] mb_tdata[17:16] mb_tdata[40] mb_tdata[49] mb_tdata[32]
+    mb_tdata[46] mb_tdata[38] mb_tdata[18] mb_tdata[27] mb_tdata[31] mb_tdata[28] mb_tdata[10] mb_tdata[26]
+    mb_tdata[48:47] mb_tdata[11] mb_tdata[44:45] mb_tdata[3] mb_tdata[39] mb_tdata[35] mb_tdata[2] mb_tdata[25]
+    mb_tdata[22] mb_tdata[1] mb_tdata[15] mb_tdata[51] mb_tdata[42] mb_tdata[36] mb_tdata[70] mb_tdata[19]
+    mb_tdata[0] mb_tdata[112] mb_tdata[67] mb_tdata[59] mb_tdata[117] mb_tdata[102] mb_tdata[66] mb_tdata[62]
+    mb_tdata[57] mb_tdata[128] mb_tdata[110] mb_tdata[65] mb_tdata[123] mb_tdata[106] mb_tdata[56] mb_tdata[105]
+    mb_tdata[113] mb_tdata[109] mb_tdata[107] mb_tdata[54] mb_tdata[111] mb_tdata[120] mb_tdata[76] mb_tdata[73]
+    mb_tdata[108] mb_tdata[71] mb_tdata[69:68] mb_tdata[64] mb_tdata[179] mb_tdata[115] mb_tdata[189]
+    mb_tdata[183] mb_tdata[63] mb_tdata[60] mb_tdata[171] mb_tdata[121] mb_tdata[55] mb_tdata[197] mb_tdata[116]
+    mb_tdata[104] mb_tdata[101] mb_tdata[130] mb_tdata[184] mb_tdata[186] mb_tdata[131] mb_tdata[75]
+    mb_tdata[77] mb_tdata[114] mb_tdata[74] mb_tdata[178] mb_tdata[176] mb_tdata[140] mb_tdata[100]
+    mb_tdata[103] mb_tdata[58] mb_tdata[211] mb_tdata[127] mb_tdata[202] mb_tdata[216] mb_tdata[61]
+    mb_tdata[133] mb_tdata[209] mb_tdata[175] mb_tdata[82] mb_tdata[195] mb_tdata[126] mb_tdata[205]
+    mb_tdata[177] mb_tdata[151] mb_tdata[144] mb_tdata[142] mb_tdata[122] mb_tdata[152] mb_tdata[134]
+    mb_tdata[204] mb_tdata[232] mb_tdata[234] mb_tdata[155] mb_tdata[170] mb_tdata[132] mb_tdata[150]
+    mb_tdata[180] mb_tdata[154] mb_tdata[156] mb_tdata[188] mb_tdata[212] mb_tdata[214] mb_tdata[149]
+    mb_tdata[191] mb_tdata[164] mb_tdata[129] mb_tdata[136] mb_tdata[194] mb_tdata[141] mb_tdata[146]
+    mb_tdata[206] mb_tdata[215] mb_tdata[190] mb_tdata[217] mb_tdata[227] mb_tdata[172] mb_tdata[158]
+    mb_tdata[135] mb_tdata[138] mb_tdata[161] mb_tdata[157] mb_tdata[119] mb_tdata[162] mb_tdata[148]
+    mb_tdata[192] mb_tdata[198] mb_tdata[213] mb_tdata[219] mb_tdata[181] mb_tdata[139] mb_tdata[118]
+    mb_tdata[163] mb_tdata[145] mb_tdata[166] mb_tdata[124] mb_tdata[173] mb_tdata[165] mb_tdata[196]
+    mb_tdata[201] mb_tdata[125] mb_tdata[210] mb_tdata[160] mb_tdata[137] mb_tdata[174] mb_tdata[153]
+    mb_tdata[147] mb_tdata[182] mb_tdata[185] mb_tdata[168] mb_tdata[220] mb_tdata[187] mb_tdata[143]
+    mb_tdata[193] mb_tdata[200] mb_tdata[167] mb_tdata[221] mb_tdata[169] mb_tdata[222] mb_tdata[218]
+    mb_tdata[223] mb_tdata[159] mb_tdata[226] mb_tdata[207] mb_tdata[203] mb_tdata[199] mb_tdata[208]
+    mb_tdata[224:225] mb_tdata[228:231] mb_tdata[233] mb_tdata[235:255]
+
+North side, APB and ``irq``::
+
+    apb_paddr[10:11] apb_paddr[2:9] apb_prdata[17:18] apb_prdata[28:31] apb_prdata[1] apb_pwdata[17]
+    apb_prdata[19] apb_pwdata[18] apb_prdata[20] apb_pwdata[19] apb_prdata[21] apb_pwdata[20] apb_prdata[22]
+    apb_prdata[2:3] apb_prdata[5:4] apb_pslverr apb_pwdata[21:22] apb_pwdata[27:28] apb_psel apb_penable
+    apb_pwdata[29] apb_prdata[6] apb_pready apb_pwdata[30] apb_prdata[27] apb_pwdata[3] apb_pwdata[6]
+    apb_prdata[11] apb_pwrite irq apb_pwdata[5] apb_pwdata[2] apb_pwdata[4] apb_pwdata[11] apb_prdata[16]
+    apb_pwdata[1] apb_prdata[15] apb_prdata[25] apb_pwdata[15] apb_pwdata[26] apb_pwdata[7] apb_pwdata[23]
+    apb_pwdata[25] apb_pwdata[0] apb_pwdata[24] apb_pwdata[8:9] apb_prdata[26] apb_prdata[7] apb_prdata[0]
+    apb_pwdata[16] apb_prdata[24] apb_pwdata[14:13] apb_prdata[14:13] apb_pwdata[12] apb_prdata[23]
+    apb_prdata[8] apb_prdata[12] apb_prdata[9:10] apb_pwdata[10] apb_pwdata[31] apb_paddr[1:0]
+
+South side, clocks, resets and scan::
+
+    scan_in[1] scan_out[1] scan_in[2] scan_out[2] scan_in[3] scan_out[3] scan_in[4] scan_out[4] scan_in[5]
+    scan_out[5] scan_in[6] scan_out[6] scan_in[0] scan_in[7] core_clk apb_clk scan_en apb_rst_n scan_mode
+    scan_out[0] core_rst_n scan_out[7] scan_in[8] scan_out[8] scan_in[9] scan_out[9] scan_in[10] scan_out[10]
+    scan_in[11] scan_out[11] scan_in[12] scan_out[12] scan_in[13] scan_out[13] scan_in[14] scan_out[14]
+    scan_in[15] scan_out[15]

@@ -19,7 +19,7 @@ CHECK_CASES    ?= $(CHECK_ROOT)/tests/cases/checks
 CHECK_SCRIPTS = $(CHECK_PYTHON) $(CHECK_ROOT)/scripts
 
 .PHONY: checks check-scan-shift check-reset-x check-hold-share check-vt-share check-idle-power \
-        checks-bad-inputs checks-bad-inputs-gen
+        checks-bad-inputs checks-bad-inputs-gen abstract-check
 
 checks: check-vt-share check-hold-share check-reset-x check-scan-shift check-idle-power
 
@@ -40,6 +40,12 @@ check-scan-shift:
 check-idle-power:
 	cd $(CHECK_ROOT) && $(CHECK_SCRIPTS)/idle_power.py --netlist $(CHECK_NETLIST) --spef $(CHECK_SPEF) \
 	  --platform $(CHECK_PLATFORM) --simulator '$(CHECK_SIM_GATES)' --sta '$(CHECK_STA)' --out $(CHECK_OUT)/idle_power
+
+# Pin sides and order of the hand-off abstract against the interface document
+CHECK_ABSTRACT ?= $(CHECK_BUILD)/handoff/upwind_xct.lef
+
+abstract-check:
+	$(CHECK_SCRIPTS)/check_abstract.py --lef $(CHECK_ABSTRACT) --doc $(CHECK_ROOT)/doc/interface.rst
 
 # Regenerate the bad inputs
 checks-bad-inputs-gen:
