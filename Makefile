@@ -35,6 +35,7 @@ ci: model-test ci-checks ci-function ci-flow equiv ci-early ci-layout
 
 ci-checks:
 	$(MAKE) --no-print-directory flow-check-bad
+	$(MAKE) --no-print-directory abstract-check-bad
 	$(MAKE) --no-print-directory checks-bad-inputs
 
 ci-function:

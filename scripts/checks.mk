@@ -19,7 +19,7 @@ CHECK_CASES    ?= $(CHECK_ROOT)/tests/cases/checks
 CHECK_SCRIPTS = $(CHECK_PYTHON) $(CHECK_ROOT)/scripts
 
 .PHONY: checks check-scan-shift check-reset-x check-hold-share check-vt-share check-idle-power \
-        checks-bad-inputs checks-bad-inputs-gen abstract-check
+        checks-bad-inputs checks-bad-inputs-gen abstract-check abstract-check-bad
 
 checks: check-vt-share check-hold-share check-reset-x check-scan-shift check-idle-power
 
@@ -46,6 +46,10 @@ CHECK_ABSTRACT ?= $(CHECK_BUILD)/handoff/upwind_xct.lef
 
 abstract-check:
 	$(CHECK_SCRIPTS)/check_abstract.py --lef $(CHECK_ABSTRACT) --doc $(CHECK_ROOT)/doc/interface.rst
+
+# the pin check must fail on a small generated bad abstract (tests/cases/bad_abstract)
+abstract-check-bad:
+	bash $(CHECK_ROOT)/tests/cases/bad_abstract/run.sh
 
 # Regenerate the bad inputs
 checks-bad-inputs-gen:
