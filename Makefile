@@ -61,7 +61,7 @@ ci-layout:
 signoff:
 	$(MAKE) --no-print-directory synth NUM_CORES=$(NUM_CORES)
 	$(MAKE) --no-print-directory place cts route NUM_CORES=$(NUM_CORES)
-	$(MAKE) --no-print-directory final eco views NUM_CORES=$(NUM_CORES)
+	$(MAKE) --no-print-directory final eco NUM_CORES=$(NUM_CORES)
 	python3 scripts/bump_sources.py --def $(BUILD)/$(DESIGN)/eco.def --check $(SIGNOFF_CONFIG)
 	rc=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN) || rc=$$?; \
 	$(MAKE) --no-print-directory signoff-own || rc=1; exit $$rc

@@ -82,10 +82,16 @@ eco: final
 	  $(XCT_BUILD)/final.odb $(XCT_BUILD)/final.def $(XCT_CFG) $(XCT_SDC_SRC) $(XCT_ROOT)/flow/eco.tcl -- \
 	  $(XCT_VARS) HOLD=$(XCT_HOLD_MARGIN_PS) -- $(XCT_SELF) xct-run-eco
 
-# hand-off views of the signed layout: timing views one corner per session, constraints one mode per session
+# hand-off views of the signed layout: timing views one corner per session, constraints one mode per session.
+# They read the parasitics of the whole sign-off (one RC corner, the same file for SS, FF and TT), so that they
+# time the layout as sign-off did; the router's own extraction read 3.8 ps less setup slack on run 20.
+XCT_SIGNOFF_OUT ?= $(XCT_ROOT)/build/signoff/upwind_xct
+XCT_VIEWS_SPEF   = $(XCT_SIGNOFF_OUT)/parasitics/SS.spef
 XCT_VIEWS = $(addprefix $(XCT_BUILD)/views/upwind_xct,.lef _ss.lib _ff.lib _func.sdc _shift.sdc)
 views: eco
-	@$(XCT_STAGE) views "$(XCT_VIEWS)" -- $(XCT_BUILD)/eco.odb $(XCT_BUILD)/eco.spef $(XCT_SDC_SRC) \
+	@cmp -s $(XCT_SIGNOFF_OUT)/layout/final.def $(XCT_BUILD)/eco.def || \
+	  { echo "views: the sign-off in $(XCT_SIGNOFF_OUT) did not judge this eco.def; run make signoff first"; exit 1; }
+	@$(XCT_STAGE) views "$(XCT_VIEWS)" -- $(XCT_BUILD)/eco.odb $(XCT_VIEWS_SPEF) $(XCT_SDC_SRC) \
 	  $(addprefix $(XCT_ROOT)/flow/,views.tcl views_sdc.tcl) -- $(XCT_VARS) -- $(XCT_SELF) xct-run-views
 
 # ---- the stages' own commands (run by flow/stage.sh when their inputs changed) --------------
@@ -150,13 +156,13 @@ xct-run-eco:
 xct-run-views:
 	mkdir -p $(XCT_BUILD)/views
 	for c in SS FF; do \
-	  XCT_IN=$(XCT_BUILD)/eco.odb XCT_SPEF=$(XCT_BUILD)/eco.spef XCT_CORNER=$$c XCT_OUT=$(XCT_BUILD)/views \
+	  XCT_IN=$(XCT_BUILD)/eco.odb XCT_SPEF=$(XCT_VIEWS_SPEF) XCT_CORNER=$$c XCT_OUT=$(XCT_BUILD)/views \
 	    XCT_LEF=$$([ $$c = SS ] && echo 1 || echo 0) XCT_SDC=$(XCT_SDC_SRC) SIGNOFF_MODE=func \
 	    XCT_PLATFORM_DIR=$(XCT_PLATFORM_DIR) $(call xct_pnr_script,$(XCT_ROOT)/flow/views.tcl) \
 	    > $(XCT_BUILD)/views/$$c.log 2>&1 || { tail -20 $(XCT_BUILD)/views/$$c.log; exit 1; }; \
 	done
 	for m in func shift; do \
-	  XCT_IN=$(XCT_BUILD)/eco.odb XCT_SPEF=$(XCT_BUILD)/eco.spef XCT_OUT=$(XCT_BUILD)/views XCT_SDC=$(XCT_SDC_SRC) SIGNOFF_MODE=$$m \
+	  XCT_IN=$(XCT_BUILD)/eco.odb XCT_SPEF=$(XCT_VIEWS_SPEF) XCT_OUT=$(XCT_BUILD)/views XCT_SDC=$(XCT_SDC_SRC) SIGNOFF_MODE=$$m \
 	    XCT_PLATFORM_DIR=$(XCT_PLATFORM_DIR) $(call xct_pnr_script,$(XCT_ROOT)/flow/views_sdc.tcl) \
 	    > $(XCT_BUILD)/views/$$m.log 2>&1 || { tail -20 $(XCT_BUILD)/views/$$m.log; exit 1; }; \
 	done

@@ -29,4 +29,15 @@ set ::clock_tree_built 1
 read_sdc $::env(XCT_SDC)
 set_propagated_clock [all_clocks]
 write_sdc -digits 6 $out/upwind_xct_$mode.sdc
+
+# Drop the library from the driving cells, because write_sdc names the slow corner's, which a session at
+# the fast corner does not have.
+set file [open $out/upwind_xct_$mode.sdc]
+set text [read $file]
+close $file
+set count [regsub -all -line {^(set_driving_cell) -library \S+ } $text {\1 } text]
+set file [open $out/upwind_xct_$mode.sdc w]
+puts -nonewline $file $text
+close $file
+puts "views_sdc.tcl: $count driving cells without their library"
 puts "views_sdc.tcl: wrote $out/upwind_xct_$mode.sdc"
