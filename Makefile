@@ -14,11 +14,12 @@ SIGNOFF_FLAGS ?=
 -include flow/flow.mk
 -include scripts/checks.mk
 
-.PHONY: help handoff model-test cases ci ci-function ci-flow ci-early ci-layout ci-checks signoff signoff-own clean
+.PHONY: help handoff handoff-label model-test cases ci ci-function ci-flow ci-early ci-layout ci-checks signoff signoff-own clean
 
 help:
 	@echo "make ci            checks run on every landing"
 	@echo "make signoff       rebuild from RTL to GDS and run the whole sign-off and the project's own checks"
+	@echo "make handoff XCT_RUN=N   hand-off views of the signed layout in build/upwind_xct/handoff"
 	@echo "make model-test    reference-model unit tests"
 	@echo "make cases         regenerate tests/cases from the generator"
 
@@ -73,15 +74,15 @@ signoff-own:
 clean:
 	rm -rf $(BUILD)/$(DESIGN) $(BUILD)/signoff
 
-# hand-off views from the signed layout
+# hand-off views of the signed layout, after make signoff, named by the layout's run (XCT_RUN) and this
+# checkout's commit
 HANDOFF := $(BUILD)/$(DESIGN)/handoff
+XCT_RUN ?=
 
-handoff: views
-	mkdir -p $(HANDOFF)
-	cp $(BUILD)/$(DESIGN)/eco.gds $(HANDOFF)/$(DESIGN).gds
-	cp $(BUILD)/$(DESIGN)/eco.def $(HANDOFF)/$(DESIGN).def
-	cp $(BUILD)/$(DESIGN)/eco.v $(HANDOFF)/$(DESIGN).v
-	cp $(BUILD)/$(DESIGN)/eco.spef $(HANDOFF)/$(DESIGN).spef
-	cp $(BUILD)/$(DESIGN)/views/$(DESIGN).lef $(BUILD)/$(DESIGN)/views/$(DESIGN)_ss.lib $(BUILD)/$(DESIGN)/views/$(DESIGN)_ff.lib $(HANDOFF)/
-	cp constraints/$(DESIGN).sdc $(HANDOFF)/$(DESIGN).sdc
-	@echo "handoff: GDS, DEF, netlist, SPEF, SDC, LEF abstract and Liberty views at SS and FF in $(HANDOFF)"
+handoff: handoff-label views
+	python3 scripts/write_handoff.py --build $(BUILD)/$(DESIGN) --spef $(XCT_VIEWS_SPEF) --out $(HANDOFF) \
+	  --run '$(XCT_RUN)' --commit "$$(git describe --always --dirty)"
+	$(MAKE) --no-print-directory abstract-check CHECK_ABSTRACT=$(abspath $(HANDOFF))/$(DESIGN).lef
+
+handoff-label:
+	@test -n '$(XCT_RUN)' || { echo "handoff: name the layout's run, for example make handoff XCT_RUN=22"; exit 1; }
