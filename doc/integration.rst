@@ -7,34 +7,63 @@ hand-off contains, how to connect and constrain the block, and which figures res
 Hand-off views
 --------------
 
-``make handoff`` copies the views of the signed layout (after the ECO stage) into ``build/upwind_xct/handoff``.
+``make handoff XCT_RUN=N`` collects the views of the signed layout (after the ECO stage) into
+``build/upwind_xct/handoff``, where N names the run that made the layout. Run it after ``make signoff``. It then checks
+the abstract's pins against the section "Pin placement" of the UPWIND-XCT interface.
 
-==========================  ===============================================================
-View                        Use
-==========================  ===============================================================
-``upwind_xct.gds``          layout, merged with the standard cells and the SRAM macros' views
-``upwind_xct.def``          placed and routed design
-``upwind_xct.v``            final netlist, with scan flops and the stitched chains
-``upwind_xct.spef``         parasitics from the platform's extraction rules
-``upwind_xct.sdc``          the block's constraints, both modes (``SIGNOFF_MODE`` selects one)
-``upwind_xct.lef``          abstract, with the block's pin order (west ``ct_``, east ``mb_``, north APB, south
-                            clocks, resets and scan)
-``upwind_xct_ss.lib``       timing view at SS (0.63 V, 100 C)
-``upwind_xct_ff.lib``       timing view at FF
-==========================  ===============================================================
+=========================  ==========================================================================================
+View                       Contents
+=========================  ==========================================================================================
+``upwind_xct.gds``         layout, merged with the standard cells of all three Vts; the SRAM macros are empty cells
+``upwind_xct.def``         placed and routed design
+``upwind_xct.v``           final netlist, with scan flops and the 16 stitched chains, without fill, decap and tap cells
+``upwind_xct.spef``        parasitics of the signed layout, as the whole sign-off extracted them (OpenRCX with the
+                           platform's extraction rules); one RC corner, which serves SS and FF alike
+``upwind_xct_func.sdc``    constraints of the functional mode, resolved
+``upwind_xct_shift.sdc``   constraints of scan shift, resolved
+``upwind_xct.lef``         abstract, pins as "Pin placement" in the interface gives them
+``upwind_xct_ss.lib``      timing view at SS (0.63 V, 100 C), functional mode
+``upwind_xct_ff.lib``      timing view at FF (0.77 V, 0 C), functional mode
+``manifest.tsv``           each view's file, size, SHA-256, commit and run
+=========================  ==========================================================================================
 
-Each timing view is written in a session of its own, with only its corner's libraries loaded, from the SDC without
-its driving cells (``XCT_VIEW=1``), because a view written with several corners loaded takes the slow
-clock-to-output at the fast corner and would hide hold misses at your level. Paths through the SRAM macros use
-their typical views at both corners.
+Every view but the GDS starts with a comment that names the run and the commit of the checkout that wrote the
+hand-off (``git describe --always --dirty``), and the manifest repeats both for each file.
+
+The kit's SRAMs have a LEF and a Liberty view but no layout, so the GDS holds their instances as empty cells of the
+same names. Merge your SRAMs' layout into them at the chip's stream-out.
+
+Each SDC file holds the block's sign-off constraints of one mode, written out by the router from the signed layout:
+clocks and their uncertainty, port delays, loads, driving cells, derates, case analysis and the bounds between the
+clocks. Times are in ps and loads in fF, the units of the ASAP7 Liberty. Each port delay counts from a register whose
+clock arrives near the mean at SS and FF together (``-reference_pin``). Sign-off picks such a register for each
+corner on its own, so a port budget can differ from sign-off's by the small gap between the two registers' arrivals.
+The source SDC is not handed off, because it chooses those registers from the layout with sign-off's helper.
+
+Each timing view is written in a session of its own, with only its corner's libraries loaded (LVT, RVT and SLVT), the
+SPEF above, propagated clocks, and the SDC without its driving cells. A view written with several corners
+loaded takes the slow clock-to-output at the fast corner and would hide hold misses at your level, and a driving cell
+on the clock port would be counted into every arc. In run 20's views every clock-to-output at FF is 0.53 to 0.61 times
+the one at SS (``mb_tvalid`` 319 ps against 522 ps, the smallest entries of its tables).
+
+Estimates
+~~~~~~~~~
+
+The SRAM macros have abstract models only, with one typical Liberty view that serves at SS and FF alike. The SDC
+derates their cells by 10% early and late for that reason. These figures rest on those models and are estimates:
+
+- the timing of every path that starts or ends at an SRAM pin, in the timing views and in any analysis of the
+  netlist with the SPEF
+- the clock arrival at the SRAM clock pins, whose load comes from the same views
+- the SRAM power, and every IR and power figure that includes it (see Power)
 
 Clocks and resets
 -----------------
 
 Drive ``core_clk`` at 714 ps and ``apb_clk`` at 10 ns from independent sources. Both enter at the south edge near the
 middle. The core clock tree starts at that pin, so your clock arrival at the pin is the block's latency origin. Inside
-the block core_clk reaches its flops 300 to 407 ps after the pin at SS (332 ps on average, 206 ps at FF), and apb_clk
-241 to 307 ps (run 15). The Liberty views carry these latencies, so balance your tree against the views, not against
+the block core_clk reaches its flops 371 to 479 ps after the pin at SS (421 ps on average, 254 ps at FF), and apb_clk
+185 to 238 ps (run 20). The Liberty views carry these latencies, so balance your tree against the views, not against
 an ideal clock.
 
 Assert each reset for at least 80 ns. Either reset can be asserted alone at any time, and the block synchronizes it

@@ -63,8 +63,16 @@ DEF, the equivalence of the layout's netlist with the RTL, and the sign-off layo
 `make signoff` rebuilds everything from the RTL and runs the whole sign-off (two checks at a time, `SIGNOFF_JOBS`) and the project's own checks (clock
 insertion and skew, scan shift through every chain, reset X check, hold-buffer and Vt shares, idle power,
 floorplan). In run 20 the flow took about 30 minutes and sign-off 4.5 hours, most of it in the DRC check, with
-memory for two checks at a time on a 48 GB machine. `make handoff` collects the GDS, DEF, netlist, SPEF, SDC, LEF abstract and the Liberty views at SS and
-FF.
+memory for two checks at a time on a 48 GB machine.
+
+After `make signoff`, `make handoff XCT_RUN=N` writes the hand-off views into `build/upwind_xct/handoff`, with N the
+layout's run: GDS, DEF, netlist, sign-off's SPEF, the SDC of each mode, the LEF abstract and the Liberty views at SS
+and FF, each named by run and commit in a header and in `manifest.tsv`. It ends with the pin check of the abstract
+against "Pin placement" in the interface document. The integration notes list the views. To write the views of a
+layout that an earlier commit built, copy its build folder with `stamps/` and its sign-off's folder, and add `-o eco`,
+so that make takes that layout as it is. Without it, the flow reruns every stage whose scripts have changed since. For
+run 20's layout (commit a00862c) that is the clock tree stage and all after it, because run 21 changed the tree's
+scripts and settings.
 
 The project needs the machine's `signoff` command, which is its sign-off, and the synthesis, layout, simulation and
 equivalence tools named in `tools/README.rst`, where their versions and the step each runs are listed.
