@@ -40,6 +40,12 @@ clock arrives near the mean at SS and FF together (``-reference_pin``). Sign-off
 corner on its own, so a port budget can differ from sign-off's by the small gap between the two registers' arrivals.
 The source SDC is not handed off, because it chooses those registers from the layout with sign-off's helper.
 
+In scan shift the SDC holds ``scan_en`` at 1, which holds the SE pin of every clock gate (ICG) at 1. With the kit's
+Liberty, OpenSTA passes no clock through such a gate, so the shift paths of the registers behind the gates go untimed.
+Sign-off times them, because its copy of the Liberty has no ``when`` condition on the ICG's clock arcs. On run 20's
+hand-off, OpenSTA found no path to the scan input of a gated lane register in scan shift, where the functional mode
+gives it 29.3 ps of hold slack at SS. Time scan shift at your level with that condition taken out as well.
+
 Each timing view is written in a session of its own, with only its corner's libraries loaded (LVT, RVT and SLVT), the
 SPEF above, propagated clocks, and the SDC without its driving cells. A view written with several corners
 loaded takes the slow clock-to-output at the fast corner and would hide hold misses at your level, and a driving cell
