@@ -5,13 +5,18 @@
 # Limits (flow targets): insertion at most XCT_MAX_INSERTION_PS (380), flop skew (spread of late arrivals) at most
 # XCT_MAX_SKEW_PS (60),
 # SRAM clock pins 40..60 ps before the mean of the flops around them. Exits 1 on a miss.
+# Insertion is the propagated latency from the clock port. The limit is judged on the late arrival with the
+# SDC's 5% late derate; the same figures without any derate follow as "nominal" lines.
+# A cell on a clock path without a timing model fails the report (XCT_CLOCK_REPORT_VT narrows the libraries
+# read, to show that failure).
 set pdir $::env(XCT_PLATFORM_DIR)
 set max_ins [expr {[info exists ::env(XCT_MAX_INSERTION_PS)] ? $::env(XCT_MAX_INSERTION_PS) : 380.0}]
 set max_skew [expr {[info exists ::env(XCT_MAX_SKEW_PS)] ? $::env(XCT_MAX_SKEW_PS) : 60.0}]
+set vts [expr {[info exists ::env(XCT_CLOCK_REPORT_VT)] ? $::env(XCT_CLOCK_REPORT_VT) : "LVT RVT SLVT"}]
 set corners {slow SS 211120 220122 220123 fast FF 211120 220122 220123}
 define_corners slow fast
 foreach {corner tag d1 d2 d3} $corners {
-    foreach vt {LVT RVT} {
+    foreach vt $vts {
         foreach f [list asap7sc7p5t_AO_${vt}_${tag}_nldm_$d1.lib.gz asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_$d2.lib.gz \
                        asap7sc7p5t_OA_${vt}_${tag}_nldm_$d1.lib.gz asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_$d1.lib.gz \
                        asap7sc7p5t_SEQ_${vt}_${tag}_nldm_$d3.lib] {
@@ -21,12 +26,57 @@ foreach {corner tag d1 d2 d3} $corners {
     foreach m {fakeram_256x128 fakeram_256x64 fakeram7_64x256} { read_liberty -corner $corner $pdir/lib/NLDM/$m.lib }
 }
 read_db $::env(XCT_IN)
+
+# every cell between a clock port and its sinks needs a timing model
+set block [ord::get_db_block]
+set missing [dict create]
+set seen [dict create]
+set queue {}
+foreach port {core_clk apb_clk} {
+    set bterm [$block findBTerm $port]
+    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} { lappend queue [$bterm getNet] }
+}
+set clock_cells 0
+while {[llength $queue]} {
+    set net [lindex $queue 0]; set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach it [$net getITerms] {
+        if {![$it isInputSignal]} continue
+        set inst [$it getInst]
+        set m [[$inst getMaster] getName]
+        if {![regexp {^(BUF|INV|HB|CKINV|ICG)} $m]} continue
+        if {[string match ICG* $m] && [[$it getMTerm] getName] ne "CLK"} continue
+        incr clock_cells
+        if {![llength [get_lib_cells -quiet */$m]]} { dict incr missing $m }
+        foreach o [$inst getITerms] {
+            if {[$o isOutputSignal] && [$o getNet] ne "NULL"} { lappend queue [$o getNet] }
+        }
+    }
+}
+if {[dict size $missing]} {
+    dict for {m n} $missing { puts "clock_report.tcl: FAIL: $n clock cell(s) of $m have no timing model" }
+    exit 1
+}
+puts "clock_report.tcl: $clock_cells clock cells, each with a timing model"
+
 set ::clock_tree_built 1
 read_sdc $::env(XCT_SDC)
 source $pdir/setRC.tcl
 set_propagated_clock [all_clocks]
-# routed: extracted-like global-route estimate; placed: clock wires as M5, as the flow's tree was built
-if {[catch {estimate_parasitics -global_routing}]} { set_wire_rc -clock -layer M5; estimate_parasitics -placement }
+# signed layout: sign-off's extraction (XCT_SPEF_DIR with SS.spef and FF.spef); routed: global-route estimate;
+# placed: clock wires as M5, as the flow's tree was built
+if {[info exists ::env(XCT_SPEF_DIR)] && $::env(XCT_SPEF_DIR) ne ""} {
+    read_spef -corner slow $::env(XCT_SPEF_DIR)/SS.spef
+    read_spef -corner fast $::env(XCT_SPEF_DIR)/FF.spef
+    set parasitics "extracted: $::env(XCT_SPEF_DIR)"
+} elseif {![catch {estimate_parasitics -global_routing}]} {
+    set parasitics "global-route estimate"
+} else {
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+    set parasitics "placement estimate, clock wires as M5"
+}
 
 # {early late} of the rising clock edge at a pin, for one corner
 proc clock_at {pin corner} {
@@ -62,6 +112,7 @@ foreach inst [$block getInsts] {
 set out [open $::env(XCT_OUT) w]
 set fail 0
 puts $out "# clock insertion (ps, rising edge, early:late) at every flop and SRAM clock pin; [llength $flops] flops, [llength $srams] SRAMs"
+puts $out "# [file tail $::env(XCT_IN)], parasitics: $parasitics"
 foreach corner {slow fast} {
     set lat [dict create]
     foreach inst $flops {
@@ -86,6 +137,7 @@ foreach corner {slow fast} {
         set r [clock_at [get_pins [$inst getName]/clk] $corner]
         if {![llength $r]} { puts $out "$corner SRAM [$inst getName]: no clock"; set fail 1; continue }
         lassign $r clk e l
+        if {$l > $max_ins} { puts $out "  MISS: SRAM [$inst getName] insertion $l ps over $max_ins"; set fail 1 }
         # flops within 60 um of the SRAM's outline
         set mb [$inst getBBox]
         set lim [expr {60 * [$block getDbUnitsPerMicron]}]
@@ -107,6 +159,30 @@ foreach inst $flops {
     set r1 [clock_at [get_pins [$inst getName]/CLK] slow]; set r2 [clock_at [get_pins [$inst getName]/CLK] fast]
     if {[llength $r1] && [llength $r2]} { puts $out [format "flop %-60s %-8s slow %7.1f:%7.1f fast %7.1f:%7.1f" $line [lindex $r1 0] {*}[lrange $r1 1 2] {*}[lrange $r2 1 2]] }
 }
+# the same arrivals without derates
+unset_timing_derate
+foreach corner {slow fast} {
+    set lat [dict create]
+    foreach inst $flops {
+        set r [clock_at [get_pins [$inst getName]/CLK] $corner]
+        if {[llength $r]} { lassign $r clk e l; dict lappend lat $clk [list $e $l] }
+    }
+    foreach clk [lsort [dict keys $lat]] {
+        set late [lmap r [dict get $lat $clk] {lindex $r 1}]
+        set mx [tcl::mathfunc::max {*}$late]; set mn [tcl::mathfunc::min {*}$late]
+        set mean [expr {[tcl::mathop::+ {*}$late] / double([llength $late])}]
+        puts $out [format "%-5s %-8s nominal, no derate: insertion min %7.1f mean %7.1f max %7.1f  skew %6.1f" $corner $clk $mn $mean $mx [expr {$mx - $mn}]]
+    }
+    set sram_late {}
+    foreach inst $srams {
+        set r [clock_at [get_pins [$inst getName]/clk] $corner]
+        if {[llength $r]} { lappend sram_late [lindex $r 2] }
+    }
+    if {[llength $sram_late]} {
+        puts $out [format "%-5s SRAMs    nominal, no derate: insertion min %7.1f max %7.1f" $corner [tcl::mathfunc::min {*}$sram_late] [tcl::mathfunc::max {*}$sram_late]]
+    }
+}
+
 close $out
 puts "clock_report.tcl: wrote $::env(XCT_OUT)"
 exit $fail
