@@ -66,6 +66,7 @@ export XCT_FENCES          ?= 0
 # ---- placement -----------------------------------------------------------------------------
 export PLACE_DENSITY       ?= 0.70
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(XCT_FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(XCT_FLOW_DIR)/gpl_post.tcl
 export XCT_SCAN_CHAINS     ?= 16
 export POST_DETAIL_PLACE_TCL = $(XCT_FLOW_DIR)/place_report.tcl
 
@@ -73,12 +74,14 @@ export POST_DETAIL_PLACE_TCL = $(XCT_FLOW_DIR)/place_report.tcl
 export PRE_CTS_TCL          = $(XCT_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL         = $(XCT_FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# Threshold of every clock cell (buffers, root and bank gates): L (LVT) or SL (SLVT)
+export XCT_CLOCK_VT        ?= L
 # BUFx12 and up only: the small buffers left leaves with slews over 200 ps and 14 levels
-export CTS_BUF_LIST         = BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-export CTS_ARGS             = -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -root_buf BUFx16f_ASAP7_75t_L -max_skew 40 -sink_clustering_size 30 -sink_clustering_max_diameter 60
+export CTS_BUF_LIST         = BUFx12_ASAP7_75t_$(XCT_CLOCK_VT) BUFx16f_ASAP7_75t_$(XCT_CLOCK_VT)
+export CTS_ARGS             = -buf_list {$(CTS_BUF_LIST)} -root_buf BUFx16f_ASAP7_75t_$(XCT_CLOCK_VT) -max_skew 40 -sink_clustering_size 30 -sink_clustering_max_diameter 60
 export XCT_SRAM_EARLY_PS    ?= 50
 # every root gate (u_gate_*, u_gate_lane) becomes this cell before the tree: LVT, as the plan asks of clock cells
-export XCT_ROOT_GATE       ?= ICGx2_ASAP7_75t_L
+export XCT_ROOT_GATE       ?= ICGx2_ASAP7_75t_$(XCT_CLOCK_VT)
 # 1: SRAM clock pins off before the tree, hung on the register tree after by a buffer each (cts_pre/cts_post);
 # 0: the tree builder clocks them. On the RTL of 2026-12-22 (SS, after CTS) hanging left them 4..198 ps late and
 # flop skew 215 ps; the builder's tree left them 7..29 ps late and skew 119 ps, so 0 is the default for now.

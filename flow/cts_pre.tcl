@@ -194,8 +194,125 @@ proc ::xct::tile_root_gates {} {
     puts "cts_pre.tcl: $copies root gate copies added"
 }
 
+# XCT_GATE_AT_SINKS=1: each root gate goes to the centre of the clock pins that it drives, the input unit's
+# kept inside the west band, so that no branch runs out to the corridor and back.
+proc ::xct::gates_at_sinks {} {
+    lassign [::xct::core] cx cy W H
+    lassign [dict get [::xct::boxes] input] ix0 iy0 ix1 iy1
+    set n 0
+    foreach inst [::xct::insts_of_master ICG*] {
+        set name [::xct::plain [$inst getName]]
+        if {![regexp {^(u_gate_[a-z0-9_]+|g_lane\[[0-9]+\]\.u_gate_lane)\.} $name - unit]} continue
+        set sx 0.0; set sy 0.0; set k 0
+        foreach it [[[$inst findITerm GCLK] getNet] getITerms] {
+            if {![$it isInputSignal]} continue
+            lassign [$it getAvgXY] ok x y
+            set sx [expr {$sx + $x}]; set sy [expr {$sy + $y}]; incr k
+        }
+        if {$k == 0} continue
+        set x [::xct::um [expr {$sx / $k}]]; set y [::xct::um [expr {$sy / $k}]]
+        if {$unit eq "u_gate_input"} {
+            set x [expr {min(max($x, $cx + $ix0 + 2), $cx + $ix1 - 4)}]
+            set y [expr {min(max($y, $cy + $iy0 + 2), $cy + $iy1 - 2)}]
+        }
+        $inst setLocation [::xct::dbu $x] [::xct::dbu $y]
+        $inst setPlacementStatus PLACED
+        puts [format "cts_pre.tcl: %-22s at (%.1f, %.1f), centre of %d clock pins" $unit $x $y $k]
+        incr n
+    }
+}
+
+# XCT_FOLD_GATES=1: one gate level on every path. A bank gate below a root gate takes the root gate's enable
+# into its own (an AND2 at the bank gate) and its clock from the root gate's clock, which is the same gated
+# clock cycle by cycle: both enables are latched in the same low phase, and both test enables are scan_en.
+# The root gate keeps only the loads that had no bank gate, and is removed when none are left.
+proc ::xct::fold_gates {} {
+    set block [ord::get_db_block]
+    set and2 [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+    set folded 0; set removed 0; set kept 0; set ands 0
+    foreach root [::xct::insts_of_master ICG*] {
+        set name [::xct::plain [$root getName]]
+        if {![regexp {^(u_gate_[a-z0-9_]+|g_lane\[[0-9]+\]\.u_gate_lane)\.} $name - unit]} continue
+        set clk [[$root findITerm CLK] getNet]
+        set ena [[$root findITerm ENA] getNet]
+        set gclk [[$root findITerm GCLK] getNet]
+        set always_on [::xct::is_tied_high $ena]
+        set others 0
+        set n 0
+        set anded [dict create]
+        foreach it [$gclk getITerms] {
+            if {![$it isInputSignal]} continue
+            set load [$it getInst]
+            if {![string match ICG* [[$load getMaster] getName]] || [[$it getMTerm] getName] ne "CLK"} { incr others; continue }
+            if {!$always_on} {
+                set bank_ena [$load findITerm ENA]
+                set old [$bank_ena getNet]
+                if {![dict exists $anded [$old getName]]} {
+                    set gate [odb::dbInst_create $block $and2 "xct_fold_${unit}_$n"]
+                    set net [odb::dbNet_create $block "xct_fold_en_${unit}_$n"]
+                    [$gate findITerm A] connect $ena
+                    [$gate findITerm B] connect $old
+                    [$gate findITerm Y] connect $net
+                    lassign [$load getLocation] lx ly
+                    $gate setLocation $lx $ly
+                    $gate setPlacementStatus PLACED
+                    dict set anded [$old getName] $net
+                    incr ands
+                }
+                $bank_ena disconnect
+                $bank_ena connect [dict get $anded [$old getName]]
+            }
+            $it disconnect
+            $it connect $clk
+            incr n
+        }
+        incr folded $n
+        if {$others == 0} {
+            odb::dbInst_destroy $root
+            odb::dbNet_destroy $gclk
+            incr removed
+        } else {
+            incr kept
+        }
+        puts "cts_pre.tcl: $unit: $n bank gates folded, $others other loads stay on the root gate"
+    }
+    global_connect
+    detailed_placement
+    puts "cts_pre.tcl: $folded bank gates folded ($ands enable gates), $removed root gates removed, $kept kept"
+}
+proc ::xct::is_tied_high {net} {
+    for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+        set next "NULL"
+        foreach it [$net getITerms] {
+            if {![$it isOutputSignal]} continue
+            set m [[[$it getInst] getMaster] getName]
+            if {[string match TIEHI* $m]} { return 1 }
+            if {[string match BUF* $m]} { set next [[[$it getInst] findITerm A] getNet] }
+        }
+        set net $next
+    }
+    return 0
+}
+
+# Bank gates that synthesis inserted take the clock cells' threshold (XCT_CLOCK_VT: L or SL).
+proc ::xct::bank_gates_vt {} {
+    set vt [expr {[info exists ::env(XCT_CLOCK_VT)] ? $::env(XCT_CLOCK_VT) : "L"}]
+    set n 0
+    foreach inst [::xct::insts_of_master ICG*] {
+        set name [[$inst getMaster] getName]
+        if {![regexp {^(ICG[^_]+)_ASAP7_75t_([A-Z]+)$} $name - size have] || $have eq $vt} continue
+        set master [[ord::get_db] findMaster ${size}_ASAP7_75t_$vt]
+        if {$master eq "NULL"} { error "cts_pre.tcl: no cell ${size}_ASAP7_75t_$vt" }
+        $inst swapMaster $master
+        incr n
+    }
+    puts "cts_pre.tcl: $n bank clock gates moved to the ${vt}VT cells"
+}
+
 ::xct::size_root_gates
-::xct::place_clock_gates
+::xct::bank_gates_vt
+if {[info exists ::env(XCT_FOLD_GATES)] && $::env(XCT_FOLD_GATES)} { ::xct::fold_gates }
+if {[info exists ::env(XCT_GATE_AT_SINKS)] && $::env(XCT_GATE_AT_SINKS)} { ::xct::gates_at_sinks } else { ::xct::place_clock_gates }
 detailed_placement
 if {[info exists ::env(XCT_GATE_TILES)] && $::env(XCT_GATE_TILES) ne ""} { ::xct::tile_root_gates }
 if {[info exists ::env(XCT_LEAF_GATES)] && $::env(XCT_LEAF_GATES)} { ::xct::drive_leaf_gates }

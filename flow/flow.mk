@@ -25,8 +25,11 @@ XCT_CORE_H ?= 261.36
 export XCT_CORE_W XCT_CORE_H
 
 XCT_RTL = $(shell python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); print(" ".join(d["files"]))' $(XCT_DESIGN) 2>/dev/null)
-XCT_VARS = W=$(XCT_CORE_W) H=$(XCT_CORE_H) FENCES='$(XCT_FENCES)' DENSITY=$(PLACE_DENSITY) DONT_USE='$(XCT_DONT_USE_CELLS)'
+XCT_VARS = W=$(XCT_CORE_W) H=$(XCT_CORE_H) FENCES='$(XCT_FENCES)' LANE_REGIONS=$(XCT_LANE_REGIONS) DENSITY=$(PLACE_DENSITY) DONT_USE='$(XCT_DONT_USE_CELLS)'
 XCT_FENCES ?= 0
+# 1: at two lanes, each lane in a region of its own (north-east, south-east) with its staging banks
+XCT_LANE_REGIONS ?= 0
+export XCT_LANE_REGIONS
 XCT_SRAM_HANG ?= 0
 export XCT_SRAM_HANG
 # tree trials of run 21, off by default: root gates copied into a grid of tiles ("3 3"),
@@ -34,6 +37,9 @@ export XCT_SRAM_HANG
 XCT_GATE_TILES ?=
 XCT_LEAF_GATES ?= 0
 export XCT_GATE_TILES XCT_LEAF_GATES
+# threshold of the clock cells (L or SL)
+XCT_CLOCK_VT ?= L
+export XCT_CLOCK_VT
 PLACE_DENSITY ?= 0.70
 export XCT_FENCES PLACE_DENSITY
 
@@ -61,12 +67,12 @@ floorplan: synth
 
 place: floorplan
 	@$(XCT_STAGE) place "$(XCT_BUILD)/place.odb $(XCT_BUILD)/place.def" -- $(XCT_BUILD)/floorplan.odb $(XCT_CFG) \
-	  $(addprefix $(XCT_ROOT)/flow/,scan_stitch.tcl place_report.tcl) -- $(XCT_VARS) -- $(XCT_SELF) xct-run-place
+	  $(addprefix $(XCT_ROOT)/flow/,scan_stitch.tcl gpl_post.tcl place_report.tcl) -- $(XCT_VARS) -- $(XCT_SELF) xct-run-place
 	@cat $(XCT_BUILD)/place_report.txt 2>/dev/null || true
 
 cts: place
 	@$(XCT_STAGE) cts "$(XCT_BUILD)/cts.odb $(XCT_BUILD)/cts.def" -- $(XCT_BUILD)/place.odb $(XCT_CFG) $(XCT_SDC_SRC) \
-	  $(addprefix $(XCT_ROOT)/flow/,cts_pre.tcl cts_post.tcl) -- $(XCT_VARS) HANG=$(XCT_SRAM_HANG) TILES='$(XCT_GATE_TILES)' LEAF=$(XCT_LEAF_GATES) -- $(XCT_SELF) xct-run-cts
+	  $(addprefix $(XCT_ROOT)/flow/,cts_pre.tcl cts_post.tcl) -- $(XCT_VARS) HANG=$(XCT_SRAM_HANG) TILES='$(XCT_GATE_TILES)' LEAF=$(XCT_LEAF_GATES) CLOCK_VT=$(XCT_CLOCK_VT) -- $(XCT_SELF) xct-run-cts
 
 route: cts
 	@$(XCT_STAGE) route "$(XCT_BUILD)/route.odb" -- $(XCT_BUILD)/cts.odb $(XCT_CFG) $(XCT_ROOT)/flow/grt_pre.tcl -- $(XCT_VARS) -- \

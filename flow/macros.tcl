@@ -52,7 +52,10 @@ proc ::xct::centred {box area} {
 proc ::xct::make_fences {} {
     # XCT_FENCES: 0 (none), 1 or all, or a list of fence names (input xbar output lane0..lane3)
     set which [expr {[info exists ::env(XCT_FENCES)] ? $::env(XCT_FENCES) : "input xbar output"}]
-    if {$which in {0 "" none}} { puts "macros.tcl: no fences"; return }
+    if {$which in {0 "" none}} {
+        if {![::xct::lane_fences]} { puts "macros.tcl: no fences"; return }
+        set which {}
+    }
     if {$which in {1 all}} { set which {input xbar output lane0 lane1 lane2 lane3} }
     set dens [expr {[info exists ::env(XCT_FENCE_DENSITY)] ? $::env(XCT_FENCE_DENSITY) : 0.55}]
     set block [ord::get_db_block]
@@ -65,6 +68,10 @@ proc ::xct::make_fences {} {
     for {set i 0} {$i < 4} {incr i} {
         dict set members lane$i [format {^g_lane\[%d\]\.(u_lane\.u_(map|mv_scale|mode_eval|pack)|u_lane\.[^u]|u_stage\.)} $i]
     }
+    if {[::xct::lane_fences]} {
+        set which [lsearch -all -inline -not -glob $which {lane*}]
+        lappend which lane0 lane1
+    }
     set unit_cells [::xct::attribute_cells $members]
     lassign [dict get $b corridor] k0 c0 k1 c1
     set need [dict create]
@@ -76,6 +83,10 @@ proc ::xct::make_fences {} {
     dict set shapes xbar [list [list $k0 $c0 [expr {$k0 + $xw}] $c1]]
     set east_min [expr {$k0 + $xw}]
     for {set i 0} {$i < 4} {incr i} {
+        if {[::xct::lane_fences]} {
+            if {$i < 2} { dict set shapes lane$i [dict get $b lane$i] }
+            continue
+        }
         lassign [dict get $b lane$i] band col
         lassign $col x0 y0 x1 y1
         set extra [expr {[dict get $need lane$i] - ($x1 - $x0) * ($y1 - $y0)}]
@@ -113,6 +124,8 @@ proc ::xct::make_fences {} {
 proc ::xct::attribute_cells {members} {
     set unit [dict create]
     set todo {}
+    # lane regions hold for global placement alone, so every lane cell must be attributed: follow longer chains
+    set passes [expr {[::xct::lane_fences] ? 64 : 8}]
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
         if {[$master isBlock] || [$master getType] ne "CORE"} continue
@@ -123,7 +136,7 @@ proc ::xct::attribute_cells {members} {
         }
         if {![dict exists $unit $inst]} { dict set unit $inst "" }
     }
-    for {set pass 0} {$pass < 8 && [llength $todo]} {incr pass} {
+    for {set pass 0} {$pass < $passes && [llength $todo]} {incr pass} {
         set left {}
         foreach inst $todo {
             set found ""

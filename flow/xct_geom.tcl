@@ -54,6 +54,14 @@ proc ::xct::boxes {} {
     dict set b win_north [list $win_x0 $c1 $win_x1 $H]
     dict set b nbr_sw    [list 0 0 $win_x0 $c0]
     dict set b nbr_nw    [list 0 $c1 $win_x0 $H]
+    # lane regions: the north and south halves east of the crossbar
+    if {[lane_regions]} {
+        dict set b lane0 [list [list $xbar1 [expr {$H / 2.0}] $W $H]]
+        dict set b lane1 [list [list $xbar1 0 $W [expr {$H / 2.0}]]]
+        dict set b stage_se [list $st0 0 $st1 [lindex $ram7 1]]
+        dict set b stage_ne [list $st0 [expr {$H - [lindex $ram7 1]}] $st1 $H]
+        return $b
+    }
     # lanes 0..3 from north to south: a band of the corridor east of the crossbar, and of the lane column
     set nl 4
     for {set i 0} {$i < $nl} {incr i} {
@@ -96,16 +104,38 @@ proc ::xct::macro_plan {} {
         lappend plan [list [format {u_nbr\.g_bank\[%d\]\.} [expr {2*$r+1}]] $xr $y $orr fakeram_256x64]
     }
     # staging: lane i has banks 0 (west column) and 1 (east column), facing; lanes 0,1 north-east, 2,3 south-east;
-    # read data (lower half of the pin edge) toward the output unit between the groups
+    # read data (lower half of the pin edge) toward the output unit between the groups. With lane regions at
+    # two lanes, lane 1 takes the south-east corner, beside its own region.
     set st1 [expr {$W - $stage_east_gap}]; set st0 [expr {$st1 - $stage_w}]
     set xe [expr {$st1 - $w7}]
     set y1 [expr {$H - 2*$h7 - $stack_gap}]
     set y2 [expr {$h7 + $stack_gap}]
-    foreach {lane y ow oe} [list 0 [expr {$H - $h7}] MY R0 1 $y1 MY R0 2 $y2 R180 MX 3 0 R180 MX] {
+    set rows [list 0 [expr {$H - $h7}] MY R0 1 $y1 MY R0 2 $y2 R180 MX 3 0 R180 MX]
+    if {[lane_regions]} { set rows [list 0 [expr {$H - $h7}] MY R0 1 0 R180 MX] }
+    foreach {lane y ow oe} $rows {
         lappend plan [list [format {g_lane\[%d\]\.u_stage\.g_bank\[0\]\.} $lane] $st0 $y $ow fakeram7_64x256]
         lappend plan [list [format {g_lane\[%d\]\.u_stage\.g_bank\[1\]\.} $lane] $xe  $y $oe fakeram7_64x256]
     }
     return $plan
+}
+
+# Lanes in the netlist, from their staging banks
+proc ::xct::lane_count {} {
+    set lanes [dict create]
+    foreach inst [insts_of_master fakeram7*] {
+        if {[regexp {^g_lane\[([0-9]+)\]} [plain [$inst getName]] - i]} { dict set lanes $i 1 }
+    }
+    return [dict size $lanes]
+}
+
+# XCT_LANE_REGIONS (two lanes only): 1, lane 0 in the north-east and lane 1 in the south-east, each in a region
+# of its own east of the crossbar during global placement, with its staging banks in its own corner;
+# 2, the staging banks alone
+proc ::xct::lane_regions {} {
+    expr {[info exists ::env(XCT_LANE_REGIONS)] && $::env(XCT_LANE_REGIONS) in {1 2} && [lane_count] == 2}
+}
+proc ::xct::lane_fences {} {
+    expr {[lane_regions] && $::env(XCT_LANE_REGIONS) eq "1"}
 }
 
 # Instances of a master (by name pattern) and instances whose names match a regexp.
