@@ -37,9 +37,11 @@ export XCT_SRAM_HANG
 XCT_GATE_TILES ?=
 XCT_LEAF_GATES ?= 0
 export XCT_GATE_TILES XCT_LEAF_GATES
-# threshold of the clock cells (L or SL)
+# threshold of the clock cells (L or SL); 1: bank gates folded under one gate level; 1: root gates at their sinks
 XCT_CLOCK_VT ?= L
-export XCT_CLOCK_VT
+XCT_FOLD_GATES ?= 0
+XCT_GATE_AT_SINKS ?= 0
+export XCT_CLOCK_VT XCT_FOLD_GATES XCT_GATE_AT_SINKS
 PLACE_DENSITY ?= 0.70
 export XCT_FENCES PLACE_DENSITY
 
@@ -72,7 +74,7 @@ place: floorplan
 
 cts: place
 	@$(XCT_STAGE) cts "$(XCT_BUILD)/cts.odb $(XCT_BUILD)/cts.def" -- $(XCT_BUILD)/place.odb $(XCT_CFG) $(XCT_SDC_SRC) \
-	  $(addprefix $(XCT_ROOT)/flow/,cts_pre.tcl cts_post.tcl) -- $(XCT_VARS) HANG=$(XCT_SRAM_HANG) TILES='$(XCT_GATE_TILES)' LEAF=$(XCT_LEAF_GATES) CLOCK_VT=$(XCT_CLOCK_VT) -- $(XCT_SELF) xct-run-cts
+	  $(addprefix $(XCT_ROOT)/flow/,cts_pre.tcl cts_post.tcl) -- $(XCT_VARS) HANG=$(XCT_SRAM_HANG) TILES='$(XCT_GATE_TILES)' LEAF=$(XCT_LEAF_GATES) CLOCK_VT=$(XCT_CLOCK_VT) FOLD=$(XCT_FOLD_GATES) SINKS=$(XCT_GATE_AT_SINKS) -- $(XCT_SELF) xct-run-cts
 
 route: cts
 	@$(XCT_STAGE) route "$(XCT_BUILD)/route.odb" -- $(XCT_BUILD)/cts.odb $(XCT_CFG) $(XCT_ROOT)/flow/grt_pre.tcl -- $(XCT_VARS) -- \
