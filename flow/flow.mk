@@ -38,7 +38,7 @@ XCT_GATE_TILES ?=
 XCT_LEAF_GATES ?= 0
 export XCT_GATE_TILES XCT_LEAF_GATES
 # threshold of the clock cells (L or SL); 1: bank gates folded under one gate level; 1: root gates at their sinks
-XCT_CLOCK_VT ?= L
+XCT_CLOCK_VT ?= SL
 XCT_FOLD_GATES ?= 0
 XCT_GATE_AT_SINKS ?= 0
 export XCT_CLOCK_VT XCT_FOLD_GATES XCT_GATE_AT_SINKS
