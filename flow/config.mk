@@ -67,6 +67,11 @@ export XCT_FENCES          ?= 0
 export PLACE_DENSITY       ?= 0.70
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(XCT_FLOW_DIR)/scan_stitch.tcl
 export XCT_SCAN_CHAINS     ?= 16
+# A chain may run from one clock into the next in this order, through one lockup latch (transparent low, on the
+# earlier clock). apb_clk comes first because its tree reaches its flops earlier than core_clk's, and every
+# scan output then hangs on a core_clk flop.
+export XCT_SCAN_CLOCK_ORDER ?= apb_clk core_clk
+export XCT_SCAN_LOCKUP      ?= DLLx1_ASAP7_75t_L
 export POST_DETAIL_PLACE_TCL = $(XCT_FLOW_DIR)/place_report.tcl
 
 # ---- clock tree ----------------------------------------------------------------------------

@@ -1,12 +1,4 @@
-# POST_GLOBAL_PLACE_SKIP_IO_TCL: stitch XCT_SCAN_CHAINS (16) chains by location, by odb.
-# - no chain mixes clocks: each flop's clock is traced back through buffers and clock gates to its port,
-#   and each clock gets chains in proportion to its flops (at least one);
-# - within a clock, flops are cut by x into slices of equal count (balanced within one flop), each slice
-#   runs up its west half and down its east half, so both ends lie near the south scan pins, with the flops
-#   of one clock net and band kept together;
-# - no chain ends on a synchronizer's first stage (a flop whose D comes from another clock's flop);
-# - SDFH has only QN, so each chain inverts at every stage, which shifting does not mind.
-# Writes RESULTS_DIR/scan_chains.txt.
+# Scan chain stitching by location
 source $::env(XCT_FLOW_DIR)/xct_geom.tcl
 
 proc ::xct::driver_of {net} {
@@ -94,9 +86,40 @@ proc ::xct::order_by_clock_net {flops direction} {
     return [lmap entry $ranked {lindex $entry 3}]
 }
 
+# Up the west half of a slice and down its east half, so that both ends of a chain lie near the south pins.
+proc ::xct::serpentine {flops} {
+    set flops [lsort -integer -index 0 $flops]
+    set half [expr {[llength $flops] / 2}]
+    set up [::xct::order_by_clock_net [lrange $flops 0 [expr {$half - 1}]] -increasing]
+    set down [::xct::order_by_clock_net [lrange $flops $half end] -decreasing]
+    return [lmap f [concat $up $down] {lindex $f 2}]
+}
+
+# Moves the last flop that is no synchronizer first stage to the end of a segment.
+proc ::xct::keep_off_end {segment first_stage} {
+    set k [expr {[llength $segment] - 1}]
+    while {$k > 0 && [dict exists $first_stage [[lindex $segment $k] getName]]} { incr k -1 }
+    if {$k == [llength $segment] - 1} { return $segment }
+    set last [lindex $segment $k]
+    return [concat [lreplace $segment $k $k] [list $last]]
+}
+
+# A lockup latch on the clock net of the flop that ends a segment, placed on that flop.
+proc ::xct::lockup {block flop name} {
+    set master [[ord::get_db] findMaster $::env(XCT_SCAN_LOCKUP)]
+    if {$master eq "NULL"} { error "scan_stitch.tcl: no cell $::env(XCT_SCAN_LOCKUP)" }
+    set latch [odb::dbInst_create $block $master $name]
+    [$latch findITerm CLK] connect [[$flop findITerm CLK] getNet]
+    lassign [$flop getLocation] x y
+    $latch setLocation $x $y
+    $latch setPlacementStatus PLACED
+    return $latch
+}
+
 proc ::xct::stitch {} {
     set block [ord::get_db_block]
     set nchains $::env(XCT_SCAN_CHAINS)
+
     # flops by clock
     set by_clock [dict create]
     set clock_of [dict create]
@@ -109,7 +132,8 @@ proc ::xct::stitch {} {
     set total 0
     dict for {clk list} $by_clock { incr total [llength $list] }
     if {$total == 0} { error "scan_stitch.tcl: no scan flops" }
-    # synchronizer first stages (not allowed at a chain's end)
+
+    # synchronizer first stages, kept off the end of every segment
     set first_stage [dict create]
     foreach inst [::xct::insts_of_master SDFH*] {
         foreach src [::xct::data_sources [$inst findITerm D]] {
@@ -117,83 +141,101 @@ proc ::xct::stitch {} {
             if {$src_clock ne "" && $src_clock ne [dict get $clock_of [$inst getName]]} { dict set first_stage [$inst getName] 1 }
         }
     }
-    # chains per clock, in proportion, at least one each
-    set clocks [lsort [dict keys $by_clock]]
-    set share [dict create]; set given 0
-    foreach clk $clocks {
-        set n [expr {max(1, int(double([llength [dict get $by_clock $clk]]) * $nchains / $total))}]
-        dict set share $clk $n; incr given $n
+
+    # clock order: the listed clocks first, then the rest by name
+    set order {}
+    foreach clk [concat $::env(XCT_SCAN_CLOCK_ORDER) [lsort [dict keys $by_clock]]] {
+        if {[dict exists $by_clock $clk] && $clk ni $order} { lappend order $clk }
     }
-    while {$given < $nchains} {
-        # the clock with the longest chains gets one more
-        set best ""; set most -1
-        foreach clk $clocks {
-            set len [expr {double([llength [dict get $by_clock $clk]]) / [dict get $share $clk]}]
-            if {$len > $most} { set most $len; set best $clk }
-        }
-        dict incr share $best; incr given
+
+    # chain lengths within one flop of each other
+    set lengths {}
+    for {set k 0} {$k < $nchains} {incr k} {
+        lappend lengths [expr {($k + 1) * $total / $nchains - $k * $total / $nchains}]
     }
-    while {$given > $nchains} {
-        set best ""; set least 1e12
-        foreach clk $clocks {
-            if {[dict get $share $clk] < 2} continue
-            set len [expr {double([llength [dict get $by_clock $clk]]) / [dict get $share $clk]}]
-            if {$len < $least} { set least $len; set best $clk }
-        }
-        dict incr share $best -1; incr given -1
-    }
-    # chains: cut by x into equal slices; up the west half, down the east half
+
+    # fill the chains clock by clock
+    # A chain that one clock leaves short takes the next clock's flops nearest to its end, behind a lockup latch.
     set chains {}
-    foreach clk $clocks {
-        set flops {}
-        foreach inst [dict get $by_clock $clk] { lappend flops [list [lindex [::xct::center $inst] 0] [lindex [::xct::center $inst] 1] $inst] }
-        set flops [lsort -integer -index 0 $flops]
-        set n [dict get $share $clk]
-        set count [llength $flops]
-        for {set c 0} {$c < $n} {incr c} {
-            set lo [expr {$c * $count / $n}]; set hi [expr {($c + 1) * $count / $n - 1}]
-            set slice [lrange $flops $lo $hi]
-            set half [expr {[llength $slice] / 2}]
-            set up [::xct::order_by_clock_net [lrange $slice 0 [expr {$half - 1}]] -increasing]
-            set down [::xct::order_by_clock_net [lrange $slice $half end] -decreasing]
-            set chain [lmap f [concat $up $down] {lindex $f 2}]
-            # never end on a synchronizer's first stage
-            set k [expr {[llength $chain] - 1}]
-            while {$k > 0 && [dict exists $first_stage [[lindex $chain $k] getName]]} { incr k -1 }
-            if {$k != [llength $chain] - 1} {
-                set last [lindex $chain $k]
-                set chain [concat [lreplace $chain $k $k] [list $last]]
+    set open {}
+    set have 0
+    foreach clk $order {
+        set pool [lmap inst [dict get $by_clock $clk] {list {*}[::xct::center $inst] $inst}]
+        if {[llength $open]} {
+            set need [expr {[lindex $lengths [llength $chains]] - $have}]
+            lassign [::xct::center [lindex $open end 1 end]] ex ey
+            set ranked [lsort -real -index 0 [lmap f $pool {
+                list [expr {hypot([lindex $f 0] - $ex, [lindex $f 1] - $ey)}] $f
+            }]]
+            set take [lmap entry [lrange $ranked 0 [expr {$need - 1}]] {lindex $entry 1}]
+            set pool [lmap entry [lrange $ranked $need end] {lindex $entry 1}]
+            lappend open [list $clk [::xct::keep_off_end [::xct::serpentine $take] $first_stage]]
+            incr have [llength $take]
+            if {$have == [lindex $lengths [llength $chains]]} {
+                lappend chains $open
+                set open {}; set have 0
             }
-            lappend chains [list $clk $chain]
+        }
+        set pool [lsort -integer -index 0 $pool]
+        while {[llength $pool]} {
+            set want [lindex $lengths [llength $chains]]
+            set slice [lrange $pool 0 [expr {$want - 1}]]
+            set pool [lrange $pool $want end]
+            set open [list [list $clk [::xct::keep_off_end [::xct::serpentine $slice] $first_stage]]]
+            set have [llength $slice]
+            if {$have == $want} {
+                lappend chains $open
+                set open {}; set have 0
+            }
         }
     }
-    # wire them: scan_in[k] -> SI ... QN -> SI ... QN -> scan_out[k]
+    if {[llength $open]} { lappend chains $open }
+    if {[llength $chains] != $nchains} { error "scan_stitch.tcl: [llength $chains] chains, expected $nchains" }
+
+    # wire them: scan_in[k] -> SI ... QN -> (lockup D ... Q) -> SI ... QN -> scan_out[k]
     set out [open $::env(RESULTS_DIR)/scan_chains.txt w]
-    puts $out "# chain clock flops first last"
+    puts $out "# chain clocks flops first last lockups"
     set k 0
-    foreach entry $chains {
-        lassign $entry clk chain
-        set in_net [::xct::port_net_of $block "scan_in\[$k\]"]
-        set prev $in_net
-        foreach inst $chain {
-            set si [$inst findITerm SI]
-            if {[$si getNet] ne "NULL"} { $si disconnect }
-            $si connect $prev
-            set qn [$inst findITerm QN]
-            set prev [$qn getNet]
-            if {$prev eq "NULL"} {
-                set prev [odb::dbNet_create $block "xct_scan_q_[$inst getName]"]
-                $qn connect $prev
+    set crossings {}
+    foreach chain $chains {
+        set prev [::xct::port_net_of $block "scan_in\[$k\]"]
+        set clocks {}; set latches {}; set flops {}
+        foreach segment $chain {
+            lassign $segment clk members
+            if {[llength $flops]} {
+                set name "xct_lockup_$k[expr {[llength $latches] ? "_[llength $latches]" : ""}]"
+                set latch [::xct::lockup $block [lindex $flops end] $name]
+                [$latch findITerm D] connect $prev
+                set prev [odb::dbNet_create $block "${name}_q"]
+                [$latch findITerm Q] connect $prev
+                lappend latches $name
+                lappend crossings "chain $k [lindex $clocks end] -> $clk"
+            }
+            lappend clocks $clk
+            foreach inst $members {
+                set si [$inst findITerm SI]
+                if {[$si getNet] ne "NULL"} { $si disconnect }
+                $si connect $prev
+                set qn [$inst findITerm QN]
+                set prev [$qn getNet]
+                if {$prev eq "NULL"} {
+                    set prev [odb::dbNet_create $block "xct_scan_q_[$inst getName]"]
+                    $qn connect $prev
+                }
+                lappend flops $inst
             }
         }
         ::xct::drive_port $block "scan_out\[$k\]" $prev
-        puts $out "$k $clk [llength $chain] [[lindex $chain 0] getName] [[lindex $chain end] getName]"
+        puts $out "$k [join $clocks ,] [llength $flops] [[lindex $flops 0] getName] [[lindex $flops end] getName] [expr {[llength $latches] ? [join $latches ,] : "-"}]"
         incr k
     }
     close $out
-    set lens [lmap e $chains {llength [lindex $e 1]}]
-    puts "scan_stitch.tcl: $k chains, [join [lmap c $clocks {format "%s %d" $c [dict get $share $c]}] {, }]; lengths $lens"
-    puts "scan_stitch.tcl: [dict size $first_stage] synchronizer first stages kept off chain ends"
+    global_connect
+
+    set lens [lmap chain $chains {tcl::mathop::+ {*}[lmap segment $chain {llength [lindex $segment 1]}]}]
+    puts "scan_stitch.tcl: $k chains in the clock order [join $order {, }]; lengths $lens"
+    puts "scan_stitch.tcl: lockup latches: [llength $crossings] ([join $crossings {; }])"
+    puts "scan_stitch.tcl: [dict size $first_stage] synchronizer first stages kept off segment ends"
 }
 
 proc ::xct::port_net_of {block name} {
