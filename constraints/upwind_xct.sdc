@@ -22,7 +22,8 @@ if {$xct_mode eq "func"} {
     set core_period 714.0
     set apb_period 10000.0
 } else {
-    # scan shift runs every chain at 100 MHz
+    # Scan shift: one 100 MHz tester clock drives both clock ports, so the two clocks are created with the same
+    # period and waveform and are timed as synchronous.
     set core_period 10000.0
     set apb_period 10000.0
 }
@@ -123,11 +124,19 @@ set_output_delay {*}$apb_edge -min 0.0    $apb_out
 # stage samples it; core to APB: one apb_clk period (the core holds what APB reads, see below).
 # ----------------------------------------------------------------------------
 set xct_bound $core_period
+if {$xct_mode eq "shift"} {
+    # In scan shift the lockup latches (xct_lockup_*) hand a chain from apb_clk to core_clk on the same tester
+    # clock, so they are left out of the two exceptions below and their paths are timed for setup and hold.
+    # Only the APB flops and ports keep the functional bound, on paths that shifting does not use.
+    set apb_launch [concat [all_registers -clock apb_clk -edge_triggered] $apb_in]
+} else {
+    set apb_launch [get_clocks apb_clk]
+}
 # core_clk and apb_clk are asynchronous: the APB registers pass their tables to the core by a
 # request/acknowledge over xct_sync two-flop synchronizers, so only the delay into the core is bounded.
-set_max_delay $xct_bound -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_max_delay $xct_bound -ignore_clock_latency -from $apb_launch -to [get_clocks core_clk]
 # apb_clk to core_clk: hold has no meaning between asynchronous clocks, the synchronizer covers it.
-set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_false_path -hold -from $apb_launch -to [get_clocks core_clk]
 # core words read over APB (held records) stay stable until the acknowledge has crossed back through
 # xct_sync (two apb_clk edges), so they are bounded by one apb_clk period.
 set_max_delay $apb_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
