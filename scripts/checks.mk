@@ -59,6 +59,9 @@ checks-bad-inputs:
 	$(CHECK_EXPECT) scan_shift "do not shift" -- \
 	  $(CHECK_SCRIPTS)/scan_shift.py --netlist $(CHECK_CASES)/scan_shift/final.v --chains $(CHECK_CASES)/scan_shift/scan_chains.txt \
 	  --platform $(CHECK_PLATFORM) --simulator '$(CHECK_SIM_GATES)' --out $(CHECK_OUT)/bad/scan_shift
+	$(CHECK_EXPECT) scan_shift "without a lockup latch" -- \
+	  $(CHECK_SCRIPTS)/scan_shift.py --netlist $(CHECK_CASES)/scan_unlatched/final.v --chains $(CHECK_CASES)/scan_unlatched/scan_chains.txt \
+	  --platform $(CHECK_PLATFORM) --simulator '$(CHECK_SIM_GATES)' --out $(CHECK_OUT)/bad/scan_unlatched
 	cd $(CHECK_ROOT) && $(CHECK_EXPECT) idle_power "idle standard-cell power above" -- \
 	  $(CHECK_SCRIPTS)/idle_power.py --netlist $(CHECK_CASES)/idle_power/final.v --spef none \
 	  --full-bench $(CHECK_CASES)/idle_power/stand_in_tb.sv --full-module stand_in_tb --window-ns 1000 \
@@ -67,4 +70,4 @@ checks-bad-inputs:
 	  $(CHECK_SCRIPTS)/vt_share.py --def $(CHECK_CASES)/absent.def
 	$(CHECK_EXPECT) bump_sources "has no strap of its rail under its pad" -- \
 	  $(CHECK_SCRIPTS)/bump_sources.py --def $(CHECK_CASES)/bump_sources/final.def --check $(CHECK_CASES)/bump_sources/config.toml
-	@echo "checks-bad-inputs: 7 passed, 0 failed"
+	@echo "checks-bad-inputs: 8 passed, 0 failed"

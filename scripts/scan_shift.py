@@ -18,6 +18,8 @@ FOLLOW_LIMIT = 64
 BUFFER_CELL = re.compile(r"^(BUFx|HB\d)")
 INVERTER_CELL = re.compile(r"^(INVx|CKINVDC)")
 SCAN_FLOP_CELL = re.compile(r"^SDF[HL]")
+LOCKUP_CELL = re.compile(r"^DLLx")
+CLOCK_PORTS = ("core_clk", "apb_clk")
 
 
 # Netlist reading
@@ -194,8 +196,9 @@ class Nets:
 
 
 def trace_chain(netlist, nets, outputs, chain):
-    """Follow scan_in[chain] through buffers, inverters and scan flops to a scan output."""
+    """Follow scan_in[chain] through buffers, inverters, lockup latches and scan flops to a scan output."""
     flops = []
+    lockups = []
     inversions = 0
     net = nets.find(f"scan_in[{chain}]")
     seen = set()
@@ -213,6 +216,8 @@ def trace_chain(netlist, nets, outputs, chain):
                 cell, pins = netlist.instances[instance]
                 if SCAN_FLOP_CELL.match(cell) and pin == "SI":
                     reached.append(("flop", instance, parity))
+                elif LOCKUP_CELL.match(cell) and pin == "D":
+                    reached.append(("lockup", instance, parity))
                 elif (BUFFER_CELL.match(cell) or INVERTER_CELL.match(cell)) and pin == "A" and "Y" in pins:
                     step = 1 if INVERTER_CELL.match(cell) else 0
                     frontier.append((nets.find(pins["Y"]), parity ^ step, depth + 1))
@@ -223,17 +228,74 @@ def trace_chain(netlist, nets, outputs, chain):
         kind, name, parity = reached[0]
         inversions ^= parity
         if kind == "out":
-            return flops, inversions, name
+            return flops, lockups, inversions, name
         if name in seen:
             raise CheckFailed(f"chain {chain}: loops back to {name}")
         seen.add(name)
-        flops.append(name)
         cell, pins = netlist.instances[name]
+        if kind == "lockup":
+            if not flops:
+                raise CheckFailed(f"chain {chain}: lockup latch {name} ahead of the first flop")
+            if "Q" not in pins:
+                raise CheckFailed(f"chain {chain}: lockup latch {name} ({cell}) has no Q connection")
+            lockups.append((len(flops), name))
+            net = nets.find(pins["Q"])
+            continue
+        flops.append(name)
         if "QN" not in pins:
             raise CheckFailed(f"chain {chain}: scan flop {name} ({cell}) has no QN connection")
         # SDFH and SDFL keep the complement of SI, so every flop inverts
         inversions ^= 1
         net = nets.find(pins["QN"])
+
+
+def clock_root(netlist, nets, instance):
+    """The clock port behind a cell's CLK pin, through the tree's buffers, inverters and clock gates."""
+    net = netlist.instances[instance][1].get("CLK")
+    for _ in range(FOLLOW_LIMIT):
+        if net is None:
+            return None
+        net = nets.find(net)
+        for port in CLOCK_PORTS:
+            if net == nets.find(port):
+                return port
+        driver = nets.drivers.get(net)
+        if driver is None:
+            return None
+        cell, pins = netlist.instances[driver[0]]
+        if cell.startswith("ICG"):
+            net = pins.get("CLK")
+        elif (BUFFER_CELL.match(cell) or INVERTER_CELL.match(cell)) and "A" in pins:
+            net = pins["A"]
+        else:
+            return None
+    return None
+
+
+def crossing_faults(netlist, nets, chain, flops, lockups):
+    """Clock changes along a chain: at most one, and only through a lockup latch on the earlier clock."""
+    faults = []
+    clocks = [clock_root(netlist, nets, flop) for flop in flops]
+    if None in clocks:
+        faults.append(f"chain {chain}: no clock port behind {flops[clocks.index(None)]}")
+        return faults, clocks
+    latch_after = dict(lockups)
+    changes = 0
+    for position in range(1, len(flops)):
+        latch = latch_after.get(position)
+        earlier, later = clocks[position - 1], clocks[position]
+        if earlier != later:
+            changes += 1
+            if latch is None:
+                faults.append(f"chain {chain}: {flops[position - 1]} ({earlier}) drives {flops[position]} ({later}) "
+                              f"without a lockup latch")
+            elif clock_root(netlist, nets, latch) != earlier:
+                faults.append(f"chain {chain}: lockup latch {latch} is not on {earlier}, the clock before it")
+        elif latch is not None:
+            faults.append(f"chain {chain}: lockup latch {latch} between two {earlier} flops")
+    if changes > 1:
+        faults.append(f"chain {chain}: changes clock {changes} times")
+    return faults, clocks
 
 
 def closed_clock_gates(netlist, nets, traced):
@@ -280,16 +342,18 @@ def closed_clock_gates(netlist, nets, traced):
 
 
 def read_chain_file(path):
-    """Rows of chain, clock, flop count, first flop and last flop, as the stitching step writes them."""
+    """Rows of chain, clocks, flop count, first flop, last flop and lockup latches, as the stitching step writes them."""
     rows = {}
     for number, line in enumerate(open_text(path), 1):
         text = line.strip()
         if not text or text.startswith("#"):
             continue
         words = text.split()
-        if len(words) != 5 or not words[0].isdigit() or not words[2].isdigit():
+        if len(words) != 6 or not words[0].isdigit() or not words[2].isdigit():
             raise CheckFailed(f"unparsed line {number} of {path}: {text}")
-        rows[int(words[0])] = (words[1], int(words[2]), words[3].replace("\\", ""), words[4].replace("\\", ""))
+        lockups = [] if words[5] == "-" else words[5].replace("\\", "").split(",")
+        rows[int(words[0])] = (words[1], int(words[2]), words[3].replace("\\", ""), words[4].replace("\\", ""),
+                               lockups)
     if sorted(rows) != list(range(CHAINS)):
         raise CheckFailed(f"{path} describes chains {sorted(rows)}, not 0 to {CHAINS - 1}")
     return rows
@@ -323,6 +387,11 @@ def bench_text(netlist, top, cycles, stimulus_path):
 module scan_shift_tb;
 {chr(10).join(declarations)}
   logic [{CHAINS - 1}:0] pattern [{cycles}];
+  logic tester_clk;
+
+  // one tester clock drives both clock ports in shift
+  assign core_clk = tester_clk;
+  assign apb_clk = tester_clk;
 
   {top} dut (
 {(',' + chr(10)).join(connections)}
@@ -335,15 +404,14 @@ module scan_shift_tb;
     scan_mode = 1'b1;
     core_rst_n = 1'b1;
     apb_rst_n = 1'b1;
-    core_clk = 1'b0;
-    apb_clk = 1'b0;
+    tester_clk = 1'b0;
     scan_in = '0;
     #10;
     for (int cycle = 0; cycle < {cycles}; cycle++) begin
       scan_in = pattern[cycle];
-      #5 core_clk = 1'b1; apb_clk = 1'b1;
+      #5 tester_clk = 1'b1;
       #4 $display("SHIFT %0d %b", cycle, scan_out);
-      #1 core_clk = 1'b0; apb_clk = 1'b0;
+      #1 tester_clk = 1'b0;
     end
     $display("SHIFT DONE");
     $finish;
@@ -382,16 +450,32 @@ def body(check):
     outputs = {nets.find(f"scan_out[{chain}]"): chain for chain in range(CHAINS)}
     chains = []
     traced = {}
+    latched = {}
+    faults = []
     total_flops = sum(1 for cell, _ in netlist.instances.values() if SCAN_FLOP_CELL.match(cell))
     for chain in range(CHAINS):
-        flops, inversions, ends_at = trace_chain(netlist, nets, outputs, chain)
+        flops, lockups, inversions, ends_at = trace_chain(netlist, nets, outputs, chain)
         if ends_at != chain:
             raise CheckFailed(f"chain from scan_in[{chain}] ends at scan_out[{ends_at}]")
         if not flops:
             raise CheckFailed(f"chain {chain} holds no scan flop")
         chains.append((len(flops), inversions))
         traced[chain] = flops
-        check.say(f"chain {chain:2d}: {len(flops):5d} flops, {'inverting' if inversions else 'not inverting'}")
+        latched[chain] = lockups
+        found, clocks = crossing_faults(netlist, nets, chain, flops, lockups)
+        faults += found
+        segments = []
+        for clock in clocks:
+            if segments and segments[-1][0] == clock:
+                segments[-1][1] += 1
+            else:
+                segments.append([clock, 1])
+        layout = " + ".join(f"{count} {clock}" for clock, count in segments)
+        latches = f", lockup {', '.join(name for _, name in lockups)}" if lockups else ""
+        check.say(f"chain {chain:2d}: {len(flops):5d} flops ({layout}{latches}), "
+                  f"{'inverting' if inversions else 'not inverting'}")
+    for fault in faults:
+        check.say(fault)
     lengths = [length for length, _ in chains]
     stitched = sum(lengths)
     check.say(f"{stitched} of {total_flops} scan flops are on a chain")
@@ -416,11 +500,15 @@ def body(check):
     # Compare with the stitching step's description
     if options.chains:
         described = read_chain_file(need_file(options.chains, "chain description"))
-        for chain, (clock, count, first, last) in described.items():
+        for chain, (clocks, count, first, last, lockups) in described.items():
             flops = traced[chain]
             if (count, first, last) != (len(flops), flops[0].replace("\\", ""), flops[-1].replace("\\", "")):
                 raise CheckFailed(f"chain {chain}: described as {count} flops from {first} to {last}, "
                                   f"traced {len(flops)} from {flops[0]} to {flops[-1]}")
+            found = [name.replace("\\", "") for _, name in latched[chain]]
+            if lockups != found:
+                raise CheckFailed(f"chain {chain}: described with lockup latches {lockups or 'none'}, "
+                                  f"traced {found or 'none'}")
         check.say(f"{options.chains} agrees with the traced chains")
     else:
         check.say("no chain description given, so the traced chains alone are used")
@@ -474,6 +562,8 @@ def body(check):
     figure = f"{CHAINS - len(failures)}/{CHAINS}_chains"
     if failures:
         return False, figure, f"chains {', '.join(map(str, failures))} do not shift their pattern"
+    if faults:
+        return False, figure, f"{len(faults)} clock changes break the lockup rule, first: {faults[0]}"
     if spread > BALANCE_PERCENT:
         return False, figure, f"chain lengths {spread:.1f}% apart, over {BALANCE_PERCENT:g}%"
     return True, figure, ""

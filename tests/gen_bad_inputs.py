@@ -25,8 +25,11 @@ def cell(name, vt):
     return f"{name}_ASAP7_75t_{vt}"
 
 
-def netlist_text(flops_per_chain=5, gate_open=False, stuck_scan_enable=None):
-    """A small flat netlist with the block's ports, 16 scan chains and a gated counter."""
+def netlist_text(flops_per_chain=5, gate_open=False, stuck_scan_enable=None, mixed_chain=None, lockup=True):
+    """A small flat netlist with the block's ports, 16 scan chains and a gated counter.
+
+    mixed_chain runs from apb_clk into the gated core clock after its second flop, through a lockup
+    latch unless lockup is False."""
     lines = []
     lines.append("module upwind_xct (" + ", ".join(name for name, _, _ in PORTS) + ");")
     for name, direction, width in PORTS:
@@ -53,15 +56,19 @@ def netlist_text(flops_per_chain=5, gate_open=False, stuck_scan_enable=None):
     # chains: 0 to 11 on the gated core clock, 12 to 15 on apb_clk
     count = 0
     for chain in range(CHAINS):
-        clock = "gclk_input" if chain < 12 else "apb_clk"
         previous = f"scan_in[{chain}]"
         for position in range(flops_per_chain):
+            core = chain < 12 or (chain == mixed_chain and position >= 2)
+            clock = "gclk_input" if core else "apb_clk"
+            if chain == mixed_chain and position == 2 and lockup:
+                add(cell("DLLx1", "L"), f"xct_lockup_{chain}", D=previous, CLK="apb_clk", Q=f"xct_lockup_{chain}_q")
+                previous = f"xct_lockup_{chain}_q"
             vt = SUFFIXES[(chain + position) % 3]
             flop = f"u_chain{chain}_reg_{position}"
             qn = f"{flop}_qn"
             data = f"{flop}_d"
             # toggle each flop while clocked, and clear it in reset
-            reset = "core_rst" if chain < 12 else "apb_rst"
+            reset = "core_rst" if core else "apb_rst"
             add(cell("OR2x2", vt), f"{flop}_or", A=qn, B=reset, Y=data)
             scan_enable = "scan_en_tree"
             if stuck_scan_enable == (chain, position):
@@ -102,11 +109,16 @@ def netlist_text(flops_per_chain=5, gate_open=False, stuck_scan_enable=None):
     return "\n".join(lines) + "\n"
 
 
-def chains_text(flops_per_chain=5):
-    lines = ["# chain clock flops first last"]
+def chains_text(flops_per_chain=5, mixed_chain=None, lockup=True):
+    lines = ["# chain clocks flops first last lockups"]
     for chain in range(CHAINS):
-        clock = "core_clk" if chain < 12 else "apb_clk"
-        lines.append(f"{chain} {clock} {flops_per_chain} u_chain{chain}_reg_0 u_chain{chain}_reg_{flops_per_chain - 1}")
+        clocks = "core_clk" if chain < 12 else "apb_clk"
+        latches = "-"
+        if chain == mixed_chain:
+            clocks = "apb_clk,core_clk"
+            latches = f"xct_lockup_{chain}" if lockup else "-"
+        lines.append(f"{chain} {clocks} {flops_per_chain} u_chain{chain}_reg_0 u_chain{chain}_reg_{flops_per_chain - 1} "
+                     f"{latches}")
     return "\n".join(lines) + "\n"
 
 
@@ -290,9 +302,11 @@ def main():
     bad = Path(options.bad)
     write(bad / "vt_share" / "final.def", vt_bad_def())
     write(bad / "hold_share" / "final.def", hold_bad_def())
-    write(bad / "scan_shift" / "final.v", netlist_text(stuck_scan_enable=(6, 2)))
+    write(bad / "scan_shift" / "final.v", netlist_text(stuck_scan_enable=(6, 2), mixed_chain=12))
     write(bad / "reset_x" / "upwind_xct.sv", reset_bad_rtl())
-    write(bad / "scan_shift" / "scan_chains.txt", chains_text())
+    write(bad / "scan_shift" / "scan_chains.txt", chains_text(mixed_chain=12))
+    write(bad / "scan_unlatched" / "final.v", netlist_text(mixed_chain=12, lockup=False))
+    write(bad / "scan_unlatched" / "scan_chains.txt", chains_text(mixed_chain=12, lockup=False))
     write(bad / "idle_power" / "final.v", netlist_text(gate_open=True))
     write(bad / "idle_power" / "stand_in_tb.sv", full_load_bench())
     write(bad / "bump_sources" / "final.def", supply_def(32.0))
@@ -302,10 +316,10 @@ def main():
     if options.good:
         good = Path(options.good)
         write(good / "final.def", good_def())
-        write(good / "final.v", netlist_text())
+        write(good / "final.v", netlist_text(mixed_chain=12))
         write(good / "rtl" / "upwind_xct.sv", reset_good_rtl())
         write(good / "stand_in_tb.sv", full_load_bench())
-        write(good / "scan_chains.txt", chains_text())
+        write(good / "scan_chains.txt", chains_text(mixed_chain=12))
         write(good / "supply.def", supply_def(16.0))
         write(good / "config.toml", bump_config())
 
