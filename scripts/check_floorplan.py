@@ -6,13 +6,15 @@
 
 Checks: utilisation (cells, taps and macros over the core); macros inside the core, on the manufacturing
 grid, apart, with no cell in their 2 um keep-out; each macro's region and orientation by the plan; pin
-sides and layers; 16 scan chains traced from scan_in[k] to scan_out[k], none mixing clocks, balanced within
-10 % per clock, none ending on a synchronizer's first stage, reset synchronizers non-scan; routing layers
+sides and layers; 16 scan chains traced from scan_in[k] to scan_out[k], balanced within 10 %, each changing
+clock at most once and only through a lockup latch (DLL, transparent low) on the earlier clock, none ending a
+clock's segment on a synchronizer's first stage, reset synchronizers non-scan; routing layers
 (M2..M7 for signals, and no signal wire above M7 in the DEF). Exits 1 with plain messages on a miss."""
 import argparse, collections, glob, os, re, sys
 
 ORIENT = {'N': 'R0', 'S': 'R180', 'FN': 'MY', 'FS': 'MX', 'W': 'R90', 'E': 'R270', 'FW': 'MX90', 'FE': 'MY90'}
 CLOCK_CELLS = re.compile(r'^(BUF|INV|HB|CKINV)')
+LOCKUP_CELLS = re.compile(r'^DLLx')
 
 def parse_lef(paths):
     cells = {}
@@ -295,43 +297,66 @@ def check_chains(a, d, lefs, miss, notes):
                     out = by_pin.get((i, 'Y'))
                     if out and out not in found: todo.append(out)
         return found
+    lockup_cells = {n for n, c in comps.items() if LOCKUP_CELLS.match(c['master'])}
     chains, seen = [], set()
     for k in range(a.chains):
         port = f"scan_in[{k}]"
         net = pins.get(port, {}).get('net')
         if net is None: miss(f"no port {port}"); continue
-        chain, ok = [], False
-        for _ in range(len(scan_flops) + 2):
-            sis, outs = [], []
+        chain, latch_after, ok = [], {}, False
+        for _ in range(len(scan_flops) + len(lockup_cells) + 2):
+            sis, latches, outs = [], [], []
             for n2 in through_buffers(net):
                 sis += [(i, p) for i, p in loads.get(n2, []) if p == 'SI' and i in scan_flops]
+                latches += [i for i, p in loads.get(n2, []) if p == 'D' and i in lockup_cells]
                 outs += port_of.get(n2, [])
             if outs:
                 if outs[0] != f"scan_out[{k}]": miss(f"chain from {port} ends at {outs[0]}")
                 ok = True; break
-            if len(sis) != 1:
-                miss(f"chain from {port} breaks after {len(chain)} flops ({len(sis)} scan inputs on net {net})"); break
+            # a lockup latch passes the chain on from its Q
+            if len(latches) == 1 and not sis and chain:
+                inst = latches[0]
+                if inst in seen: miss(f"lockup latch {unescape(inst)} is in two chains or loops"); break
+                seen.add(inst); latch_after[len(chain)] = inst
+                net = by_pin.get((inst, 'Q'))
+                continue
+            if len(sis) != 1 or latches:
+                miss(f"chain from {port} breaks after {len(chain)} flops ({len(sis)} scan inputs and "
+                     f"{len(latches)} lockup latches on net {net})"); break
             inst = sis[0][0]
             if inst in seen: miss(f"{unescape(inst)} is in two chains or loops"); break
             seen.add(inst); chain.append(inst)
             net = by_pin.get((inst, 'QN'))
-        if ok: chains.append(chain)
+        if ok: chains.append((chain, latch_after))
     if len(chains) != a.chains: miss(f"{len(chains)} complete scan chains, the plan has {a.chains}")
     left = scan_flops - seen
     if left: miss(f"{len(left)} scan flops are on no chain, e.g. {unescape(sorted(left)[0])}")
-    per_clock = collections.defaultdict(list)
-    for k, chain in enumerate(chains):
-        clocks = {clock_of(i) for i in chain}
-        if len(clocks) != 1: miss(f"chain {k} mixes clocks {sorted(map(str, clocks))}")
-        clock = clocks.pop() if clocks else None
-        per_clock[clock].append(len(chain))
-        if chain and first_stage(chain[-1], clock): miss(f"chain {k} ends on a synchronizer's first stage {unescape(chain[-1])}")
-    for clock, lens in per_clock.items():
-        notes.append(f"scan: {clock}: {len(lens)} chains of {min(lens)}..{max(lens)} flops")
-        if max(lens) > (1 + a.balance) * min(lens): miss(f"{clock} chains are {min(lens)}..{max(lens)} flops, not within {a.balance:.0%}")
-    every = [n for lens in per_clock.values() for n in lens]
-    if every and max(every) > (1 + a.balance) * min(every):
-        notes.append(f"scan: across clocks the chains are {min(every)}..{max(every)} flops (each clock has its own chains)")
+    stray = lockup_cells - seen
+    if stray: miss(f"{len(stray)} latches are on no chain, e.g. {unescape(sorted(stray)[0])}")
+    lens, mixed = [], 0
+    for k, (chain, latch_after) in enumerate(chains):
+        lens.append(len(chain))
+        clocks = [clock_of(i) for i in chain]
+        changes = 0
+        for pos in range(1, len(chain)):
+            earlier, later, latch = clocks[pos - 1], clocks[pos], latch_after.get(pos)
+            if earlier == later:
+                if latch: miss(f"chain {k} has lockup latch {unescape(latch)} between two {earlier} flops")
+                continue
+            changes += 1
+            if not latch:
+                miss(f"chain {k} changes clock from {earlier} to {later} without a lockup latch, after {unescape(chain[pos - 1])}")
+                continue
+            if clock_of(latch) != earlier:
+                miss(f"chain {k} changes clock through lockup latch {unescape(latch)} on {clock_of(latch)}, not on {earlier}")
+            if first_stage(chain[pos - 1], earlier):
+                miss(f"chain {k} feeds lockup latch {unescape(latch)} from a synchronizer's first stage {unescape(chain[pos - 1])}")
+        if changes > 1: miss(f"chain {k} changes clock {changes} times, more than once")
+        if changes: mixed += 1
+        if chain and first_stage(chain[-1], clocks[-1]): miss(f"chain {k} ends on a synchronizer's first stage {unescape(chain[-1])}")
+    if lens:
+        notes.append(f"scan: {len(lens)} chains of {min(lens)}..{max(lens)} flops, {mixed} of them change clock")
+        if max(lens) > (1 + a.balance) * min(lens): miss(f"scan chains are {min(lens)}..{max(lens)} flops, not within {a.balance:.0%}")
 
 if __name__ == '__main__':
     sys.exit(main())

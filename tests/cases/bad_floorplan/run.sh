@@ -11,9 +11,12 @@ python3 "$here/../../../scripts/check_floorplan.py" --def "$here/bad.def" --chai
 rc=$?
 cat "$tmp/out.txt"
 [ $rc -ne 0 ] || { echo "bad_floorplan: the checker passed a bad layout"; status=1; }
-for want in "wants R180" "on the north edge, the plan has west" "keep-out" "mixes clocks" "complete scan chains"; do
+for want in "wants R180" "on the north edge, the plan has west" "keep-out" "chain 0 changes clock from core_clk to apb_clk without a lockup latch" \
+    "chain 3 changes clock 2 times" "chain 4 changes clock through lockup latch xct_lockup_4 on core_clk" "complete scan chains"; do
   grep -q "$want" "$tmp/out.txt" || { echo "bad_floorplan: no miss naming '$want'"; status=1; }
 done
+# chain 2 crosses properly, so no miss may name it
+if grep "MISS:" "$tmp/out.txt" | grep -q "chain 2 "; then echo "bad_floorplan: a miss names chain 2, which crosses through a proper lockup latch"; status=1; fi
 rm -rf "$tmp"
 [ $status = 0 ] && echo "bad_floorplan: 1 passed, 0 failed" || echo "bad_floorplan: 0 passed, 1 failed"
 exit $status
