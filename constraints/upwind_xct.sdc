@@ -125,18 +125,19 @@ set_output_delay {*}$apb_edge -min 0.0    $apb_out
 # ----------------------------------------------------------------------------
 set xct_bound $core_period
 if {$xct_mode eq "shift"} {
-    # In scan shift the lockup latches (xct_lockup_*) hand a chain from apb_clk to core_clk on the same tester
-    # clock, so they are left out of the two exceptions below and their paths are timed for setup and hold.
-    # Only the APB flops and ports keep the functional bound, on paths that shifting does not use.
-    set apb_launch [concat [all_registers -clock apb_clk -edge_triggered] $apb_in]
+    # In scan shift one tester clock drives both clocks. The lockup latch that hands a chain from apb_clk to
+    # core_clk launches on the falling edge of apb_clk, the only thing that does, so the two exceptions below
+    # keep to the rising edge there and the latch's path is timed for setup and hold. The other paths keep the
+    # functional bound, since shifting does not use them.
+    set apb_launch [list -rise_from [get_clocks apb_clk]]
 } else {
-    set apb_launch [get_clocks apb_clk]
+    set apb_launch [list -from [get_clocks apb_clk]]
 }
 # core_clk and apb_clk are asynchronous: the APB registers pass their tables to the core by a
 # request/acknowledge over xct_sync two-flop synchronizers, so only the delay into the core is bounded.
-set_max_delay $xct_bound -ignore_clock_latency -from $apb_launch -to [get_clocks core_clk]
+set_max_delay $xct_bound -ignore_clock_latency {*}$apb_launch -to [get_clocks core_clk]
 # apb_clk to core_clk: hold has no meaning between asynchronous clocks, the synchronizer covers it.
-set_false_path -hold -from $apb_launch -to [get_clocks core_clk]
+set_false_path -hold {*}$apb_launch -to [get_clocks core_clk]
 # core words read over APB (held records) stay stable until the acknowledge has crossed back through
 # xct_sync (two apb_clk edges), so they are bounded by one apb_clk period.
 set_max_delay $apb_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
