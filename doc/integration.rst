@@ -40,8 +40,21 @@ an ideal clock.
 Assert each reset for at least 80 ns. Either reset can be asserted alone at any time, and the block synchronizes it
 on assertion and release, so its handshake outputs change only on their clock's edges.
 
-In scan shift, hold ``scan_en`` and ``scan_mode`` at 1 and clock both clocks at 10 ns. The 16 chains run from
-``scan_in[i]`` to ``scan_out[i]``. Each chain holds the flops of one clock only.
+Scan
+----
+
+In scan shift, ``core_clk`` and ``apb_clk`` must both come from one tester clock at 10 ns (100 MHz), with
+``scan_en`` and ``scan_mode`` held at 1. Select the tester clock ahead of both clock ports in test mode, so that the
+two ports see the same edge. Chain 0 passes from apb_clk to core_clk through a lockup latch, and this crossing is
+timed only for clocks that rise together. The chains, their lengths and their polarity are listed in the section
+Scan of the UPWIND-XCT interface.
+
+The SDC's shift mode (``SIGNOFF_MODE=shift``) creates both clocks at 10 ns with the same waveform. The lockup latch
+launches on the falling edge of apb_clk, so the path to the first core_clk flop has about half a period for setup
+and for hold, and that mode times it for both. On the routed layout, before the ECO stage, it has 4.99 ns of setup
+slack and 4.85 ns of hold slack at SS. Both margins come from the high phase of the tester clock, which the SDC
+takes as 5 ns, so keep its duty cycle near 50%. The other apb_clk to core_clk paths keep their functional bound in
+shift mode, because the scan enable takes every flop off its functional input while shifting.
 
 Port timing
 -----------

@@ -226,3 +226,27 @@ During an APB reset the registers and the interrupt clear, the shadow tables kee
 with the tables it already has. The counters and their snapshot belong to the core and are cleared only by a core
 reset. Either reset drops a commit that is pending and not yet copied, so write COMMIT again after it. A commit that the
 core copied before the APB reset ended stays copied.
+
+Scan
+----
+
+Every flip-flop except the two synchronizer flops of each reset is a scan flop, 41,358 in all at LANES = 2, on 16
+chains from ``scan_in[i]`` to ``scan_out[i]``. To shift, hold ``scan_mode`` and ``scan_en`` at 1 and drive
+``core_clk`` and ``apb_clk`` from one tester clock at 10 ns (100 MHz), so that both ports rise on the same edge. A bit
+on ``scan_in[i]`` at a rising edge reaches ``scan_out[i]`` after as many rising edges as chain i has flops. Each scan
+flop passes on the complement of its scan input, because the kit's scan flop has an inverted output only, so a chain
+with an odd number of flops returns its input inverted.
+
+=======  =====  =================================================  ========
+Chain    Flops  Clocks along the chain                             Output
+=======  =====  =================================================  ========
+0        2,584  1,895 on apb_clk, a lockup latch, 689 on core_clk  true
+1 to 7   2,585  core_clk                                           inverted
+8        2,584  core_clk                                           true
+9 to 15  2,585  core_clk                                           inverted
+=======  =====  =================================================  ========
+
+Chain 0 is the only chain that changes clock. Its lockup latch is transparent while apb_clk is low, so it holds the
+last apb_clk flop's bit through the high half of the cycle and the first core_clk flop samples the previous bit at
+the rising edge, although core_clk reaches its flops later than apb_clk inside the block. The latch adds no cycle to
+the chain. It relies on both clock ports rising together, which is why both must come from the tester clock.
