@@ -352,6 +352,7 @@ def check_chains(a, d, lefs, miss, notes):
             if first_stage(chain[pos - 1], earlier):
                 miss(f"chain {k} feeds lockup latch {unescape(latch)} from a synchronizer's first stage {unescape(chain[pos - 1])}")
         if changes > 1: miss(f"chain {k} changes clock {changes} times, more than once")
+        if len(chain) in latch_after: miss(f"chain {k} ends on lockup latch {unescape(latch_after[len(chain)])}")
         if changes: mixed += 1
         if chain and first_stage(chain[-1], clocks[-1]): miss(f"chain {k} ends on a synchronizer's first stage {unescape(chain[-1])}")
     if lens:

@@ -295,6 +295,8 @@ def crossing_faults(netlist, nets, chain, flops, lockups):
             faults.append(f"chain {chain}: lockup latch {latch} between two {earlier} flops")
     if changes > 1:
         faults.append(f"chain {chain}: changes clock {changes} times")
+    if len(flops) in latch_after:
+        faults.append(f"chain {chain}: lockup latch {latch_after[len(flops)]} after the last flop")
     return faults, clocks
 
 
@@ -563,7 +565,7 @@ def body(check):
     if failures:
         return False, figure, f"chains {', '.join(map(str, failures))} do not shift their pattern"
     if faults:
-        return False, figure, f"{len(faults)} clock changes break the lockup rule, first: {faults[0]}"
+        return False, figure, f"{len(faults)} lockup faults, first: {faults[0]}"
     if spread > BALANCE_PERCENT:
         return False, figure, f"chain lengths {spread:.1f}% apart, over {BALANCE_PERCENT:g}%"
     return True, figure, ""
