@@ -22,7 +22,8 @@ if {$xct_mode eq "func"} {
     set core_period 714.0
     set apb_period 10000.0
 } else {
-    # scan shift runs every chain at 100 MHz
+    # Scan shift: one 100 MHz tester clock drives both clock ports, so the two clocks are created with the same
+    # period and waveform and are timed as synchronous.
     set core_period 10000.0
     set apb_period 10000.0
 }
@@ -123,11 +124,20 @@ set_output_delay {*}$apb_edge -min 0.0    $apb_out
 # stage samples it; core to APB: one apb_clk period (the core holds what APB reads, see below).
 # ----------------------------------------------------------------------------
 set xct_bound $core_period
+if {$xct_mode eq "shift"} {
+    # In scan shift one tester clock drives both clocks. The lockup latch that hands a chain from apb_clk to
+    # core_clk launches on the falling edge of apb_clk, the only thing that does, so the two exceptions below
+    # keep to the rising edge there and the latch's path is timed for setup and hold. The other paths keep the
+    # functional bound, since shifting does not use them.
+    set apb_launch [list -rise_from [get_clocks apb_clk]]
+} else {
+    set apb_launch [list -from [get_clocks apb_clk]]
+}
 # core_clk and apb_clk are asynchronous: the APB registers pass their tables to the core by a
 # request/acknowledge over xct_sync two-flop synchronizers, so only the delay into the core is bounded.
-set_max_delay $xct_bound -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_max_delay $xct_bound -ignore_clock_latency {*}$apb_launch -to [get_clocks core_clk]
 # apb_clk to core_clk: hold has no meaning between asynchronous clocks, the synchronizer covers it.
-set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_false_path -hold {*}$apb_launch -to [get_clocks core_clk]
 # core words read over APB (held records) stay stable until the acknowledge has crossed back through
 # xct_sync (two apb_clk edges), so they are bounded by one apb_clk period.
 set_max_delay $apb_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
