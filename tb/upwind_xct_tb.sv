@@ -1663,22 +1663,30 @@ module upwind_xct_tb;
   endtask
 
   // The clock runs on with both streams and APB quiet, for an idle-power window. Nothing may move.
+  // The input and output branches are gated then, so their ports hold every bit, valid or not.
   task automatic quiet_tail(input real length_ns);
     int beats;
     int taken;
     int accesses;
     bit moved;
+    bit held;
+    logic [261:0] core_outputs;
     beats = u_sink.beats;
     taken = u_source.taken;
     accesses = u_apb.accesses;
     moved = 1'b0;
+    held = 1'b1;
+    core_outputs = {ct_tready, mb_tvalid, mb_tlast, mb_tuser, mb_tdata};
     $display("[%0t] quiet for %0.0f ns: clocks running, ct_, mb_ and APB idle", $realtime, length_ns);
     repeat (int'(length_ns / core_period_ns)) begin
       @(posedge core_clk);
       moved |= mb_tvalid || ct_tvalid || apb_psel || irq !== 1'b0;
+      held &= {ct_tready, mb_tvalid, mb_tlast, mb_tuser, mb_tdata} === core_outputs;
     end
     if (moved || u_sink.beats != beats || u_source.taken != taken || u_apb.accesses != accesses)
       fail("traffic or irq during the quiet window");
+    if (!held)
+      fail("ct_tready or an mb_ output changed during the quiet window");
     $display("[%0t] quiet window ended", $realtime);
   endtask
 
