@@ -14,13 +14,14 @@ SIGNOFF_FLAGS ?=
 -include flow/flow.mk
 -include scripts/checks.mk
 
-.PHONY: help handoff model-test cases ci ci-function ci-flow ci-early ci-layout ci-checks signoff signoff-own clean
+.PHONY: help handoff model-test cases proofs ci ci-function ci-flow ci-early ci-layout ci-checks signoff signoff-own clean
 
 help:
 	@echo "make ci            checks run on every landing"
 	@echo "make signoff       rebuild from RTL to GDS and run the whole sign-off and the project's own checks"
 	@echo "make model-test    reference-model unit tests"
 	@echo "make cases         regenerate tests/cases from the generator"
+	@echo "make proofs        prove that the surviving mutants of run 20 change no output"
 
 # reference model
 model-test:
@@ -28,6 +29,14 @@ model-test:
 
 cases:
 	python3 tests/gen_cases.py
+
+# mutants of run 20 that no bench run can catch
+proofs:
+	mkdir -p $(BUILD)/proofs
+	sby -f --prefix $(BUILD)/proofs/pick_parity tests/proofs/pick_parity.sby
+	sby -f --prefix $(BUILD)/proofs/lane_clock tests/proofs/lane_clock.sby
+	sby -f --prefix $(BUILD)/proofs/output_idle tests/proofs/output_idle.sby
+	sby -f --prefix $(BUILD)/proofs/top_entry tests/proofs/top_entry.sby
 
 # checks on every landing
 ci: model-test ci-checks ci-function ci-flow equiv ci-early ci-layout
