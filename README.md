@@ -66,6 +66,10 @@ floorplan). In run 20 the flow took about 30 minutes and sign-off 4.5 hours, mos
 memory for two checks at a time on a 48 GB machine. `make handoff` collects the GDS, DEF, netlist, SPEF, SDC, LEF abstract and the Liberty views at SS and
 FF.
 
+`make proofs` runs the SymbiYosys proofs in `tests/proofs/` (about 7 minutes). They show that the three mutants that
+survived run 20's mutants check change no output under the inputs that the interface allows, so no bench run can
+catch them (record "Mutant survivors of run 20").
+
 The project needs the machine's `signoff` command, which is its sign-off, and the synthesis, layout, simulation and
 equivalence tools named in `tools/README.rst`, where their versions and the step each runs are listed.
 
@@ -75,7 +79,7 @@ equivalence tools named in `tools/README.rst`, where their versions and the step
 |---|---|
 | doc/ | specification (plan.rst), interface, integration notes, design review |
 | rtl/ | the design, one module per file; macros/ holds simulation models of the macros and kit cells |
-| model/, tests/ | reference model, case generator, generated cases, the project's check inputs |
+| model/, tests/ | reference model, case generator, generated cases, the project's check inputs, proofs |
 | tb/ | the self-checking testbench |
 | constraints/ | the SDC for both modes |
 | flow/, tools/ | layout flow and its hooks; the tool include, synthesis script and tool notes |
