@@ -40,7 +40,7 @@ proofs:
 	sby -f --prefix $(BUILD)/proofs/top_entry tests/proofs/top_entry.sby
 
 # checks on every landing
-ci: model-test ci-checks ci-function ci-flow equiv ci-early ci-layout
+ci: model-test proofs ci-checks ci-function ci-flow equiv ci-early ci-layout
 	@echo "ci: done"
 
 ci-checks:
