@@ -356,6 +356,17 @@ bank is idle, which on the always-on scheduler branch (it also clocks the core s
 gates. With both streams and APB quiet, only the always-on branches, the flops that their bank gates leave running,
 the APB side and the clock trunk switch.
 
+Every clock cell is SLVT: the tree's buffers (BUFx12 and BUFx16f), the root gates (ICGx2) and the bank gates. The
+flops stay LVT. An LVT tree came to 452.9 ps of insertion at two lanes (run 20) and the SLVT tree to 376.7 ps
+(run 23), for about 5,100 cells and 0.8 points of idle share. Each flop keeps two gate levels, the root gate of its
+unit and a bank gate, because folding the root gate's enable into the bank gates saved under a picosecond after
+routing and let the tree above the bank gates run while the units are idle (15.26% idle share, run 24).
+
+The insertion delay is the propagated latency of the rising edge from the ``core_clk`` port to each flop and SRAM
+clock pin at SS, with sign-off's extraction of the signed layout. The limit of 380 ps applies to the late arrival
+with the 5% late derate of the SDC. The same latency without derate is reported beside it, and flop skew is the
+spread of the late arrivals.
+
 Resets
 ~~~~~~
 
@@ -373,16 +384,19 @@ margin.
 Scan
 ~~~~
 
-Scan is full: 16 chains, none of which mixes clocks, stitched by location and balanced within 10%. Along a chain,
+Scan is full: 16 chains, stitched by location and balanced within 10%. One chain starts with the apb_clk flops
+and passes to core_clk flops through a lockup latch, so that all chains hold 2,584 or 2,585 flops. Along a chain,
 flops that share a clock net and lie within 10 um of each other in y follow one another, because a shift path
 between two gates or leaves sees their skew and needs hold buffers. The two
 synchronizer flip-flops of each reset are the only non-scan flip-flops. In shift mode the SDC sets ``scan_en`` = 1 and
-``scan_mode`` = 1 and clocks both clocks at 10 ns.
+``scan_mode`` = 1 and clocks both clocks at 10 ns from one tester clock, and the crossing through the lockup
+latch is timed for setup and hold.
 
 Size
 ~~~~
 
-LANES sets the size, and is 2. The plan's estimate was 83,000 cells at four lanes, with 13,000 cells a lane. The first
+LANES sets the size, and is 2. The planned size is 170,000 cells at LANES = 2, about 71,000 a lane, which
+replaces the first estimate of 83,000 cells at four lanes with 13,000 cells a lane. The first
 lane took about 92,000 to 99,000 cells, so four lanes came to 514,282 cells and two to about 220,000. The lane was
 then made smaller (the evaluator's block and small units, the scaler's shared datapath, the register file's
 clock-gated tables): at the RTL freeze it took 72,054 cells and the block 98,020 at LANES = 1 (run 10). LANES stayed
@@ -432,6 +446,10 @@ x 314 to 390                     staging banks in the north-east (lanes 0 and 1)
 Stacked macros keep a gap of 0.48 um, because the neighbor-line bank's first read-data pin lies 0.048 um from its
 edge and the router could not reach it against an abutting bank.
 
+Each edge's pins form one group, placed in the order that "UPWIND-XCT interface" gives under "Pin placement",
+with every bus in ascending bit order. Run 20's placer chose each pin's position from the placed logic, so the abstract's order
+changed with each layout.
+
 Timing budgets
 ~~~~~~~~~~~~~~
 
@@ -446,6 +464,6 @@ SRAM read to gather register   714 - 25 - 240 (218 ps SRAM clock-to-output with 
                                40 um of the west pins
 register to ``mb_`` output     714 - 360 ps outside leaves about 330 ps less clock-to-output, so the output
                                registers sit within 40 um of the east pins
-insertion delay                at most 380 ps, with LVT clock buffers, the trunk on M5 and M6 and the root
-                               gate counted
+insertion delay                at most 380 ps, late and derated at SS, with SLVT clock buffers and gates, the
+                               trunk on M5 and M6 and both gate levels counted
 =============================  ===============================================================================
