@@ -22,9 +22,12 @@ at LANES = 1. Two lanes synthesize to 169,847 cells, and the core grew to 392.04
 um) at the same 63% utilization. Run 18, the first two-lane sign-off, failed on the drop alone (3.13% on VDD), and
 the M8 and M9 straps now run every 8 um.
 
-Three of the project's own targets, which sign-off does not judge, are not met and stay open in `signoff/pending`:
-the clock insertion delay, the SRAM clock lead and the balance of the scan chains. The project's other checks on
-run 20's layout pass. The records "Two lanes" and "Whole sign-off at two lanes" in `runs/` give the detail.
+Two of the project's own targets, which sign-off does not judge, are not met and stay open in `signoff/pending`:
+the clock insertion delay and the SRAM clock lead. The project's other checks on run 20's layout pass. The records
+"Two lanes" and "Whole sign-off at two lanes" in `runs/` give the detail. Since run 20 one scan chain passes from
+apb_clk to core_clk through a lockup latch, so the 16 chains are balanced within one flop (record "Balanced scan
+chains"). That layout was taken through the ECO stage and timed with sign-off's slack check, which it misses by
+4.8 ps on the functional budget of `scan_en`, and has had no whole sign-off.
 Run 21 tried other clock structures on run 20's placement (record "Clock structure trials"). The best, root gates
 copied into 3 x 3 tiles, came to 443.5 ps routed with 69.0 ps of flop skew, so the flow keeps run 20's tree. The
 insertion limit needs one clock gate level on each path or lanes in regions of their own, both architecture changes.
@@ -41,7 +44,7 @@ insertion limit needs one clock gate level on each path or lanes in regions of t
 | SLVT cells | at most 28% | 15.35% | run 20, a00862c (project script) |
 | Static IR drop per rail | at most 3% (estimate: SRAM power is from abstract models) | 1.55% VDD, 1.96% VSS at TT, fed from the bumps | sign-off ir, run 20, a00862c |
 | Idle over full-load standard-cell power | at most 15% | 9.98% (6.81 of 68.24 mW, TT) | run 20, a00862c (project script) |
-| Scan chains | 16, within 10% of each other | 16, all shift; 28.0% apart | run 20, a00862c (project script) |
+| Scan chains | 16, within 10% of each other | 16, all shift; 2,584 to 2,585 flops (0.04% apart), one lockup latch | layout of record "Balanced scan chains", 1aacc7e (project script) |
 | Mutants caught | at least 85% (control logic 70%) | 29 of 30 (18 of 20) | sign-off mutants, run 20, a00862c |
 | Line and branch coverage | at least 90% | 99.90% and 99.60% | sign-off coverage, run 20, a00862c |
 | Lane cycles per macroblock | at most 32 | 31.99 (2 lanes, 15.994 a macroblock) | sign-off bench, run 20, a00862c |
