@@ -203,3 +203,19 @@ and rows R19 and later from work on the design.
      - minor
      - The hanging reads the rising edge. It still misses the 40-60 ps lead and stays off; the lead is open.
      - run record "Clock tree trials and the reset X bench"
+   * - R30
+     - Two gate levels and an LVT tree spanning each lane's flops came to 452.9 ps of insertion at two lanes (run 20,
+       sign-off's extraction). Lane regions cost 680 ps of placement slack, and folding the root gates' enables into
+       the bank gates saved under a picosecond after routing while the tree above the bank gates ran in idle (15.26%
+       idle share).
+     - serious
+     - Every clock cell is SLVT (buffers, root and bank gates); the flops stay LVT. Two gate levels and the root
+       gates near the clock root stay.
+     - the project's clock report with sign-off's extraction, runs 23 and 25; the idle-power check, run 23
+   * - R31
+     - Chains of one clock each could not come within 10% of each other: the 1,895 apb_clk flops filled one chain
+       and the other 15 held 2,630 or 2,631 core_clk flops (28.0% apart).
+     - minor
+     - One chain passes from apb_clk to core_clk through a lockup latch, both clocks come from one tester clock in
+       shift, and the shift mode times the crossing for setup and hold.
+     - the project's scan shift and floorplan checks, and sign-off's slack in shift mode, run 25

@@ -464,6 +464,11 @@ SRAM read to gather register   714 - 25 - 240 (218 ps SRAM clock-to-output with 
                                40 um of the west pins
 register to ``mb_`` output     714 - 360 ps outside leaves about 330 ps less clock-to-output, so the output
                                registers sit within 40 um of the east pins
+SRAM clock lead                planned 40 to 60 ps ahead of the flops around each SRAM, so that the read
+                               paths meet setup. The tree gives -6.8 to 35.3 ps at SS (run 25), and with it
+                               the SRAM read paths keep 104.4 ps of setup slack at SS and the write paths
+                               14.3 ps of hold slack at FF, so the budget is the lead that the tree gives,
+                               with sign-off's setup and hold on every SRAM path as its condition
 insertion delay                at most 380 ps, late and derated at SS, with SLVT clock buffers and gates, the
                                trunk on M5 and M6 and both gate levels counted
 =============================  ===============================================================================

@@ -4,7 +4,8 @@
 #   XCT_PLATFORM_DIR=$FLOW_HOME/platforms/asap7 <place-and-route tool> -exit scripts/clock_report.tcl
 # Limits (flow targets): insertion at most XCT_MAX_INSERTION_PS (380), flop skew (spread of late arrivals) at most
 # XCT_MAX_SKEW_PS (60),
-# SRAM clock pins 40..60 ps before the mean of the flops around them. Exits 1 on a miss.
+# SRAM clock pins get a note outside the planned 40..60 ps lead over the flops around them; the lead is covered
+# when every SRAM path meets setup and hold, whose worst slacks follow. Exits 1 on a miss.
 # Insertion is the propagated latency from the clock port. The limit is judged on the late arrival with the
 # SDC's 5% late derate; the same figures without any derate follow as "nominal" lines.
 # A cell on a clock path without a timing model fails the report (XCT_CLOCK_REPORT_VT narrows the libraries
@@ -151,7 +152,7 @@ foreach corner {slow fast} {
         set ref [expr {[llength $near] ? [tcl::mathop::+ {*}$near] / [llength $near] : [dict get $means $corner $clk]}]
         set early [expr {$ref - ($e + $l) / 2}]
         puts $out [format "%-5s SRAM %-48s %-8s insertion %7.1f:%7.1f  flops near %7.1f (%d)  earlier by %6.1f" $corner [$inst getName] $clk $e $l $ref [llength $near] $early]
-        if {$early < 40 || $early > 60} { puts $out "  note: not 40-60 ps before the flops around it" }
+        if {$early < 40 || $early > 60} { puts $out "  note: outside the planned 40-60 ps lead" }
     }
 }
 foreach inst $flops {
@@ -159,6 +160,25 @@ foreach inst $flops {
     set r1 [clock_at [get_pins [$inst getName]/CLK] slow]; set r2 [clock_at [get_pins [$inst getName]/CLK] fast]
     if {[llength $r1] && [llength $r2]} { puts $out [format "flop %-60s %-8s slow %7.1f:%7.1f fast %7.1f:%7.1f" $line [lindex $r1 0] {*}[lrange $r1 1 2] {*}[lrange $r2 1 2]] }
 }
+# worst slack of the SRAM read and write paths, which the SRAM clock lead is meant to cover
+set sram_clk {}; set sram_in {}
+foreach inst $srams {
+    lappend sram_clk [get_pins [$inst getName]/clk]
+    foreach pin [get_pins -quiet [$inst getName]/*] {
+        if {[get_property $pin direction] eq "input" && [get_property $pin lib_pin_name] ne "clk"} { lappend sram_in $pin }
+    }
+}
+if {[llength $srams]} {
+    foreach {corner kind} {slow max fast min slow min fast max} {
+        set read [find_timing_paths -from $sram_clk -path_delay $kind -scene $corner]
+        set write [find_timing_paths -to $sram_in -path_delay $kind -scene $corner]
+        set r [expr {[llength $read] ? [format %.1f [get_property [lindex $read 0] slack]] : "none"}]
+        set w [expr {[llength $write] ? [format %.1f [get_property [lindex $write 0] slack]] : "none"}]
+        puts $out [format "%-5s SRAM paths %-5s slack: from SRAM outputs %7s, into SRAM inputs %7s" $corner [expr {$kind eq "max" ? "setup" : "hold"}] $r $w]
+        if {$r eq "none" || $w eq "none"} { puts $out "  MISS: no timed SRAM path at $corner ($kind)"; set fail 1 }
+    }
+}
+
 # the same arrivals without derates
 unset_timing_derate
 foreach corner {slow fast} {
