@@ -68,8 +68,10 @@ Clocks and resets
 
 Drive ``core_clk`` at 714 ps and ``apb_clk`` at 10 ns from independent sources. Both enter at the south edge near the
 middle. The core clock tree starts at that pin, so your clock arrival at the pin is the block's latency origin. Inside
-the block core_clk reaches its flops 371 to 479 ps after the pin at SS (421 ps on average, 254 ps at FF), and apb_clk
-185 to 238 ps (run 20). The Liberty views carry these latencies, so balance your tree against the views, not against
+the block core_clk reaches its flops 326 to 358 ps after the pin at SS without derate (341 ps on average) and 220 to
+246 ps at FF, and its SRAM clock pins 300 to 343 ps at SS and 213 to 237 ps at FF. apb_clk reaches its flops 181 to
+195 ps after the pin at SS and 120 to 131 ps at FF. With the 5% late derate of the SDC the latest core_clk flop is
+at 375.6 ps at SS. These figures are from run 25 with sign-off's extraction (``make clock-report``). The Liberty views carry these latencies, so balance your tree against the views, not against
 an ideal clock.
 
 Assert each reset for at least 80 ns. Either reset can be asserted alone at any time, and the block synchronizes it
@@ -86,8 +88,9 @@ Scan of the UPWIND-XCT interface.
 
 The SDC's shift mode (``SIGNOFF_MODE=shift``) creates both clocks at 10 ns with the same waveform. The lockup latch
 launches on the falling edge of apb_clk, so the path to the first core_clk flop has about half a period for setup
-and for hold, and that mode times it for both. On the routed layout, before the ECO stage, it has 4.99 ns of setup
-slack and 4.85 ns of hold slack at SS. Both margins come from the high phase of the tester clock, which the SDC
+and for hold, and that mode times it for both. In run 25 the path from the latch has 5.00 ns of setup slack and
+4.85 ns of hold slack at SS (4.88 ns at FF), and the path into the latch 4.87 ns of setup slack at SS and 39 ps of
+hold slack at FF, with sign-off's extraction. Both margins come from the high phase of the tester clock, which the SDC
 takes as 5 ns, so keep its duty cycle near 50%. The other apb_clk to core_clk paths keep their functional bound in
 shift mode, because the scan enable takes every flop off its functional input while shifting.
 

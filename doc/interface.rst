@@ -238,10 +238,10 @@ the M9 straps over the whole block and are not listed here.
 =====  ==========  =====  ==================  ====
 Side   Edge        Layer  Span (um)           Pins
 =====  ==========  =====  ==================  ====
-west   x = 0       M4     88.236 to 140.940   131
+west   x = 0       M4     111.852 to 124.332   131
 east   x = 398.04  M4     143.532 to 168.588  262
-north  y = 265.36  M5     219.084 to 266.508  82
-south  y = 0       M5     231.084 to 254.988  38
+north  y = 265.36  M5     219.084 to 226.860  82
+south  y = 0       M5     239.916 to 243.468  38
 =====  ==========  =====  ==================  ====
 
 The span runs from the centre of the first pin to the centre of the last, measured along the edge from the block's

@@ -183,9 +183,12 @@ flow-check:
 flow-check-bad:
 	bash $(XCT_ROOT)/tests/cases/bad_floorplan/run.sh
 
+# the signed layout is read with sign-off's extraction when that sign-off judged this eco.def
 clock-report:
+	spef=; if [ -f $(XCT_BUILD)/eco.odb ] && cmp -s $(XCT_SIGNOFF_OUT)/layout/final.def $(XCT_BUILD)/eco.def; then \
+	  spef=$(XCT_SIGNOFF_OUT)/parasitics; fi; \
 	XCT_IN=$(firstword $(wildcard $(XCT_BUILD)/eco.odb $(XCT_BUILD)/route.odb $(XCT_BUILD)/cts.odb)) XCT_OUT=$(XCT_BUILD)/clock_report.txt \
-	  XCT_FLOW_DIR=$(XCT_ROOT)/flow XCT_SDC=$(XCT_SDC_SRC) XCT_PLATFORM_DIR=$(XCT_PLATFORM_DIR) \
+	  XCT_SPEF_DIR=$$spef XCT_FLOW_DIR=$(XCT_ROOT)/flow XCT_SDC=$(XCT_SDC_SRC) XCT_PLATFORM_DIR=$(XCT_PLATFORM_DIR) \
 	  $(call xct_pnr_script,$(XCT_ROOT)/scripts/clock_report.tcl)
 
 flow-clean:

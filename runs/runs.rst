@@ -31,6 +31,10 @@ Run    Commit      Stage reached    WNS (ps)  TNS (ns)    Hold WNS  Overflow   D
 20t    a00862c     tree trials      .         .           .         .          .     169,847     .
 21     a0802d2     GDS (trial)      -4.06     -0.005      .         340        0     169,847     .
 21t    a0802d2     tree trials      .         .           .         .          .     169,847     .
+22t    31d637d     tree trials      .         .           .         .          .     169,847     .
+23     31d637d     ECO (trial)      +11.6     .           +9.2      .          .     169,847     .
+24     31d637d     ECO (trial)      -6.8      .           +9.5      .          .     169,847     .
+25     e83dcbe     ECO, slack       +8.2 s    0 s         +8.6 s    .          .     169,847     .
 =====  ==========  ===============  ========  ==========  ========  =========  ====  ==========  ====================
 
 (p) at placement; s from sign-off's extraction and timing, the other rows from the flow's own report. Runs 07 and 09
@@ -47,5 +51,9 @@ which failed the drop at one SRAM alone, and run 19 the denser M8 and M9 straps 
 1.55%) and layout checks. Run 20 is the whole sign-off of that layout, rebuilt from the RTL, which ended SIGNOFF PASS, and run 20t the
 tree builder's settings tried on its placement (record "Whole sign-off at two lanes"). Run 21 is run 20's placement
 with the root gates copied into 3 x 3 tiles, taken to GDS, and run 21t the clock structure trials on that placement
-(record "Clock structure trials"); its WNS and TNS are the flow's own. Cells are counted after synthesis;
+(record "Clock structure trials"); its WNS and TNS are the flow's own. Runs 22t to 24 are the three attempts at the
+clock insertion delay (record "Clock insertion: runs 22 to 24"): 22t the tree stage on several placements, 23 the
+SLVT tree and 24 the SLVT tree with folded bank gates, both taken through the ECO stage, with the ECO stage's own
+timing. Run 25 is the closing layout, rebuilt from the RTL, with sign-off's slack, clocks, electrical and
+equivalence checks (record "Closing layout: run 25"). Cells are counted after synthesis;
 layout adds scan, clock, repair and hold cells (run 03: 167,326 placed cells, 18,410 of them hold buffers).
