@@ -60,6 +60,8 @@ ci-flow:
 	$(MAKE) --no-print-directory eco NUM_CORES=$(NUM_CORES)
 	$(MAKE) --no-print-directory flow-check
 	python3 scripts/bump_sources.py --def $(BUILD)/$(DESIGN)/eco.def --check $(SIGNOFF_CONFIG)
+	$(MAKE) --no-print-directory abstract NUM_CORES=$(NUM_CORES)
+	$(MAKE) --no-print-directory abstract-check CHECK_ABSTRACT=$(abspath $(BUILD)/$(DESIGN))/abstract/$(DESIGN).lef
 
 ci-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/$(DESIGN)/place.def -j 4 --out $(BUILD)/signoff/ci-early

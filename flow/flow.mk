@@ -46,7 +46,7 @@ PLACE_DENSITY ?= 0.70
 export XCT_FENCES PLACE_DENSITY
 
 XCT_SYNTH_EFFORT ?= medium
-.PHONY: synth floorplan place cts route final eco views outline flow-check flow-check-bad clock-report flow-clean
+.PHONY: synth floorplan place cts route final eco views abstract outline flow-check flow-check-bad clock-report flow-clean
 
 XCT_SELF = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
@@ -182,6 +182,13 @@ flow-check:
 # the checker must fail on a small generated bad layout (tests/cases/bad_floorplan)
 flow-check-bad:
 	bash $(XCT_ROOT)/tests/cases/bad_floorplan/run.sh
+
+# the abstract of the ECO stage's layout alone, for the pin check in CI
+abstract: eco
+	mkdir -p $(XCT_BUILD)/abstract
+	XCT_IN=$(XCT_BUILD)/eco.odb XCT_OUT=$(XCT_BUILD)/abstract/upwind_xct.lef \
+	  $(call xct_pnr_script,$(XCT_ROOT)/flow/abstract.tcl) > $(XCT_BUILD)/abstract/abstract.log 2>&1 || \
+	  { tail -20 $(XCT_BUILD)/abstract/abstract.log; exit 1; }
 
 # the signed layout is read with sign-off's extraction when that sign-off judged this eco.def
 clock-report:

@@ -61,7 +61,7 @@ The test command, which CI runs:
 
 It runs the model's unit tests, the proofs that the surviving mutants change no output, the project's checks on
 their bad inputs (the abstract's pin check among them), the sign-off groups lock, design, bench,
-coverage and mutants, the flow at full size through detailed routing and the ECO stage, `signoff run --early` on the placed
+coverage and mutants, the flow at full size through detailed routing and the ECO stage with the pin check of its abstract, `signoff run --early` on the placed
 DEF, the equivalence of the layout's netlist with the RTL, and the sign-off layout checks on the signed layout.
 `make signoff` rebuilds everything from the RTL and runs the whole sign-off (two checks at a time, `SIGNOFF_JOBS`) and the project's own checks (clock
 insertion and skew, scan shift through every chain, reset X check, hold-buffer and Vt shares, idle power,
