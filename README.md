@@ -82,7 +82,8 @@ survived run 20's mutants check change no output under the inputs that the inter
 catch them (record "Mutant survivors of run 20").
 
 The project needs the machine's `signoff` command, which is its sign-off, and the synthesis, layout, simulation and
-equivalence tools named in `tools/README.rst`, where their versions and the step each runs are listed.
+equivalence tools named in `tools/README.rst`, where their versions and the step each runs are listed. `make
+proofs` also needs SymbiYosys (`sby`) with the Yices solver, as installed on the sign-off machine.
 
 ## Layout of the repository
 
