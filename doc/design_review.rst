@@ -82,11 +82,10 @@ and rows R19 and later from work on the design.
    * - R12
      - An RVT tree with the root gate came to over 420 ps of insertion.
      - serious
-     - LVT flops and clock buffers, the gate stage counted, SRAM clock pins 40 to 60 ps early.
-     - clock insertion and skew script after the tree. Still open at two lanes: insertion up to 478.9 ps and SRAM
-       pins 17.4 ps late to 37.0 ps early (run 20, in ``signoff/pending``). Root gates copied into tiles gave
-       443.5 ps routed but 69.0 ps of skew (run 21). Each flop sits behind a root gate and a bank gate, and the
-       limit needs one gate level or lanes in regions of their own, which are architecture changes.
+     - LVT flops, the gate stage counted, SRAM clock pins 40 to 60 ps early (SLVT clock cells since R30).
+     - clock insertion and skew script after the tree. At two lanes the LVT tree came to 452.9 ps (run 20), and
+       SLVT clock cells (R30) bring it to 375.6 ps with 32.8 ps of flop skew (run 25). The SRAM pins lie 6.8 ps
+       late to 35.3 ps early, and the lead is now the tree's, with setup and hold met on every SRAM path.
    * - R13
      - Root gates on some first-level branches only left 32 to 60 ps of gate delay to balance by hand.
      - serious
