@@ -10,12 +10,27 @@ sign-off has not run on it yet.
 What was run
 ------------
 
-``signoff run signoff/upwind_xct.toml --only slack,clocks,electrical,equiv -j 2`` on the ECO stage's layout::
+``signoff run signoff/upwind_xct.toml --only slack,clocks,electrical,equiv -j 2`` on the ECO stage's layout
+(the equivalence item compares the layout's netlist with the RTL)::
 
     PASS  equiv        6 of 6 items passed, 608 s
     PASS  electrical   13 of 13 items passed, 1646 s
     PASS  slack        36 of 36 items passed, 1649 s
           note: paths that touch fakeram7_64x256, fakeram_256x128, fakeram_256x64 are estimates
+    PASS  clocks       16 of 16 items passed, 4485 s
+    SIGNOFF PARTIAL upwind_xct (not signed off): 4 passed
+
+The clocks check read 16.9 ps of port-register skew at SS (at most 35.7) and a clock slew of 25.7 ps. A second run,
+``--only placement,macros,grid,routing,structure,crossings,lvs,ir -j 2``, gave::
+
+    PASS  placement    4 of 4 items passed, 84 s
+    PASS  structure    7 of 7 items passed, 110 s
+    PASS  grid         7 of 7 items passed, 231 s
+    PASS  crossings    9 of 9 items passed, 356 s
+    PASS  lvs          7 of 7 items passed, 528 s
+    PASS  macros       15 of 15 items passed, 1216 s
+
+The project's ``make equiv`` (the layout's netlist against the RTL, with ``scan_en`` held at 0) passed in 114 s.
 
 The project's own checks on the same layout: ``make flow-check``, ``check-vt-share``, ``check-hold-share``,
 ``check-scan-shift``, ``check-idle-power``, ``clock-report`` (with that sign-off's extraction) and ``make handoff
@@ -81,8 +96,8 @@ Not run
 -------
 
 The whole sign-off has not run on this layout: lock, design, bench, coverage, mutants, gate-level simulation, size,
-rtl, structure, crossings, placement, macros, grid, routing, antenna, power, IR drop, DRC, LVS, corners, sdc,
-constrained, exceptions and goals are still to be judged, and sign-off's clocks check was still running when this
-record was written. The IR drop was not rerun, although the floorplan and the bump feed points did not change. The
+rtl, antenna, power, DRC, corners, sdc, constrained, exceptions and goals are still to be judged. The routing and IR
+checks of the second run had not finished when this record was written. The floorplan and the bump feed points
+are those of run 20. The
 three mutants that survived run 20 are argued equivalent in the record "Mutant survivors of run 20", and the
 mutants check has not rerun since.

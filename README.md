@@ -37,7 +37,7 @@ is 2 (commit e74de22). Two lanes synthesize to 169,847 cells in a 392.04 x 261.3
 | Core clock insertion delay (late, derated, SS) | at most 380 ps | 375.6 ps (357.7 ps without derate; 258.5 ps at FF) | run 25, e83dcbe (project script, sign-off's extraction) |
 | Flop skew (spread of late arrivals) | at most 60 ps | 32.8 ps at SS | run 25, e83dcbe (project script) |
 | SRAM clock lead | the tree's lead, with every SRAM path meeting setup and hold | -6.8 to 35.3 ps; SRAM paths +104.4 ps setup (SS), +14.3 ps hold (FF), estimates | run 25, e83dcbe (project script) |
-| Port-register skew | at most 35.7 ps | 15.4 ps | sign-off clocks, run 20, a00862c |
+| Port-register skew | at most 35.7 ps | 16.9 ps (SS) | sign-off clocks, run 25, e83dcbe |
 | Hold buffers | under 7% of cell area | 2.86% | run 25, e83dcbe (project script) |
 | SLVT cells | at most 28% | 18.90% | run 25, e83dcbe (project script) |
 | Static IR drop per rail | at most 3% (estimate: SRAM power is from abstract models) | 1.55% VDD, 1.96% VSS at TT, fed from the bumps | sign-off ir, run 20, a00862c |
