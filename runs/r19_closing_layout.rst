@@ -29,6 +29,12 @@ The clocks check read 16.9 ps of port-register skew at SS (at most 35.7) and a c
     PASS  crossings    9 of 9 items passed, 356 s
     PASS  lvs          7 of 7 items passed, 528 s
     PASS  macros       15 of 15 items passed, 1216 s
+    PASS  ir           2 of 2 items passed, 2195 s
+    PASS  routing      6 of 6 items passed, 2268 s
+
+The static drop at TT is 2.07% on VDD and 2.24% on VSS (at most 3%), against 1.55% and 1.96% in run 20. Both
+worst points are SLVT clock buffers of the spine at the die's south and north edges (x = 242 um), between the bump
+rows. Cell area is 33,173 um2 and the routed wire 1.78 m.
 
 The project's ``make equiv`` (the layout's netlist against the RTL, with ``scan_en`` held at 0) passed in 114 s.
 
@@ -96,8 +102,7 @@ Not run
 -------
 
 The whole sign-off has not run on this layout: lock, design, bench, coverage, mutants, gate-level simulation, size,
-rtl, antenna, power, DRC, corners, sdc, constrained, exceptions and goals are still to be judged. The routing and IR
-checks of the second run had not finished when this record was written. The floorplan and the bump feed points
-are those of run 20. The
+rtl, antenna, power, DRC, corners, sdc, constrained, exceptions and goals are still to be judged. The floorplan and
+the bump feed points are those of run 20. The
 three mutants that survived run 20 are argued equivalent in the record "Mutant survivors of run 20", and the
 mutants check has not rerun since.

@@ -16,7 +16,8 @@ hold and port buffers that the layout flow adds, and the grey boxes are the SRAM
 
 The block is **not signed off yet**. Its closing layout, run 25 (commit e83dcbe), meets every target that was
 measured on it, the clock insertion delay among them, but the whole `make signoff` has not run on it. Sign-off's
-slack, clocks, electrical, equivalence, placement, structure, grid, crossings, LVS and macros checks passed on run
+slack, clocks, electrical, equivalence, placement, structure, grid, crossings, LVS, macros, routing and IR checks
+passed on run
 25 (record "Closing layout: run 25"), and so did
 every project check that was run on it. The whole sign-off of run 20 (commit a00862c) ended **SIGNOFF PASS** from
 the sign-off command, but run 20 missed three project targets (clock insertion 452.9 ps, the SRAM clock lead and
@@ -41,7 +42,7 @@ is 2 (commit e74de22). Two lanes synthesize to 169,847 cells in a 392.04 x 261.3
 | Port-register skew | at most 35.7 ps | 16.9 ps (SS) | sign-off clocks, run 25, e83dcbe |
 | Hold buffers | under 7% of cell area | 2.86% | run 25, e83dcbe (project script) |
 | SLVT cells | at most 28% | 18.90% | run 25, e83dcbe (project script) |
-| Static IR drop per rail | at most 3% (estimate: SRAM power is from abstract models) | 1.55% VDD, 1.96% VSS at TT, fed from the bumps | sign-off ir, run 20, a00862c |
+| Static IR drop per rail | at most 3% (estimate: SRAM power is from abstract models) | 2.07% VDD, 2.24% VSS at TT, fed from the bumps | sign-off ir, run 25, e83dcbe |
 | Idle over full-load standard-cell power | at most 15% | 9.94% (6.98 of 70.25 mW, TT; estimate) | run 25, e83dcbe (project script) |
 | Scan chains | 16, within 10% of each other | 16, all shift; 2,584 to 2,585 flops | run 25, e83dcbe (project script) |
 | Mutants caught | at least 85% (control logic 70%) | 29 of 30 (18 of 20); the three survivors argued equivalent | sign-off mutants, run 20, a00862c |
