@@ -17,9 +17,7 @@ hold and port buffers that the layout flow adds, and the grey boxes are the SRAM
 The block is **not signed off yet**. Its closing layout, run 25 (commit e83dcbe), meets every target that was
 measured on it, the clock insertion delay among them, but the whole `make signoff` has not run on it. Sign-off's
 slack, clocks, electrical, equivalence, placement, structure, grid, crossings, LVS, macros, routing and IR checks
-passed on run
-25 (record "Closing layout: run 25"), and so did
-every project check that was run on it. The whole sign-off of run 20 (commit a00862c) ended **SIGNOFF PASS** from
+passed on run 25 (record "Closing layout: run 25"), and so did every project check that was run on it. The whole sign-off of run 20 (commit a00862c) ended **SIGNOFF PASS** from
 the sign-off command, but run 20 missed three project targets (clock insertion 452.9 ps, the SRAM clock lead and
 the scan chain balance), so it was not signed off. The block counts as signed off only when the command passes and
 every project script passes, from one `make signoff` on a clean checkout.
