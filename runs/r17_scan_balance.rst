@@ -167,5 +167,12 @@ Not run
 -------
 
 The hand-off views, the equivalence of the layout's netlist with the RTL and the whole sign-off were not run on
-this layout, so the latch has not been seen by the equivalence check. The plan's Scan section still says that no
-chain mixes clocks.
+this layout (the stitching at its LVT tree, before the SLVT tree became the default).
+
+Run 25
+------
+
+Run 25 carries this stitching with the SLVT tree and the ordered pins. There sign-off's slack passes all 36 items
+(+8.2 ps of setup at SS), sign-off's equivalence and crossings checks and the project's ``make equiv`` pass with
+the latch in the netlist, the latch's shift paths have 39.0 ps of hold at FF into it and 4.85 ns out of it, and the
+plan's Scan section describes the lockup-latch chain (record "Closing layout: run 25").
