@@ -36,7 +36,10 @@ The static drop at TT is 2.07% on VDD and 2.24% on VSS (at most 3%), against 1.5
 worst points are SLVT clock buffers of the spine at the die's south and north edges (x = 242 um), between the bump
 rows. Cell area is 33,173 um2 and the routed wire 1.78 m.
 
-The project's ``make equiv`` (the layout's netlist against the RTL, with ``scan_en`` held at 0) passed in 114 s.
+The project's ``make equiv`` (the layout's netlist against the RTL, with ``scan_en`` held at 0) passed in 114 s, and
+CI's early run on the placed DEF (``make ci-early``) passed lock, placement, sdc, constrained and exceptions with the
+shift mode's new constraints. Run 25's bump feed points still agree with the layout's straps
+(``scripts/bump_sources.py --check``).
 
 The project's own checks on the same layout: ``make flow-check``, ``check-vt-share``, ``check-hold-share``,
 ``check-scan-shift``, ``check-idle-power``, ``clock-report`` (with that sign-off's extraction) and ``make handoff
@@ -102,7 +105,7 @@ Not run
 -------
 
 The whole sign-off has not run on this layout: lock, design, bench, coverage, mutants, gate-level simulation, size,
-rtl, antenna, power, DRC, corners, sdc, constrained, exceptions and goals are still to be judged. The floorplan and
+rtl, antenna, power, DRC, corners and goals are still to be judged on the routed layout. The floorplan and
 the bump feed points are those of run 20. The
 three mutants that survived run 20 are argued equivalent in the record "Mutant survivors of run 20", and the
 mutants check has not rerun since.
