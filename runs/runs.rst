@@ -35,6 +35,7 @@ Run    Commit      Stage reached    WNS (ps)  TNS (ns)    Hold WNS  Overflow   D
 23     31d637d     ECO (trial)      +11.6     .           +9.2      .          .     169,847     .
 24     31d637d     ECO (trial)      -6.8      .           +9.5      .          .     169,847     .
 25     e83dcbe     ECO, slack       +8.2 s    0 s         +8.6 s    .          .     169,847     .
+26     366ee89     sign-off         +8.2 s    0 s         +8.6 s    .          0     169,847     33,173 std cells
 =====  ==========  ===============  ========  ==========  ========  =========  ====  ==========  ====================
 
 (p) at placement; s from sign-off's extraction and timing, the other rows from the flow's own report. Runs 07 and 09
@@ -55,5 +56,7 @@ with the root gates copied into 3 x 3 tiles, taken to GDS, and run 21t the clock
 clock insertion delay (record "Clock insertion: runs 22 to 24"): 22t the tree stage on several placements, 23 the
 SLVT tree and 24 the SLVT tree with folded bank gates, both taken through the ECO stage, with the ECO stage's own
 timing. Run 25 is the closing layout, rebuilt from the RTL, with sign-off's slack, clocks, electrical and
-equivalence checks (record "Closing layout: run 25"). Cells are counted after synthesis;
+equivalence checks (record "Closing layout: run 25"). Run 26 is the whole ``make signoff`` of that layout, rebuilt from
+the RTL at commit 366ee89, which ended SIGNOFF PASS with every project check passing (record "Whole sign-off of the
+closing layout: run 26"). Cells are counted after synthesis;
 layout adds scan, clock, repair and hold cells (run 03: 167,326 placed cells, 18,410 of them hold buffers).
