@@ -8,7 +8,7 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 NUM_CORES ?= 8
 # Whole sign-off: cores for its checks, and extra flags (--record after a change that moves the main figures).
 # At LANES = 2 (about 170,000 cells) the checks run two at a time, to keep the run within the machine's 48 GB.
-SIGNOFF_JOBS ?= 2
+SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
 
 -include flow/flow.mk

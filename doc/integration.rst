@@ -49,8 +49,9 @@ gives it 29.3 ps of hold slack at SS. Time scan shift at your level with that co
 Each timing view is written in a session of its own, with only its corner's libraries loaded (LVT, RVT and SLVT), the
 SPEF above, propagated clocks, and the SDC without its driving cells. A view written with several corners
 loaded takes the slow clock-to-output at the fast corner and would hide hold misses at your level, and a driving cell
-on the clock port would be counted into every arc. In run 20's views every clock-to-output at FF is 0.53 to 0.61 times
-the one at SS (``mb_tvalid`` 319 ps against 522 ps, the smallest entries of its tables).
+on the clock port would be counted into every arc. In run 26's views every clock-to-output at FF is 0.57 to 0.66 times
+the one at SS (``mb_tvalid`` 293 ps against 456 ps; the smallest entry of each output's delay tables, read from the two
+Liberty files).
 
 Estimates
 ~~~~~~~~~
@@ -59,9 +60,13 @@ The SRAM macros have abstract models only, with one typical Liberty view that se
 derates their cells by 10% early and late for that reason. These figures rest on those models and are estimates:
 
 - the timing of every path that starts or ends at an SRAM pin, in the timing views and in any analysis of the
-  netlist with the SPEF
-- the clock arrival at the SRAM clock pins, whose load comes from the same views
-- the SRAM power, and every IR and power figure that includes it (see Power)
+  netlist with the SPEF. In run 26 the SRAM read paths have 104.4 ps of setup slack at SS and the write paths
+  61.8 ps; the write paths have 14.3 ps of hold slack at FF (``make clock-report``, sign-off's extraction)
+- the clock arrival at the SRAM clock pins, whose load comes from the same views: 6.8 ps after to 35.3 ps ahead of
+  the flops near each SRAM at SS in run 26
+- the SRAM power, and every IR and power figure that includes it (see Power). The idle ratio of the specification
+  compares standard cells alone, 6.98 of 70.25 mW (9.94%) at TT in run 26, and the SRAMs add an estimated 33.7 mW
+  idle and 101.3 mW at full load (``make check-idle-power``); the power behind the IR figures includes the SRAMs
 
 Clocks and resets
 -----------------
@@ -71,8 +76,9 @@ middle. The core clock tree starts at that pin, so your clock arrival at the pin
 the block core_clk reaches its flops 326 to 358 ps after the pin at SS without derate (341 ps on average) and 220 to
 246 ps at FF, and its SRAM clock pins 300 to 343 ps at SS and 213 to 237 ps at FF. apb_clk reaches its flops 181 to
 195 ps after the pin at SS and 120 to 131 ps at FF. With the 5% late derate of the SDC the latest core_clk flop is
-at 375.6 ps at SS. These figures are from run 25 with sign-off's extraction (``make clock-report``). The Liberty views carry these latencies, so balance your tree against the views, not against
-an ideal clock.
+at 375.6 ps at SS. These figures are from run 26 (commit 366ee89) with sign-off's extraction (``make
+clock-report``), and run 25 gave the same. The Liberty views carry these latencies, so balance your tree against the
+views, not against an ideal clock.
 
 Assert each reset for at least 80 ns. Either reset can be asserted alone at any time, and the block synchronizes it
 on assertion and release, so its handshake outputs change only on their clock's edges.
@@ -113,7 +119,14 @@ under a 16 um square pad, with the grid centred on the die (x0 = 11.52 um and y0
 die). The M8 and M9 straps run every 8 um for each rail, 2 um wide, so every pad lies over at least two straps of
 its own rail, and each bump feeds those straps at three points along them. ``scripts/bump_sources.py`` writes these
 points into the sign-off configuration from the layout's straps, and ``make signoff`` checks that they still agree. If the
-chip's bump grid lands elsewhere over the block, regenerate the points for it.
+chip's bump grid lands elsewhere over the block, set its pitch, pad size and rail offsets at the head of the script
+(the grid stays centred on the die), then regenerate the points and run the drop analysis again::
+
+    python3 scripts/bump_sources.py --def build/upwind_xct/eco.def --write signoff/upwind_xct.toml
+    signoff run signoff/upwind_xct.toml --only ir --out build/signoff/ir
+
+In run 26 the static drop at TT was 2.07% on VDD and 2.24% on VSS, against the specification's 3%. Both worst points
+are SLVT clock buffers of the core clock's spine at the die's north and south edges (x = 242 um), between bump rows.
 
 The SRAM macros' power is an estimate on abstract models: 4 mW for each 256x128 bank, 2 mW for each 256x64 bank and 3 mW for each 64x256 bank at 1.4 GHz. Every IR and power figure that
 includes them is an estimate too.

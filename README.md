@@ -8,50 +8,56 @@ one flat ASAP7 block with a 714 ps core clock and an APB register port on its ow
 
 ![layout, cells coloured by unit](runs/layout.png)
 
-The picture is the routed layout of run 25 at LANES = 2: lane 0 blue, lane 1 brown, input unit orange, crossbar
-green, scheduler purple, registers red, staging and output cyan, neighbor lines olive. Grey cells are the repair,
-hold and port buffers that the layout flow adds, and the grey boxes are the SRAM macros.
+The picture is the routed layout of run 26 at LANES = 2 (drawn from its DEF by `scripts/layout_image.py`; run 25's
+layout gives the same picture): lane 0 blue, lane 1 brown, input unit orange, crossbar green, scheduler purple,
+registers red, staging and output cyan, neighbor lines olive. Grey cells are the repair, hold and port buffers that
+the layout flow adds, and the grey boxes are the SRAM macros.
 
 ## Status
 
-The block is **not signed off yet**. Its closing layout, run 25 (commit e83dcbe), meets every target that was
-measured on it, the clock insertion delay among them, but the whole `make signoff` has not run on it. Sign-off's
-slack, clocks, electrical, equivalence, placement, structure, grid, crossings, LVS, macros, routing and IR checks
-passed on run 25 (record "Closing layout: run 25"), and so did every project check that was run on it. The whole sign-off of run 20 (commit a00862c) ended **SIGNOFF PASS** from
-the sign-off command, but run 20 missed three project targets (clock insertion 452.9 ps, the SRAM clock lead and
-the scan chain balance), so it was not signed off. The block counts as signed off only when the command passes and
-every project script passes, from one `make signoff` on a clean checkout.
+The block is **signed off** at LANES = 2. Run 26 is one `make signoff` at commit 366ee89 from an empty build folder:
+the flow rebuilt the layout from the RTL, the sign-off command ended **SIGNOFF PASS** (28 checks passed, the rest not
+applicable), every project check passed and make exited 0 (record "Whole sign-off of the closing layout: run 26").
+`signoff/pending` has no rows. The call was made three times on the same build: the first asked sign-off for
+`--record` and `--release` together, which it refuses, and the second ran with two jobs and was stopped for six; the
+record says so.
+
+The release run of 1.0 (`signoff run --release`, which compares every figure with `runs/signoff.csv` and allows no
+open item) has not run yet on run 26's layout, so release 1.0 is not made yet. The hand-off views of run 26 are written
+(`make handoff XCT_RUN=26`, record of run 26), and their pin check passed.
 
 Since run 20 the clock cells are SLVT (insertion 375.6 ps at SS against 380, record "Clock insertion: runs 22 to
 24"), one scan chain passes from apb_clk to core_clk through a lockup latch so that all 16 hold 2,584 or 2,585
 flops (record "Balanced scan chains with a lockup latch"), the pins keep the interface's order, and the SRAM clock
 lead is a derived budget: the lead that the tree gives, with setup and hold met on every SRAM path. The three
-mutants that survived run 20 are argued equivalent, with proofs (`make proofs`, record "Mutant survivors of run
-20"). `signoff/pending` has no rows. The RTL is frozen at commit 91e029b, with one change after the freeze: LANES
-is 2 (commit e74de22). Two lanes synthesize to 169,847 cells in a 392.04 x 261.36 um core (die 398.04 x 265.36 um).
+mutants that survive the mutants check are argued equivalent, with proofs (`make proofs`, record "Mutant survivors
+of run 20"). The RTL is frozen at commit 91e029b, with one change after the freeze: LANES is 2 (commit e74de22). Two
+lanes synthesize to 169,847 cells in a 392.04 x 261.36 um core (die 398.04 x 265.36 um).
 
-| Target | Limit | Measured | Run, commit |
+Every figure below is from run 26 at commit 366ee89.
+
+| Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, both modes | 0 ps | +8.2 ps | sign-off slack, run 25, e83dcbe |
-| Hold at SS and FF, both modes | 0 ps | +8.6 ps (FF) | sign-off slack, run 25, e83dcbe |
-| Core clock insertion delay (late, derated, SS) | at most 380 ps | 375.6 ps (357.7 ps without derate; 258.5 ps at FF) | run 25, e83dcbe (project script, sign-off's extraction) |
-| Flop skew (spread of late arrivals) | at most 60 ps | 32.8 ps at SS | run 25, e83dcbe (project script) |
-| SRAM clock lead | the tree's lead, with every SRAM path meeting setup and hold | -6.8 to 35.3 ps; SRAM paths +104.4 ps setup (SS), +14.3 ps hold (FF), estimates | run 25, e83dcbe (project script) |
-| Port-register skew | at most 35.7 ps | 16.9 ps (SS) | sign-off clocks, run 25, e83dcbe |
-| Hold buffers | under 7% of cell area | 2.86% | run 25, e83dcbe (project script) |
-| SLVT cells | at most 28% | 18.90% | run 25, e83dcbe (project script) |
-| Static IR drop per rail | at most 3% (estimate: SRAM power is from abstract models) | 2.07% VDD, 2.24% VSS at TT, fed from the bumps | sign-off ir, run 25, e83dcbe |
-| Idle over full-load standard-cell power | at most 15% | 9.94% (6.98 of 70.25 mW, TT; estimate) | run 25, e83dcbe (project script) |
-| Scan chains | 16, within 10% of each other | 16, all shift; 2,584 to 2,585 flops | run 25, e83dcbe (project script) |
-| Mutants caught | at least 85% (control logic 70%) | 29 of 30 (18 of 20); the three survivors argued equivalent | sign-off mutants, run 20, a00862c |
-| Line and branch coverage | at least 90% | 99.90% and 99.60% | sign-off coverage, run 20, a00862c |
-| Lane cycles per macroblock | at most 32 | 31.99 (2 lanes, 15.994 a macroblock) | sign-off bench, run 20, a00862c |
-| Lanes | 2 to 5 | 2 | sign-off bench, run 20, a00862c |
-| Cells | planned 170,000 at LANES = 2 | 169,847 after synthesis, 397,476 placed after the ECO | run 25, e83dcbe |
+| Setup at SS, both modes | 0 ps | +8.2 ps (func), +4,116 ps (shift) | sign-off slack |
+| Hold at SS and FF, both modes | 0 ps | +8.6 ps (FF) | sign-off slack |
+| Core clock insertion delay (late, derated, SS) | at most 380 ps | 375.6 ps (357.7 ps without derate; 258.5 ps at FF) | project script, sign-off's extraction |
+| Flop skew (spread of late arrivals) | at most 60 ps | 32.8 ps at SS | project script |
+| SRAM clock lead | the tree's lead, with every SRAM path meeting setup and hold | -6.8 to 35.3 ps; SRAM paths +104.4 ps setup (SS), +14.3 ps hold (FF), estimates | project script |
+| Port-register skew | at most 35.7 ps | 16.9 ps (SS) | sign-off clocks |
+| Hold buffers | under 7% of cell area | 2.86% | project script |
+| SLVT cells | at most 28% | 18.90% | project script |
+| Static IR drop per rail | at most 3% (estimate: SRAM power is from abstract models) | 2.07% VDD, 2.24% VSS at TT, fed from the bumps | sign-off ir |
+| Idle over full-load standard-cell power | at most 15% | 9.94% (6.98 of 70.25 mW, TT; estimate) | project script |
+| Scan chains | 16, within 10% of each other | 16, all shift; 2,584 to 2,585 flops | project script |
+| Mutants caught | at least 85% (control logic 70%) | 29 of 30 (18 of 20); the three survivors argued equivalent | sign-off mutants |
+| Line and branch coverage | at least 90% | 99.90% and 99.60% | sign-off coverage |
+| Lane cycles per macroblock | at most 32 | 31.99 (2 lanes, 15.994 a macroblock) | sign-off bench |
+| Lanes | 2 to 5 | 2 | sign-off bench |
+| Die area (goal) | at most 105,625 um2 | 105,624 um2 | sign-off goals |
+| Cells | planned 170,000 at LANES = 2 | 169,847 after synthesis, 397,476 placed after the ECO | flow |
 
-Figures from run 20 are those that run 25 did not measure again. The flop skew is the spread of the late arrivals at
-SS; the spread from the earliest early to the latest late arrival is 82.0 ps in run 25, which holds the 5% OCV
-derates that sign-off's setup and hold already apply.
+The flop skew is the spread of the late arrivals at SS; the spread from the earliest early to the latest late arrival
+is 82.0 ps, which holds the 5% OCV derates that sign-off's setup and hold already apply.
 
 ## Use
 
@@ -63,22 +69,20 @@ It runs the model's unit tests, the proofs that the surviving mutants change no 
 their bad inputs (the abstract's pin check among them), the sign-off groups lock, design, bench,
 coverage and mutants, the flow at full size through detailed routing and the ECO stage with the pin check of its abstract, `signoff run --early` on the placed
 DEF, the equivalence of the layout's netlist with the RTL, and the sign-off layout checks on the signed layout.
-`make signoff` rebuilds everything from the RTL and runs the whole sign-off (two checks at a time, `SIGNOFF_JOBS`) and the project's own checks (clock
+`make signoff` rebuilds everything from the RTL and runs the whole sign-off (six checks at a time, `SIGNOFF_JOBS`) and the project's own checks (clock
 insertion and skew, scan shift through every chain, reset X check, hold-buffer and Vt shares, idle power,
-floorplan). In run 20 the flow took about 30 minutes and sign-off 4.5 hours, most of it in the DRC check, with
-memory for two checks at a time on a 48 GB machine.
+floorplan). In run 26 the flow took about 30 minutes, 22 of them in the ECO stage's extraction, and sign-off 98 minutes with six
+checks at a time (`SIGNOFF_JOBS=6`), with at most 35 GB of the 48 GB machine in use (sampled every two minutes); two at a time took 4.5 hours in run 20.
 
 After `make signoff`, `make handoff XCT_RUN=N` writes the hand-off views into `build/upwind_xct/handoff`, with N the
 layout's run: GDS, DEF, netlist, sign-off's SPEF, the SDC of each mode, the LEF abstract and the Liberty views at SS
 and FF, each named by run and commit in a header and in `manifest.tsv`. It ends with the pin check of the abstract
 against "Pin placement" in the interface document. The integration notes list the views. To write the views of a
 layout that an earlier commit built, copy its build folder with `stamps/` and its sign-off's folder, and add `-o eco`,
-so that make takes that layout as it is. Without it, the flow reruns every stage whose scripts have changed since. For
-run 20's layout (commit a00862c) that is the clock tree stage and all after it, because run 21 changed the tree's
-scripts and settings.
+so that make takes that layout as it is. Without it, the flow reruns every stage whose scripts have changed since.
 
-`make proofs` runs the SymbiYosys proofs in `tests/proofs/` (about 7 minutes). They show that the three mutants that
-survived run 20's mutants check change no output under the inputs that the interface allows, so no bench run can
+`make proofs` runs the SymbiYosys proofs in `tests/proofs/` (about 3 minutes on this machine). They show that the three mutants that
+survive the mutants check (runs 20 and 26) change no output under the inputs that the interface allows, so no bench run can
 catch them (record "Mutant survivors of run 20").
 
 The project needs the machine's `signoff` command, which is its sign-off, and the synthesis, layout, simulation and
