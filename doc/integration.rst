@@ -80,8 +80,21 @@ at 375.6 ps at SS. These figures are from run 26 (commit 366ee89) with sign-off'
 clock-report``), and run 25 gave the same. The Liberty views carry these latencies, so balance your tree against the
 views, not against an ideal clock.
 
-Assert each reset for at least 80 ns. Either reset can be asserted alone at any time, and the block synchronizes it
-on assertion and release, so its handshake outputs change only on their clock's edges.
+Assert each reset for at least 80 ns (8 apb_clk cycles, 112 core_clk cycles). Either reset can be asserted alone at
+any time, and the block synchronizes it on assertion and release through two flops of its own clock, so its handshake
+outputs change only on their clock's edges. The synchronized reset follows the pin two clock edges later, on
+assertion and on release; in scan mode the pin passes straight through. An APB access in the first 3 apb_clk cycles
+after ``apb_rst_n`` rises waits with ``apb_pready`` low until the synchronized reset ends.
+
+- A core reset holds ``ct_tready`` and ``mb_tvalid`` low, loses every record in flight, clears the table sets and
+  the counters, and drops a commit that is pending. The next picture starts with a picture beat and a fresh COMMIT.
+  SNAPSHOT and COMMIT writes during it are refused with ``apb_pslverr`` = 1.
+- An APB reset clears the registers and the interrupt and drops a pending commit; the shadow tables keep their
+  contents and the core goes on with the tables it has.
+
+The section Resets of the UPWIND-XCT interface gives the whole behaviour. The reset X check (``make
+check-reset-x``) simulates the final netlist through each order of the two resets and found no unknown control
+output in run 26.
 
 Scan
 ----
