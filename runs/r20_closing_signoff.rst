@@ -128,6 +128,24 @@ run's extraction line for line but for the date in the header, and wrote the nin
 check passed: 513 signal pins, 131 west, 262 east, 82 north and 38 south, each side in the order of the interface's
 table. In the views every clock-to-output at FF is 0.57 to 0.66 times the one at SS.
 
+Release run: run 27
+-------------------
+
+Run 27 is ``make signoff SIGNOFF_FLAGS=--release`` at commit bd92013, on run 26's build folder. Every flow stage's
+inputs were unchanged, so make kept run 26's layout, and sign-off ran its release bars with six jobs: every figure
+is compared with ``runs/signoff.csv`` (run 26's), and an open item fails. It ended::
+
+    PASS  lock size placement design structure grid bench coverage crossings equiv (735 s) lvs macros electrical
+          parasitics slack corners power rtl exceptions constrained sdc clocks ir (3195 s) routing gatesim
+          (4506 s) mutants (5192 s) drc (5307 s) goals
+    PASS  record       20 of 20 items passed, 0 s
+    N/A   frozen rebuilt antenna levels faults
+    SIGNOFF PASS upwind_xct: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The mutants check gave the same three survivors. The sign-off took 89 minutes.
+
+The project's checks of that ``make signoff`` were still running when this section was written.
+
 Not run
 -------
 

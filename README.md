@@ -22,8 +22,9 @@ applicable), every project check passed and make exited 0 (record "Whole sign-of
 `--record` and `--release` together, which it refuses, and the second ran with two jobs and was stopped for six; the
 record says so.
 
-The release run of 1.0 (`signoff run --release`, which compares every figure with `runs/signoff.csv` and allows no
-open item) has not run yet on run 26's layout, so release 1.0 is not made yet. The hand-off views of run 26 are written
+Run 27 is sign-off's release run on the same layout (`make signoff SIGNOFF_FLAGS=--release` at commit bd92013,
+which compares every figure with `runs/signoff.csv` and allows no open item): it ended **SIGNOFF PASS** with 29
+checks passed, the record among them. The hand-off views of run 26 are written
 (`make handoff XCT_RUN=26`, record of run 26), and their pin check passed.
 
 Since run 20 the clock cells are SLVT (insertion 375.6 ps at SS against 380, record "Clock insertion: runs 22 to
