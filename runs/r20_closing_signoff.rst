@@ -144,7 +144,9 @@ is compared with ``runs/signoff.csv`` (run 26's), and an open item fails. It end
 
 The mutants check gave the same three survivors. The sign-off took 89 minutes.
 
-The project's checks of that ``make signoff`` were still running when this section was written.
+The project's checks of that ``make signoff`` then passed with run 26's figures (clock report with this run's
+extraction, floorplan, Vt and hold-buffer shares, reset X, scan shift through 16 chains, idle share 9.94%, bump feed
+points), and make exited 0.
 
 Not run
 -------

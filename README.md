@@ -24,7 +24,11 @@ record says so.
 
 Run 27 is sign-off's release run on the same layout (`make signoff SIGNOFF_FLAGS=--release` at commit bd92013,
 which compares every figure with `runs/signoff.csv` and allows no open item): it ended **SIGNOFF PASS** with 29
-checks passed, the record among them. The hand-off views of run 26 are written
+checks passed, the record among them, and every project check passed again (make exited 0).
+
+**Release 1.0** is tag `v1.0`: run 26's layout and its hand-off views (`make signoff`, then `make handoff
+XCT_RUN=26`, from a checkout of the tag). Every stage's inputs there are those of commit 366ee89, so the flow
+rebuilds the same layout. The hand-off views of run 26 are written
 (`make handoff XCT_RUN=26`, record of run 26), and their pin check passed.
 
 Since run 20 the clock cells are SLVT (insertion 375.6 ps at SS against 380, record "Clock insertion: runs 22 to
