@@ -93,7 +93,7 @@ after ``apb_rst_n`` rises waits with ``apb_pready`` low until the synchronized r
   contents and the core goes on with the tables it has.
 
 The section Resets of the UPWIND-XCT interface gives the whole behaviour. The reset X check (``make
-check-reset-x``) simulates the final netlist through each order of the two resets and found no unknown control
+check-reset-x``) simulates the RTL through each order of the two resets and found no unknown control
 output in run 26.
 
 Scan
@@ -110,8 +110,8 @@ launches on the falling edge of apb_clk, so the path to the first core_clk flop 
 and for hold, and that mode times it for both. In run 25 the path from the latch has 5.00 ns of setup slack and
 4.85 ns of hold slack at SS (4.88 ns at FF), and the path into the latch 4.87 ns of setup slack at SS and 39 ps of
 hold slack at FF, with sign-off's extraction. Both margins come from the high phase of the tester clock, which the SDC
-takes as 5 ns, so keep its duty cycle near 50%. The other apb_clk to core_clk paths keep their functional bound in
-shift mode, because the scan enable takes every flop off its functional input while shifting.
+takes as 5 ns, so keep its duty cycle near 50%. The other apb_clk to core_clk paths are bounded by the shift period
+(10 ns) in shift mode.
 
 Port timing
 -----------

@@ -91,15 +91,16 @@ status bit ``malformed``:
 - a CTU or PU beat while no picture is open, or a PU before the picture's first CTU beat, dropped;
 - a picture beat while a picture is open, dropped;
 - a CTU beat whose position differs from the expected one, taken at the expected position;
-- a CTU beat beyond the picture's last CTU, whose PUs then write nothing.
+- a CTU beat beyond the picture's last CTU, whose PUs then write nothing but still count saturation.
 
-``ct_tlast`` closes the picture on any beat, a dropped one too. Saturation is counted per PU beat and component, for the
-used lists of PUs that are taken.
+``ct_tlast`` closes the picture on any beat, a dropped one too. A picture that ends before its last CTU is not
+malformed. Its records over the missing CTUs are undefined, and later pictures are not affected. Saturation is counted
+per PU beat and component, for the used lists of PUs that are taken.
 
 The input unit turns PUs into 64-bit records on the 8x8 grid. The record of an 8x8 block takes the last PU of the CTU
 that covers the block's centre sample (4, 4). Blocks that no PU covers are intra. Vectors saturate to the record's
-fields (horizontal -8192 to 8191, vertical -4096 to 4095) and each saturated component is counted. Reference indices
-are kept as sent.
+fields (horizontal -8192 to 8191, vertical -4096 to 4095) and each saturated component of a used list is counted.
+Reference indices are kept as sent.
 
 ``ct_tready`` follows ``ct_tvalid``: after a cycle without a beat it rises in the second cycle after ``ct_tvalid``
 rises, and then stays high for back-to-back beats. It is also low while the input unit writes a finished CTU into
@@ -135,6 +136,8 @@ Bits                 Field       Meaning
 [1023:992]           .           zero
 ===================  ==========  ======================================================================================
 
+Bits that the table does not list, [7] and [15] among them, are zero.
+
 8x8 block k covers 4x4 blocks in raster order: k = 0 top left, 1 top right, 2 bottom left, 3 bottom right. Vectors are in
 quarter samples of the rung's picture. A list that an 8x8 block does not use has zero vectors and reference there.
 
@@ -144,23 +147,29 @@ so match records by (parity, rung, mb_y, mb_x).
 Registers
 ---------
 
-Registers are 32 bits wide. Unlisted addresses read zero and ignore writes. Any access completes in one wait state,
+Registers are 32 bits wide. Unlisted addresses read zero and ignore writes. Bits outside the listed fields read zero
+and ignore writes. COMMIT and SNAPSHOT read zero, writes to RO registers are ignored, and ``apb_pslverr`` is set only
+for the refusals under Requests that meet. Any access completes in one wait state,
 except in the first 3 apb_clk cycles after ``apb_rst_n`` rises, while the block's synchronized APB reset is still
 asserted, when ``apb_pready`` stays low until it ends.
 
 ===========  =================  ====  ===============================================================
 Address      Name               Type  Fields
 ===========  =================  ====  ===============================================================
-0x000        CTRL               RW    [0] enable (the input unit takes beats only while set)
+0x000        CTRL               RW    [0] enable (the input unit takes beats only while set); a write
+                                      takes effect at ``ct_tready`` before the write completes
 0x004        STATUS             RO    [0] commit pending, [1] core in reset, [2] table check busy
-0x008        IRQ_STATUS         W1C   [0] picture done, [1] malformed, [2] saturated,
-                                      [3] commit refused
+0x008        IRQ_STATUS         W1C   [0] picture done (see COUNT_PICTURES), [1] malformed,
+                                      [2] saturated, [3] commit check failed
 0x00C        IRQ_ENABLE         RW    same bits as IRQ_STATUS
 0x010        COMMIT             WO    write 1 to check the shadow tables and queue them
 0x014        SNAPSHOT           WO    write 1 to copy the counters below from the core; read them
                                       at least 4 apb_clk cycles later
-0x020        COUNT_RECORDS      RO    records sent on ``mb_`` since reset, from the last snapshot
-0x024        COUNT_PICTURES     RO    pictures finished since reset
+0x020        COUNT_RECORDS      RO    records whose last beat has been taken on ``mb_`` since reset,
+                                      from the last snapshot
+0x024        COUNT_PICTURES     RO    pictures finished since reset. A picture is done, and counted as
+                                      finished, when its last beat has been taken and its last CTU
+                                      written into the window. Its records can still be on their way.
 0x028        COUNT_SATURATED    RO    saturated vector components
 0x02C        COUNT_MALFORMED    RO    malformed beats
 0x030        SOURCE_SIZE        RW    [11:0] width, [27:16] height, in luma samples, multiples of 8
@@ -171,6 +180,11 @@ Address      Name               Type  Fields
 0x140+0x80r  RUNG_REF0 (8)      RW    list 0 entries, two per word, 0x140 + 4n holds indices 2n and 2n+1
 0x160+0x80r  RUNG_REF1 (8)      RW    list 1 entries, same layout
 ===========  =================  ====  ===============================================================
+
+The input unit counts a beat's malformed and saturated events, and sets their IRQ_STATUS bits, when it processes
+the beat, which can be well after the beat's handshake while the previous CTU waits to be written into the window. An
+event reaches IRQ_STATUS within 9 apb_clk cycles of that, and one that has not reached it when ``core_rst_n`` falls is
+lost.
 
 r is the rung, 0 to 3. A reference entry is 16 bits: [7:0] POC factor, signed, 64 = 1.0, and [11:8] the rung's
 reference index. In a word, index 2n is in [15:0] and index 2n+1 in [31:16].
@@ -184,19 +198,23 @@ Table fields:
 - Lambda: the weight of one vector bit in the cost.
 - Vertical vector limit: the largest vertical vector magnitude of the rung's level, in quarter samples.
 
+An enabled rung with 0 MB columns or 0 MB rows gives no records.
+
 Tables
 ------
 
-Tables are written into a shadow set on apb_clk. Writing 1 to COMMIT first checks that every enabled rung's inverse
-ratios are whole ratios from 2 to 6, which keeps every macroblock row within two CTU rows. The check takes 4 apb_clk
-cycles and STATUS[2] is set meanwhile. A failing commit sets IRQ_STATUS[3] and is dropped. A passing one sets STATUS[0] until the core has copied
-the shadow set. While STATUS[0] or STATUS[2] is set, writes to tables and to COMMIT complete with ``apb_pslverr`` = 1 and
-change nothing.
+SOURCE_SIZE and the RUNG_* registers are the tables. They are written into a shadow set on apb_clk. Writing 1 to COMMIT
+first checks that every enabled rung's inverse ratios are whole ratios from 2 to 6, which keeps every macroblock row
+within two CTU rows. The check takes one apb_clk cycle for each rung in rung order, from the cycle in which the COMMIT
+write completes, and stops at the first enabled rung that fails, so it takes at most 4 cycles. STATUS[2] is set
+meanwhile. A failing commit sets IRQ_STATUS[3] and is dropped. A COMMIT refused with ``apb_pslverr`` sets no status bit.
+A passing commit sets STATUS[0] until the core has copied the shadow set. While STATUS[0] or STATUS[2] is set, writes to
+tables and to COMMIT complete with ``apb_pslverr`` = 1 and change nothing.
 
 Every picture takes exactly one commit. The input unit takes a picture beat and then holds ``ct_tready`` low until a
 commit is pending and the table set of the new picture's parity is no longer used by any macroblock. The shadow set is
-then copied into that table set, the pending commit is cleared, and the picture's next beat is taken. Rows of two pictures can therefore be in the
-lanes at once, each with its own tables.
+then copied into that table set, the pending commit is cleared, and the picture's next beat is taken. Rows of two
+pictures can therefore be in the lanes at once, each with its own tables.
 
 Requests that meet
 ------------------
@@ -222,7 +240,7 @@ Each reset is synchronized to its own clock, on assertion and release, through t
 and clock-gate enables all use that one registered reset, so all of them change on a clock edge. Hold each reset low for
 at least 8 cycles of apb_clk (80 ns). During a core reset, ``ct_tready`` and ``mb_tvalid`` are low, every record in
 flight is lost, the table sets are cleared, and the next picture must start with a picture beat and a fresh commit.
-During an APB reset the registers and the interrupt clear, the shadow tables keep their contents, and the core goes on
+A core reset leaves CTRL, IRQ_STATUS, IRQ_ENABLE and the shadow tables as they are. During an APB reset the registers and the interrupt clear, the shadow tables keep their contents, and the core goes on
 with the tables it already has. The counters and their snapshot belong to the core and are cleared only by a core
 reset. Either reset drops a commit that is pending and not yet copied, so write COMMIT again after it. A commit that the
 core copied before the APB reset ended stays copied.
