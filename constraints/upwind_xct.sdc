@@ -127,8 +127,8 @@ set xct_bound $core_period
 if {$xct_mode eq "shift"} {
     # In scan shift one tester clock drives both clocks. The lockup latch that hands a chain from apb_clk to
     # core_clk launches on the falling edge of apb_clk, the only thing that does, so the two exceptions below
-    # keep to the rising edge there and the latch's path is timed for setup and hold. The other paths keep the
-    # functional bound, since shifting does not use them.
+    # keep to the rising edge there and the latch's path is timed for setup and hold. The other paths are
+    # bounded by the shift period (10 ns), which is the core period in this mode.
     set apb_launch [list -rise_from [get_clocks apb_clk]]
 } else {
     set apb_launch [list -from [get_clocks apb_clk]]
