@@ -77,7 +77,8 @@
       "+test=commit_resets",
       "+test=edge",
       "+test=geometry",
-      "+test=registers"
+      "+test=registers",
+      "+test=unused_lists"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1690,6 +1690,25 @@ module upwind_xct_tb;
     $display("[%0t] quiet window ended", $realtime);
   endtask
 
+  // unused_lists: an unused list may carry any vector, and only used lists count as saturated
+  task automatic test_unused_lists();
+    string name;
+    longint start_cycle;
+    int saturated;
+    int malformed;
+    name = pick_case("unused");
+    check_commit_credit = 1'b1;
+    reg_write(CTRL, 32'h1);
+    start_cycle = core_cycles;
+    run_case(name);
+    saturated = info_value("saturated");
+    malformed = info_value("malformed");
+    if (saturated < 0 || malformed < 0)
+      fail($sformatf("case %s gives no saturated or malformed count", name));
+    finish_case_checks(start_cycle);
+    reg_expect(IRQ_STATUS, {29'h0, saturated > 0, malformed > 0, 1'b1}, 32'hF, "after the case: ");
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -1711,6 +1730,7 @@ module upwind_xct_tb;
       "edge":          test_edge();
       "geometry":      test_geometry();
       "registers":     test_registers();
+      "unused_lists":  test_unused_lists();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -470,6 +470,17 @@ def case_cost(rng):
     return [Picture(tables, beats)], []
 
 
+def case_unused(rng):
+    # One PU whose list 1 is off but still carries a horizontal vector of 9,000, outside the record's range.
+    # Only used lists count as saturated, so the case expects no saturated component.
+    width, height = 64, 64
+    tables = xm.Tables(width=width, height=height)
+    tables.rungs[0] = make_rung(width, height, 32, 32, 4, 2047, identity_refs(), identity_refs())
+    pu = xm.pu_beat_raw(0, 0, 15, 15, (0, 100, 0)) | (9000 & 0xFFFF) << 48
+    beats = [xm.picture_beat(700), xm.ctu_beat(0, 0), pu]
+    return [Picture(tables, beats)], []
+
+
 CASES = {
     "workload": case_workload,
     "small": case_small,
@@ -480,6 +491,7 @@ CASES = {
     "refuse": case_refuse,
     "stall": case_stall,
     "cost": case_cost,
+    "unused": case_unused,
 }
 
 
