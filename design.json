@@ -78,7 +78,8 @@
       "+test=edge",
       "+test=geometry",
       "+test=registers",
-      "+test=unused_lists"
+      "+test=unused_lists",
+      "+test=beyond_last_ctu"
     ],
     "timescale": "1ns/1ps"
   },

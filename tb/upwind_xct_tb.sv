@@ -1709,6 +1709,48 @@ module upwind_xct_tb;
     reg_expect(IRQ_STATUS, {29'h0, saturated > 0, malformed > 0, 1'b1}, 32'hF, "after the case: ");
   endtask
 
+  // wait until every record of one picture arrived, or until records stop coming
+  task automatic wait_picture_records(input int picture, input int idle_limit = 60000);
+    longint last_count;
+    longint idle = 0;
+    last_count = u_sink.records;
+    while (u_scoreboard.picture_left(picture) > 0 && idle < idle_limit) begin
+      @(posedge core_clk);
+      idle = (u_sink.records == last_count) ? idle + 1 : 0;
+      last_count = u_sink.records;
+    end
+    if (u_scoreboard.picture_left(picture) > 0)
+      fail($sformatf("%0d records of picture %0d never arrived", u_scoreboard.picture_left(picture), picture));
+  endtask
+
+  // beyond_last_ctu: PUs behind a CTU beat past the picture's end write nothing, and still count saturation
+  task automatic test_beyond_last_ctu();
+    string name;
+    longint start_cycle;
+    int sync_at;
+    int next;
+    name = pick_case("beyond");
+    check_commit_credit = 1'b1;
+    reg_write(CTRL, 32'h1);
+    start_cycle = core_cycles;
+    load_case(name);
+    sync_at = find_command(0, 4'd3);
+    if (sync_at < 0 || u_scoreboard.pictures != 2 || info_value("first_malformed") < 0)
+      fail($sformatf("case %s needs two pictures and the first one's counts", name));
+
+    // first picture and its counters
+    play(0, 1'b0, -1, next, sync_at);
+    wait_picture_records(0);
+    $display("[%0t] first picture done, records matched %0d, mismatched %0d", $realtime, u_scoreboard.matched,
+             u_scoreboard.mismatched);
+    check_counters(u_sink.records, 1, info_value("first_saturated"), info_value("first_malformed"));
+
+    // second picture, whose PU past the end saturates
+    play(sync_at, 1'b0, -1, next);
+    wait_records();
+    finish_case_checks(start_cycle);
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -1730,7 +1772,8 @@ module upwind_xct_tb;
       "edge":          test_edge();
       "geometry":      test_geometry();
       "registers":     test_registers();
-      "unused_lists":  test_unused_lists();
+      "unused_lists":    test_unused_lists();
+      "beyond_last_ctu": test_beyond_last_ctu();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -481,6 +481,24 @@ def case_unused(rng):
     return [Picture(tables, beats)], []
 
 
+def case_beyond(rng):
+    # A one-CTU picture followed by a CTU beat past its end. The PU behind that beat must write nothing, so
+    # every record keeps the vector of 10. The second picture repeats this with a PU past the end whose
+    # vector saturates, which still counts.
+    width, height = 64, 64
+    tables = xm.Tables(width=width, height=height)
+    tables.rungs[0] = make_rung(width, height, 32, 32, 15, 2047, identity_refs(16), identity_refs(16))
+    first = [xm.picture_beat(710), xm.ctu_beat(0, 0), xm.pu_beat(0, 0, 64, 64, (0, 10, 0)),
+             xm.ctu_beat(1, 0), xm.pu_beat(0, 0, 64, 64, (0, 500, 0))]
+    second = [xm.picture_beat(711), xm.ctu_beat(0, 0), xm.pu_beat(0, 0, 64, 64, (0, -24, 6)),
+              xm.ctu_beat(0, 1), xm.pu_beat(0, 0, 64, 64, (0, -9000, 0))]
+    pictures = [Picture(tables, first, overlap=False), Picture(tables, second)]
+    model = xm.Core()
+    model.run(schedule(pictures[:1]))
+    extra = {"first_saturated": model.input.saturated, "first_malformed": model.input.malformed}
+    return pictures, [], extra
+
+
 CASES = {
     "workload": case_workload,
     "small": case_small,
@@ -492,6 +510,7 @@ CASES = {
     "stall": case_stall,
     "cost": case_cost,
     "unused": case_unused,
+    "beyond": case_beyond,
 }
 
 
