@@ -79,7 +79,8 @@
       "+test=geometry",
       "+test=registers",
       "+test=unused_lists",
-      "+test=beyond_last_ctu"
+      "+test=beyond_last_ctu",
+      "+test=one_column"
     ],
     "timescale": "1ns/1ps"
   },

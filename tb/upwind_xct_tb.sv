@@ -1751,6 +1751,18 @@ module upwind_xct_tb;
     finish_case_checks(start_cycle);
   endtask
 
+  // one_column: a rung one macroblock wide, so every top neighbor right of column 3 is outside the picture
+  task automatic test_one_column();
+    string name;
+    longint start_cycle;
+    name = pick_case("column");
+    check_commit_credit = 1'b1;
+    reg_write(CTRL, 32'h1);
+    start_cycle = core_cycles;
+    run_case(name);
+    finish_case_checks(start_cycle);
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -1774,6 +1786,7 @@ module upwind_xct_tb;
       "registers":     test_registers();
       "unused_lists":    test_unused_lists();
       "beyond_last_ctu": test_beyond_last_ctu();
+      "one_column":      test_one_column();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

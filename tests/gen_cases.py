@@ -499,6 +499,21 @@ def case_beyond(rng):
     return pictures, [], extra
 
 
+def case_column(rng):
+    # A rung one macroblock wide, so the top neighbors at columns -1 and 4 lie outside the picture. Every PU
+    # is 64x16 with its own vector, so each macroblock row sees a different row above it.
+    width, height = 64, 256
+    tables = xm.Tables(width=width, height=height)
+    tables.rungs[0] = make_rung(width, height, 32, 32, 4, 2048, identity_refs(16), identity_refs(16), cols=1, rows=8)
+    beats = [xm.picture_beat(720)]
+    for row in range(4):
+        beats.append(xm.ctu_beat(0, row))
+        for quarter in range(4):
+            number = 4 * row + quarter
+            beats.append(xm.pu_beat(0, 16 * quarter, 64, 16, (0, 100 + 40 * number, -50 + 12 * number)))
+    return [Picture(tables, beats)], []
+
+
 CASES = {
     "workload": case_workload,
     "small": case_small,
@@ -511,6 +526,7 @@ CASES = {
     "cost": case_cost,
     "unused": case_unused,
     "beyond": case_beyond,
+    "column": case_column,
 }
 
 
