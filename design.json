@@ -80,7 +80,8 @@
       "+test=registers",
       "+test=unused_lists",
       "+test=beyond_last_ctu",
-      "+test=one_column"
+      "+test=one_column",
+      "+test=apb_reset_commit +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

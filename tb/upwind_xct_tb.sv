@@ -1763,6 +1763,122 @@ module upwind_xct_tb;
     finish_case_checks(start_cycle);
   endtask
 
+  // wait for the input to take a picture beat; returns 0 after the given number of core cycles without one
+  task automatic wait_picture_taken(input int pictures_before, input int cycles, output bit taken);
+    int waited = 0;
+    while (u_source.pictures_taken == pictures_before && waited < cycles) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    taken = u_source.pictures_taken != pictures_before;
+  endtask
+
+  // wait until the input has taken more than the given number of beats
+  task automatic wait_beats_taken(input int beats, input int cycles, output bit taken);
+    int waited = 0;
+    while (u_source.taken <= beats && waited < cycles) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    taken = u_source.taken > beats;
+  endtask
+
+  // An APB reset whose pin falls in apb_clk cycle k after the COMMIT write completes, cycle 0 starting at the
+  // completing edge. The picture beat is already waiting, so the commit is copied as soon as its check ends.
+  task automatic scenario_apb_reset_after_commit(input string name, input int k, output bit copied);
+    int commit_at;
+    int resume;
+    int next;
+    int pictures_before;
+    int beats_at_picture;
+    int polls;
+    real offset_ns;
+    logic [31:0] status;
+    logic [31:0] unused;
+    bit slverr;
+    bit taken;
+    copied = 1'b0;
+    load_case(name);
+    commit_at = find_command(0, 4'd2, COMMIT);
+    if (commit_at < 0 || find_command(commit_at + 1, 4'd2, COMMIT) < 0) begin
+      fail($sformatf("case %s needs two commits", name));
+      return;
+    end
+
+    // first tables, then the first picture's beats
+    play(0, 1'b0, -1, next, commit_at);
+    pictures_before = u_source.pictures_taken;
+    resume = prefetch_beats(commit_at + 1);
+    wait_picture_taken(pictures_before, 20000, taken);
+    if (!taken) begin
+      fail($sformatf("k = %0d: picture beat not taken before the commit", k));
+      return;
+    end
+    core_wait(100);
+    beats_at_picture = u_source.taken;
+
+    // commit, then the APB reset inside cycle k
+    offset_ns = 0.5 + 0.001 * rng.range(0, 9000);
+    u_apb.lock();
+    u_apb.transfer(1'b1, COMMIT, stim[commit_at][31:0], unused, slverr);
+    if (slverr)
+      fail($sformatf("k = %0d: COMMIT refused", k));
+    note_commit();
+    repeat (k) @(posedge apb_clk);
+    #(offset_ns);
+    $display("[%0t] APB reset falls %0.3f ns into cycle %0d after the COMMIT write", $realtime, offset_ns, k);
+    pulse_reset(1'b0, 1'b1, RESET_MIN_NS);
+    u_apb.unlock();
+
+    // CTRL back, then wait for the commit without writing it again
+    restore_control();
+    polls = 0;
+    reg_read(STATUS, status);
+    while ((status[0] || status[2]) && polls < 200) begin
+      reg_read(STATUS, status);
+      polls++;
+    end
+    if (status[0] || status[2])
+      fail($sformatf("k = %0d: STATUS 0x%08h still shows the commit 200 reads after the APB reset", k, status));
+
+    // The waiting picture must now have its tables. Without them it would hold the input for good, so a
+    // core reset clears the block for the next scenario.
+    wait_beats_taken(beats_at_picture, 3000, copied);
+    if (!copied) begin
+      fail($sformatf("k = %0d: the APB reset dropped the commit, no beat behind the picture beat taken in 3,000 core cycles (STATUS 0x%08h)",
+                     k, status));
+      pulse_reset(1'b1, 1'b0, RESET_MIN_NS);
+      player_abort = 1'b0;
+      apb_wait(8);
+      return;
+    end
+
+    // rest of the first picture, then the second one's tables, commit and beats
+    play(resume, 1'b0, -1, next);
+    wait_records();
+    $display("[%0t] k = %0d: both pictures checked, %0d records matched so far", $realtime, k, u_scoreboard.matched);
+  endtask
+
+  // apb_reset_commit: an APB reset after a completed COMMIT write keeps the commit
+  task automatic test_apb_reset_commit();
+    string name;
+    longint start_cycle;
+    bit copied;
+    string outcome;
+    name = pick_case("commits");
+    check_commit_credit = 1'b1;
+    reg_write(CTRL, 32'h1);
+    start_cycle = core_cycles;
+    outcome = "";
+    for (int k = 0; k < 8; k++) begin
+      $display("[%0t] scenario: APB reset in cycle %0d after the COMMIT write", $realtime, k);
+      scenario_apb_reset_after_commit(name, k, copied);
+      outcome = {outcome, copied ? " kept" : " lost"};
+    end
+    $display("[%0t] commit after the APB reset in cycles 0 to 7:%s", $realtime, outcome);
+    print_cycles(start_cycle);
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -1787,6 +1903,7 @@ module upwind_xct_tb;
       "unused_lists":    test_unused_lists();
       "beyond_last_ctu": test_beyond_last_ctu();
       "one_column":      test_one_column();
+      "apb_reset_commit": test_apb_reset_commit();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -514,6 +514,23 @@ def case_column(rng):
     return [Picture(tables, beats)], []
 
 
+def case_commits(rng):
+    # Two small pictures with different rungs and factors, so that a picture given the other's tables
+    # sends records that the scoreboard does not expect.
+    width, height = 128, 64
+    pictures = []
+    for number, (rungs, lam, poc) in enumerate((((0, 2), 4, 64), ((1, 3), 9, 96))):
+        tables = xm.Tables(width=width, height=height)
+        for rung in rungs:
+            ratio = STANDARD_RATIOS[rung]
+            tables.rungs[rung] = make_rung(width, height, ratio, ratio, lam, STANDARD_LIMITS[rung],
+                                           [(poc, index) for index in range(4)], identity_refs())
+        motion = MotionField(rng, width, height, amplitude=16)
+        maker = TreeMaker(rng, motion, split=(0.6, 0.5, 0.4), intra=0.05, noise=3)
+        pictures.append(Picture(tables, picture_beats(maker, width, height, poc=730 + number), overlap=False))
+    return pictures, []
+
+
 CASES = {
     "workload": case_workload,
     "small": case_small,
@@ -527,6 +544,7 @@ CASES = {
     "unused": case_unused,
     "beyond": case_beyond,
     "column": case_column,
+    "commits": case_commits,
 }
 
 
