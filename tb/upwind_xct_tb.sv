@@ -729,20 +729,6 @@ module upwind_xct_tb;
     return i;
   endfunction
 
-  // push the next count beats from index from on; returns the index after the last one
-  function automatic int push_next_beats(int from, int count);
-    int i;
-    for (i = from; i < stim.size() && count > 0; i++) begin
-      if (stim[i][139:136] == 4'd1) begin
-        u_source.push(stim[i][128:0]);
-        if (stim[i][127:126] == 2'd0)
-          picture_beats_pushed++;
-        count--;
-      end
-    end
-    return i;
-  endfunction
-
   task automatic check_irq(input bit want, input string what);
     apb_wait(3);
     if (irq !== want)
@@ -1217,6 +1203,24 @@ module upwind_xct_tb;
     print_cycles(start_cycle);
   endtask
 
+  // wait until the input has taken more than the given number of beats
+  task automatic wait_beats_taken(input int beats, input int cycles, output bit taken);
+    int waited = 0;
+    while (u_source.taken <= beats && waited < cycles) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    taken = u_source.taken > beats;
+  endtask
+
+  // Clear a lost commit's case with a core reset. A picture beat waiting for the commit would otherwise hold
+  // the input for good, and the scenarios after it could not run.
+  task automatic recover_lost_commit();
+    pulse_reset(1'b1, 1'b0, RESET_MIN_NS);
+    player_abort = 1'b0;
+    apb_wait(8);
+  endtask
+
   // reset at one phase of the commit handshake: 0 during the check, 1 while pending, 2 at the copy
 
   task automatic scenario_commit_phase(input string name, input bit core, input int phase);
@@ -1227,7 +1231,7 @@ module upwind_xct_tb;
     logic [31:0] status;
     bit slverr;
     bit copied;
-    int taken;
+    int beats_before;
     string reset_name;
     phase_name = "copy";
     if (phase == 0)
@@ -1247,6 +1251,7 @@ module upwind_xct_tb;
 
     // tables, then the commit; for the copy phase the picture beat is already taken and waits
     play(0, 1'b0, -1, next, commit_at);
+    beats_before = u_source.taken;
     resume = (phase == 2) ? prefetch_beats(commit_at + 1) : commit_at + 1;
     u_apb.write(COMMIT, stim[commit_at][31:0], slverr);
     if (slverr)
@@ -1269,27 +1274,25 @@ module upwind_xct_tb;
       return;
     end
 
-    // APB reset: the core kept its state; a commit not yet copied is gone
+    // APB reset: the commit carries on and the picture copies it as without the reset, so COMMIT is not
+    // written again
     restore_control();
     wait_check_done(status);
-    if (status[0])
-      fail($sformatf("commit still pending after an APB reset in the commit %s (STATUS 0x%08h)", phase_name, status));
-    copied = 1'b0;
+    if (phase < 2 && !status[0]) begin
+      fail($sformatf("commit lost to an APB reset in the commit %s (STATUS 0x%08h)", phase_name, status));
+      recover_lost_commit();
+      return;
+    end
     if (phase == 2) begin
-
-      // two beats of the picture go in only if its tables were copied
-      taken = u_source.taken;
-      resume = push_next_beats(resume, 2);
-      core_wait(400);
-      copied = u_source.taken - taken >= 2;
+      wait_beats_taken(beats_before + 1, 3000, copied);
+      if (!copied) begin
+        fail($sformatf("commit lost to an APB reset at the copy, no beat behind the picture beat taken (STATUS 0x%08h)",
+                       status));
+        recover_lost_commit();
+        return;
+      end
     end
-    if (copied) begin
-      $display("[%0t] the commit was copied before the APB reset took hold", $realtime);
-    end else begin
-      $display("[%0t] the APB reset dropped the commit; writing it again", $realtime);
-      stim_commit(stim[commit_at][31:0]);
-      commits_written--;
-    end
+    $display("[%0t] the commit was kept across the APB reset", $realtime);
     player_abort = 1'b0;
     play(commit_at + 1, 1'b0, -1, next, -1, resume);
     join_held_commit();
@@ -1773,16 +1776,6 @@ module upwind_xct_tb;
     taken = u_source.pictures_taken != pictures_before;
   endtask
 
-  // wait until the input has taken more than the given number of beats
-  task automatic wait_beats_taken(input int beats, input int cycles, output bit taken);
-    int waited = 0;
-    while (u_source.taken <= beats && waited < cycles) begin
-      @(posedge core_clk);
-      waited++;
-    end
-    taken = u_source.taken > beats;
-  endtask
-
   // An APB reset whose pin falls in apb_clk cycle k after the COMMIT write completes, cycle 0 starting at the
   // completing edge. The picture beat is already waiting, so the commit is copied as soon as its check ends.
   task automatic scenario_apb_reset_after_commit(input string name, input int k, output bit copied);
@@ -1841,15 +1834,12 @@ module upwind_xct_tb;
     if (status[0] || status[2])
       fail($sformatf("k = %0d: STATUS 0x%08h still shows the commit 200 reads after the APB reset", k, status));
 
-    // The waiting picture must now have its tables. Without them it would hold the input for good, so a
-    // core reset clears the block for the next scenario.
+    // the waiting picture must now have its tables
     wait_beats_taken(beats_at_picture, 3000, copied);
     if (!copied) begin
       fail($sformatf("k = %0d: the APB reset dropped the commit, no beat behind the picture beat taken in 3,000 core cycles (STATUS 0x%08h)",
                      k, status));
-      pulse_reset(1'b1, 1'b0, RESET_MIN_NS);
-      player_abort = 1'b0;
-      apb_wait(8);
+      recover_lost_commit();
       return;
     end
 
