@@ -81,7 +81,8 @@
       "+test=unused_lists",
       "+test=beyond_last_ctu",
       "+test=one_column",
-      "+test=apb_reset_commit +seed=1"
+      "+test=apb_reset_commit +seed=1",
+      "+test=snapshot_core_reset +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

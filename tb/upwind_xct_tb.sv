@@ -1869,6 +1869,132 @@ module upwind_xct_tb;
     print_cycles(start_cycle);
   endtask
 
+  // COUNT_* reads around a core reset
+  bit count_reads_stop = 1'b0;
+
+  function automatic string count_name(int index);
+    case (index)
+      0:       return "COUNT_RECORDS";
+      1:       return "COUNT_PICTURES";
+      2:       return "COUNT_SATURATED";
+      default: return "COUNT_MALFORMED";
+    endcase
+  endfunction
+
+  // Read the four counters in turn until count_reads_stop is set. With settled set every read must return the
+  // old counts. Otherwise the first round must give the old counts or zeros, and every later read must
+  // repeat it.
+  task automatic read_counts_until_stop(input logic [3:0][31:0] old_counts, input bit settled, input string what);
+    logic [3:0][31:0] want;
+    logic [3:0][31:0] first_round;
+    logic [31:0] data;
+    int reads;
+    int mismatches;
+    want = old_counts;
+    reads = 0;
+    mismatches = 0;
+    while (!count_reads_stop || reads < 4) begin
+      for (int c = 0; c < 4; c++) begin
+        reg_read(COUNT_RECORDS + 12'(4 * c), data);
+        if (reads < 4)
+          first_round[c] = data;
+        if ((settled || reads >= 4) && data !== want[c] && mismatches < 4) begin
+          fail($sformatf("%s: %s read %0d on read %0d, expected %0d", what, count_name(c), data, reads + 1, want[c]));
+          mismatches++;
+        end
+        reads++;
+      end
+      if (!settled && reads == 4) begin
+        if (first_round !== old_counts && first_round !== '0)
+          fail($sformatf("%s: COUNT_* read %0d %0d %0d %0d, neither the counts %0d %0d %0d %0d nor zeros", what,
+                         first_round[0], first_round[1], first_round[2], first_round[3], old_counts[0], old_counts[1],
+                         old_counts[2], old_counts[3]));
+        want = first_round;
+      end
+    end
+    $display("[%0t] %s: %0d reads of COUNT_*, first round %0d %0d %0d %0d", $realtime, what, reads, first_round[0],
+             first_round[1], first_round[2], first_round[3]);
+  endtask
+
+  // Pulse the core reset from the given delay on, then stop the reads once STATUS[1] has had time to clear
+  task automatic core_reset_under_reads(input real delay_ns, input real length_ns);
+    #(delay_ns);
+    $display("[%0t] core reset for %0.0f ns", $realtime, length_ns);
+    pulse_reset(1'b1, 1'b0, length_ns);
+    apb_wait(12);
+    count_reads_stop = 1'b1;
+  endtask
+
+  // wait for STATUS[1] to clear, then 4 more cycles, so that SNAPSHOT is taken again
+  task automatic wait_core_reset_seen();
+    logic [31:0] status;
+    int polls = 0;
+    reg_read(STATUS, status);
+    while (status[1] && polls < 20) begin
+      reg_read(STATUS, status);
+      polls++;
+    end
+    if (status[1])
+      fail($sformatf("STATUS[1] still set long after the core reset (STATUS 0x%08h)", status));
+    apb_wait(4);
+  endtask
+
+  // snapshot_core_reset: a core reset clears the counters but leaves their snapshot
+  task automatic test_snapshot_core_reset();
+    string name;
+    longint start_cycle;
+    longint records_at_reset;
+    logic [3:0][31:0] counts;
+    logic [31:0] unused;
+    bit slverr;
+    name = pick_case("counts");
+    check_commit_credit = 1'b1;
+    reg_write(CTRL, 32'h1);
+    start_cycle = core_cycles;
+    records_at_reset = 0;
+
+    // traffic that moves every counter, then its snapshot
+    run_case(name);
+    counts = {32'(info_value("malformed")), 32'(info_value("saturated")), 32'(u_scoreboard.pictures), 32'(u_sink.records)};
+    if (counts[0] == 0 || counts[1] == 0 || counts[2] == 0 || counts[3] == 0)
+      fail($sformatf("case %s leaves a counter at zero: %0d %0d %0d %0d", name, counts[0], counts[1], counts[2], counts[3]));
+    check_counters(counts[0], counts[1], counts[2], counts[3]);
+
+    // COUNT_* reads through a core reset return the snapshot
+    count_reads_stop = 1'b0;
+    fork
+      read_counts_until_stop(counts, 1'b1, "during and after a core reset");
+      core_reset_under_reads(3.0 * APB_PERIOD_NS, 2.0 * RESET_MIN_NS);
+    join
+    records_at_reset = u_sink.records;
+    wait_core_reset_seen();
+    check_counters(0, 0, 0, 0);
+
+    // SNAPSHOT 1 to 3 cycles before the reset pin falls: old counts or cleared ones, held until the next SNAPSHOT
+    for (int gap = 1; gap <= 3; gap++) begin
+      replay_after_core_reset(name, 1'b0);
+      counts = {32'(info_value("malformed")), 32'(info_value("saturated")), 32'(u_scoreboard.pictures),
+                32'(u_sink.records - records_at_reset)};
+      u_apb.lock();
+      u_apb.transfer(1'b1, SNAPSHOT, 32'h1, unused, slverr);
+      u_apb.unlock();
+      if (slverr)
+        fail("SNAPSHOT refused ahead of the core reset");
+      count_reads_stop = 1'b0;
+      fork
+        begin
+          apb_wait(4);
+          read_counts_until_stop(counts, 1'b0, $sformatf("SNAPSHOT %0d cycles before a core reset", gap));
+        end
+        core_reset_under_reads(gap * APB_PERIOD_NS - 0.001 * rng.range(500, 3000), 2.0 * RESET_MIN_NS);
+      join
+      records_at_reset = u_sink.records;
+      wait_core_reset_seen();
+      check_counters(0, 0, 0, 0);
+    end
+    print_cycles(start_cycle);
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -1881,20 +2007,21 @@ module upwind_xct_tb;
 
     power_on_reset();
     case (test_name)
-      "workload":      test_workload();
-      "backpressure":  test_backpressure();
-      "tables":        test_tables();
-      "bottom":        test_bottom();
-      "resets":        test_resets();
-      "commit_resets": test_commit_resets();
-      "edge":          test_edge();
-      "geometry":      test_geometry();
-      "registers":     test_registers();
-      "unused_lists":    test_unused_lists();
-      "beyond_last_ctu": test_beyond_last_ctu();
-      "one_column":      test_one_column();
-      "apb_reset_commit": test_apb_reset_commit();
-      default:         fail($sformatf("unknown test %s", test_name));
+      "workload":            test_workload();
+      "backpressure":        test_backpressure();
+      "tables":              test_tables();
+      "bottom":              test_bottom();
+      "resets":              test_resets();
+      "commit_resets":       test_commit_resets();
+      "edge":                test_edge();
+      "geometry":            test_geometry();
+      "registers":           test_registers();
+      "unused_lists":        test_unused_lists();
+      "beyond_last_ctu":     test_beyond_last_ctu();
+      "one_column":          test_one_column();
+      "apb_reset_commit":    test_apb_reset_commit();
+      "snapshot_core_reset": test_snapshot_core_reset();
+      default:               fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
   end

@@ -531,6 +531,22 @@ def case_commits(rng):
     return pictures, []
 
 
+def case_counts(rng):
+    # A small picture that moves all four counters: records, one picture, a saturated vector and a
+    # reserved beat.
+    width, height = 192, 128
+    motion = MotionField(rng, width, height, amplitude=20)
+    maker = TreeMaker(rng, motion, split=(0.6, 0.5, 0.4), intra=0.05, noise=3)
+
+    def hook(col, row, header, pus):
+        if (col, row) == (1, 0):
+            pus = [xm.reserved_beat(0x55)] + list(pus) + [xm.pu_beat(0, 0, 16, 16, (0, 12000, -5000))]
+        return header, pus
+
+    tables = standard_tables(width, height, enabled=(0, 2))
+    return [Picture(tables, picture_beats(maker, width, height, poc=740, ctu_hook=hook))], []
+
+
 CASES = {
     "workload": case_workload,
     "small": case_small,
@@ -545,6 +561,7 @@ CASES = {
     "beyond": case_beyond,
     "column": case_column,
     "commits": case_commits,
+    "counts": case_counts,
 }
 
 
