@@ -142,6 +142,7 @@ module xct_ct_input
   logic misplaced;
   logic ctu_first;
   logic ctu_next;
+  logic pu_take;
   logic pu_write;
   logic picture_start;
   logic picture_end;
@@ -174,7 +175,8 @@ module xct_ct_input
   assign picture_start = take && kind == KIND_PICTURE && !drop;
   assign ctu_first = take && kind == KIND_CTU && !drop && !ctu_open;
   assign ctu_next = take && kind == KIND_CTU && !drop && ctu_open;
-  assign pu_write = take && kind == KIND_PU && !drop;
+  assign pu_take = take && kind == KIND_PU && !drop;
+  assign pu_write = pu_take;
   assign picture_end = take && beat_last && picture_open;
 
   // Decide the flush and table steps
@@ -334,10 +336,10 @@ module xct_ct_input
   assign pu_record.list1.mvx = clip_x(pu_vectors[31:16]);
   assign pu_record.list1.mvy = clip_y(pu_vectors[15:0]);
 
-  assign clipped[0] = clips_x(pu_vectors[63:48+MVX_BITS-1]);
-  assign clipped[1] = clips_y(pu_vectors[47:32+MVY_BITS-1]);
-  assign clipped[2] = clips_x(pu_vectors[31:16+MVX_BITS-1]);
-  assign clipped[3] = clips_y(pu_vectors[15:MVY_BITS-1]);
+  assign clipped[0] = pu_lists[9] && clips_x(pu_vectors[63:48+MVX_BITS-1]);
+  assign clipped[1] = pu_lists[9] && clips_y(pu_vectors[47:32+MVY_BITS-1]);
+  assign clipped[2] = pu_lists[4] && clips_x(pu_vectors[31:16+MVX_BITS-1]);
+  assign clipped[3] = pu_lists[4] && clips_y(pu_vectors[15:MVY_BITS-1]);
 
   // Mark the records whose centre lies in the PU
   // The centre of record column i is 4-sample column 2i+1.
@@ -415,7 +417,7 @@ module xct_ct_input
     end else begin
       ev_picture <= finish;
       ev_malformed <= take && (drop || (kind == KIND_CTU && misplaced));
-      ev_saturated <= pu_write ? 3'(clipped[0]) + 3'(clipped[1]) + 3'(clipped[2]) + 3'(clipped[3]) : 3'd0;
+      ev_saturated <= pu_take ? 3'(clipped[0]) + 3'(clipped[1]) + 3'(clipped[2]) + 3'(clipped[3]) : 3'd0;
     end
   end
 
@@ -427,7 +429,7 @@ module xct_ct_input
     if (rst) begin
       event_due <= 1'b0;
     end else begin
-      event_due <= finish || (take && (drop || (kind == KIND_CTU && misplaced))) || (pu_write && clipped != '0);
+      event_due <= finish || (take && (drop || (kind == KIND_CTU && misplaced))) || (pu_take && clipped != '0);
     end
   end
 
