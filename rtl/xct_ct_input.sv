@@ -120,6 +120,7 @@ module xct_ct_input
   // Current CTU and the one after it
   logic                    picture_open;
   logic                    ctu_open;
+  logic                    ctu_beyond;
   logic [CTU_COL_BITS-1:0] ctu_col;
   logic [CTU_ROW_BITS-1:0] ctu_row;
   logic [CTU_COL_BITS-1:0] following_col;
@@ -176,7 +177,7 @@ module xct_ct_input
   assign ctu_first = take && kind == KIND_CTU && !drop && !ctu_open;
   assign ctu_next = take && kind == KIND_CTU && !drop && ctu_open;
   assign pu_take = take && kind == KIND_PU && !drop;
-  assign pu_write = pu_take;
+  assign pu_write = pu_take && !ctu_beyond;
   assign picture_end = take && beat_last && picture_open;
 
   // Decide the flush and table steps
@@ -241,6 +242,7 @@ module xct_ct_input
       written_all <= 1'b0;
       writing_parity <= 1'b0;
       writing_active <= 1'b0;
+      ctu_beyond <= 1'b0;
     end else begin
       state <= state_next;
 
@@ -269,6 +271,14 @@ module xct_ct_input
       end
       if (ctu_next || picture_end) begin
         end_pending <= beat_last;
+      end
+
+      // Keep the PUs that follow a CTU beat beyond the last CTU out of the buffer
+      if (take && kind == KIND_CTU && picture_open && ctu_open && at_last_ctu) begin
+        ctu_beyond <= 1'b1;
+      end
+      if (tables_taken) begin
+        ctu_beyond <= 1'b0;
       end
 
       // Step through the eight record rows
