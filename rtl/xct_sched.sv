@@ -96,8 +96,7 @@ module xct_sched
   logic [LANES-1:0][MB_COL_BITS-1:0] s0_x;
   mb_desc_t [LANES-1:0] s1;
   mb_desc_t [LANES-1:0] s2;
-  logic [LANES-1:0] s3_valid;
-  logic [LANES-1:0] s3_parity;
+  mb_desc_t [LANES-1:0] s3;
 
   // select the dispatching tables
 
@@ -214,11 +213,15 @@ module xct_sched
     logic match_row;
     logic match_s1;
     logic match_s2;
+    logic match_s3;
     logic [MB_COL_BITS-1:0] row_low_x;
 
     assign source = pred_lane[l];
 
     // S0 advances once no MB of the predecessor row at or left of min(x + 1, last column) is ahead of S3.
+    // A row start reads column 0 of the row above while still in S0, in the slot's read cycles, which come
+    // before that slot's writes. Below a row one MB wide (wave_need 0), S0 therefore also waits for that MB
+    // to leave S3.
 
     // find predecessor MBs ahead of S3
     assign match_row = row_valid[source] && row_rung[source] == row_rung[l]
@@ -229,10 +232,14 @@ module xct_sched
                       && s2[source].parity == pred_parity[l] && s2[source].mb_y == pred_mb_y[l];
     assign row_low_x = s0_valid[source] ? s0_x[source] : row_next_x[source];
 
-    assign pred_found[l] = match_row || match_s1 || match_s2;
+    assign match_s3 = s3[source].valid && s3[source].rung == row_rung[l]
+                      && s3[source].parity == pred_parity[l] && s3[source].mb_y == pred_mb_y[l];
+
+    assign pred_found[l] = match_row || match_s1 || match_s2 || match_s3;
     assign pred_blocks[l] = (match_row && row_low_x <= wave_need[l])
                             || (match_s1 && s1[source].mb_x <= wave_need[l])
-                            || (match_s2 && s2[source].mb_x <= wave_need[l]);
+                            || (match_s2 && s2[source].mb_x <= wave_need[l])
+                            || (match_s3 && wave_need[l] == '0);
   end
 
   always_ff @(posedge clk) begin
@@ -349,8 +356,7 @@ module xct_sched
       s0_x <= '0;
       s1 <= '0;
       s2 <= '0;
-      s3_valid <= '0;
-      s3_parity <= '0;
+      s3 <= '0;
       row_valid <= '0;
       row_rung <= '0;
       row_parity <= '0;
@@ -375,8 +381,7 @@ module xct_sched
 
       if (step) begin
         for (int l = 0; l < LANES; l++) begin
-          s3_valid[l] <= s2[l].valid;
-          s3_parity[l] <= s2[l].parity;
+          s3[l] <= s2[l];
           s2[l] <= s1[l];
           s1[l] <= '0;
           if (lane_step_advance[l]) begin
@@ -488,8 +493,8 @@ module xct_sched
       if (s2[l].valid) begin
         parity_in_lanes[s2[l].parity] = 1'b1;
       end
-      if (s3_valid[l]) begin
-        parity_in_lanes[s3_parity[l]] = 1'b1;
+      if (s3[l].valid) begin
+        parity_in_lanes[s3[l].parity] = 1'b1;
       end
     end
   end
@@ -503,7 +508,7 @@ module xct_sched
   end
 
   for (genvar l = 0; l < LANES; l++) begin : g_busy
-    assign lane_busy[l] = s0_valid[l] || s1[l].valid || s2[l].valid || s3_valid[l] || lane_step_new[l];
+    assign lane_busy[l] = s0_valid[l] || s1[l].valid || s2[l].valid || s3[l].valid || lane_step_new[l];
   end
 
   assign window_busy_lanes = |s0_valid;
