@@ -238,12 +238,19 @@ Resets
 
 Each reset is synchronized to its own clock, on assertion and release, through two flip-flops. Logic, handshake outputs
 and clock-gate enables all use that one registered reset, so all of them change on a clock edge. Hold each reset low for
-at least 8 cycles of apb_clk (80 ns). During a core reset, ``ct_tready`` and ``mb_tvalid`` are low, every record in
-flight is lost, the table sets are cleared, and the next picture must start with a picture beat and a fresh commit.
-A core reset leaves CTRL, IRQ_STATUS, IRQ_ENABLE and the shadow tables as they are. During an APB reset the registers and the interrupt clear, the shadow tables keep their contents, and the core goes on
-with the tables it already has. The counters and their snapshot belong to the core and are cleared only by a core
-reset. Either reset drops a commit that is pending and not yet copied, so write COMMIT again after it. A commit that the
-core copied before the APB reset ended stays copied.
+at least 8 cycles of apb_clk (80 ns), and assert both at power-up.
+
+During a core reset, ``ct_tready`` and ``mb_tvalid`` are low, every record in flight is lost, the table sets and the
+counters are cleared, and a commit that is pending or in its check is dropped. The next picture must start with a
+picture beat and a fresh commit, so write COMMIT again after the reset. A core reset leaves CTRL, IRQ_STATUS,
+IRQ_ENABLE and the shadow tables as they are.
+
+During an APB reset CTRL, IRQ_STATUS, IRQ_ENABLE and the interrupt clear, the shadow tables keep their contents, and
+the core goes on with the tables it already has. An APB reset neither drops nor
+stops a commit whose COMMIT write has completed. A check in progress pauses during the reset and goes on after it, and
+a commit that passes stays pending (STATUS[0]) until the core copies it, as without the reset. After an APB reset,
+write CTRL and IRQ_ENABLE again, and do not write COMMIT again for a commit written before it. The counters and their
+snapshot belong to the core and are cleared only by a core reset.
 
 Pin placement
 -------------

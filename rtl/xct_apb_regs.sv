@@ -232,9 +232,6 @@ module xct_apb_regs
       irq_enable <= '0;
       irq_status <= '0;
       irq <= 1'b0;
-      check_busy <= 1'b0;
-      check_rung <= '0;
-      commit_req <= 1'b0;
       snap_req <= 1'b0;
       snap_pending <= 1'b0;
     end else begin
@@ -249,27 +246,6 @@ module xct_apb_regs
       end
       irq <= |(irq_status & irq_enable);
 
-      // step the check
-      if (commit_write) begin
-        check_busy <= 1'b1;
-        check_rung <= '0;
-      end else if (check_busy) begin
-        if (core_rst_sync || fail_rung) begin
-          check_busy <= 1'b0;
-        end else begin
-          check_rung <= check_rung + 2'd1;
-          if (check_rung == 2'd3) begin
-            check_busy <= 1'b0;
-            commit_req <= 1'b1;
-          end
-        end
-      end
-
-      // A core reset drops a queued commit, so the next picture needs a fresh one.
-      if (core_rst_sync || (commit_req && commit_ack_sync)) begin
-        commit_req <= 1'b0;
-      end
-
       // request a snapshot
       snap_pending <= (snap_write || snap_pending) && !snap_launch;
       if (snap_launch) begin
@@ -277,6 +253,35 @@ module xct_apb_regs
       end else if (snap_ack_sync) begin
         snap_req <= 1'b0;
       end
+    end
+  end
+
+  // step the check
+  // The check and the commit request ignore the APB reset, so that a commit written before it is kept
+  // whether or not the core copied it. The check pauses during that reset, which holds IRQ_STATUS clear.
+  // Only the core reset clears them, at power-up too.
+  always_ff @(posedge apb_clk) begin
+    if (core_rst_sync) begin
+      check_busy <= 1'b0;
+    end else if (!apb_rst) begin
+      if (commit_write) begin
+        check_busy <= 1'b1;
+        check_rung <= '0;
+      end else if (check_busy) begin
+        check_rung <= check_rung + 2'd1;
+        if (fail_rung || check_rung == 2'd3) begin
+          check_busy <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // A core reset drops a queued commit, so the next picture needs a fresh one.
+  always_ff @(posedge apb_clk) begin
+    if (core_rst_sync || (commit_req && commit_ack_sync)) begin
+      commit_req <= 1'b0;
+    end else if (check_busy && !apb_rst && !fail_rung && check_rung == 2'd3) begin
+      commit_req <= 1'b1;
     end
   end
 
