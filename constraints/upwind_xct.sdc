@@ -138,8 +138,9 @@ if {$xct_mode eq "shift"} {
 set_max_delay $xct_bound -ignore_clock_latency {*}$apb_launch -to [get_clocks core_clk]
 # apb_clk to core_clk: hold has no meaning between asynchronous clocks, the synchronizer covers it.
 set_false_path -hold {*}$apb_launch -to [get_clocks core_clk]
-# core words read over APB (held records) stay stable until the acknowledge has crossed back through
-# xct_sync (two apb_clk edges), so they are bounded by one apb_clk period.
+# The counter snapshot that APB reads changes only in the core cycle after a SNAPSHOT request arrives, at
+# least 4 apb_clk cycles before software reads it, or while both resets hold reads off, so one apb_clk
+# period bounds it.
 set_max_delay $apb_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
 # core_clk to apb_clk: hold has no meaning between asynchronous clocks, the synchronizer covers it.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]

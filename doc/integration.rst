@@ -88,11 +88,12 @@ after ``apb_rst_n`` rises waits with ``apb_pready`` low until the synchronized r
 
 - A core reset holds ``ct_tready`` and ``mb_tvalid`` low, loses every record in flight, clears the table sets and
   the counters, and drops a commit that is pending or in its check. The next picture starts with a picture beat and
-  a fresh COMMIT. SNAPSHOT and COMMIT writes during it are refused with ``apb_pslverr`` = 1.
+  a fresh COMMIT. SNAPSHOT and COMMIT writes during it are refused with ``apb_pslverr`` = 1, and COUNT_* keep
+  returning the last snapshot.
 - An APB reset clears CTRL, IRQ_STATUS, IRQ_ENABLE and the interrupt. It keeps a commit whose COMMIT write has
   completed, so do not write COMMIT again for it. The shadow tables keep their contents and the core goes on with
   the tables it has.
-- Assert both resets at power-up.
+- Assert both resets at power-up. Only then is the counter snapshot cleared.
 
 The section Resets of the UPWIND-XCT interface gives the whole behaviour. The reset X check (``make
 check-reset-x``) simulates the RTL through each order of the two resets and found no unknown control

@@ -230,7 +230,8 @@ APB write to a table during a commit               refused with ``apb_pslverr`` 
 APB write to COMMIT while a commit is pending      refused with ``apb_pslverr`` = 1
 APB access during a core reset                     SNAPSHOT and COMMIT writes are refused with ``apb_pslverr`` = 1
                                                    until 4 apb_clk cycles after ``core_rst_n`` rises; all other
-                                                   accesses complete normally
+                                                   accesses complete normally, and COUNT_* reads return the
+                                                   last snapshot
 =================================================  ===============================================================
 
 Resets
@@ -243,14 +244,15 @@ at least 8 cycles of apb_clk (80 ns), and assert both at power-up.
 During a core reset, ``ct_tready`` and ``mb_tvalid`` are low, every record in flight is lost, the table sets and the
 counters are cleared, and a commit that is pending or in its check is dropped. The next picture must start with a
 picture beat and a fresh commit, so write COMMIT again after the reset. A core reset leaves CTRL, IRQ_STATUS,
-IRQ_ENABLE and the shadow tables as they are.
+IRQ_ENABLE and the shadow tables as they are. It does not change the counter snapshot either, so COUNT_* return the
+last snapshot during and after it. Write SNAPSHOT once STATUS[1] has cleared to read the cleared counters.
 
-During an APB reset CTRL, IRQ_STATUS, IRQ_ENABLE and the interrupt clear, the shadow tables keep their contents, and
-the core goes on with the tables it already has. An APB reset neither drops nor
+During an APB reset CTRL, IRQ_STATUS, IRQ_ENABLE and the interrupt clear, the shadow tables, the counters and their
+snapshot keep their values, and the core goes on with the tables it already has. An APB reset neither drops nor
 stops a commit whose COMMIT write has completed. A check in progress pauses during the reset and goes on after it, and
 a commit that passes stays pending (STATUS[0]) until the core copies it, as without the reset. After an APB reset,
-write CTRL and IRQ_ENABLE again, and do not write COMMIT again for a commit written before it. The counters and their
-snapshot belong to the core and are cleared only by a core reset.
+write CTRL and IRQ_ENABLE again, and do not write COMMIT again for a commit written before it. The snapshot clears
+only while both resets are asserted.
 
 Pin placement
 -------------

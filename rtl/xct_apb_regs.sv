@@ -37,14 +37,15 @@ module xct_apb_regs
   logic             commit_req;
   logic             snap_req;
   logic [EVENTS-1:0] event_seen;
+  logic             apb_rst_core;
   logic             commit_req_sync;
   logic             snap_req_sync;
   logic [EVENTS-1:0] event_seen_sync;
 
-  xct_sync #(.WIDTH(3 + EVENTS)) u_sync_core (
+  xct_sync #(.WIDTH(4 + EVENTS)) u_sync_core (
     .clk (core_clk),
-    .d   ({event_seen, snap_req, commit_req, ctrl_enable}),
-    .q   ({event_seen_sync, snap_req_sync, commit_req_sync, core_enable})
+    .d   ({apb_rst, event_seen, snap_req, commit_req, ctrl_enable}),
+    .q   ({apb_rst_core, event_seen_sync, snap_req_sync, commit_req_sync, core_enable})
   );
 
   // cross into the APB domain
@@ -291,8 +292,9 @@ module xct_apb_regs
   end
 
   // select read data
-  // The hold registers belong to the core domain. They change only inside a snapshot handshake, which ends
-  // within a few core cycles of the SNAPSHOT write, well before the next APB access can sample them.
+  // The hold registers belong to the core domain. They change only in the core cycle after a SNAPSHOT
+  // request arrives, which software reads at least 4 apb_clk cycles later, and while both resets are
+  // asserted, when no read completes.
   logic [3:0][31:0] hold_counts;
   logic [31:0] read_data;
 
@@ -435,17 +437,20 @@ module xct_apb_regs
 
   assign snap_take = snap_req_sync && !snap_ack;
 
+  // Run the snapshot handshake through a core reset, so that a request copies the counts exactly once, in
+  // the core cycle after it arrives. The snapshot clears only while both resets are asserted, as at
+  // power-up, so that no COUNT read can meet the change. The APB reset also settles snap_ack at power-up.
+  logic snap_clear;
+
+  assign snap_clear = core_rst && apb_rst_core;
+
   always_ff @(posedge core_clk) begin
-    if (core_rst) begin
-      snap_ack <= 1'b0;
-    end else begin
-      snap_ack <= snap_req_sync;
-    end
+    snap_ack <= snap_req_sync;
   end
 
   always_ff @(posedge core_clk) begin
-    if (core_rst_held || snap_take) begin
-      hold_counts <= clear_counts ? '0 : counts;
+    if (snap_clear || snap_take) begin
+      hold_counts <= snap_clear ? '0 : counts;
     end
   end
 
