@@ -1486,6 +1486,8 @@ module upwind_xct_tb;
     int commit_at;
     int next;
     int taken;
+    int snapshot_records;
+    int snapshot_pictures;
     name = pick_case("short");
     start_cycle = core_cycles;
 
@@ -1640,7 +1642,7 @@ module upwind_xct_tb;
         reg_expect(address[i], value[i], mask[i], "table after an APB reset: ");
     check_counters(u_sink.records, u_scoreboard.pictures, -1, -1);
 
-    // either reset drops a commit that no picture has copied
+    // keep a pending commit through an APB reset, then let the next picture copy it
     reg_write(COMMIT, 32'h1);
     wait_check_done(status);
     if (!status[0])
@@ -1648,18 +1650,43 @@ module upwind_xct_tb;
     u_apb.lock();
     pulse_reset(1'b0, 1'b1, RESET_MIN_NS);
     u_apb.unlock();
-    reg_expect(STATUS, 32'h0, 32'h5, "after an APB reset with a commit pending: ");
+    reg_expect(STATUS, 32'h1, 32'h5, "after an APB reset with a commit pending: ");
+    restore_control();
+    apb_wait(20);
+    reg_expect(STATUS, 32'h1, 32'h5, "with CTRL written again after an APB reset: ");
+    load_case(name);
+    play(0, 1'b1, -1, next);
+    wait_records();
+    reg_expect(STATUS, 32'h0, 32'h5, "after the picture copied the kept commit: ");
+    check_counters(u_sink.records, u_scoreboard.pictures, -1, -1);
+    snapshot_records = u_sink.records;
+    snapshot_pictures = u_scoreboard.pictures;
+
+    // drop a pending commit with a core reset, which keeps the counter snapshot
     reg_write(COMMIT, 32'h1);
     wait_check_done(status);
     if (!status[0])
-      fail($sformatf("STATUS 0x%08h after the commit written again, STATUS[0] should be set", status));
+      fail($sformatf("STATUS 0x%08h after a second commit with no picture, STATUS[0] should be set", status));
     pulse_reset(1'b1, 1'b0, RESET_MIN_NS);
     apb_wait(8);
     reg_expect(STATUS, 32'h0, 32'h7, "after a core reset with a commit pending: ");
+    reg_expect(COUNT_RECORDS, snapshot_records, 32'hFFFF_FFFF, "snapshot after a core reset: ");
+    reg_expect(COUNT_PICTURES, snapshot_pictures, 32'hFFFF_FFFF, "snapshot after a core reset: ");
+    wait_core_reset_seen();
+    check_counters(0, 0, 0, 0);
 
-    // only the core reset clears the counters and their snapshot
-    reg_expect(COUNT_RECORDS, 32'h0, 32'hFFFF_FFFF, "snapshot after a core reset: ");
-    reg_expect(COUNT_PICTURES, 32'h0, 32'hFFFF_FFFF, "snapshot after a core reset: ");
+    // clear the snapshot with both resets together
+    u_source.push({1'b0, 2'd3, 126'h0});
+    while (!u_source.idle())
+      @(posedge core_clk);
+    apb_wait(10);
+    check_counters(0, 0, 0, 1);
+    u_apb.lock();
+    pulse_reset(1'b1, 1'b1, RESET_MIN_NS);
+    u_apb.unlock();
+    player_abort = 1'b0;
+    reg_expect(COUNT_MALFORMED, 32'h0, 32'hFFFF_FFFF, "snapshot after both resets: ");
+    wait_core_reset_seen();
     check_counters(0, 0, 0, 0);
     print_cycles(start_cycle);
     quiet_tail(2000.0);
