@@ -139,7 +139,9 @@ module upwind_xct_tb;
   );
 
   // run settings
-  string test_name = "workload";
+  string test_list = "workload";
+  string tests [$];
+  string test_name = "";
   string case_dir = "tests/cases";
   string case_name = "";
   int unsigned seed = 1;
@@ -164,7 +166,7 @@ module upwind_xct_tb;
     return errors + u_sink.errors + u_apb.errors + u_scoreboard.errors + u_checks.errors;
   endfunction
 
-  function automatic string earliest_error();
+  function automatic string earliest_error(output longint at_ps);
     string text = first_error;
     longint at = (errors > 0) ? first_error_ps : 64'h7FFF_FFFF_FFFF_FFFF;
     if (u_sink.errors > 0 && u_sink.first_error_ps < at) begin
@@ -183,18 +185,41 @@ module upwind_xct_tb;
       text = u_checks.first_error;
       at = u_checks.first_error_ps;
     end
+    at_ps = at;
     return text;
+  endfunction
+
+  // note when each test starts, to name the test of the first error
+  longint test_start_ps [$];
+
+  function automatic string test_at(longint at_ps);
+    string name = "";
+    foreach (test_start_ps[i])
+      if (test_start_ps[i] <= at_ps)
+        name = tests[i];
+    return name;
+  endfunction
+
+  // print the scoreboard counts
+  function automatic void report_records();
+    $display("[%0t] records matched %0d, mismatched %0d, dropped by resets %0d, cut %0d",
+             $realtime, u_scoreboard.matched, u_scoreboard.mismatched, u_scoreboard.dropped, u_sink.cut_records);
   endfunction
 
   task automatic finish_run();
     int total;
+    string text;
+    longint at_ps;
     total = total_errors();
-    $display("[%0t] records matched %0d, mismatched %0d, dropped by resets %0d, cut %0d",
-             $realtime, u_scoreboard.matched, u_scoreboard.mismatched, u_scoreboard.dropped, u_sink.cut_records);
-    if (total == 0)
+    $display("[%0t] tests started: %0d of %0d", $realtime, test_start_ps.size(), tests.size());
+    if (total == 0) begin
       $display("BENCH PASS");
-    else
-      $display("BENCH FAIL: %0d errors, first: %s", total, earliest_error());
+    end else begin
+      text = earliest_error(at_ps);
+      if (test_at(at_ps) != "")
+        text = {text, " (test ", test_at(at_ps), ")"};
+      $display("BENCH FAIL: %0d errors, first: %s", total, text);
+    end
     $finish;
   endtask
 
@@ -659,29 +684,31 @@ module upwind_xct_tb;
     $display("FIGURE cycles %0d", core_cycles - from_cycle);
   endtask
 
-  // run watchdog, sized to about twice each test's simulated time
-  real watchdog_us = 200.0;
-
-  initial begin
-    string name;
-    name = "workload";
-    void'($value$plusargs("test=%s", name));
+  // size the watchdog at about twice each test's simulated time
+  function automatic real watchdog_us(string name);
+    real limit = 200.0;
     if (name == "workload" || name == "edge")
-      watchdog_us = 800.0;
+      limit = 800.0;
     else if (name == "resets" || name == "commit_resets")
-      watchdog_us = 100.0;
-    void'($value$plusargs("timeout_us=%f", watchdog_us));
-    #(watchdog_us * 1000.0);
-    fail($sformatf("watchdog: run not finished after %0.0f us", watchdog_us));
-    finish_run();
-  end
+      limit = 100.0;
+    void'($value$plusargs("timeout_us=%f", limit));
+    return limit;
+  endfunction
 
-  // stop early once errors pile up
+  realtime test_deadline_ns = 0.0;
+
+  // stop at the watchdog or once errors pile up
   initial begin
     forever begin
       #(1000.0);
       if (total_errors() >= 20) begin
         $display("[%0t] too many errors, stopping", $realtime);
+        report_records();
+        finish_run();
+      end
+      if (test_deadline_ns > 0.0 && $realtime >= test_deadline_ns) begin
+        fail($sformatf("watchdog: test %s not finished after %0.0f us", test_name, watchdog_us(test_name)));
+        report_records();
         finish_run();
       end
     end
@@ -2022,18 +2049,101 @@ module upwind_xct_tb;
     print_cycles(start_cycle);
   endtask
 
-  initial begin
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("cases=%s", case_dir));
-    void'($value$plusargs("case=%s", case_name));
+  // split +test at commas
+  function automatic void split_test_list();
+    int from = 0;
+    for (int i = 0; i <= test_list.len(); i++) begin
+      if (i < test_list.len() && test_list[i] != ",")
+        continue;
+      if (i > from)
+        tests.push_back(test_list.substr(from, i - 1));
+      from = i + 1;
+    end
+  endfunction
+
+  // clear the test-level state of this module
+  function automatic void clear_test_state();
+    commits_written = 0;
+    commit_done_ns = 0.0;
+    check_commit_credit = 1'b0;
+    pause_sink_at_picture = -1;
+    stim.delete();
+    info.delete();
+    player_abort = 1'b0;
+    relaxed_wait = 1'b0;
+    hold_commit_index = -1;
+    held_commit_active = 1'b0;
+    busy_probe = 1'b0;
+    busy_probe_picture = 0;
+    busy_events = 0;
+    commit_holds = 0;
+    picture_beats_pushed = 0;
+    held_writes.delete();
+    play_first_beat = 0;
+    play_first_record = 0;
+    play_records = 0;
+    events_cleared = 3'b000;
+    count_reads_stop = 1'b0;
+  endfunction
+
+  // count core_clk cycles in the least common multiple of the two clock periods
+  function automatic longint common_period_cycles();
+    longint core_ps;
+    longint apb_ps;
+    longint x;
+    longint y;
+    longint rest;
+    core_ps = 2 * longint'(core_period_ns * 500.0);
+    apb_ps = longint'(APB_PERIOD_NS * 1000.0);
+    x = core_ps;
+    y = apb_ps;
+    while (y != 0) begin
+      rest = x % y;
+      x = y;
+      y = rest;
+    end
+    return apb_ps / x;
+  endfunction
+
+  // Return the bench and the block to their state at time 0 before the next test of a run. Any process that
+  // the last test left running is stopped first, so that it cannot act on the next test's traffic.
+  task automatic restart_bench();
+    longint period_cycles;
+    disable fork;
+    core_rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    #(RESET_MIN_NS);
+    u_source.restart();
+    u_sink.restart();
+    u_apb.restart();
+    u_scoreboard.restart();
+    clear_test_state();
+
+    // Start the next test where both clocks have their phase of time 0, so that it runs cycle for cycle
+    // as it would alone. That point is a falling core_clk edge once in the least common multiple of the two
+    // periods. It is found by counting core_clk cycles, because Verilator drops the fraction of a ns from
+    // $realtime * 1000.0.
+    period_cycles = common_period_cycles();
+    do
+      @(negedge core_clk);
+    while (core_cycles % period_cycles != 0);
+    $display("[%0t] bench restarted, both resets asserted", $realtime);
+  endtask
+
+  // run one test from power-on
+  task automatic run_test(input string name);
+    int errors_before;
+    test_name = name;
+    errors_before = total_errors();
+    test_start_ps.push_back(longint'($realtime * 1000.0));
+    test_deadline_ns = $realtime + watchdog_us(name) * 1000.0;
     rng = new(seed);
     u_source.set_seed(seed * 3 + 1);
     u_sink.set_seed(seed * 5 + 2);
-    $display("[%0t] test %s, seed %0d, core_clk %0.3f ns, lanes %0d", $realtime, test_name, seed, core_period_ns, LANES);
+    $display("[%0t] test %s, seed %0d, core_clk %0.3f ns, lanes %0d", $realtime, name, seed, core_period_ns, LANES);
 
     power_on_reset();
-    case (test_name)
+    case (name)
       "workload":            test_workload();
       "backpressure":        test_backpressure();
       "tables":              test_tables();
@@ -2048,8 +2158,31 @@ module upwind_xct_tb;
       "one_column":          test_one_column();
       "apb_reset_commit":    test_apb_reset_commit();
       "snapshot_core_reset": test_snapshot_core_reset();
-      default:               fail($sformatf("unknown test %s", test_name));
+      default:               fail($sformatf("unknown test %s", name));
     endcase
+    test_deadline_ns = 0.0;
+    report_records();
+    $display("[%0t] test %s done, %0d errors", $realtime, name, total_errors() - errors_before);
+  endtask
+
+  // Run the tests of +test in turn. A failing test ends the run, which has already failed.
+  initial begin
+    void'($value$plusargs("test=%s", test_list));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", case_dir));
+    void'($value$plusargs("case=%s", case_name));
+    split_test_list();
+    if (tests.size() == 0)
+      fail($sformatf("no test in +test=%s", test_list));
+    foreach (tests[i]) begin
+      if (i > 0 && total_errors() > 0) begin
+        $display("[%0t] %0d of %0d tests not run after the failure", $realtime, tests.size() - i, tests.size());
+        break;
+      end
+      if (i > 0)
+        restart_bench();
+      run_test(tests[i]);
+    end
     finish_run();
   end
 

@@ -68,6 +68,17 @@ module xct_apb_master (
     busy = 1'b0;
   endtask
 
+  // Free the bus for the next test of a run. A test stopped inside a transfer leaves psel and the lock set.
+  function void restart();
+    busy = 1'b0;
+    psel = 1'b0;
+    penable = 1'b0;
+    pwrite = 1'b0;
+    paddr = '0;
+    pwdata = '0;
+    accesses = 0;
+  endfunction
+
   // one transfer; the caller holds the lock
   task automatic transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                           output logic [31:0] rdata, output bit slverr);

@@ -55,6 +55,19 @@ module xct_ct_source
     pictures_taken = 0;
   endfunction
 
+  // return to the state at time 0 for the next test of a run
+  function void restart();
+    flush();
+    ct_tdata = '0;
+    ct_tlast = 1'b0;
+    gap_percent = 0;
+    gap_max = 8;
+    hold = 1'b0;
+    cycle = 0;
+    last_take_cycle = 0;
+    first_take_cycle = -1;
+  endfunction
+
   always @(posedge clk) begin
     cycle++;
 

@@ -50,6 +50,24 @@ module xct_mb_sink
     rng = new(seed);
   endfunction
 
+  // return to the state at time 0 for the next test of a run
+  function void restart();
+    ready_mode = 0;
+    ready_percent = 70;
+    stretch_max = 400;
+    pause = 1'b0;
+    stretch_left = 0;
+    stretch_ready = 1'b1;
+    beat_index = 0;
+    records = 0;
+    cut_records = 0;
+    beats = 0;
+    cycle = 0;
+    last_record_cycle = 0;
+    log_cycles = 1'b0;
+    record_cycles.delete();
+  endfunction
+
   function void error(string message);
     errors++;
     if (errors == 1) begin

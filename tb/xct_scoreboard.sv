@@ -165,6 +165,17 @@ module xct_scoreboard (
     outstanding = 0;
   endfunction
 
+  // return to the state at time 0 for the next test of a run, keeping the errors
+  function void restart();
+    flush();
+    matched = 0;
+    mismatched = 0;
+    dropped = 0;
+    ignore = 1'b0;
+    last_parity = 1'b1;
+    unexpected_seen = 1'b0;
+  endfunction
+
   function automatic int picture_left(int picture);
     if (picture < 0 || picture >= pictures)
       return 0;
