@@ -67,22 +67,11 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=backpressure +seed=1",
-      "+test=backpressure +seed=2",
-      "+test=tables +seed=1",
-      "+test=tables +seed=2",
-      "+test=bottom",
-      "+test=resets +seed=1",
-      "+test=resets +seed=2",
-      "+test=commit_resets",
-      "+test=edge",
-      "+test=geometry",
-      "+test=registers",
-      "+test=unused_lists",
-      "+test=beyond_last_ctu",
-      "+test=one_column",
-      "+test=apb_reset_commit +seed=1",
-      "+test=snapshot_core_reset +seed=1"
+      "+test=unused_lists,beyond_last_ctu,one_column,edge",
+      "+test=bottom,backpressure +seed=1",
+      "+test=geometry,tables +seed=1",
+      "+test=registers,snapshot_core_reset,apb_reset_commit,commit_resets,resets +seed=1",
+      "+test=tables,resets,backpressure +seed=2"
     ],
     "timescale": "1ns/1ps"
   },
