@@ -304,7 +304,8 @@ boundary the scheduler moves each lane's pipeline by these rules:
   the lanes stay in step.
 - A macroblock moves from S0 to S1 only when the row above it of the same rung has finished S3 at its column plus
   one (or has finished). This wavefront counts completions, so a top-right entry is always written before it is read,
-  whatever the back-pressure.
+  whatever the back-pressure. A row start reads its column 0 entry while still in S0, before that slot's writes, so
+  below a row one macroblock wide it also waits until that macroblock has left S3.
 - A macroblock enters S0 only when every source CTU under its footprint has been written. A row starts only when the
   writer has finished the bottom CTU row of the row's footprint or leads its first macroblock by 8 CTU columns, so a
   lane does not crawl behind the writer.
@@ -336,11 +337,12 @@ inverter. For the same reason the APB read select works on the shadow's compleme
 core reset clears one valid bit per set and leaves the stored bits as they are, so a unit that reads ``table_sets``
 sees zeros after a reset until the first copy into that set.
 
-The counters and their snapshot load only on an event, a SNAPSHOT request or a reset. The reset reaches their enables
-through a register, so they clear from the second cycle of the reset to the first cycle after it, when the event inputs
-are still cleared. No enable of a wide register in the register file carries the synchronized reset, because the
+The counters load only on an event or a core reset. The reset reaches their enables through a register, so they clear
+from the second cycle of the reset to the first cycle after it, when the event inputs are still cleared. The snapshot
+loads only in the core cycle after a SNAPSHOT request arrives, and clears only while both resets are asserted, so a
+core reset never changes a value that an APB read can sample. No enable of a wide register in the register file carries the synchronized reset, because the
 reset's scan bypass lies on a constrained path and synthesis then keeps a multiplexer on every bit. Flat synthesis gives
-the register file about 7,900 cells, of which 5,830 are flip-flops and 202 are clock gates.
+the register file about 8,100 cells, of which 5,835 are flip-flops and 198 are clock gates.
 
 Clocks and gating
 ~~~~~~~~~~~~~~~~~
@@ -377,15 +379,15 @@ inside its setup window. In scan mode the reset ports drive the synchronized res
 
 The minimum length of each reset is 8 apb_clk cycles (80 ns). The core reset needs 2 cycles of synchronizer and one to
 act on every flop, 3 core cycles (2.1 ns), and the APB side must see it through its own synchronizer to refuse COMMIT and
-SNAPSHOT, 3 apb_clk cycles. The APB reset must outlast the commit round trip: the core sees a withdrawn request within
-3 core cycles and the APB side sees the acknowledge fall within 3 apb_clk cycles. 8 apb_clk cycles cover both with
-margin.
+SNAPSHOT, 3 apb_clk cycles. The APB reset leaves the table check and the commit request alone, so it never withdraws a
+commit, but it must outlast the snapshot round trip: the core sees a withdrawn SNAPSHOT request within 3 core cycles
+and the APB side sees the acknowledge fall within 3 apb_clk cycles. 8 apb_clk cycles cover both with margin.
 
 Scan
 ~~~~
 
 Scan is full: 16 chains, stitched by location and balanced within 10%. One chain starts with the apb_clk flops
-and passes to core_clk flops through a lockup latch, so that all chains hold 2,584 or 2,585 flops. Along a chain,
+and passes to core_clk flops through a lockup latch, so that all chains hold 2,586 or 2,587 flops. Along a chain,
 flops that share a clock net and lie within 10 um of each other in y follow one another, because a shift path
 between two gates or leaves sees their skew and needs hold buffers. The two
 synchronizer flip-flops of each reset are the only non-scan flip-flops. In shift mode the SDC sets ``scan_en`` = 1 and
@@ -402,8 +404,8 @@ then made smaller (the evaluator's block and small units, the scaler's shared da
 clock-gated tables): at the RTL freeze it took 72,054 cells and the block 98,020 at LANES = 1 (run 10). LANES stayed
 1, below its accepted range, while the sign-off machine was expected to take only about 110,000 cells in one level.
 The whole sign-off of run 16 failed on that range alone, so LANES became 2, the count within 2 to 5 that comes nearest
-83,000. Synthesis gives 169,847 cells at LANES = 2 (run 18), against 94,719 at LANES = 1, and sign-off runs its
-checks two at a time to stay within the machine's memory.
+83,000. Synthesis gives 172,534 cells at LANES = 2 (run 29), against 94,719 at LANES = 1, and sign-off runs six of
+its checks at a time to stay within the machine's memory.
 
 Two lanes finish a macroblock every 16 cycles, 32 cycles a lane, so the four-rung ladder of a 4K picture (14,720
 macroblocks) takes about 236,000 cycles, 0.17 ms at 1.4 GHz. Four lanes, the plan's rate, need a lane near its
