@@ -265,10 +265,10 @@ the M9 straps over the whole block and are not listed here.
 =====  ==========  =====  ==================  ====
 Side   Edge        Layer  Span (um)           Pins
 =====  ==========  =====  ==================  ====
-west   x = 0       M4     111.852 to 124.332   131
+west   x = 0       M4     136.524 to 149.004   131
 east   x = 398.04  M4     143.532 to 168.588  262
-north  y = 265.36  M5     219.084 to 226.860  82
-south  y = 0       M5     239.916 to 243.468  38
+north  y = 265.36  M5     248.652 to 256.428  82
+south  y = 0       M5     247.404 to 250.956  38
 =====  ==========  =====  ==================  ====
 
 The span runs from the centre of the first pin to the centre of the last, measured along the edge from the block's
@@ -296,7 +296,7 @@ South side, clocks, resets and scan::
 Scan
 ----
 
-Every flip-flop except the two synchronizer flops of each reset is a scan flop, 41,358 in all at LANES = 2, on 16
+Every flip-flop except the two synchronizer flops of each reset is a scan flop, 41,379 in all at LANES = 2, on 16
 chains from ``scan_in[i]`` to ``scan_out[i]``. To shift, hold ``scan_mode`` and ``scan_en`` at 1 and drive
 ``core_clk`` and ``apb_clk`` from one tester clock at 10 ns (100 MHz), so that both ports rise on the same edge. A bit
 on ``scan_in[i]`` at a rising edge reaches ``scan_out[i]`` after as many rising edges as chain i has flops. Each scan
@@ -306,10 +306,13 @@ with an odd number of flops returns its input inverted.
 =======  =====  =================================================  ========
 Chain    Flops  Clocks along the chain                             Output
 =======  =====  =================================================  ========
-0        2,584  1,895 on apb_clk, a lockup latch, 689 on core_clk  true
-1 to 7   2,585  core_clk                                           inverted
-8        2,584  core_clk                                           true
-9 to 15  2,585  core_clk                                           inverted
+0        2,586  1,895 on apb_clk, a lockup latch, 691 on core_clk  true
+1 to 4   2,586  core_clk                                           true
+5        2,587  core_clk                                           inverted
+6 to 9   2,586  core_clk                                           true
+10       2,587  core_clk                                           inverted
+11 to 14 2,586  core_clk                                           true
+15       2,587  core_clk                                           inverted
 =======  =====  =================================================  ========
 
 Chain 0 is the only chain that changes clock. Its lockup latch is transparent while apb_clk is low, so it holds the

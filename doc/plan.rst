@@ -339,10 +339,11 @@ sees zeros after a reset until the first copy into that set.
 
 The counters load only on an event or a core reset. The reset reaches their enables through a register, so they clear
 from the second cycle of the reset to the first cycle after it, when the event inputs are still cleared. The snapshot
-loads only in the core cycle after a SNAPSHOT request arrives, and clears only while both resets are asserted, so a
-core reset never changes a value that an APB read can sample. No enable of a wide register in the register file carries the synchronized reset, because the
-reset's scan bypass lies on a constrained path and synthesis then keeps a multiplexer on every bit. Flat synthesis gives
-the register file about 8,100 cells, of which 5,835 are flip-flops and 198 are clock gates.
+loads only in the core cycle after a SNAPSHOT request arrives, and clears only while both resets are asserted, so a core
+reset never changes a value that an APB read can sample. No enable of a wide register in the register file carries the
+synchronized reset, because the reset's scan bypass lies on a constrained path and synthesis then keeps a multiplexer on
+every bit. Flat synthesis gives the register file about 8,100 cells, of which 5,835 are flip-flops and 198 are clock
+gates.
 
 Clocks and gating
 ~~~~~~~~~~~~~~~~~
