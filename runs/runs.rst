@@ -37,6 +37,8 @@ Run    Commit      Stage reached    WNS (ps)  TNS (ns)    Hold WNS  Overflow   D
 25     e83dcbe     ECO, slack       +8.2 s    0 s         +8.6 s    .          .     169,847     .
 26     366ee89     sign-off         +8.2 s    0 s         +8.6 s    .          0     169,847     33,173 std cells
 27     bd92013     release          +8.2 s    0 s         +8.6 s    .          0     169,847     33,173 std cells
+28     c4b1879     ECO, slack       +6.0 s    0 s         +8.7 s    .          0     172,534     .
+29     460dd8c     sign-off         +6.0 s    0 s         +8.7 s    .          0     172,534     33,880 std cells
 =====  ==========  ===============  ========  ==========  ========  =========  ====  ==========  ====================
 
 (p) at placement; s from sign-off's extraction and timing, the other rows from the flow's own report. Runs 07 and 09
@@ -59,5 +61,8 @@ SLVT tree and 24 the SLVT tree with folded bank gates, both taken through the EC
 timing. Run 25 is the closing layout, rebuilt from the RTL, with sign-off's slack, clocks, electrical and
 equivalence checks (record "Closing layout: run 25"). Run 26 is the whole ``make signoff`` of that layout, rebuilt from
 the RTL at commit 366ee89, which ended SIGNOFF PASS with every project check passing (record "Whole sign-off of the
-closing layout: run 26"), and run 27 sign-off's release run on the same layout (same record). Cells are counted after synthesis;
+closing layout: run 26"), and run 27 sign-off's release run on the same layout (same record). Runs 28 and 29 are the layout of the five
+RTL mends after release 1.0 (record "Five RTL mends in one new layout: runs 28 and 29"): run 28 the flow with
+sign-off's slack and electrical checks, and run 29 the same layout rebuilt in an empty folder at commit c4b1879 and
+its whole ``make signoff`` at commit 460dd8c, which ended SIGNOFF PASS with every project check passing. Cells are counted after synthesis;
 layout adds scan, clock, repair and hold cells (run 03: 167,326 placed cells, 18,410 of them hold buffers).
