@@ -49,8 +49,8 @@ gives it 29.3 ps of hold slack at SS. Time scan shift at your level with that co
 Each timing view is written in a session of its own, with only its corner's libraries loaded (LVT, RVT and SLVT), the
 SPEF above, propagated clocks, and the SDC without its driving cells. A view written with several corners
 loaded takes the slow clock-to-output at the fast corner and would hide hold misses at your level, and a driving cell
-on the clock port would be counted into every arc. In run 26's views every clock-to-output at FF is 0.57 to 0.66 times
-the one at SS (``mb_tvalid`` 293 ps against 456 ps; the smallest entry of each output's delay tables, read from the two
+on the clock port would be counted into every arc. In run 29's views every clock-to-output at FF is 0.60 to 0.65 times
+the one at SS (``mb_tvalid`` 289 ps against 450 ps; the smallest entry of each output's delay tables, read from the two
 Liberty files).
 
 Estimates
@@ -60,12 +60,12 @@ The SRAM macros have abstract models only, with one typical Liberty view that se
 derates their cells by 10% early and late for that reason. These figures rest on those models and are estimates:
 
 - the timing of every path that starts or ends at an SRAM pin, in the timing views and in any analysis of the
-  netlist with the SPEF. In run 26 the SRAM read paths have 104.4 ps of setup slack at SS and the write paths
-  61.8 ps; the write paths have 14.3 ps of hold slack at FF (``make clock-report``, sign-off's extraction)
-- the clock arrival at the SRAM clock pins, whose load comes from the same views: 6.8 ps after to 35.3 ps ahead of
-  the flops near each SRAM at SS in run 26
+  netlist with the SPEF. In run 29 the SRAM read paths have 121.9 ps of setup slack at SS and the write paths
+  59.7 ps; the write paths have 17.8 ps of hold slack at FF (``make clock-report``, sign-off's extraction)
+- the clock arrival at the SRAM clock pins, whose load comes from the same views: 1.0 to 40.4 ps ahead of
+  the flops near each SRAM at SS in run 29
 - the SRAM power, and every IR and power figure that includes it (see Power). The idle ratio of the specification
-  compares standard cells alone, 6.98 of 70.25 mW (9.94%) at TT in run 26, and the SRAMs add an estimated 33.7 mW
+  compares standard cells alone, 7.82 of 73.50 mW (10.64%) at TT in run 29, and the SRAMs add an estimated 33.7 mW
   idle and 101.3 mW at full load (``make check-idle-power``); the power behind the IR figures includes the SRAMs
 
 Clocks and resets
@@ -73,11 +73,11 @@ Clocks and resets
 
 Drive ``core_clk`` at 714 ps and ``apb_clk`` at 10 ns from independent sources. Both enter at the south edge near the
 middle. The core clock tree starts at that pin, so your clock arrival at the pin is the block's latency origin. Inside
-the block core_clk reaches its flops 326 to 358 ps after the pin at SS without derate (341 ps on average) and 220 to
-246 ps at FF, and its SRAM clock pins 300 to 343 ps at SS and 213 to 237 ps at FF. apb_clk reaches its flops 181 to
-195 ps after the pin at SS and 120 to 131 ps at FF. With the 5% late derate of the SDC the latest core_clk flop is
-at 375.6 ps at SS. These figures are from run 26 (commit 366ee89) with sign-off's extraction (``make
-clock-report``), and run 25 gave the same. The Liberty views carry these latencies, so balance your tree against the
+the block core_clk reaches its flops 326 to 359 ps after the pin at SS without derate (344 ps on average) and 221 to
+246 ps at FF, and its SRAM clock pins 303 to 342 ps at SS and 218 to 242 ps at FF. apb_clk reaches its flops 220 to
+235 ps after the pin at SS and 148 to 160 ps at FF. With the 5% late derate of the SDC the latest core_clk flop is
+at 377.2 ps at SS. These figures are from run 29 (layout of commit c4b1879) with sign-off's extraction (``make
+clock-report``). The Liberty views carry these latencies, so balance your tree against the
 views, not against an ideal clock.
 
 Assert each reset for at least 80 ns (8 apb_clk cycles, 112 core_clk cycles). Either reset can be asserted alone at
@@ -97,7 +97,7 @@ after ``apb_rst_n`` rises waits with ``apb_pready`` low until the synchronized r
 
 The section Resets of the UPWIND-XCT interface gives the whole behaviour. The reset X check (``make
 check-reset-x``) simulates the RTL through each order of the two resets and found no unknown control
-output in run 26.
+output in run 29.
 
 Scan
 ----
@@ -110,9 +110,9 @@ Scan of the UPWIND-XCT interface.
 
 The SDC's shift mode (``SIGNOFF_MODE=shift``) creates both clocks at 10 ns with the same waveform. The lockup latch
 launches on the falling edge of apb_clk, so the path to the first core_clk flop has about half a period for setup
-and for hold, and that mode times it for both. In run 25 the path from the latch has 5.00 ns of setup slack and
-4.85 ns of hold slack at SS (4.88 ns at FF), and the path into the latch 4.87 ns of setup slack at SS and 39 ps of
-hold slack at FF, with sign-off's extraction. Both margins come from the high phase of the tester clock, which the SDC
+and for hold, and that mode times it for both. In run 29 the path from the latch has 4.96 ns of setup slack and
+4.89 ns of hold slack at SS (4.91 ns at FF), and the path into the latch 4.90 ns of setup slack at SS and 34 ps of
+hold slack at FF, in sign-off's shift-mode timing. Both margins come from the high phase of the tester clock, which the SDC
 takes as 5 ns, so keep its duty cycle near 50%. The other apb_clk to core_clk paths are bounded by the shift period
 (10 ns) in shift mode.
 
@@ -141,8 +141,9 @@ chip's bump grid lands elsewhere over the block, set its pitch, pad size and rai
     python3 scripts/bump_sources.py --def build/upwind_xct/eco.def --write signoff/upwind_xct.toml
     signoff run signoff/upwind_xct.toml --only ir --out build/signoff/ir
 
-In run 26 the static drop at TT was 2.07% on VDD and 2.24% on VSS, against the specification's 3%. Both worst points
-are SLVT clock buffers of the core clock's spine at the die's north and south edges (x = 242 um), between bump rows.
+In run 29 the static drop at TT was 1.92% on VDD and 2.17% on VSS, against the specification's 3%. Both worst points
+are clock buffers of the core clock's spine at x = 242 um, at the die's south edge for VDD and its north edge for VSS,
+between bump rows.
 
 The SRAM macros' power is an estimate on abstract models: 4 mW for each 256x128 bank, 2 mW for each 256x64 bank and 3 mW for each 64x256 bank at 1.4 GHz. Every IR and power figure that
 includes them is an estimate too.

@@ -303,17 +303,17 @@ on ``scan_in[i]`` at a rising edge reaches ``scan_out[i]`` after as many rising 
 flop passes on the complement of its scan input, because the kit's scan flop has an inverted output only, so a chain
 with an odd number of flops returns its input inverted.
 
-=======  =====  =================================================  ========
-Chain    Flops  Clocks along the chain                             Output
-=======  =====  =================================================  ========
-0        2,586  1,895 on apb_clk, a lockup latch, 691 on core_clk  true
-1 to 4   2,586  core_clk                                           true
-5        2,587  core_clk                                           inverted
-6 to 9   2,586  core_clk                                           true
-10       2,587  core_clk                                           inverted
-11 to 14 2,586  core_clk                                           true
-15       2,587  core_clk                                           inverted
-=======  =====  =================================================  ========
+========  =====  =================================================  ========
+Chain     Flops  Clocks along the chain                             Output
+========  =====  =================================================  ========
+0         2,586  1,895 on apb_clk, a lockup latch, 691 on core_clk  true
+1 to 4    2,586  core_clk                                           true
+5         2,587  core_clk                                           inverted
+6 to 9    2,586  core_clk                                           true
+10        2,587  core_clk                                           inverted
+11 to 14  2,586  core_clk                                           true
+15        2,587  core_clk                                           inverted
+========  =====  =================================================  ========
 
 Chain 0 is the only chain that changes clock. Its lockup latch is transparent while apb_clk is low, so it holds the
 last apb_clk flop's bit through the high half of the cycle and the first core_clk flop samples the previous bit at
