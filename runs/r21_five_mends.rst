@@ -158,5 +158,5 @@ The whole ``make ci`` was not run on one commit. Its parts ran as follows: the f
 coverage, mutants) at commit 460dd8c, passing; ``make proofs``, passing; the flow (run 29) and ``make equiv``,
 passing; the layout groups within run 29's whole sign-off; and, after it, ``make ci-checks`` (every bad input failed as
 expected, make exited 0) and ``make ci-early`` on run 29's placed DEF (SIGNOFF PARTIAL with 5 checks passed, exit 0).
-``make model-test`` and the flow's abstract with its pin check (``ci-flow``'s last steps) did not run; the hand-off's
-pin check on the same layout passed.
+``make model-test`` passed (21 tests). The flow's abstract with its pin check (``ci-flow``'s last steps) did not
+run; the hand-off's pin check on the same layout passed.
