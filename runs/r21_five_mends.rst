@@ -160,3 +160,15 @@ passing; the layout groups within run 29's whole sign-off; and, after it, ``make
 expected, make exited 0) and ``make ci-early`` on run 29's placed DEF (SIGNOFF PARTIAL with 5 checks passed, exit 0).
 ``make model-test`` passed (21 tests). The flow's abstract with its pin check (``ci-flow``'s last steps) did not
 run; the hand-off's pin check on the same layout passed.
+
+Weaknesses
+----------
+
+- The crossings check takes the snapshot's reason as listed and does not verify it; ``snapshot_core_reset`` tests
+  reads around a core reset in the simulator only, where a torn capture cannot show.
+- A SNAPSHOT written while an earlier one is still in its handshake waits for it, and by reasoning its copy can land
+  up to about 3 apb_clk cycles after its write. That is within the 4-cycle rule for writes spaced as APB allows, but
+  no test covers two SNAPSHOT writes back to back.
+- A combined bench run stops at its first failing test, and flops without a reset and SRAM contents carry over from
+  one test to the next within a run instead of starting from random values.
+- Memory was not sampled during run 29's sign-off.
